@@ -1,0 +1,32 @@
+# Search tile (zfb_tile), hardened four times in zfb_top
+
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 23,000 cells
+cells = 46000
+
+[limits]
+# The tile's share of the 3% static drop per rail; the top has 2.5
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
+
+# Core clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+# Scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
