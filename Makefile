@@ -1,0 +1,30 @@
+# Gossan-ZFB build
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+PYTHON ?= python3
+THREADS ?= 4
+
+export TMPDIR ?= /tmp
+
+.PHONY: all test sim cases check-cases lock-check signoff handoff clean
+
+all: handoff
+
+# Regenerate the committed test cases from the reference model
+cases:
+	$(PYTHON) model/make_cases.py --case all --out tests/cases
+
+# Check that the committed cases match the model
+check-cases:
+	$(PYTHON) model/make_cases.py --case all --out $(BUILD)/cases-check
+	diff -r -x '*tile*' -x costs.txt $(BUILD)/cases-check tests/cases
+
+-include flow/partitions.mk
+-include flow/top.mk
+-include scripts/checks.mk
+
+# Run the checks that CI runs
+test:
+	bash scripts/ci_checks.sh

@@ -1,0 +1,242 @@
+Implementation plan
+===================
+
+This page derives the main sizes and margins of Gossan-ZFB from its function
+and its targets: the memories, the SAD schedule, the pipeline between the
+partitions, the floorplan, the clocks and the power grid. The function itself
+is in :doc:`specification`, the ports in :doc:`interface`.
+
+Levels
+------
+
+==================  ===========  =============================  ===================  ========================
+level               module       instances                      own cells, estimate  macros
+==================  ===========  =============================  ===================  ========================
+top                 ``zfb_top``  1                              12,000               none of its own
+search tile         ``zfb_tile`` ``u_tile0`` to ``u_tile3``     23,000               4 x ``fakeram_256x128``
+blend partition     ``zfb_blend`` ``u_blend``                   18,000               4 x ``fakeram7_64x21``
+==================  ===========  =============================  ===================  ========================
+
+The sizing parameter is ``SAD_LANES``, the number of SAD accumulators per
+tile. A block needs whole passes over the 80 offsets, so 80 / ``SAD_LANES``
+must be an integer and the legal values are 20, 40 and 80. The measured cell
+counts and the chosen value are in the README.
+
+Row caches
+----------
+
+Each tile holds its stripe's tele and wide rows in single-port SRAMs of 256
+words of 128 bits. A word holds 12 pixels of 10 bits, and bits 127:120 are
+written 0.
+
+A tile's tele line is 68 beats of 4 pixels (columns ``256k - 8`` to
+``256k + 263``), 272 pixels, which takes 23 words. Row ``r`` lies in bank
+``r mod 2``, and each bank has 11 row slots, so 253 of its 256 words are used.
+The 22 slots hold band ``b``'s 12 rows (``8b - 2`` to ``8b + 9``), up to 8 rows
+of band ``b + 1`` and 2 spare rows.
+
+A wide line is 64 beats, 256 pixels, which takes 22 words. Wide rows rotate
+across both banks in the same way, 11 slots a bank and 242 of 256 words, so
+that the wide stream keeps running while band ``b``'s rows wait for the warp
+of its last block.
+
+Band ``b``'s tele rows ``8b - 2`` to ``8b + 5`` and its wide rows are released
+when the warp of the band's last block ends. Rows above row 0 and below the
+last row are read from the edge row, so no copies are stored.
+
+SAD schedule
+------------
+
+A pass covers ``SAD_LANES / 5`` consecutive ``dx`` offsets for all five ``dy``
+offsets and takes 64 cycles, one wide pixel a cycle broadcast to every lane. A
+block needs ``80 / SAD_LANES`` passes, so it takes ``5120 / SAD_LANES``
+cycles:
+
+===========  ======  =================  ================  ==================
+SAD_LANES    passes  cycles per block   pixels per cycle  Gpixel/s at 1 GHz
+===========  ======  =================  ================  ==================
+20           4       256                1.0               1.0
+40           2       128                2.0               2.0
+80           1       64                 4.0               4.0
+===========  ======  =================  ================  ==================
+
+At 40 lanes the rate is enough for 50-megapixel fusion at 30 frames per second
+(1.5 Gpixel/s) with 33% margin.
+
+Bank access budget
+------------------
+
+At 40 lanes, a block of 128 cycles makes these accesses to the two tele banks:
+
+==============================================  ========
+access                                          words
+==============================================  ========
+SAD line loads: 12 rows, 2 words, 2 passes      48
+warp reads: 9 rows, 2 words                     18
+writes: 23 words x 8 rows per band / 32 blocks  6 (8 at most)
+total, of 256 bank cycles                       74
+==============================================  ========
+
+A write goes only to a bank that no read uses in that cycle, and waits in its
+four-word buffer otherwise. At 80 lanes the load is 36 line loads and 18 warp
+reads in each 64 cycles, about half of the banks' cycles.
+
+Stream crossings and buffers
+----------------------------
+
+Every signal between partitions is registered at the source and at the sink,
+and the top adds one repeater register each way. A stream therefore has a
+ready loop of six cycles: the sink's ready register, the repeater, the
+source's valid register, the repeater back, the sink's input register and the
+cycle in which the sink decides. A sink lowers its ready while fewer than six
+entries of its receive buffer are free. The tile's row-cache writers hold four
+words and lower their ready while fewer than two words are free.
+
+The flow round trip counts the registers on its path:
+
+===================================  ======
+stage                                cycle
+===================================  ======
+tile flow register                   0
+top repeater                         1
+blend input register                 2
+median and output register           3 to 7
+top repeater                         8
+tile input register                  9
+===================================  ======
+
+So the regularized flow arrives within 10 cycles, which the row cache's
+release schedule assumes.
+
+Timing budgets between partitions
+---------------------------------
+
+Every partition's clock tree and the top's own tree are built to one latency
+target at their port registers, 320 ps within 15 ps. The 1,000 ps period is
+then split as follows for a path from one partition to another:
+
+===========================================  ======
+part                                         ps
+===========================================  ======
+source partition (clock to output pin)       300
+top route, including the repeater hop        300
+sink partition (input pin to register)       300
+skew between levels and clock-path OCV       100
+===========================================  ======
+
+A partition's inputs therefore carry a maximum input delay of 700 ps and its
+outputs a maximum output delay of 700 ps, both against the mean clock arrival
+at its registers. The longest boundary route is about 250 um of buffered M6,
+about 100 ps. Hold at FF on boundary paths is fixed in the sink's input stage,
+not by buffers in the top.
+
+Floorplan
+---------
+
+The outline is an L. The die is its bounding box, W by H, and the notch in the
+northeast corner (x above 0.6 W, y above 0.5 H) belongs to the ISP's
+noise-reduction block. It carries placement and routing blockages on every
+layer, power included.
+
+::
+
+   H  +---------+--+-------------+ . . . . . . . . . . . . . +
+      | u_tile0 |  | u_blend and |  notch (noise-reduction   :
+      |  R0     |  | top glue    |  block), nothing of ours  :
+      |  pins v |  |  pins v     |                           :
+   0.5H+--------+--+-------------+---------------------------+
+      ====== spine: top repeaters, H-tree trunk, buses =======
+      |  pins ^ |  |  pins ^           |  pins ^             |
+      | u_tile1 |  | u_tile2           | u_tile3             |
+      |  MX     |  |  MX               |  MX                 |
+   0  +---------+--+-------------------+---------------------+
+      0                           0.6W                       W
+
+Every tile has its signal pins and its ``clk`` pin on one edge, and faces the
+spine, a 12 um channel from the west edge to the east edge just below the
+notch. The blend partition sits above the spine at the inner corner of the L,
+so tile 3 reaches it around that corner. The buses run over the partitions on
+M6 and M7, because the spine has only about 187 M6 tracks for about 440 bus
+signals. Inputs, AXI4-Lite, ``clk``, resets and scan enter on the west edge,
+spread along the edges of ``u_tile0`` and ``u_tile1``. The outputs leave on
+the south edge below the channel between ``u_tile1`` and ``u_tile2``.
+
+Partition sizes follow from the cell area and the starting utilization:
+
+======================  ==================================  ==============
+partition               area at the starting utilization    side
+======================  ==================================  ==============
+tile, 52%               (3,700 + 4 x 1,404) um2 / 0.52      about 134 um
+blend partition, 55%    cells and 4 x 62 um2 of macros      about 75 um
+======================  ==================================  ==============
+
+With 10 um channels and the 12 um spine, W is about 3 x 134 + 2 x 10 = 422 um
+and H about 2 x 134 + 12 + 2 x 6 = 292 um. The final sizes come from the
+first synthesis and are recorded in the run records.
+
+Inside a tile, the two tele macros face each other across the window logic
+(MY and R0), and the two wide macros do the same. Both pairs sit along the
+edge away from the pins, and the SAD lanes, min-tree and warp sit between the
+macros and the pin edge. The macros' pin side keeps a 5 um halo, because the
+macro inputs need hold buffers. In the blend partition, each row store sits
+next to its stripe's median lane.
+
+Clocks
+------
+
+==============  ================================================  ============  ============
+clock           source                                            ``func``      ``shift``
+==============  ================================================  ============  ============
+``clk``         port on the west edge                             1.0 ns        10 ns
+``axil_clk``    divide-by-two register in the top and its buffer  2.0 ns        20 ns
+==============  ================================================  ============  ============
+
+Uncertainty is 30 ps for setup and 10 ps for hold in both modes, with 5% OCV
+on cells and nets, and 10% on the SRAM macros, which have only a typical view.
+The partitions see ``clk`` alone, because every setting is copied into the
+core domain.
+
+A scripted H-tree on M6 and M7 runs from ``clk`` on the west edge along the
+spine to six taps: the ``clk`` pins of the four tiles and of the blend
+partition, and the root of the top's own register tree. A common trunk runs to
+the first branch point at the middle of the spine, about 211 um in. From there
+the branches to tiles 0 and 1 (one branch point serves both, since they face
+each other) and to tile 3 are about 144 um each. Tile 2, the blend partition
+and the top's own tap sit near the branch point and are padded with wire
+rather than buffers, because buffer delay scales between corners and ASAP7
+wire delay does not.
+
+===========================================  ========
+budget                                       ps
+===========================================  ========
+H-tree, port to partition tap                200
+partition tree, tap to register              350
+insertion delay, port to any register        600
+insertion delay behind the divider           715
+tap spread at SS                             20
+skew through the hierarchy                   100
+===========================================  ========
+
+Power
+-----
+
+Partitions have their grid on M1 to M5, with block pins on the M5 straps. The
+top has a mesh on M8 and M9 with via stacks down to the partitions' pins and
+to the grid of its own cells in the channels. The grid is fed only at the SoC
+bumps, 16 um pads on a 50 um grid for each rail, and the sign-off sources are
+the points where M9 straps pass under each pad.
+
+The static IR-drop limit of 3% per rail is shared out as 2.5% for the top and
+0.5% for each partition, because the drops of the levels add. The SRAM power
+is taken as 4 mW for each 256x128 and 1 mW for each 64x21. The expected
+density is 1.3 to 1.5 W/mm2, of which the tile macros alone are 0.9.
+
+Test
+----
+
+Every flop is on a scan chain except the reset synchronizers and the divider,
+which must not be disturbed by shifting. There are two chains in each
+partition and two in the top (one on ``clk``, one on ``axil_clk``). Flops are
+swapped to SDFH cells by script, because the flow's scan insertion fails on
+ASAP7, and chains are stitched in placement order. Clock gates are ICGx1
+cells with their test enable on ``scan_en``.
