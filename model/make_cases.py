@@ -215,7 +215,8 @@ def scene_two_frames():
     frames = []
     settings = [(2, 8, 10, 40, 1), (3, 24, 48, 96, 2)]
 
-    # Put objects in front whose steps fall between the two OCC_STEP settings.
+    # Put objects in front whose steps fall between the two OCC_STEP settings, and
+    # move the top and bottom bands apart so that the warp reads rows outside each frame.
     objects = [[(200, 260, 30, 0), (620, 700, -22, 3)], [(150, 230, 40, 2), (700, 760, -8, -4)]]
     for number, (bands, occ_step, conf_offset, conf_gain, frame_number) in enumerate(settings):
         height = 8 * bands
@@ -223,10 +224,10 @@ def scene_two_frames():
         columns = np.arange(zfb.COLUMNS)[None, :]
         if number == 0:
             flow_x = 20 - (columns * 40) // 1023 + (rows * 3) // height
-            flow_y = (columns // 64) % 5 - 2 + 0 * rows
+            flow_y = (columns // 64) % 5 - 2 + (rows * 16) // height - 6
         else:
             flow_x = np.abs((columns % 340) - 170) // 8 - 10 + 0 * rows
-            flow_y = 7 - (rows * 14) // height + 0 * columns
+            flow_y = (rows * 14) // height - 7 + 0 * columns
         flow_x, flow_y = layered_flow(height, objects[number], (flow_x, flow_y))
         wide, tele = textured_frame(rng, bands, flow_x, flow_y, 40 + 24 * number, 3 + 2 * number)
         frames.append((settings_words(bands, occ_step, conf_offset, conf_gain, frame_number), wide, tele))
@@ -355,6 +356,10 @@ def make_case(name, out_dir, tiles):
         write_costs(os.path.join(case_dir, "costs.txt"), name, results)
 
     print_statistics(name, results, time.time() - start)
+    input_beats = sum(wide.shape[0] * 256 for _, wide, _ in frames)
+    fused_count = sum(result["fused_beats"].size for result in results)
+    flow_count = sum(result["flow_words"].size for result in results)
+    print(f"  files {input_beats} wide and tele beats, {fused_count} fused beats, {flow_count} flow words")
     return results
 
 
