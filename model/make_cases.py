@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import zfb_model as zfb  # noqa: E402
 
 MARGIN = 48
-SCENES = ["workload", "seams", "flat_clip", "range_edges", "two_frames", "occlusion"]
+SCENES = ["workload", "seams", "flat_clip", "range_edges", "two_frames", "occlusion", "pairing"]
 
 
 # Synthetic images
@@ -253,6 +253,24 @@ def scene_occlusion():
     return [(settings_words(bands, 16, 28, 56, 0), wide, tele)]
 
 
+def scene_pairing():
+    rng = np.random.default_rng(1007)
+    bands = 2
+    height = 8 * bands
+    frames = []
+
+    # Give each frame its own texture and flow, so that a wide frame fused with
+    # the wrong tele frame shows in every block.
+    for frame_number in (1, 2, 3):
+        rows = np.arange(height)[:, None]
+        columns = np.arange(zfb.COLUMNS)[None, :]
+        flow_x = (columns * (3 * frame_number)) // 1023 - 4 * frame_number + 0 * rows
+        flow_y = (rows * 8) // height - 4 + frame_number + 0 * columns
+        wide, tele = textured_frame(rng, bands, flow_x, flow_y, 36 + 12 * frame_number, 3)
+        frames.append((settings_words(bands, 16, 32, 32, frame_number), wide, tele))
+    return frames
+
+
 SCENE_BUILDERS = {
     "workload": scene_workload,
     "seams": scene_seams,
@@ -260,6 +278,7 @@ SCENE_BUILDERS = {
     "range_edges": scene_range_edges,
     "two_frames": scene_two_frames,
     "occlusion": scene_occlusion,
+    "pairing": scene_pairing,
 }
 
 
