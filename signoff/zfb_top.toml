@@ -7,3 +7,17 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram7_64x21"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zfb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zfb_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops to scan flops and stitches the chains after synthesis"

@@ -1,0 +1,38 @@
+include = "signoff/zfb_blend.limits.toml"
+design = "designs/zfb_blend.json"
+patience = 2
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zfb_blend_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zfb_blend_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x21"
+
+# Partition budgets from the split of the period between levels
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops to scan flops and stitches the chains after synthesis"
