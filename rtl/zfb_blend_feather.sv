@@ -1,0 +1,152 @@
+// Per-pixel weight and fusion pipeline
+
+module zfb_blend_feather (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        advance,
+  input  logic        issue,
+  input  logic [79:0] pairs,
+  input  logic        half,
+  input  logic [9:0]  row_left,
+  input  logic [9:0]  row_right,
+  input  logic        beat_first,
+  input  logic        beat_last,
+  input  logic        beat_frame_end,
+
+  output logic [39:0] fused_tdata,
+  output logic        fused_tvalid,
+  output logic        fused_tuser,
+  output logic        fused_tlast,
+  output logic        frame_done
+);
+
+  // Control bits: valid, first beat of a frame, last beat of a block, last beat of a frame
+  logic [3:0] control [4];
+
+  logic        pipeline_clk;
+
+  logic [79:0] beat_pairs;
+  logic        beat_half;
+  logic [9:0]  beat_row_left;
+  logic [9:0]  beat_row_right;
+
+  logic signed [10:0] slope;
+  logic [12:0]        start_weight;
+  logic [3:0][10:0]   difference;
+  logic [3:0][9:0]    wide;
+
+  logic [3:0][12:0]   pixel_weight;
+  logic [3:0][10:0]   weight_difference;
+  logic [3:0][9:0]    weight_wide;
+
+  logic [3:0][14:0]   part_low;
+  logic [3:0][14:0]   part_middle;
+  logic [3:0][15:0]   part_high;
+  logic [3:0][9:0]    product_wide;
+
+  logic [24:0]        total [4];
+  logic [3:0][9:0]    fused;
+
+  // Move every stage together while the output may send
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        control[s] <= 4'b0000;
+      end
+    end else if (advance) begin
+      control[0] <= {beat_frame_end, beat_last, beat_first, issue};
+      for (int s = 1; s < 4; s++) begin
+        control[s] <= control[s - 1];
+      end
+    end
+  end
+
+  zfb_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
+  // Take the beat
+  always_ff @(posedge pipeline_clk) begin
+    beat_pairs <= pairs;
+    beat_half <= half;
+    beat_row_left <= row_left;
+    beat_row_right <= row_right;
+  end
+
+  // Find the weight of the beat's first pixel and the step between pixels
+  always_ff @(posedge pipeline_clk) begin
+    slope <= $signed({1'b0, beat_row_right}) - $signed({1'b0, beat_row_left});
+    if (beat_half) begin
+      start_weight <= 13'(3 * beat_row_left) + 13'(5 * beat_row_right);
+    end else begin
+      start_weight <= 13'(7 * beat_row_left) + 13'(beat_row_right);
+    end
+    for (int p = 0; p < 4; p++) begin
+      difference[p] <= {1'b0, beat_pairs[20 * p +: 10]} - {1'b0, beat_pairs[20 * p + 10 +: 10]};
+      wide[p] <= beat_pairs[20 * p + 10 +: 10];
+    end
+  end
+
+  // Step the weight across the four pixels, modulo 2^13 because every result lies in 0 to 4096
+  always_ff @(posedge pipeline_clk) begin
+    pixel_weight[0] <= start_weight;
+    pixel_weight[1] <= start_weight + 13'(slope);
+    pixel_weight[2] <= start_weight + (13'(slope) << 1);
+    pixel_weight[3] <= start_weight + 13'(slope) + (13'(slope) << 1);
+    weight_difference <= difference;
+    weight_wide <= wide;
+  end
+
+  // Multiply the weight into the pixel difference in three parts of four bits
+  always_ff @(posedge pipeline_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      part_low[p] <= $signed({1'b0, pixel_weight[p][3:0]}) * $signed(weight_difference[p]);
+      part_middle[p] <= $signed({1'b0, pixel_weight[p][7:4]}) * $signed(weight_difference[p]);
+      // Bit 12 is set only for a weight of 4096, whose lower bits are all 0.
+      if (pixel_weight[p][12]) begin
+        part_high[p] <= 16'($signed(weight_difference[p])) <<< 4;
+      end else begin
+        part_high[p] <= $signed({1'b0, pixel_weight[p][11:8]}) * $signed(weight_difference[p]);
+      end
+      product_wide[p] <= weight_wide[p];
+    end
+  end
+
+  // Add the wide pixel and round
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      total[p] = {2'b00, product_wide[p], 12'h800}
+               + 25'($signed(part_low[p]))
+               + (25'($signed(part_middle[p])) << 4)
+               + (25'($signed(part_high[p])) << 8);
+      fused[p] = total[p][21:12];
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    fused_tdata <= fused;
+  end
+
+  // Send only while the output stage is ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fused_tvalid <= 1'b0;
+      fused_tuser <= 1'b0;
+      fused_tlast <= 1'b0;
+    end else begin
+      fused_tvalid <= advance && control[3][0];
+      if (advance) begin
+        fused_tuser <= control[3][0] && control[3][1];
+        fused_tlast <= control[3][0] && control[3][2];
+      end
+    end
+  end
+
+  assign frame_done = advance && control[3][0] && control[3][3];
+
+endmodule

@@ -1,0 +1,68 @@
+// Small first-in first-out buffer
+
+module zfb_blend_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  output logic             space,
+
+  input  logic             pop,
+  output logic             valid,
+  output logic [WIDTH-1:0] data
+);
+
+  // The pointers wrap on their own, so DEPTH must be a power of two.
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]        storage [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+
+  // Move the pointers and the count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // Write the entry
+  always_ff @(posedge clk) begin
+    if (push) begin
+      storage[write_pointer] <= push_data;
+    end
+  end
+
+  assign valid = (count != '0);
+  assign space = (int'(count) < DEPTH);
+  assign data = storage[read_pointer];
+
+  // Check for overflow and underflow
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && int'(count) == DEPTH));
+      assert (!(pop && count == '0));
+    end
+  end
+
+endmodule

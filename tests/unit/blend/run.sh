@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Blend partition unit runs
+
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+OUT=build/blend/unit
+CASES=$OUT/cases
+mkdir -p "$OUT"
+
+# Generate the per-tile case files
+echo "blend: generating cases into $CASES"
+if ! python3 model/make_cases.py --case all --out "$CASES" --tiles > "$OUT/cases.log" 2>&1; then
+  cat "$OUT/cases.log"
+  echo "blend: FAIL case generation"
+  exit 1
+fi
+
+# Build the bench
+echo "blend: building the bench with Verilator"
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module zfb_blend_tb --Mdir "$OUT/obj" -o zfb_blend_tb \
+    tests/unit/blend/zfb_blend_tb.sv \
+    rtl/zfb_blend.sv rtl/zfb_blend_lane.sv rtl/zfb_blend_median.sv rtl/zfb_blend_order.sv \
+    rtl/zfb_blend_feather.sv rtl/zfb_blend_fifo.sv \
+    rtl/zfb_skid_buffer.sv rtl/zfb_sram_64x21.sv rtl/zfb_clock_gate.sv \
+    tb/models/fakeram7_64x21.v tb/models/ICGx1_ASAP7_75t_R.v > "$OUT/build.log" 2>&1; then
+  grep -E "%Error" "$OUT/build.log" | head -20
+  echo "blend: FAIL build"
+  exit 1
+fi
+
+# Run every case plain, then with back-pressure, skew and a reset in mid-traffic
+RUNS=(
+  "seams"
+  "seams +stall=50 +seed=3"
+  "seams +stall=80 +ahead=3 +seed=7"
+  "seams +skew=1 +period=200"
+  "workload"
+  "workload +stall=30 +seed=11"
+  "two_frames"
+  "two_frames +stall=60 +seed=5"
+  "occlusion"
+  "flat_clip"
+  "range_edges +period=64 +warp_delay=8"
+  "two_frames +reset_at=6000 +stall=20 +seed=9"
+)
+
+passed=0
+failed=0
+for run in "${RUNS[@]}"; do
+  name=${run%% *}
+  options=""
+  if [ "$name" != "$run" ]; then
+    options=${run#* }
+  fi
+  log="$OUT/$(echo "$run" | tr ' +=' '__-').log"
+  start=$SECONDS
+  # shellcheck disable=SC2086
+  timeout 120 "$OUT/obj/zfb_blend_tb" +dir="$CASES/$name" $options > "$log" 2>&1
+  status=$?
+  summary=$(grep -E "^tb: (rflow|fused|framing)" "$log" | sed 's/^tb: //' | paste -sd ';' -)
+  verdict=$(grep -v "^- " "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -qE "Assertion failed|%Error|BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+    echo "blend: PASS $run ($((SECONDS - start)) s) $summary"
+  else
+    failed=$((failed + 1))
+    echo "blend: FAIL $run ($((SECONDS - start)) s) $summary"
+    grep -E "Assertion failed|%Error|^tb: " "$log" | head -12 | sed 's/^/  /'
+  fi
+done
+
+echo "blend: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
