@@ -262,6 +262,7 @@ module zfb_blend (
   zfb_blend_fifo #(.WIDTH(30), .DEPTH(2)) u_words (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .push      (word_push),
     .push_data (word_data),
     .space     (word_space),

@@ -23,7 +23,7 @@ module zfb_blend_feather (
 );
 
   // Control bits: valid, first beat of a frame, last beat of a block, last beat of a frame
-  logic [3:0] control [4];
+  logic [3:0] control [5];
 
   logic        pipeline_clk;
 
@@ -41,10 +41,11 @@ module zfb_blend_feather (
   logic [3:0][10:0]   weight_difference;
   logic [3:0][9:0]    weight_wide;
 
-  logic [3:0][14:0]   part_low;
-  logic [3:0][14:0]   part_middle;
-  logic [3:0][15:0]   part_high;
-  logic [3:0][9:0]    product_wide;
+  logic [3:0][3:0][13:0] part;
+  logic [3:0][9:0]       product_wide;
+
+  logic [3:0][17:0]   sum_low;
+  logic [3:0][24:0]   sum_high;
 
   logic [24:0]        total [4];
   logic [3:0][9:0]    fused;
@@ -52,12 +53,12 @@ module zfb_blend_feather (
   // Move every stage together while the output may send
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 5; s++) begin
         control[s] <= 4'b0000;
       end
     end else if (advance) begin
       control[0] <= {beat_frame_end, beat_last, beat_first, issue};
-      for (int s = 1; s < 4; s++) begin
+      for (int s = 1; s < 5; s++) begin
         control[s] <= control[s - 1];
       end
     end
@@ -102,28 +103,36 @@ module zfb_blend_feather (
     weight_wide <= wide;
   end
 
-  // Multiply the weight into the pixel difference in three parts of four bits
+  // Multiply the weight into the pixel difference in parts of three bits
   always_ff @(posedge pipeline_clk) begin
     for (int p = 0; p < 4; p++) begin
-      part_low[p] <= $signed({1'b0, pixel_weight[p][3:0]}) * $signed(weight_difference[p]);
-      part_middle[p] <= $signed({1'b0, pixel_weight[p][7:4]}) * $signed(weight_difference[p]);
+      for (int q = 0; q < 3; q++) begin
+        part[p][q] <= $signed({1'b0, pixel_weight[p][3 * q +: 3]}) * $signed(weight_difference[p]);
+      end
       // Bit 12 is set only for a weight of 4096, whose lower bits are all 0.
       if (pixel_weight[p][12]) begin
-        part_high[p] <= 16'($signed(weight_difference[p])) <<< 4;
+        part[p][3] <= 14'($signed(weight_difference[p])) <<< 3;
       end else begin
-        part_high[p] <= $signed({1'b0, pixel_weight[p][11:8]}) * $signed(weight_difference[p]);
+        part[p][3] <= $signed({1'b0, pixel_weight[p][11:9]}) * $signed(weight_difference[p]);
       end
       product_wide[p] <= weight_wide[p];
     end
   end
 
-  // Add the wide pixel and round
+  // Add the parts in two halves, the upper one with the wide pixel and the rounding
+  always_ff @(posedge pipeline_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      sum_low[p] <= 18'($signed(part[p][0])) + (18'($signed(part[p][1])) << 3);
+      sum_high[p] <= {2'b00, product_wide[p], 12'h800}
+                   + (25'($signed(part[p][2])) << 6)
+                   + (25'($signed(part[p][3])) << 9);
+    end
+  end
+
+  // Add the halves and round
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      total[p] = {2'b00, product_wide[p], 12'h800}
-               + 25'($signed(part_low[p]))
-               + (25'($signed(part_middle[p])) << 4)
-               + (25'($signed(part_high[p])) << 8);
+      total[p] = 25'($signed(sum_low[p])) + sum_high[p];
       fused[p] = total[p][21:12];
     end
   end
@@ -139,14 +148,14 @@ module zfb_blend_feather (
       fused_tuser <= 1'b0;
       fused_tlast <= 1'b0;
     end else begin
-      fused_tvalid <= advance && control[3][0];
+      fused_tvalid <= advance && control[4][0];
       if (advance) begin
-        fused_tuser <= control[3][0] && control[3][1];
-        fused_tlast <= control[3][0] && control[3][2];
+        fused_tuser <= control[4][0] && control[4][1];
+        fused_tlast <= control[4][0] && control[4][2];
       end
     end
   end
 
-  assign frame_done = advance && control[3][0] && control[3][3];
+  assign frame_done = advance && control[4][0] && control[4][3];
 
 endmodule

@@ -6,6 +6,7 @@ module zfb_blend_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -20,7 +21,7 @@ module zfb_blend_fifo #(
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]        storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
@@ -46,10 +47,19 @@ module zfb_blend_fifo #(
     end
   end
 
-  // Write the entry
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= push_data;
+  // Write the entry through its own clock gate
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    zfb_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_BITS'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[e] <= push_data;
     end
   end
 

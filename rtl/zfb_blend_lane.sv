@@ -45,6 +45,7 @@ module zfb_blend_lane #(
   logic        right_now;
   logic        parity_now;
 
+  logic        window_clk;
   logic [19:0] up_entry;
   logic [19:0] up_right_entry;
   logic [12:0] up_left_flow;
@@ -234,12 +235,20 @@ module zfb_blend_lane #(
   );
 
   // Slide the previous band's entries by one column
+  zfb_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (stage[3]),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    up_left_flow <= up_entry[12:0];
+    up_entry <= up_right_entry;
+    up_right_entry <= store_read[19:0];
+  end
+
   always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      up_left_flow <= up_entry[12:0];
-      up_entry <= up_right_entry;
-      up_right_entry <= store_read[19:0];
-    end
     if (stage[2]) begin
       left_flow <= {center_dy, center_dx};
     end
@@ -315,6 +324,7 @@ module zfb_blend_lane #(
   zfb_blend_fifo #(.WIDTH(36), .DEPTH(4)) u_records (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (stage[5]),
     .push_data ({up_weight, weight, occluded, conf, rflow_tdata}),
     .space     (),

@@ -423,6 +423,7 @@ module zfb_blend_tb;
   logic        fused_ready_repeat;
   logic [41:0] fused_queue [$];
   int          fused_next;
+  int          fused_arrived;
   int          fused_stall;
 
   logic        word_repeat_valid;
@@ -466,11 +467,14 @@ module zfb_blend_tb;
     if (!rst_n) begin
       fused_queue.delete();
       word_queue.delete();
+      fused_arrived = 0;
       fused_ready_register <= 1'b0;
       word_ready_register <= 1'b0;
     end else begin
       // Take the fused beats and check them in order
       if (fused_input_valid) begin
+        check_frame_count(fused_arrived);
+        fused_arrived = fused_arrived + 1;
         fused_queue.push_back(fused_input_data);
         if (fused_queue.size() > OUTPUT_DEPTH) begin
           protocol_errors = protocol_errors + 1;
@@ -496,6 +500,26 @@ module zfb_blend_tb;
       word_ready_register <= (word_queue.size() + SLACK <= OUTPUT_DEPTH);
     end
   end
+
+  // Count the frames whose last beat lies at or before a beat
+  function automatic int frames_done(input int beat);
+    int done;
+    done = 0;
+    for (int f = 0; f < frames; f++) begin
+      if (64 * frame_start[f + 1] - 1 <= beat) begin
+        done = done + 1;
+      end
+    end
+    return done;
+  endfunction
+
+  // Check the frame count as a beat arrives; the two beats behind it may have left too
+  task automatic check_frame_count(input int beat);
+    if (int'(stat_frames) < frames_done(beat) || int'(stat_frames) > frames_done(beat + 2)) begin
+      framing_errors = framing_errors + 1;
+      fail_note($sformatf("stat_frames %0d as fused beat %0d arrives", stat_frames, beat));
+    end
+  endtask
 
   task automatic check_fused(input logic [41:0] beat);
     logic expect_first;
@@ -532,13 +556,6 @@ module zfb_blend_tb;
       fail_note($sformatf("fused beat %0d: tuser %b tlast %b", fused_next, beat[41], beat[40]));
     end
 
-    // Check the frame count after the frame's last beat
-    if (fused_next == 64 * frame_start[frame + 1] - 1) begin
-      if (int'(stat_frames) != frame + 1) begin
-        framing_errors = framing_errors + 1;
-        fail_note($sformatf("stat_frames %0d after frame %0d", stat_frames, frame));
-      end
-    end
     fused_next = fused_next + 1;
   endtask
 
