@@ -163,6 +163,7 @@ module zfb_tile #(
   zfb_tile_row_cache #(.WORDS(23), .READERS(3)) u_tele_cache (
     .clk          (clk),
     .rst_n        (rst_n_q),
+    .scan_en      (scan_en),
     .beat_valid   (tele_beat_valid),
     .beat_data    (tele_beat[39:0]),
     .beat_first   (tele_beat[41]),
@@ -180,6 +181,7 @@ module zfb_tile #(
   zfb_tile_row_cache #(.WORDS(22), .READERS(2)) u_wide_cache (
     .clk          (clk),
     .rst_n        (rst_n_q),
+    .scan_en      (scan_en),
     .beat_valid   (wide_beat_valid),
     .beat_data    (wide_beat[39:0]),
     .beat_first   (wide_beat[41]),

@@ -27,24 +27,21 @@ module zfb_tile_line_window #(
   localparam int PIXELS = SAD_LANES / 5;
   localparam int LINE = PIXELS + 7;
   localparam int NEAR = 5;
+  localparam int GROUPS = (LINE + 3) / 4;
 
   logic [9:0] tele_pixel [12];
   logic [9:0] wide_pixel [12];
   logic [9:0] tele_aligned [LINE];
-  logic [LINE-1:0] tele_enable;
+  logic [GROUPS-1:0] tele_group;
   logic [9:0] wide_aligned [8];
-  logic [7:0] wide_enable;
+  logic [1:0] wide_group;
 
-  logic [9:0] near [LINE];
-  logic [9:0] preload [5][LINE];
+  logic [9:0] loaded [6][LINE];
   logic [9:0] rows [5][LINE];
   logic [9:0] wide_next [8];
   logic [9:0] wide_row [8];
 
-  logic       near_clock;
-  logic [4:0] preload_clock;
   logic       rows_clock;
-  logic       wide_next_clock;
 
   for (genvar pixel = 0; pixel < 12; pixel++) begin : g_pixel
     assign tele_pixel[pixel] = tele_data[10*pixel +: 10];
@@ -55,18 +52,9 @@ module zfb_tile_line_window #(
   for (genvar position = 0; position < LINE; position++) begin : g_tele_align
     always_comb begin
       case (tele_capture_offset)
-        2'd1: begin
-          tele_aligned[position] = tele_pixel[(position + 4) % 12];
-          tele_enable[position] = (tele_capture_word == 2'((position + 4) / 12));
-        end
-        2'd2: begin
-          tele_aligned[position] = tele_pixel[(position + 8) % 12];
-          tele_enable[position] = (tele_capture_word == 2'((position + 8) / 12));
-        end
-        default: begin
-          tele_aligned[position] = tele_pixel[position % 12];
-          tele_enable[position] = (tele_capture_word == 2'(position / 12));
-        end
+        2'd1: tele_aligned[position] = tele_pixel[(position + 4) % 12];
+        2'd2: tele_aligned[position] = tele_pixel[(position + 8) % 12];
+        default: tele_aligned[position] = tele_pixel[position % 12];
       endcase
     end
   end
@@ -74,72 +62,76 @@ module zfb_tile_line_window #(
   for (genvar position = 0; position < 8; position++) begin : g_wide_align
     always_comb begin
       case (wide_capture_offset)
-        2'd1: begin
-          wide_aligned[position] = wide_pixel[(position + 4) % 12];
-          wide_enable[position] = (wide_capture_word == 1'((position + 4) / 12));
-        end
-        2'd2: begin
-          wide_aligned[position] = wide_pixel[(position + 8) % 12];
-          wide_enable[position] = (wide_capture_word == 1'((position + 8) / 12));
-        end
-        default: begin
-          wide_aligned[position] = wide_pixel[position];
-          wide_enable[position] = !wide_capture_word;
-        end
+        2'd1: wide_aligned[position] = wide_pixel[(position + 4) % 12];
+        2'd2: wide_aligned[position] = wide_pixel[(position + 8) % 12];
+        default: wide_aligned[position] = wide_pixel[position];
       endcase
     end
   end
 
-  // Load the near line and the preload set
-  zfb_clock_gate u_near_gate (
-    .clk         (clk),
-    .enable      (tele_capture && (tele_capture_target == 3'(NEAR))),
-    .test_enable (scan_en),
-    .gated_clk   (near_clock)
-  );
-
-  always_ff @(posedge near_clock) begin
-    for (int position = 0; position < LINE; position++) begin
-      if (tele_enable[position]) begin
-        near[position] <= tele_aligned[position];
-      end
+  // Find the four-pixel groups that the word fills. Offsets and groups are
+  // multiples of four pixels, so a group never spans two words.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_tele_group
+    always_comb begin
+      case (tele_capture_offset)
+        2'd1: tele_group[group] = (tele_capture_word == 2'((4 * group + 4) / 12));
+        2'd2: tele_group[group] = (tele_capture_word == 2'((4 * group + 8) / 12));
+        default: tele_group[group] = (tele_capture_word == 2'((4 * group) / 12));
+      endcase
     end
   end
 
-  for (genvar line = 0; line < 5; line++) begin : g_preload
-    zfb_clock_gate u_preload_gate (
-      .clk         (clk),
-      .enable      (tele_capture && (tele_capture_target == 3'(line))),
-      .test_enable (scan_en),
-      .gated_clk   (preload_clock[line])
-    );
+  assign wide_group[0] = !wide_capture_word;
+  assign wide_group[1] = (wide_capture_word == (wide_capture_offset == 2'd2));
 
-    logic [9:0] storage [LINE];
+  // Load the preload set and the near line, a group at a time
+  for (genvar line = 0; line < 6; line++) begin : g_loaded
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int FIRST = 4 * group;
+      localparam int LAST = (4 * group + 3 < LINE) ? 4 * group + 3 : LINE - 1;
 
-    always_ff @(posedge preload_clock[line]) begin
-      for (int position = 0; position < LINE; position++) begin
-        if (tele_enable[position]) begin
+      logic       group_clock;
+      logic [9:0] storage [FIRST:LAST];
+
+      zfb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (tele_capture && (tele_capture_target == 3'(line)) && tele_group[group]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clock)
+      );
+
+      always_ff @(posedge group_clock) begin
+        for (int position = FIRST; position <= LAST; position++) begin
           storage[position] <= tele_aligned[position];
         end
       end
-    end
 
-    assign preload[line] = storage;
+      for (genvar position = FIRST; position <= LAST; position++) begin : g_position
+        assign loaded[line][position] = storage[position];
+      end
+    end
   end
 
   // Load the next wide row
-  zfb_clock_gate u_wide_next_gate (
-    .clk         (clk),
-    .enable      (wide_capture),
-    .test_enable (scan_en),
-    .gated_clk   (wide_next_clock)
-  );
+  for (genvar group = 0; group < 2; group++) begin : g_wide_next
+    logic       group_clock;
+    logic [9:0] storage [4];
 
-  always_ff @(posedge wide_next_clock) begin
-    for (int position = 0; position < 8; position++) begin
-      if (wide_enable[position]) begin
-        wide_next[position] <= wide_aligned[position];
+    zfb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wide_capture && wide_group[group]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      for (int position = 0; position < 4; position++) begin
+        storage[position] <= wide_aligned[4 * group + position];
       end
+    end
+
+    for (genvar position = 0; position < 4; position++) begin : g_position
+      assign wide_next[4 * group + position] = storage[position];
     end
   end
 
@@ -156,9 +148,9 @@ module zfb_tile_line_window #(
     always_ff @(posedge rows_clock) begin
       for (int position = 0; position < LINE; position++) begin
         if (window_pass) begin
-          rows[line][position] <= preload[line][position];
+          rows[line][position] <= loaded[line][position];
         end else if (window_row) begin
-          rows[line][position] <= (line == 4) ? near[position] : rows[(line + 1) % 5][(position + LINE - 7) % LINE];
+          rows[line][position] <= (line == 4) ? loaded[NEAR][position] : rows[(line + 1) % 5][(position + LINE - 7) % LINE];
         end else begin
           rows[line][position] <= rows[line][(position + 1) % LINE];
         end

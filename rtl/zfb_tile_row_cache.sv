@@ -6,6 +6,7 @@ module zfb_tile_row_cache #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    beat_valid,
   input  logic [39:0]             beat_data,
@@ -65,9 +66,28 @@ module zfb_tile_row_cache #(
   assign accept = beat_valid && beat_ready;
   assign close_word = beat_last || (fill_position == 2'd2);
 
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    for (genvar beat = 0; beat < 3; beat++) begin : g_beat
+      logic        beat_clock;
+      logic [39:0] beat_storage;
+
+      zfb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (accept && (tail == 2'(entry)) && (fill_position == 2'(beat))),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clock)
+      );
+
+      always_ff @(posedge beat_clock) begin
+        beat_storage <= beat_data;
+      end
+
+      assign storage[entry][beat] = beat_storage;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      storage[tail][fill_position] <= beat_data;
       end_of_row[tail] <= beat_last;
     end
   end

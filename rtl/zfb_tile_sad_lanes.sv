@@ -24,6 +24,7 @@ module zfb_tile_sad_lanes #(
 );
 
   logic [9:0] difference [SAD_LANES];
+  logic       negative [SAD_LANES];
   logic       difference_valid;
   logic       difference_first;
   logic       difference_last;
@@ -32,16 +33,16 @@ module zfb_tile_sad_lanes #(
   logic       difference_frame_first;
   logic       sum_clock;
 
-  // Take the absolute difference against the broadcast wide pixel
+  // Take the difference against the broadcast wide pixel. A negative difference is
+  // inverted here and its +1 is added as the carry into the sum.
   for (genvar lane = 0; lane < SAD_LANES; lane++) begin : g_difference
     logic [10:0] wide_minus_tele;
-    logic [9:0]  tele_minus_wide;
 
     assign wide_minus_tele = {1'b0, lane_wide} - {1'b0, lane_tele[10*lane +: 10]};
-    assign tele_minus_wide = lane_tele[10*lane +: 10] - lane_wide;
 
     always_ff @(posedge clk) begin
-      difference[lane] <= wide_minus_tele[10] ? tele_minus_wide : wide_minus_tele[9:0];
+      difference[lane] <= wide_minus_tele[9:0] ^ {10{wide_minus_tele[10]}};
+      negative[lane] <= wide_minus_tele[10];
     end
   end
 
@@ -71,11 +72,8 @@ module zfb_tile_sad_lanes #(
 
   for (genvar lane = 0; lane < SAD_LANES; lane++) begin : g_sum
     always_ff @(posedge sum_clock) begin
-      if (difference_first) begin
-        costs[16*lane +: 16] <= {6'b000000, difference[lane]};
-      end else begin
-        costs[16*lane +: 16] <= costs[16*lane +: 16] + {6'b000000, difference[lane]};
-      end
+      costs[16*lane +: 16] <= (difference_first ? 16'd0 : costs[16*lane +: 16])
+                            + {6'b000000, difference[lane]} + {15'd0, negative[lane]};
     end
   end
 

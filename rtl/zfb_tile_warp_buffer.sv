@@ -33,6 +33,9 @@ module zfb_tile_warp_buffer (
 );
 
   logic [239:0] tele_doubled;
+  logic [159:0] tele_shift8;
+  logic [119:0] tele_shift4;
+  logic [99:0]  tele_shift2;
   logic [89:0]  tele_rotated;
   logic [8:0]   tele_enable;
   logic [9:0]   tele_line [9];
@@ -42,34 +45,36 @@ module zfb_tile_warp_buffer (
   logic [12:0]  lower [8];
   logic [12:0]  upper [8];
   logic         lower_done;
+  logic         step_clock;
   logic [3:0]   lower_row;
 
-  logic [15:0]  upper_part [8];
-  logic [15:0]  lower_part [8];
-  logic         part_done;
-  logic [2:0]   part_row;
+  logic [9:0]   warped_sum [8];
 
   logic [9:0]   wide_pixel [12];
   logic [9:0]   wide_aligned [8];
-  logic [7:0]   wide_enable;
+  logic [1:0]   wide_group;
 
   logic [9:0]   warped [8][8];
   logic [9:0]   wide [8][8];
   logic [7:0]   tele_full;
   logic [7:0]   wide_full;
   logic [7:0]   warped_clock;
-  logic [7:0]   wide_clock;
   logic         row0_frame_first;
 
+  logic [79:0]  row_beat [8];
+  logic         beat_clock;
   logic [2:0]   drain_row;
   logic         drain_half;
   logic         send;
   logic         warped_ready;
   logic [2:0]   warped_row;
 
-  // Align the tele word to the block's first column
+  // Align the tele word to the block's first column, by 8, 4, 2 and 1 pixels
   assign tele_doubled = {tele_data, tele_data};
-  assign tele_rotated = tele_doubled[10*tele_offset +: 90];
+  assign tele_shift8 = tele_offset[3] ? tele_doubled[80 +: 160] : tele_doubled[0 +: 160];
+  assign tele_shift4 = tele_offset[2] ? tele_shift8[40 +: 120] : tele_shift8[0 +: 120];
+  assign tele_shift2 = tele_offset[1] ? tele_shift4[20 +: 100] : tele_shift4[0 +: 100];
+  assign tele_rotated = tele_offset[0] ? tele_shift2[10 +: 90] : tele_shift2[0 +: 90];
 
   for (genvar position = 0; position < 9; position++) begin : g_tele_line
     assign tele_enable[position] = tele_capture && (tele_capture_word == (({1'b0, tele_offset} + 5'(position)) >= 5'd12));
@@ -95,7 +100,8 @@ module zfb_tile_warp_buffer (
     end
   end
 
-  // Interpolate along the row, keeping the previous row
+  // Interpolate along the row, keeping the previous row. The weights 8 - f and f
+  // are split into the bits of f, so (8 - f) a + f b = a + sum over k of 2^k (f[k] ? b : a).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lower_done <= 1'b0;
@@ -104,13 +110,27 @@ module zfb_tile_warp_buffer (
     end
   end
 
+  zfb_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (line_done),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
   for (genvar pixel = 0; pixel < 8; pixel++) begin : g_horizontal
-    always_ff @(posedge clk) begin
-      if (line_done) begin
-        lower[pixel] <= {3'b000, tele_line[pixel]} * (13'd8 - {10'd0, fraction_x})
-                      + {3'b000, tele_line[pixel + 1]} * {10'd0, fraction_x};
-        upper[pixel] <= lower[pixel];
-      end
+    logic [9:0] left;
+    logic [9:0] pick0;
+    logic [9:0] pick1;
+    logic [9:0] pick2;
+
+    assign left = tele_line[pixel];
+    assign pick0 = fraction_x[0] ? tele_line[pixel + 1] : left;
+    assign pick1 = fraction_x[1] ? tele_line[pixel + 1] : left;
+    assign pick2 = fraction_x[2] ? tele_line[pixel + 1] : left;
+
+    always_ff @(posedge step_clock) begin
+      lower[pixel] <= {3'b000, left} + {3'b000, pick0} + {2'b00, pick1, 1'b0} + {1'b0, pick2, 2'b00};
+      upper[pixel] <= lower[pixel];
     end
   end
 
@@ -120,33 +140,25 @@ module zfb_tile_warp_buffer (
     end
   end
 
-  // Weight the two rows; without a fraction the lower row alone is taken
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      part_done <= 1'b0;
-    end else begin
-      part_done <= lower_done && ((fraction_y == 3'd0) || (lower_row != 4'd0));
-    end
-  end
-
+  // Interpolate between the rows and round; without a fraction the lower row alone counts
   for (genvar pixel = 0; pixel < 8; pixel++) begin : g_vertical
-    always_ff @(posedge clk) begin
-      if (lower_done) begin
-        upper_part[pixel] <= {3'b000, (fraction_y == 3'd0) ? lower[pixel] : upper[pixel]} * (16'd8 - {13'd0, fraction_y});
-        lower_part[pixel] <= {3'b000, lower[pixel]} * {13'd0, fraction_y};
-      end
-    end
+    logic [12:0] top;
+    logic [12:0] pick0;
+    logic [12:0] pick1;
+    logic [12:0] pick2;
+    logic [15:0] total;
+
+    assign top = (fraction_y == 3'd0) ? lower[pixel] : upper[pixel];
+    assign pick0 = fraction_y[0] ? lower[pixel] : top;
+    assign pick1 = fraction_y[1] ? lower[pixel] : top;
+    assign pick2 = fraction_y[2] ? lower[pixel] : top;
+    assign total = {3'b000, top} + {3'b000, pick0} + {2'b00, pick1, 1'b0} + {1'b0, pick2, 2'b00} + 16'd32;
+    assign warped_sum[pixel] = total[15:6];
   end
 
-  always_ff @(posedge clk) begin
-    if (lower_done) begin
-      part_row <= (fraction_y == 3'd0) ? lower_row[2:0] : 3'(lower_row - 4'd1);
-    end
-  end
-
-  // Round the weighted sum into the buffer row
-  assign warped_ready = part_done;
-  assign warped_row = part_row;
+  // Write the row that this step completes
+  assign warped_ready = lower_done && ((fraction_y == 3'd0) || (lower_row != 4'd0));
+  assign warped_row = (fraction_y == 3'd0) ? lower_row[2:0] : 3'(lower_row - 4'd1);
   assign warped_write = warped_ready;
 
   for (genvar row = 0; row < 8; row++) begin : g_warped_row
@@ -160,9 +172,7 @@ module zfb_tile_warp_buffer (
     logic [9:0] storage [8];
 
     always_ff @(posedge warped_clock[row]) begin
-      for (int pixel = 0; pixel < 8; pixel++) begin
-        storage[pixel] <= 10'(({1'b0, upper_part[pixel]} + {1'b0, lower_part[pixel]} + 17'd32) >> 6);
-      end
+      storage <= warped_sum;
     end
 
     assign warped[row] = storage;
@@ -176,41 +186,39 @@ module zfb_tile_warp_buffer (
   for (genvar position = 0; position < 8; position++) begin : g_wide_align
     always_comb begin
       case (wide_offset)
-        2'd1: begin
-          wide_aligned[position] = wide_pixel[(position + 4) % 12];
-          wide_enable[position] = (wide_capture_word == 1'((position + 4) / 12));
-        end
-        2'd2: begin
-          wide_aligned[position] = wide_pixel[(position + 8) % 12];
-          wide_enable[position] = (wide_capture_word == 1'((position + 8) / 12));
-        end
-        default: begin
-          wide_aligned[position] = wide_pixel[position];
-          wide_enable[position] = !wide_capture_word;
-        end
+        2'd1: wide_aligned[position] = wide_pixel[(position + 4) % 12];
+        2'd2: wide_aligned[position] = wide_pixel[(position + 8) % 12];
+        default: wide_aligned[position] = wide_pixel[position];
       endcase
     end
   end
 
+  // Write four pixels at a time; only the upper four can come from a second word
+  assign wide_group[0] = !wide_capture_word;
+  assign wide_group[1] = (wide_capture_word == (wide_offset == 2'd2));
+
   for (genvar row = 0; row < 8; row++) begin : g_wide_row
-    zfb_clock_gate u_wide_gate (
-      .clk         (clk),
-      .enable      (wide_capture && (wide_capture_row == 3'(row))),
-      .test_enable (scan_en),
-      .gated_clk   (wide_clock[row])
-    );
+    for (genvar group = 0; group < 2; group++) begin : g_group
+      logic       group_clock;
+      logic [9:0] storage [4];
 
-    logic [9:0] storage [8];
+      zfb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (wide_capture && (wide_capture_row == 3'(row)) && wide_group[group]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clock)
+      );
 
-    always_ff @(posedge wide_clock[row]) begin
-      for (int pixel = 0; pixel < 8; pixel++) begin
-        if (wide_enable[pixel]) begin
-          storage[pixel] <= wide_aligned[pixel];
+      always_ff @(posedge group_clock) begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+          storage[pixel] <= wide_aligned[4 * group + pixel];
         end
       end
-    end
 
-    assign wide[row] = storage;
+      for (genvar pixel = 0; pixel < 4; pixel++) begin : g_pixel
+        assign wide[row][4 * group + pixel] = storage[pixel];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -266,13 +274,22 @@ module zfb_tile_warp_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      for (int pair = 0; pair < 4; pair++) begin
-        warp_tdata[20*pair +: 10] <= warped[drain_row][4*drain_half + pair];
-        warp_tdata[20*pair + 10 +: 10] <= wide[drain_row][4*drain_half + pair];
-      end
+  for (genvar row = 0; row < 8; row++) begin : g_beat
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+      assign row_beat[row][20*pair +: 20] = drain_half ? {wide[row][pair + 4], warped[row][pair + 4]}
+                                                       : {wide[row][pair], warped[row][pair]};
     end
+  end
+
+  zfb_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    warp_tdata <= row_beat[drain_row];
   end
 
   // Check that no buffer row is written twice before it is sent
