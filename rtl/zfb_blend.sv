@@ -102,7 +102,8 @@ module zfb_blend (
   logic [3:0]       warp_tlast;
   logic [3:0]       warp_tready;
   logic [3:0]       warp_valid;
-  logic [3:0][81:0] warp_head;
+  logic [81:0]      warp_head [4];
+  logic [79:0]      served_pairs;
   logic [3:0]       warp_first;
   logic [3:0]       warp_last;
   logic [3:0]       warp_pop;
@@ -212,6 +213,7 @@ module zfb_blend (
 
   // Serve the stripes in turn and feather the weights
   assign advance = fused_ready_q;
+  assign served_pairs = warp_head[stripe][79:0];
 
   zfb_blend_order u_order (
     .clk            (clk),
@@ -244,7 +246,7 @@ module zfb_blend (
     .scan_en        (scan_en),
     .advance        (advance),
     .issue          (issue),
-    .pairs          (warp_head[stripe][79:0]),
+    .pairs          (served_pairs),
     .half           (half),
     .row_left       (row_left),
     .row_right      (row_right),

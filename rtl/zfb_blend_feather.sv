@@ -34,21 +34,7 @@ module zfb_blend_feather (
 
   logic signed [10:0] slope;
   logic [12:0]        start_weight;
-  logic [3:0][10:0]   difference;
-  logic [3:0][9:0]    wide;
-
-  logic [3:0][12:0]   pixel_weight;
-  logic [3:0][10:0]   weight_difference;
-  logic [3:0][9:0]    weight_wide;
-
-  logic [3:0][3:0][13:0] part;
-  logic [3:0][9:0]       product_wide;
-
-  logic [3:0][17:0]   sum_low;
-  logic [3:0][24:0]   sum_high;
-
-  logic [24:0]        total [4];
-  logic [3:0][9:0]    fused;
+  logic [39:0]        fused;
 
   // Move every stage together while the output may send
   always_ff @(posedge clk) begin
@@ -87,54 +73,57 @@ module zfb_blend_feather (
     end else begin
       start_weight <= 13'(7 * beat_row_left) + 13'(beat_row_right);
     end
-    for (int p = 0; p < 4; p++) begin
-      difference[p] <= {1'b0, beat_pairs[20 * p +: 10]} - {1'b0, beat_pairs[20 * p + 10 +: 10]};
-      wide[p] <= beat_pairs[20 * p + 10 +: 10];
+  end
+
+  // Blend each pixel as the wide pixel plus the weighted difference, which equals the weighted sum
+  for (genvar p = 0; p < 4; p++) begin : g_pixel
+    logic [10:0]        difference;
+    logic [9:0]         wide;
+    logic [12:0]        pixel_weight;
+    logic [10:0]        weight_difference;
+    logic [9:0]         weight_wide;
+    logic [13:0]        part [4];
+    logic [9:0]         product_wide;
+    logic [17:0]        sum_low;
+    logic [24:0]        sum_high;
+    logic [24:0]        total;
+
+    // Take the difference of the warped and the wide pixel
+    always_ff @(posedge pipeline_clk) begin
+      difference <= {1'b0, beat_pairs[20 * p +: 10]} - {1'b0, beat_pairs[20 * p + 10 +: 10]};
+      wide <= beat_pairs[20 * p + 10 +: 10];
     end
-  end
 
-  // Step the weight across the four pixels, modulo 2^13 because every result lies in 0 to 4096
-  always_ff @(posedge pipeline_clk) begin
-    pixel_weight[0] <= start_weight;
-    pixel_weight[1] <= start_weight + 13'(slope);
-    pixel_weight[2] <= start_weight + (13'(slope) << 1);
-    pixel_weight[3] <= start_weight + 13'(slope) + (13'(slope) << 1);
-    weight_difference <= difference;
-    weight_wide <= wide;
-  end
+    // Step the weight to the pixel, modulo 2^13 because the result lies in 0 to 4096
+    always_ff @(posedge pipeline_clk) begin
+      pixel_weight <= start_weight + 13'(p) * 13'(slope);
+      weight_difference <= difference;
+      weight_wide <= wide;
+    end
 
-  // Multiply the weight into the pixel difference in parts of three bits
-  always_ff @(posedge pipeline_clk) begin
-    for (int p = 0; p < 4; p++) begin
-      for (int q = 0; q < 3; q++) begin
-        part[p][q] <= $signed({1'b0, pixel_weight[p][3 * q +: 3]}) * $signed(weight_difference[p]);
-      end
+    // Multiply the weight into the difference in parts of three bits
+    always_ff @(posedge pipeline_clk) begin
+      part[0] <= $signed({1'b0, pixel_weight[2:0]}) * $signed(weight_difference);
+      part[1] <= $signed({1'b0, pixel_weight[5:3]}) * $signed(weight_difference);
+      part[2] <= $signed({1'b0, pixel_weight[8:6]}) * $signed(weight_difference);
       // Bit 12 is set only for a weight of 4096, whose lower bits are all 0.
-      if (pixel_weight[p][12]) begin
-        part[p][3] <= 14'($signed(weight_difference[p])) <<< 3;
+      if (pixel_weight[12]) begin
+        part[3] <= 14'($signed(weight_difference)) <<< 3;
       end else begin
-        part[p][3] <= $signed({1'b0, pixel_weight[p][11:9]}) * $signed(weight_difference[p]);
+        part[3] <= $signed({1'b0, pixel_weight[11:9]}) * $signed(weight_difference);
       end
-      product_wide[p] <= weight_wide[p];
+      product_wide <= weight_wide;
     end
-  end
 
-  // Add the parts in two halves, the upper one with the wide pixel and the rounding
-  always_ff @(posedge pipeline_clk) begin
-    for (int p = 0; p < 4; p++) begin
-      sum_low[p] <= 18'($signed(part[p][0])) + (18'($signed(part[p][1])) << 3);
-      sum_high[p] <= {2'b00, product_wide[p], 12'h800}
-                   + (25'($signed(part[p][2])) << 6)
-                   + (25'($signed(part[p][3])) << 9);
+    // Add the parts in two halves, the upper one with the wide pixel and the rounding
+    always_ff @(posedge pipeline_clk) begin
+      sum_low <= 18'($signed(part[0])) + (18'($signed(part[1])) << 3);
+      sum_high <= {2'b00, product_wide, 12'h800} + (25'($signed(part[2])) << 6) + (25'($signed(part[3])) << 9);
     end
-  end
 
-  // Add the halves and round
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      total[p] = 25'($signed(sum_low[p])) + sum_high[p];
-      fused[p] = total[p][21:12];
-    end
+    // Add the halves
+    assign total = 25'($signed(sum_low)) + sum_high;
+    assign fused[10 * p +: 10] = total[21:12];
   end
 
   always_ff @(posedge pipeline_clk) begin

@@ -91,6 +91,8 @@ module zfb_blend_lane #(
   logic               occluded;
   logic [6:0]         weight;
 
+  logic [2:0]         return_wait;
+
   // Register the flow at the edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,6 +310,7 @@ module zfb_blend_lane #(
     end
   endgenerate
 
+  // Clamp the weight to 0 to 64, which a scaled value of 2080 reaches
   always_ff @(posedge clk) begin
     if (stage[4]) begin
       if (occluded || scaled[16]) begin
@@ -320,7 +323,7 @@ module zfb_blend_lane #(
     end
   end
 
-  // Queue the block for the output stage
+  // Queue the block for the output stage: up weight, weight, occlusion, conf, rdy and rdx
   zfb_blend_fifo #(.WIDTH(36), .DEPTH(4)) u_records (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -334,8 +337,6 @@ module zfb_blend_lane #(
   );
 
   // Check the block spacing, the seam order and the return time
-  logic [2:0] return_wait;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_wait <= 3'd0;

@@ -35,7 +35,7 @@ RUNS=(
   "seams"
   "seams +stall=50 +seed=3"
   "seams +stall=80 +ahead=3 +seed=7"
-  "seams +skew=1 +period=200"
+  "seams +skew=-2 +period=200"
   "workload"
   "workload +stall=30 +seed=11"
   "two_frames"
@@ -70,6 +70,35 @@ for run in "${RUNS[@]}"; do
     grep -E "Assertion failed|%Error|^tb: " "$log" | head -12 | sed 's/^/  /'
   fi
 done
+
+# Run one case in four-state simulation, which also checks that no control output is unknown
+echo "blend: building the four-state bench with Icarus"
+if iverilog -g2012 -o "$OUT/zfb_blend_tb.vvp" -s zfb_blend_tb \
+    tests/unit/blend/zfb_blend_tb.sv \
+    rtl/zfb_blend.sv rtl/zfb_blend_lane.sv rtl/zfb_blend_median.sv rtl/zfb_blend_order.sv \
+    rtl/zfb_blend_feather.sv rtl/zfb_blend_fifo.sv \
+    rtl/zfb_skid_buffer.sv rtl/zfb_sram_64x21.sv rtl/zfb_clock_gate.sv \
+    tb/models/fakeram7_64x21.v tb/models/ICGx1_ASAP7_75t_R.v > "$OUT/icarus_build.log" 2>&1; then
+  run="occlusion +reset_at=3000 +stall=20"
+  log="$OUT/icarus_occlusion.log"
+  start=$SECONDS
+  # shellcheck disable=SC2086
+  timeout 300 vvp -n "$OUT/zfb_blend_tb.vvp" +dir="$CASES/occlusion" +reset_at=3000 +stall=20 > "$log" 2>&1
+  status=$?
+  summary=$(grep -E "^tb: (rflow|fused|framing)" "$log" | sed 's/^tb: //' | paste -sd ';' -)
+  if [ $status -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -qE "BENCH FAIL|ERROR" "$log"; then
+    passed=$((passed + 1))
+    echo "blend: PASS four-state $run ($((SECONDS - start)) s) $summary"
+  else
+    failed=$((failed + 1))
+    echo "blend: FAIL four-state $run ($((SECONDS - start)) s) $summary"
+    grep -E "^tb: |ERROR" "$log" | head -12 | sed 's/^/  /'
+  fi
+else
+  failed=$((failed + 1))
+  grep -iE "error" "$OUT/icarus_build.log" | head -20
+  echo "blend: FAIL four-state build"
+fi
 
 echo "blend: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

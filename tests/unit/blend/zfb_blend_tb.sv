@@ -316,7 +316,7 @@ module zfb_blend_tb;
       if (flow_next < tile_blocks && cycle >= flow_time
           && (flow_next < blocks_ahead || all_sent_up_to(flow_next - blocks_ahead))) begin
         for (int k = 0; k < 4; k++) begin
-          emit_wait[k] = k * skew;
+          emit_wait[k] = (skew >= 0) ? k * skew : (k - 3) * skew;
           emit_block[k] = flow_next;
         end
         last_progress = cycle;
@@ -425,6 +425,7 @@ module zfb_blend_tb;
   int          fused_next;
   int          fused_arrived;
   int          fused_stall;
+  logic        fused_drain;
 
   logic        word_repeat_valid;
   logic [32:0] word_repeat_data;
@@ -435,21 +436,22 @@ module zfb_blend_tb;
   logic [32:0] word_queue [$];
   int          word_next;
   int          word_stall;
+  logic        word_drain;
 
   assign fused_tready = fused_ready_repeat;
   assign fw_tready = word_ready_repeat;
 
-  function automatic logic drain_now(inout int stall);
+  // Drain the buffer unless a stall is running, and start stalls at random
+  task automatic drain_now(inout int stall, output logic drain);
+    drain = 1'b0;
     if (stall > 0) begin
       stall = stall - 1;
-      return 1'b0;
-    end
-    if (int'($urandom_range(99)) < stall_percent) begin
+    end else if (int'($urandom_range(99)) < stall_percent) begin
       stall = int'($urandom_range(40));
-      return 1'b0;
+    end else begin
+      drain = 1'b1;
     end
-    return 1'b1;
-  endfunction
+  endtask
 
   always @(posedge clk) begin
     fused_repeat_valid <= fused_tvalid;
@@ -481,7 +483,8 @@ module zfb_blend_tb;
           fail_note("fused beat arrived at a full output buffer");
         end
       end
-      if (fused_queue.size() > 0 && drain_now(fused_stall)) begin
+      drain_now(fused_stall, fused_drain);
+      if (fused_queue.size() > 0 && fused_drain) begin
         check_fused(fused_queue.pop_front());
       end
       fused_ready_register <= (fused_queue.size() + SLACK <= OUTPUT_DEPTH);
@@ -494,7 +497,8 @@ module zfb_blend_tb;
           fail_note("flow-and-weight word arrived at a full output buffer");
         end
       end
-      if (word_queue.size() > 0 && drain_now(word_stall)) begin
+      drain_now(word_stall, word_drain);
+      if (word_queue.size() > 0 && word_drain) begin
         check_word(word_queue.pop_front());
       end
       word_ready_register <= (word_queue.size() + SLACK <= OUTPUT_DEPTH);
@@ -587,16 +591,23 @@ module zfb_blend_tb;
     word_next = word_next + 1;
   endtask
 
-  // Check that nothing moves while the partition is in reset
+  // Check that nothing moves while the partition is in reset, and that no control output is unknown
   logic [2:0] reset_history = 3'b111;
+  logic       reset_seen = 1'b0;
 
   always @(posedge clk) begin
     reset_history <= {reset_history[1:0], rst_n};
     if (reset_history == 3'b000) begin
+      reset_seen <= 1'b1;
       if (warp_tready != '0 || rflow_tvalid != '0 || fused_tvalid || fw_tvalid) begin
         protocol_errors = protocol_errors + 1;
         fail_note("a ready or valid output is high during reset");
       end
+    end
+    if (reset_seen && $isunknown({warp_tready, rflow_tvalid, fused_tvalid, fused_tuser, fused_tlast, fw_tvalid,
+                                  fw_tuser, stat_frames, scan_out})) begin
+      protocol_errors = protocol_errors + 1;
+      fail_note("a control output is unknown");
     end
   end
 
@@ -678,7 +689,8 @@ module zfb_blend_tb;
       $display("tb: %0d fused beats in %0d cycles", fused_next, last_fused_cycle - first_fused_cycle + 1);
     end
     if (rflow_mismatches + fused_mismatches + word_mismatches + framing_errors + protocol_errors == 0
-        && rflow_next.sum() == 4 * tile_blocks && round_trip_max <= 10) begin
+        && rflow_next[0] + rflow_next[1] + rflow_next[2] + rflow_next[3] == 4 * tile_blocks
+        && round_trip_max <= 10) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
