@@ -50,6 +50,16 @@ proc census::kind {master} {
   return physical
 }
 
+# Add to a count one level down in a dictionary
+proc census::add {variable key name amount} {
+  upvar 1 $variable counts
+  set now 0
+  if {[dict exists $counts $key $name]} {
+    set now [dict get $counts $key $name]
+  }
+  dict set counts $key $name [expr {$now + $amount}]
+}
+
 proc census::vt {name} {
   variable vt_names
   if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> tag] && [dict exists $vt_names $tag]} {
@@ -83,7 +93,7 @@ proc census::count {block} {
       set master [$inst getMaster]
       dict incr result hold_count
       dict set result hold_area [expr {[dict get $result hold_area] + [$master getArea] * $scale}]
-      dict incr result hold_masters [$master getName]
+      census::add result hold_masters [$master getName] 1
     }
   }
   dict set result unplaced $unplaced
@@ -94,7 +104,7 @@ proc census::count {block} {
     switch [census::kind $master] {
       macro {
         dict set result macro_area [expr {[dict get $result macro_area] + $area}]
-        dict incr result macros [$master getName] $number
+        census::add result macros [$master getName] $number
         dict set result macro_each [$master getName] [expr {[$master getArea] * $scale}]
       }
       tap {
@@ -106,7 +116,7 @@ proc census::count {block} {
         set flavour [census::vt [$master getName]]
         dict incr result $flavour $number
         if {$flavour eq "other"} {
-          dict incr result others [$master getName] $number
+          census::add result others [$master getName] $number
         }
       }
     }
@@ -144,7 +154,7 @@ proc census::notch {block} {
     }
     set box [$blockage getBBox]
     if {[$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
-      set area [expr {double([$box dx]) * [$box dy]}]
+      set area [expr {double([$box getDX]) * [$box getDY]}]
       if {$found eq "" || $area > [lindex $found 0]} {
         set found [list $area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
@@ -199,6 +209,21 @@ proc census::top_level {levels} {
     error "more than one level instantiates another: $tops"
   }
   return [lindex $tops 0]
+}
+
+# Write the report of a check that cannot run, and stop
+proc census::cannot_run {name error} {
+  puts "$name: cannot run: $error"
+  if {[info exists ::env(REPORT)] && $::env(REPORT) ne ""} {
+    file mkdir [file dirname $::env(REPORT)]
+    set out [open $::env(REPORT) w]
+    puts $out "cannot run: $error"
+    puts $out "$name: FAIL"
+    close $out
+    puts "$name: report in $::env(REPORT)"
+  }
+  puts "$name: FAIL"
+  exit 2
 }
 
 # Write the report and close with the verdict

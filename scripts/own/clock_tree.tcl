@@ -26,14 +26,21 @@ proc clock_arrival {pin clock} {
   return $latest
 }
 
-# Return the edge that clocks a register pin, rise or fall
+# Return the edge that clocks a register pin, rise or fall, or nothing for a clock gate or divider
 proc active_edge {pin} {
   set vertex [lindex [$pin vertices] 0]
   set active rise
   set edges [$vertex out_edge_iterator]
   while {[$edges has_next]} {
     set edge [$edges next]
-    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+    if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q" combinational}} {
+      continue
+    }
+    if {[sta::is_clock [$edge to_pin]]} {
+      set active ""
+      break
+    }
+    if {[$edge role] ne "combinational"} {
       set active [string map {"^" rise "v" fall} [[lindex [$edge timing_arcs] 0] from_edge_name]]
     }
   }
@@ -60,19 +67,31 @@ if {[catch {
 
   # Measure the arrival at every register clock pin, partitions included
   set arrivals {}
+  set macro_arrivals {}
   set falling 0
+  set gates 0
   set top_paths {}
   foreach pin [all_registers -clock_pins] {
-    if {[active_edge $pin] ne "rise"} {
+    set edge [active_edge $pin]
+    if {$edge eq ""} {
+      incr gates
+      continue
+    }
+    if {$edge ne "rise"} {
       incr falling
       continue
     }
+    set macro [expr {[get_property [$pin instance] ref_name] in [flat::setting FLAT_MACROS "fakeram_256x128 fakeram7_64x21"]}]
     foreach clock [list $core_clock $divided_clock] {
       set time [clock_arrival $pin $clock]
       if {$time eq ""} {
         continue
       }
       set owner [flat::owner $pin]
+      if {$macro} {
+        dict lappend macro_arrivals $clock [flat::ps $time]
+        continue
+      }
       dict lappend arrivals $clock [list [flat::ps $time] [get_full_name $pin] $owner]
       if {$owner eq "top" && $clock eq $core_clock} {
         lappend top_paths [lreverse [lmap step $::clock_path { get_full_name $step }]]
@@ -84,6 +103,9 @@ if {[catch {
   }
   if {$falling} {
     lappend lines "$falling registers clocked on the falling edge are left out"
+  }
+  if {$gates} {
+    lappend lines "$gates clock gates and dividers, which drive clocks, are left out"
   }
 
   # Find the H-tree taps: each partition's clk pin and the root of the top's own tree
@@ -109,9 +131,11 @@ if {[catch {
     }
     dict set taps "$instance/[lindex $clock_pins 0]" [tcl::mathfunc::min {*}$inside]
   }
+  set found_tap 0
   if {[info exists ::env(TOP_TAP)] && $::env(TOP_TAP) ne ""} {
     set top_tap $::env(TOP_TAP)
   } else {
+    set found_tap 1
     # Take the last pin that the clock paths of all the top's own registers share
     if {![llength $top_paths]} {
       error "the top has no register of its own on $core_clock, so its tap cannot be found (TOP_TAP names it)"
@@ -180,9 +204,16 @@ if {[catch {
       lappend misses [format "%s skew through the hierarchy is %.2f ps at %s, over %s ps" $clock $skew $corner $skew_limit]
     }
   }
+  dict for {clock times} $macro_arrivals {
+    lappend lines [format "  %s at %d SRAM clock pins: %.2f to %.2f ps, not judged" $clock [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
   lappend lines "" "Arrivals are late arrivals with the top's derates, from the clk port with its driving cell."
+  lappend lines "A partition's tap is timed at the first cells inside its clk pin."
+  if {$found_tap} {
+    lappend lines "The top's tap was found as the last pin that its registers' clock paths share; TOP_TAP names the H-tree's own."
+  }
 } error]} {
-  puts "clock_tree: cannot run: $error"
-  exit 2
+  flat::cannot_run $error
 }
 flat::finish $lines $misses

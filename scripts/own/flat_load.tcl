@@ -200,6 +200,21 @@ proc flat::ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
 
+# Write the report of a check that cannot run, and stop
+proc flat::cannot_run {error} {
+  flat::say "cannot run: $error"
+  if {[info exists ::env(REPORT)] && $::env(REPORT) ne ""} {
+    file mkdir [file dirname $::env(REPORT)]
+    set out [open $::env(REPORT) w]
+    puts $out "cannot run: $error"
+    puts $out "$::flat::name: FAIL"
+    close $out
+    flat::say "report in $::env(REPORT)"
+  }
+  flat::say FAIL
+  exit 2
+}
+
 # Write the report and close with the verdict
 proc flat::finish {lines misses} {
   set report [flat::setting REPORT]

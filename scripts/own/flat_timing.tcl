@@ -116,7 +116,6 @@ if {[catch {
   }
   lappend lines "" "Setup is judged at [join $setup_corners {, }], hold at every corner, flat with the top's constraints and 5% OCV."
 } error]} {
-  puts "flat_timing: cannot run: $error"
-  exit 2
+  flat::cannot_run $error
 }
 flat::finish $lines $misses

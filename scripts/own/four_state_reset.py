@@ -64,6 +64,9 @@ def icarus_problems(text):
     found = {}
     for line in text.splitlines():
         match = re.match(r"^(\S+?):(\d+): (error|sorry): (.*)$", line)
+        # Skip the kit models' specify paths, which a zero-delay run never uses
+        if match and match[3] == "sorry" and "/cells/" in match[1]:
+            continue
         if match:
             key = (match[3], match[4].strip())
             place = f"{Path(match[1]).name}:{match[2]}"
@@ -86,7 +89,8 @@ def simulate(label, sources, out, cycles, timeout, lines):
         lines.append(f"{label}: Icarus {kind}: {message} ({', '.join(places[:3])}{more})")
     if status != 0 or not image.exists():
         for line in lines:
-            print(line)
+            if line.startswith(f"{label}: Icarus"):
+                print(line)
         raise CannotRun(f"{label}: Icarus cannot read the sources ({len(problems)} kinds of error); see {folder / 'compile.log'}")
 
     say(f"{label}: simulating {cycles} idle cycles after reset")
@@ -118,35 +122,38 @@ def main():
     lines = []
     misses = []
     bench = HERE / f"{NAME}_tb.sv"
+    failures = []
+
+    # Simulate the RTL with the local SRAM and clock-gate models
+    rtl = sorted(glob.glob(str(ROOT / "rtl/*.sv")))
+    models = sorted(glob.glob(str(ROOT / "tb/models/*.v")))
     try:
-        # Simulate the RTL with the local SRAM and clock-gate models
-        rtl = sorted(glob.glob(str(ROOT / "rtl/*.sv")))
-        models = sorted(glob.glob(str(ROOT / "tb/models/*.v")))
-        if not rtl or not any(path.endswith("/zfb_top.sv") for path in rtl):
+        if not any(path.endswith("/zfb_top.sv") for path in rtl):
             raise CannotRun("rtl/zfb_top.sv is missing")
         misses += simulate("rtl", [bench, *rtl, *models], args.out, args.cycles, args.timeout, lines)
+    except CannotRun as error:
+        failures.append(str(error))
 
-        # Simulate the netlists with the kit's cell models and the local SRAM models
-        if args.netlist:
+    # Simulate the netlists with the kit's cell models and the local SRAM models
+    if args.netlist:
+        try:
             for path in args.netlist:
                 if not Path(path).is_file():
                     raise CannotRun(f"no netlist at {path}")
             srams = [path for path in models if Path(path).name.startswith("fakeram")]
             cells = kit_models(args.out)
             misses += simulate("netlist", [bench, *args.netlist, *srams, *cells], args.out, args.cycles, args.timeout, lines)
-    except CannotRun as error:
-        lines.append(f"cannot run: {error}")
-        report.write_text("\n".join(lines + [f"{NAME}: FAIL"]) + "\n")
-        say(f"cannot run: {error}")
-        say(f"report in {report}")
-        say("FAIL")
-        return 2
+        except CannotRun as error:
+            failures.append(str(error))
 
-    verdict = "FAIL" if misses else "PASS"
+    for failure in failures:
+        lines.append(f"cannot run: {failure}")
+        say(f"cannot run: {failure}")
+    verdict = "FAIL" if misses or failures else "PASS"
     report.write_text("\n".join(lines + [f"miss: {miss}" for miss in misses] + [f"{NAME}: {verdict}"]) + "\n")
     say(f"report in {report}")
     say(verdict)
-    return 1 if misses else 0
+    return 2 if failures else 1 if misses else 0
 
 
 if __name__ == "__main__":

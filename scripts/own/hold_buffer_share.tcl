@@ -14,8 +14,7 @@ if {[catch {
     set copies [census::copies $levels $top]
   }
 } error]} {
-  puts "hold_buffer_share: cannot run: $error"
-  exit 2
+  census::cannot_run hold_buffer_share $error
 }
 
 # Judge each level

@@ -4,7 +4,7 @@ import re
 from dataclasses import dataclass, field
 
 TOKEN = re.compile(r"""
-    (?P<space>\s+|//[^\n]*|/\*.*?\*/)
+    (?P<space>\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\))
   | (?P<escaped>\\\S+)
   | (?P<number>\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+)
   | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
@@ -39,6 +39,27 @@ class Module:
         high, low = self.widths[port]
         step = -1 if high >= low else 1
         return [f"{port}[{index}]" for index in range(high, low + step, step)]
+
+
+def constant_bits(value, where):
+    """A sized or unsized constant as bits, most significant first."""
+    match = re.fullmatch(r"(\d*)'[sS]?([bBhHoOdD])([0-9a-fA-FxXzZ_?]+)", value)
+    if not match:
+        raise NetlistError(f"{where}: cannot read the constant {value}")
+    size, base, digits = match[1], match[2].lower(), match[3].replace("_", "").lower()
+    if base == "d":
+        if not digits.isdigit():
+            raise NetlistError(f"{where}: cannot read the constant {value}")
+        bits = bin(int(digits))[2:]
+    else:
+        width = {"b": 1, "o": 3, "h": 4}[base]
+        bits = ""
+        for digit in digits:
+            bits += digit * width if digit in "xz?" else bin(int(digit, 16 if base == "h" else 8 if base == "o" else 2))[2:].rjust(width, "0")
+    bits = bits.replace("?", "z")
+    width = int(size) if size else max(len(bits), 32)
+    pad = bits[0] if bits and bits[0] in "xz" else "0"
+    return list(bits.rjust(width, pad)[-width:])
 
 
 def tokens(text, where):
@@ -87,6 +108,11 @@ class Reader:
         """A connection as a list of bit names, most significant first; constants as '0', '1' or 'x'."""
         if self.peek() == "{":
             self.take("{")
+            if re.fullmatch(r"\d+", self.peek() or "") and self.items[self.index + 1][1] == "{":
+                count = int(self.take())
+                inner = self.expression(module)
+                self.take("}")
+                return inner * count
             bits = []
             while True:
                 bits += self.expression(module)
@@ -94,14 +120,7 @@ class Reader:
                     return bits
         value = self.take()
         if re.match(r"\d*'", value):
-            size, digits = re.match(r"(\d*)'[sS]?[bB]([01xXzZ_]+)", value).groups() if re.match(r"\d*'[sS]?[bB]", value) \
-                else (None, None)
-            if digits is None:
-                raise NetlistError(f"{self.where}: only binary constants are read, found {value}")
-            digits = digits.replace("_", "").lower()
-            width = int(size) if size else len(digits)
-            digits = digits.rjust(width, "0")[-width:]
-            return list(digits)
+            return constant_bits(value, self.where)
         if value[0].isdigit():
             raise NetlistError(f"{self.where}: a bare number {value} in a connection")
         if self.peek() == "[":

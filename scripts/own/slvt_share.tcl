@@ -14,8 +14,7 @@ if {[catch {
     set copies [census::copies $levels $top]
   }
 } error]} {
-  puts "slvt_share: cannot run: $error"
-  exit 2
+  census::cannot_run slvt_share $error
 }
 
 # Judge each level

@@ -22,8 +22,7 @@ if {[catch {
     set copies [census::copies $levels $top]
   }
 } error]} {
-  puts "utilization: cannot run: $error"
-  exit 2
+  census::cannot_run utilization $error
 }
 
 # Judge each level's core
@@ -69,8 +68,7 @@ if {$top ne ""} {
     lappend lines [format "%s outline: bounding box %.2f um2 less the notch (%.3f %.3f) to (%.3f %.3f), %.2f um2" \
       $top $die $x0 $y0 $x1 $y1 $l_area]
   } else {
-    puts "utilization: cannot run: $top has no notch, neither a polygon outline nor a hard blockage at its northeast corner (NOTCH gives one)"
-    exit 2
+    census::cannot_run utilization "$top has no notch, neither a polygon outline nor a hard blockage at its northeast corner (NOTCH gives one)"
   }
 
   # Add the top's own cells and SRAMs, and every partition's once for every copy
