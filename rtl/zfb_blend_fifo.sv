@@ -49,7 +49,8 @@ module zfb_blend_fifo #(
 
   // Write the entry through its own clock gate
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
 
     zfb_clock_gate u_entry_gate (
       .clk         (clk),
@@ -59,8 +60,10 @@ module zfb_blend_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[e] <= push_data;
+      entry <= push_data;
     end
+
+    assign storage[e] = entry;
   end
 
   assign valid = (count != '0);

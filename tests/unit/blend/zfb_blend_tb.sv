@@ -151,6 +151,7 @@ module zfb_blend_tb;
   int framing_errors;
   int protocol_errors;
   int round_trip_max;
+  int warp_time_max;
   longint last_progress;
   longint first_fused_cycle;
   longint last_fused_cycle;
@@ -382,6 +383,9 @@ module zfb_blend_tb;
                                && (send_block[k] == frame_start[frame_of_block(send_block[k])]);
           tile_warp_last[k] <= (send_beat[k] == 15);
           if (send_beat[k] == 15) begin
+            if (int'(cycle - warp_ready_cycle[k][send_block[k]]) > warp_time_max) begin
+              warp_time_max = int'(cycle - warp_ready_cycle[k][send_block[k]]);
+            end
             send_beat[k] = 0;
             send_block[k] = send_block[k] + 1;
           end else begin
@@ -685,6 +689,7 @@ module zfb_blend_tb;
     $display("tb: fused %0d checked, %0d mismatches; words %0d checked, %0d mismatches", fused_checked,
              fused_mismatches, word_checked, word_mismatches);
     $display("tb: framing errors %0d, protocol errors %0d", framing_errors, protocol_errors);
+    $display("tb: a tile's warp block took at most %0d cycles to leave", warp_time_max + 1);
     if (fused_next > 0) begin
       $display("tb: %0d fused beats in %0d cycles", fused_next, last_fused_cycle - first_fused_cycle + 1);
     end
