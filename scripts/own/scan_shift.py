@@ -311,6 +311,8 @@ def main():
         if width == 0 or len(top.port_bits("scan_out")) != width:
             raise CannotRun(f"{args.level} needs scan_in and scan_out of one width")
         missing = sorted({instance.cell for instance in top.instances if re.match(r"^zfb_", instance.cell) and instance.cell not in modules})
+        if missing:
+            raise CannotRun(f"{args.level} holds {', '.join(missing)}, whose netlists are not given")
         chains = list(range(width))
 
         # Trace every chain through the netlist
@@ -318,8 +320,6 @@ def main():
         for index in chains:
             trace = design.trace(index)
             traces[index] = trace
-            if trace["broken"] and missing and any(name in trace["broken"] for name in ("nothing reaches",)):
-                trace["broken"] += f" (no netlist for {', '.join(missing)})"
             if trace["broken"]:
                 misses.append(f"chain {index}: {trace['broken']} ({len(trace['flops'])} flops before)")
             elif trace["end"] != f"scan_out[{index}]" and width > 1:
