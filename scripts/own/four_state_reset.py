@@ -114,6 +114,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/four_state_reset")
     parser.add_argument("--netlist", nargs="*", default=[], help="the top's netlist, then each partition's")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="the folder of the RTL")
     parser.add_argument("--cycles", type=int, default=400)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -125,11 +126,11 @@ def main():
     failures = []
 
     # Simulate the RTL with the local SRAM and clock-gate models
-    rtl = sorted(glob.glob(str(ROOT / "rtl/*.sv")))
+    rtl = sorted(glob.glob(str(Path(args.rtl) / "*.sv")))
     models = sorted(glob.glob(str(ROOT / "tb/models/*.v")))
     try:
         if not any(path.endswith("/zfb_top.sv") for path in rtl):
-            raise CannotRun("rtl/zfb_top.sv is missing")
+            raise CannotRun(f"{args.rtl}/zfb_top.sv is missing")
         misses += simulate("rtl", [bench, *rtl, *models], args.out, args.cycles, args.timeout, lines)
     except CannotRun as error:
         failures.append(str(error))
