@@ -32,12 +32,13 @@ CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) openroad -exit -no_init -no_splash -th
 
 .PHONY: checks check-slvt check-hold-buffers check-utilization check-four-state check-scan check-flat-timing check-clock-tree
 
-# Run every check, each to its verdict, and fail if one failed
+# Run every check on the signed-off levels, each to its verdict, and fail if one failed
 checks:
 	@failed=""; \
-	for check in check-slvt check-hold-buffers check-utilization check-four-state check-scan check-flat-timing check-clock-tree; do \
+	for check in check-slvt check-hold-buffers check-utilization check-scan check-flat-timing check-clock-tree; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory check-four-state NETLIST=$(NETLIST_zfb_top) || failed="$$failed check-four-state"; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
 	echo "checks: all passed"
 
