@@ -48,6 +48,10 @@ module zfb_tile_warp_buffer (
   logic         step_clock;
   logic [3:0]   lower_row;
 
+  logic         pair_load;
+  logic         pair_clock;
+  logic         pair_done;
+  logic [2:0]   pair_row;
   logic [9:0]   warped_sum [8];
 
   logic [9:0]   wide_pixel [12];
@@ -140,25 +144,57 @@ module zfb_tile_warp_buffer (
     end
   end
 
-  // Interpolate between the rows and round; without a fraction the lower row alone counts
+  // Interpolate between the rows in two additions; without a fraction the lower
+  // row alone counts
+  assign pair_load = lower_done && ((fraction_y == 3'd0) || (lower_row != 4'd0));
+
+  zfb_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
   for (genvar pixel = 0; pixel < 8; pixel++) begin : g_vertical
     logic [12:0] top;
     logic [12:0] pick0;
     logic [12:0] pick1;
     logic [12:0] pick2;
+    logic [13:0] near_pair;
+    logic [14:0] far_pair;
     logic [15:0] total;
 
     assign top = (fraction_y == 3'd0) ? lower[pixel] : upper[pixel];
     assign pick0 = fraction_y[0] ? lower[pixel] : top;
     assign pick1 = fraction_y[1] ? lower[pixel] : top;
     assign pick2 = fraction_y[2] ? lower[pixel] : top;
-    assign total = {3'b000, top} + {3'b000, pick0} + {2'b00, pick1, 1'b0} + {1'b0, pick2, 2'b00} + 16'd32;
+
+    always_ff @(posedge pair_clock) begin
+      near_pair <= {1'b0, top} + {1'b0, pick0};
+      far_pair <= {2'b00, pick1} + {1'b0, pick2, 1'b0};
+    end
+
+    assign total = {2'b00, near_pair} + {far_pair, 1'b0} + 16'd32;
     assign warped_sum[pixel] = total[15:6];
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_done <= 1'b0;
+    end else begin
+      pair_done <= pair_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_load) begin
+      pair_row <= (fraction_y == 3'd0) ? lower_row[2:0] : 3'(lower_row - 4'd1);
+    end
+  end
+
   // Write the row that this step completes
-  assign warped_ready = lower_done && ((fraction_y == 3'd0) || (lower_row != 4'd0));
-  assign warped_row = (fraction_y == 3'd0) ? lower_row[2:0] : 3'(lower_row - 4'd1);
+  assign warped_ready = pair_done;
+  assign warped_row = pair_row;
   assign warped_write = warped_ready;
 
   for (genvar row = 0; row < 8; row++) begin : g_warped_row

@@ -8,14 +8,6 @@ out=build/tile
 cases=$out/cases
 mkdir -p "$out"
 
-# Use the estimator from rtl/ once it is committed, else the bench's own model
-if [ "${ESTIMATOR:-}" = model ] || { [ "${ESTIMATOR:-}" != rtl ] && ! git ls-files --error-unmatch rtl/zfb_tile_flow_estimator.sv >/dev/null 2>&1; }; then
-  estimator=tests/unit/tile/zfb_tile_flow_estimator.sv
-else
-  estimator=rtl/zfb_tile_flow_estimator.sv
-fi
-echo "estimator: $estimator"
-
 echo "writing the cases"
 for name in workload two_frames range_edges; do
   python3 model/make_cases.py --case $name --out $cases --tiles >/dev/null || { echo "FAIL make_cases $name"; exit 1; }
@@ -23,11 +15,8 @@ done
 
 sources="rtl/zfb_tile.sv rtl/zfb_tile_row_cache.sv rtl/zfb_tile_row_address.sv rtl/zfb_tile_sad_control.sv
   rtl/zfb_tile_line_window.sv rtl/zfb_tile_sad_lanes.sv rtl/zfb_tile_warp_control.sv rtl/zfb_tile_warp_buffer.sv
-  $estimator rtl/zfb_skid_buffer.sv rtl/zfb_sram_256x128.sv rtl/zfb_clock_gate.sv
-  tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tests/unit/tile/zfb_tile_tb.sv"
-if [ "$estimator" = rtl/zfb_tile_flow_estimator.sv ]; then
-  sources="$sources $(ls rtl/zfb_tile_flow_*.sv | grep -v zfb_tile_flow_estimator.sv)"
-fi
+  rtl/zfb_tile_flow_estimator.sv rtl/zfb_tile_flow_min_tree.sv rtl/zfb_skid_buffer.sv rtl/zfb_sram_256x128.sv
+  rtl/zfb_clock_gate.sv tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tests/unit/tile/zfb_tile_tb.sv"
 
 failures=0
 lanes_list=${*:-40 20 80}
