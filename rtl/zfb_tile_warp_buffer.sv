@@ -208,10 +208,14 @@ module zfb_tile_warp_buffer (
     logic [9:0] storage [8];
 
     always_ff @(posedge warped_clock[row]) begin
-      storage <= warped_sum;
+      for (int pixel = 0; pixel < 8; pixel++) begin
+        storage[pixel] <= warped_sum[pixel];
+      end
     end
 
-    assign warped[row] = storage;
+    for (genvar pixel = 0; pixel < 8; pixel++) begin : g_pixel
+      assign warped[row][pixel] = storage[pixel];
+    end
   end
 
   // Align the wide row and write it beside the warped row

@@ -90,6 +90,8 @@ module zfb_tile_tb #(
   int          blocks;
   int          errors = 0;
   longint      cycle = 0;
+  longint      run_cycle = 0;
+  int          reset_at;
 
   function automatic int count_words(string path);
     int handle;
@@ -115,8 +117,8 @@ module zfb_tile_tb #(
   logic tele_ready_seen;
   logic wide_ready_repeat;
   logic wide_ready_seen;
-  int   tele_sent = 0;
-  int   wide_sent = 0;
+  int   tele_sent;
+  int   wide_sent;
   logic [41:0] tele_source;
   logic        tele_source_valid;
   logic [41:0] wide_source;
@@ -137,7 +139,7 @@ module zfb_tile_tb #(
     if (sent >= lines * per_line) begin
       return 1'b0;
     end
-    if (paced && (cycle < longint'(line) * LINE_CYCLES)) begin
+    if (paced && (run_cycle < longint'(line) * LINE_CYCLES)) begin
       return 1'b0;
     end
     if (stall && (($urandom % 8) == 0)) begin
@@ -156,6 +158,8 @@ module zfb_tile_tb #(
       wide_source_valid <= 1'b0;
       tele_tvalid <= 1'b0;
       wide_tvalid <= 1'b0;
+      tele_sent <= 0;
+      wide_sent <= 0;
     end else begin
       tele_ready_repeat <= tele_tready;
       tele_ready_seen <= tele_ready_repeat;
@@ -186,7 +190,9 @@ module zfb_tile_tb #(
 
   // Load each frame's band count into the shadow set at its first beat
   always_ff @(posedge clk) begin
-    if (tele_source_valid && tele_source[41]) begin
+    if (!rst_n) begin
+      cfg_bands <= 9'(frame_bands[0]);
+    end else if (tele_source_valid && tele_source[41]) begin
       cfg_bands <= 9'(frame_bands[line_frame((tele_sent - 1) / TELE_BEATS)]);
     end else if (wide_source_valid && wide_source[41]) begin
       cfg_bands <= 9'(frame_bands[line_frame((wide_sent - 1) / WIDE_BEATS)]);
@@ -194,7 +200,7 @@ module zfb_tile_tb #(
   end
 
   // Check the raw flow and return the regularized flow a few cycles later
-  int          flow_count = 0;
+  int          flow_count;
   longint      flow_cycle [MAX_BLOCKS];
   logic [12:0] rflow_line [RFLOW_DELAY];
   logic        rflow_line_valid [RFLOW_DELAY];
@@ -214,6 +220,7 @@ module zfb_tile_tb #(
         rflow_line_valid[stage] <= 1'b0;
       end
       rflow_tvalid <= 1'b0;
+      flow_count <= 0;
     end else begin
       rflow_line_valid[0] <= 1'b0;
       if (flow_tvalid) begin
@@ -231,7 +238,7 @@ module zfb_tile_tb #(
             $display("flow_tuser mismatch block %0d: got %0d", flow_count, flow_tuser);
             errors++;
           end
-          flow_cycle[flow_count] = cycle;
+          flow_cycle[flow_count] = run_cycle;
           rflow_line_valid[0] <= 1'b1;
           rflow_line[0] <= rflow_words[flow_count][12:0];
         end
@@ -253,7 +260,7 @@ module zfb_tile_tb #(
   logic        receive_valid;
   logic [81:0] receive_beat;
   logic        receive_take;
-  int          warp_count = 0;
+  int          warp_count;
   int          stall_left = 0;
 
   always_ff @(posedge clk) begin
@@ -289,7 +296,9 @@ module zfb_tile_tb #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && receive_valid && receive_take) begin
+    if (!rst_n) begin
+      warp_count <= 0;
+    end else if (receive_valid && receive_take) begin
       if (warp_count >= 16 * blocks) begin
         $display("BENCH FAIL warp beat %0d beyond the %0d blocks", warp_count, blocks);
         errors++;
@@ -317,6 +326,7 @@ module zfb_tile_tb #(
   // Watch the cycle count
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
+    run_cycle <= rst_n ? run_cycle + 1 : 0;
   end
 
   // Run the case
@@ -340,6 +350,9 @@ module zfb_tile_tb #(
     end
     if (!$value$plusargs("paced=%d", paced)) begin
       paced = 1;
+    end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = 0;
     end
 
     $readmemh({case_dir, "/settings.hex"}, settings);
@@ -377,9 +390,19 @@ module zfb_tile_tb #(
     $display("case %s tile %0d: %0d frames, %0d lines, %0d blocks, %0d lanes, stall %0d, paced %0d",
              case_dir, tile, frames, lines, blocks, SAD_LANES, stall, paced);
 
-    cfg_bands = 9'(frame_bands[0]);
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
+
+    // Reset the core once in mid-traffic, then run the case again from its start
+    if (reset_at > 0) begin
+      while (run_cycle < longint'(reset_at)) begin
+        @(posedge clk);
+      end
+      $display("core reset at cycle %0d with %0d flow words and %0d warp beats out", run_cycle, flow_count, warp_count);
+      rst_n = 1'b0;
+      repeat (10) @(posedge clk);
+      rst_n = 1'b1;
+    end
 
     watchdog = 40 * lines * LINE_CYCLES + 100000;
     while (((flow_count < blocks) || (warp_count < 16 * blocks)) && (cycle < longint'(watchdog))) begin
