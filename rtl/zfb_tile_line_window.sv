@@ -26,7 +26,7 @@ module zfb_tile_line_window #(
 
   localparam int PIXELS = SAD_LANES / 5;
   localparam int LINE = PIXELS + 7;
-  localparam int NEAR = 5;
+  localparam int INCOMING = 5;
   localparam int GROUPS = (LINE + 3) / 4;
 
   logic [9:0] tele_pixel [12];
@@ -84,7 +84,7 @@ module zfb_tile_line_window #(
   assign wide_group[0] = !wide_capture_word;
   assign wide_group[1] = (wide_capture_word == (wide_capture_offset == 2'd2));
 
-  // Load the preload set and the near line, a group at a time
+  // Load the preload set and the incoming line, a group at a time
   for (genvar line = 0; line < 6; line++) begin : g_loaded
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
       localparam int FIRST = 4 * group;
@@ -150,7 +150,7 @@ module zfb_tile_line_window #(
         if (window_pass) begin
           rows[line][position] <= loaded[line][position];
         end else if (window_row) begin
-          rows[line][position] <= (line == 4) ? loaded[NEAR][position] : rows[(line + 1) % 5][(position + LINE - 7) % LINE];
+          rows[line][position] <= (line == 4) ? loaded[INCOMING][position] : rows[(line + 1) % 5][(position + LINE - 7) % LINE];
         end else begin
           rows[line][position] <= rows[line][(position + 1) % LINE];
         end

@@ -54,7 +54,7 @@ module zfb_tile_sad_control #(
   localparam int TELE_WORDS = 23;
   localparam int WIDE_WORDS = 22;
   localparam int SLOTS = 22;
-  localparam int N_TARGET = 5;
+  localparam int INCOMING = 5;
 
   // Give the row offset from a band's first stored row
   function automatic logic [3:0] row_offset(input logic band_first, input logic band_last, input logic [3:0] row);
@@ -88,7 +88,7 @@ module zfb_tile_sad_control #(
     end
   endfunction
 
-  // Front: the pass whose first rows are being preloaded
+  // Front pass, whose first rows are preloaded
   logic [PASS_BITS-1:0] front_pass;
   logic [4:0] front_column;
   logic [8:0] front_band;
@@ -117,7 +117,7 @@ module zfb_tile_sad_control #(
   logic [4:0] front_wide_row_slot;
   logic [7:0] front_wide_row_address;
 
-  // Current: the pass in the array
+  // Current pass in the array
   logic [PASS_BITS-1:0] current_pass;
   logic [8:0] current_band;
   logic       current_band_first;
@@ -135,12 +135,12 @@ module zfb_tile_sad_control #(
   logic       row_step;
   logic       pixel_step;
 
-  logic [3:0] near_row;
-  logic [1:0] near_word;
-  logic [4:0] near_slot;
-  logic [7:0] near_address;
-  logic       near_full;
-  logic       near_request;
+  logic [3:0] incoming_row;
+  logic [1:0] incoming_word;
+  logic [4:0] incoming_slot;
+  logic [7:0] incoming_address;
+  logic       incoming_full;
+  logic       incoming_request;
 
   logic [2:0] preload_row;
   logic [1:0] preload_word;
@@ -347,34 +347,34 @@ module zfb_tile_sad_control #(
     end
   end
 
-  // Load rows 5 to 11 into the near line, one each pixel row
+  // Load rows 5 to 11 into the incoming line, one each pixel row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      near_row <= 4'd12;
-      near_word <= '0;
-      near_slot <= '0;
-      near_address <= '0;
+      incoming_row <= 4'd12;
+      incoming_word <= '0;
+      incoming_slot <= '0;
+      incoming_address <= '0;
     end else if (pass_start) begin
-      near_row <= 4'd5;
-      near_word <= '0;
-      near_slot <= front_row5_slot;
-      near_address <= front_row5_address;
+      incoming_row <= 4'd5;
+      incoming_word <= '0;
+      incoming_slot <= front_row5_slot;
+      incoming_address <= front_row5_address;
     end else if (row_step) begin
-      near_row <= near_row + 4'd1;
-      near_word <= '0;
-      if (row_offset(current_band_first, current_band_last, near_row + 4'd1)
-          != row_offset(current_band_first, current_band_last, near_row)) begin
-        {near_slot, near_address} <= next_row(near_slot, near_address, current_pass_word, 8'(TELE_WORDS));
+      incoming_row <= incoming_row + 4'd1;
+      incoming_word <= '0;
+      if (row_offset(current_band_first, current_band_last, incoming_row + 4'd1)
+          != row_offset(current_band_first, current_band_last, incoming_row)) begin
+        {incoming_slot, incoming_address} <= next_row(incoming_slot, incoming_address, current_pass_word, 8'(TELE_WORDS));
       end
     end else if (tele_grant[0]) begin
-      near_word <= near_word + 2'd1;
+      incoming_word <= incoming_word + 2'd1;
     end
   end
 
-  assign near_request = pixel_active && (near_row <= 4'd11) && (near_word < tele_words(current_pass_offset));
-  assign tele_request[0] = near_request;
-  assign tele_bank[0] = near_slot[0];
-  assign tele_address[0] = near_address + {6'b000000, near_word};
+  assign incoming_request = pixel_active && (incoming_row <= 4'd11) && (incoming_word < tele_words(current_pass_offset));
+  assign tele_request[0] = incoming_request;
+  assign tele_bank[0] = incoming_slot[0];
+  assign tele_address[0] = incoming_address + {6'b000000, incoming_word};
 
   // Preload rows 0 to 4 of the front pass
   always_ff @(posedge clk) begin
@@ -426,10 +426,10 @@ module zfb_tile_sad_control #(
 
   always_ff @(posedge clk) begin
     if (tele_grant[0]) begin
-      tele_stage_target <= 3'(N_TARGET);
-      tele_stage_word <= near_word;
+      tele_stage_target <= 3'(INCOMING);
+      tele_stage_word <= incoming_word;
       tele_stage_offset <= current_pass_offset[3:2];
-      tele_stage_last <= (near_word == tele_words(current_pass_offset) - 2'd1);
+      tele_stage_last <= (incoming_word == tele_words(current_pass_offset) - 2'd1);
     end else begin
       tele_stage_target <= preload_row;
       tele_stage_word <= preload_word;
@@ -442,18 +442,18 @@ module zfb_tile_sad_control #(
     tele_capture_last <= tele_stage_last;
   end
 
-  // Mark the near line and the preload set full
+  // Mark the incoming line and the preload set full
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      near_full <= 1'b0;
+      incoming_full <= 1'b0;
       preload_full <= 1'b0;
     end else begin
-      if (tele_capture && tele_capture_last && (tele_capture_target == 3'(N_TARGET))) begin
-        near_full <= 1'b1;
+      if (tele_capture && tele_capture_last && (tele_capture_target == 3'(INCOMING))) begin
+        incoming_full <= 1'b1;
       end else if (row_step) begin
-        near_full <= 1'b0;
+        incoming_full <= 1'b0;
       end
-      if (tele_capture && tele_capture_last && (tele_capture_target != 3'(N_TARGET))) begin
+      if (tele_capture && tele_capture_last && (tele_capture_target != 3'(INCOMING))) begin
         preload_full <= 1'b1;
       end else if (pass_start) begin
         preload_full <= 1'b0;
@@ -552,8 +552,8 @@ module zfb_tile_sad_control #(
   // Check that every line is in place when the array needs it
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(row_step && !(near_full && wide_full)));
-      assert (!(tele_capture && tele_capture_last && (tele_capture_target == 3'(N_TARGET)) && near_full));
+      assert (!(row_step && !(incoming_full && wide_full)));
+      assert (!(tele_capture && tele_capture_last && (tele_capture_target == 3'(INCOMING)) && incoming_full));
       assert (!(wide_capture && wide_capture_last && wide_full));
       assert (!(pass_start && (front_age != 2'd2)));
       assert (int'(tele_rows_ready) <= SLOTS);
