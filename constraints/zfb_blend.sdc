@@ -1,0 +1,58 @@
+# Blend partition constraints common to every mode
+
+# Clock uncertainty
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Derates, drivers and loads
+source constraints/zfb_environment.sdc
+
+# Derate the flow row stores by 10% each way, because their Liberty has only a typical view
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x21]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x21]
+
+# Count every port delay from the mean clock arrival at the partition's registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# A launching register in another level may clock up to 50 ps before this partition's mean arrival, and its
+# clock-to-output at FF is at least 20 ps, so an input may change 30 ps before the mean. The input stage here repairs
+# that hold, and an output holds only until the mean arrival.
+set input_hold -30
+set output_hold 0
+
+# Raw flow from the four tiles
+set_input_delay {*}$outside -max $port_budget [get_ports {flow0_* flow1_* flow2_* flow3_*}]
+set_input_delay {*}$outside -min $input_hold [get_ports {flow0_* flow1_* flow2_* flow3_*}]
+
+# Regularized flow to the four tiles
+set_output_delay {*}$outside -max $port_budget [get_ports {rflow0_* rflow1_* rflow2_* rflow3_*}]
+set_output_delay {*}$outside -min $output_hold [get_ports {rflow0_* rflow1_* rflow2_* rflow3_*}]
+
+# Warped pixel pairs from the four tiles, and their readies
+set_input_delay {*}$outside -max $port_budget [get_ports -filter "direction == input" {warp0_* warp1_* warp2_* warp3_*}]
+set_input_delay {*}$outside -min $input_hold [get_ports -filter "direction == input" {warp0_* warp1_* warp2_* warp3_*}]
+set_output_delay {*}$outside -max $port_budget [get_ports {warp0_tready warp1_tready warp2_tready warp3_tready}]
+set_output_delay {*}$outside -min $output_hold [get_ports {warp0_tready warp1_tready warp2_tready warp3_tready}]
+
+# Fused luma and flow-and-weight words to the output stage, and their readies
+set_output_delay {*}$outside -max $port_budget [get_ports -filter "direction == output" {fused_* fw_*}]
+set_output_delay {*}$outside -min $output_hold [get_ports -filter "direction == output" {fused_* fw_*}]
+set_input_delay {*}$outside -max $port_budget [get_ports {fused_tready fw_tready}]
+set_input_delay {*}$outside -min $input_hold [get_ports {fused_tready fw_tready}]
+
+# Settings and status
+set_input_delay {*}$outside -max $port_budget [get_ports cfg_*]
+set_input_delay {*}$outside -min $input_hold [get_ports cfg_*]
+set_output_delay {*}$outside -max $port_budget [get_ports stat_*]
+set_output_delay {*}$outside -min $output_hold [get_ports stat_*]
+
+# Synchronized core reset, registered again inside
+set_input_delay {*}$outside -max $port_budget [get_ports rst_n]
+set_input_delay {*}$outside -min $input_hold [get_ports rst_n]
+
+# Scan
+set_input_delay {*}$outside -max $port_budget [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min $input_hold [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $port_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min $output_hold [get_ports scan_out*]

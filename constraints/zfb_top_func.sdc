@@ -1,0 +1,37 @@
+# Top level, functional mode
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+
+# Hold scan_en at 0, as the chip does outside test, so that every flop takes D and every clock gate follows its enable
+set_case_analysis 0 [get_ports scan_en]
+
+# Clocks, derates, loads and resets
+source constraints/zfb_top.sdc
+
+# Pixel streams in
+set_input_delay {*}$core -max 400 [get_ports -filter "direction == input" {s_wide_* s_tele_*}]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" {s_wide_* s_tele_*}]
+set_output_delay {*}$core -max 450 [get_ports {s_wide_tready s_tele_tready}]
+set_output_delay {*}$core -min 0 [get_ports {s_wide_tready s_tele_tready}]
+
+# Fused luma and flow-and-weight words out
+set_output_delay {*}$core -max 450 [get_ports -filter "direction == output" {m_fused_* m_flow_*}]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" {m_fused_* m_flow_*}]
+set_input_delay {*}$core -max 400 [get_ports {m_fused_tready m_flow_tready}]
+set_input_delay {*}$core -min 0 [get_ports {m_fused_tready m_flow_tready}]
+
+# Phase of axil_clk
+set_output_delay {*}$core -max 450 [get_ports axil_phase]
+set_output_delay {*}$core -min 0 [get_ports axil_phase]
+
+# AXI4-Lite
+set_input_delay {*}$axil -max 800 [get_ports -filter "direction == input" s_axil_*]
+set_input_delay {*}$axil -min 0 [get_ports -filter "direction == input" s_axil_*]
+set_output_delay {*}$axil -max 800 [get_ports -filter "direction == output" s_axil_*]
+set_output_delay {*}$axil -min 0 [get_ports -filter "direction == output" s_axil_*]
+
+# Leave the scan ports untimed here. scan_in reaches only scan inputs that scan_en deselects, scan_out carries
+# nothing that the chip reads outside test, and the shift mode times both.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,26 @@
+# Top level, scan shift
+
+# Core clock at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+
+# Hold scan_en at 1, so that every flop takes SI and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# Clocks, derates, loads and resets
+source constraints/zfb_top.sdc
+
+# Ports on clk, with the chains of the partitions and the top's clk chain, 3.0 ns each way
+set core_inputs [concat [get_ports -filter "direction == input" {s_wide_* s_tele_* m_fused_tready m_flow_tready}] \
+                     [get_ports -regexp {scan_in\[([0-9]|10)\]}]]
+set core_outputs [concat [get_ports {s_wide_tready s_tele_tready m_fused_t* m_flow_t* axil_phase}] \
+                      [get_ports -regexp {scan_out\[([0-9]|10)\]}]]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 [get_ports -filter "direction == output" $core_outputs]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" $core_outputs]
+
+# Ports on axil_clk, with the top's axil_clk chain, 3.0 ns each way
+set_input_delay {*}$axil -max 3000 [get_ports -filter "direction == input" {s_axil_* scan_in[11]}]
+set_input_delay {*}$axil -min 0 [get_ports -filter "direction == input" {s_axil_* scan_in[11]}]
+set_output_delay {*}$axil -max 3000 [get_ports -filter "direction == output" {s_axil_* scan_out[11]}]
+set_output_delay {*}$axil -min 0 [get_ports -filter "direction == output" {s_axil_* scan_out[11]}]

@@ -1,0 +1,20 @@
+# Partition power grid on M1 to M5
+
+# Supply connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid: rails on M1 and M2 along the rows, and M5 straps across the whole core, which are the
+# partition's supply pins for the top
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Macro grid: the macros' M4 supply straps join the M5 straps that cross them
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,0 +1,111 @@
+# Scan chain stitching in placement order
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+# Collect the scan flops with their placed centers
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $flops] < $chain_count} {
+  utl::error FLW 911 "scan: [llength $flops] scan flops for $chain_count chains"
+}
+
+# Split the flops into chains of equal length by their x, west to east
+set flops [lsort -integer -index 1 $flops]
+set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+set column_width [expr {6 * [$block getDbUnitsPerMicron]}]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+
+  # Order the chain in columns about 6 um wide, up one column and down the next, so that it starts and ends near
+  # the pin edge
+  set west [lindex $members 0 1]
+  set east [lindex $members end 1]
+  set columns [expr {max(2, 2 * round(($east - $west) / (2.0 * $column_width)))}]
+  set width [expr {max(1.0, double($east - $west + 1) / $columns)}]
+  set keyed {}
+  foreach flop $members {
+    lassign $flop inst x y
+    set column [expr {min($columns - 1, int(($x - $west) / $width))}]
+    set height [expr {$column % 2 == 0 ? $y : -$y}]
+    lappend keyed [list $column $height $inst]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+
+  # Start at the end nearer to scan_in
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set port_box [$scan_in getBBox]
+  if {abs([$port_box xMin] - $east) < abs([$port_box xMin] - $west)} {
+    set order [lreverse $order]
+  }
+
+  # Feed the first flop from scan_in
+  set scan_in_net [$scan_in getNet]
+  if {$scan_in_net eq "NULL"} {
+    set scan_in_net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $scan_in_net
+  }
+  [[lindex $order 0] findITerm SI] connect $scan_in_net
+
+  # Feed each flop from the QN of the one before, which inverts the data at every stage
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set previous [[lindex $order [expr {$index - 1}]] findITerm QN]
+    set link [$previous getNet]
+    if {$link eq "NULL"} {
+      set link [odb::dbNet_create $block "scan_link_${chain}_$index"]
+      $previous connect $link
+    }
+    [[lindex $order $index] findITerm SI] connect $link
+  }
+
+  # Remove the tie cell that held scan_out low, with any port buffer behind it
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  set net $port_net
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set driver_master [[$driver getMaster] getName]
+    set upstream "NULL"
+    if {[string match BUF* $driver_master]} {
+      set upstream [[$driver findITerm A] getNet]
+    } elseif {![string match TIELO* $driver_master]} {
+      utl::error FLW 912 "scan: scan_out\[$chain\] is driven by $driver_master [$driver getName], not by a tie cell"
+    }
+    odb::dbInst_destroy $driver
+    if {$net ne $port_net && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    set net $upstream
+  }
+
+  set last [lindex $order end]
+  set last_net [[$last findITerm QN] getNet]
+  if {$last_net eq "NULL"} {
+    set last_net [odb::dbNet_create $block "scan_link_${chain}_end"]
+    [$last findITerm QN] connect $last_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $last_net
+  [$buffer findITerm Y] connect $port_net
+  set box [$last getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+
+  puts "scan: chain $chain has [llength $order] flops in $columns columns, from scan_in\[$chain\] to scan_out\[$chain\]"
+}

@@ -1,0 +1,53 @@
+# Search tile flow settings
+
+ZFB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = zfb_tile
+export DESIGN_NICKNAME  = zfb_tile
+
+# Synthesis
+# The partition's own modules and the shared ones that it instantiates
+export VERILOG_FILES      = $(sort $(wildcard $(ZFB_ROOT)/rtl/zfb_tile*.sv)) \
+                            $(ZFB_ROOT)/rtl/zfb_skid_buffer.sv $(ZFB_ROOT)/rtl/zfb_sram_256x128.sv $(ZFB_ROOT)/rtl/zfb_clock_gate.sv
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(ZFB_ROOT)/constraints/zfb_tile_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+
+# Row-cache macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Timing corners for repair
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+# Size the core from the first synthesis: 6,976 um2 of cells, 648 um2 more once the 8,924 flops are SDFH, and
+# 5,618 um2 of macros, at 52% utilization, give 25,465 um2, a square of 159.57 um (591 rows)
+export DIE_AREA   = 0 0 161.73 161.73
+export CORE_AREA  = 1.08 1.08 160.65 160.65
+export FOOTPRINT_TCL       = $(ZFB_ROOT)/flow/zfb_tile/pins.tcl
+export POST_FLOORPLAN_TCL  = $(ZFB_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ZFB_ROOT)/flow/zfb_tile/macros.tcl
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(ZFB_ROOT)/flow/common/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY           = 0.60
+export POST_GLOBAL_PLACE_TCL   = $(ZFB_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL   = $(ZFB_ROOT)/flow/common/soften_halos.tcl
+export SCAN_CHAINS             = 2
