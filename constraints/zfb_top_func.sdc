@@ -31,7 +31,21 @@ set_input_delay {*}$axil -min 0 [get_ports -filter "direction == input" s_axil_*
 set_output_delay {*}$axil -max 800 [get_ports -filter "direction == output" s_axil_*]
 set_output_delay {*}$axil -min 0 [get_ports -filter "direction == output" s_axil_*]
 
-# Leave the scan ports untimed here. scan_in reaches only scan inputs that scan_en deselects, scan_out carries
-# nothing that the chip reads outside test, and the shift mode times both.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Time only the hold of the scan ports here. scan_in reaches only scan inputs that scan_en deselects, and scan_out
+# carries nothing that the chip reads outside test, so their setup is left to the shift mode.
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < 11} {incr chain} {
+  lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 400 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 450 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+set_input_delay {*}$axil -max 800 [get_ports scan_in[11]]
+set_input_delay {*}$axil -min 0 [get_ports scan_in[11]]
+set_output_delay {*}$axil -max 800 [get_ports scan_out[11]]
+set_output_delay {*}$axil -min 0 [get_ports scan_out[11]]
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -207,7 +207,7 @@ if {$level eq "zfb_tile" && [llength $macros] == 4} {
   }
 }
 
-# Blend macros: each row store above its own stripe's pins
+# Blend macros: each row store above its own stripe's pins, with its pins toward the middle
 if {$level eq "zfb_blend"} {
   foreach inst $macros {
     regexp {g_lane\W*([0-3])} [$inst getName] -> stripe
@@ -224,6 +224,8 @@ if {$level eq "zfb_blend"} {
     set distance [expr {$count ? abs($middle - $sum / double($count)) / $units : 1e9}]
     verdict [expr {$distance < 0.1 * [$core dx] / $units}] \
       [format "[$inst getName] stands %.1f um from the middle of stripe $stripe's pins" $distance]
+    set inward [expr {$middle < ([$core xMin] + [$core xMax]) / 2.0 ? "east" : "west"}]
+    verdict [expr {[pin_side $inst] eq $inward}] "[$inst getName] has its pins toward the middle ($inward)"
   }
 }
 

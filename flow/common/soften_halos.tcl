@@ -1,7 +1,8 @@
-# Macro halos after placement
+# Macro halos before legalization
 
-# Soften the placement blockages beside the macros, so that the buffers that repair adds later, hold buffers on the
-# macro inputs above all, may stand in them while the placer still keeps other cells out
+# Soften the placement blockages beside the macros before legalization. A hard blockage over the endcaps of the rows
+# beside a macro fails the legalizer's check, and the buffers that repair adds later, the hold buffers of the macro
+# inputs above all, must be free to stand there.
 set block [ord::get_db_block]
 set softened 0
 foreach blockage [$block getBlockages] {

@@ -49,5 +49,5 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 export PLACE_DENSITY           = 0.60
 export POST_GLOBAL_PLACE_TCL   = $(ZFB_ROOT)/flow/common/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL   = $(ZFB_ROOT)/flow/common/soften_halos.tcl
+export PRE_DETAIL_PLACE_TCL    = $(ZFB_ROOT)/flow/common/soften_halos.tcl
 export SCAN_CHAINS             = 2

@@ -42,7 +42,7 @@ foreach stripe {0 1 2 3} orientation {MY MY R0 R0} {
 }
 
 # Keep the 5 um on each macro's pin side free of logic, so that the hold buffers of its inputs find room next to
-# the pins. The blockages are hard while the cells are placed, and the flow softens them after detailed placement,
+# the pins. The blockages are hard for global placement and repair, and the flow softens them before legalization,
 # so that repair can still use them.
 set halo 5.0
 foreach stripe {0 1 2 3} {

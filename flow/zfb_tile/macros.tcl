@@ -48,7 +48,7 @@ foreach name {tele0 tele1 wide0 wide1} {
 }
 
 # Keep the 5 um on each macro's pin side free of logic, so that the hold buffers of its inputs find room next to
-# the pins. The blockages are hard while the cells are placed, and the flow softens them after detailed placement,
+# the pins. The blockages are hard for global placement and repair, and the flow softens them before legalization,
 # so that repair can still use them.
 set halo 5.0
 foreach name {tele0 tele1 wide0 wide1} {
