@@ -34,10 +34,20 @@ tile-report blend-report: %-report:
 	grep -q "^report: written" build/flow/zfb_$*/logs/asap7/zfb_$*/base/placed_report.log
 
 # Floorplan and scan check of the placed database
-.PHONY: tile-check blend-check
-tile-check blend-check: %-check:
+.PHONY: tile-check-floorplan blend-check-floorplan
+tile-check-floorplan blend-check-floorplan: %-check-floorplan:
 	LEVEL=zfb_$* ODB=$(call partition_results,zfb_$*)/3_place.odb CONFIG=flow/zfb_$*/config.mk \
 		openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+
+# Paths for sign-off's early runs: the placed database, and the synthesized netlist after a quiet synthesis
+.PHONY: tile-place-odb blend-place-odb tile-synth-netlist blend-synth-netlist
+tile-place-odb blend-place-odb: %-place-odb:
+	@echo $(CURDIR)/$(call partition_results,zfb_$*)/3_place.odb
+tile-synth-netlist blend-synth-netlist: %-synth-netlist:
+	@mkdir -p build/flow/zfb_$*
+	@$(call partition_flow,zfb_$*) synth > build/flow/zfb_$*/synth.log 2>&1 || \
+		{ tail -20 build/flow/zfb_$*/synth.log >&2; exit 1; }
+	@echo $(CURDIR)/$(call partition_results,zfb_$*)/1_2_yosys.v
 
 # Layout picture of the placed partition, drawn by KLayout from its DEF
 zfb_tile_macro = fakeram_256x128
@@ -49,6 +59,12 @@ tile-picture blend-picture: %-picture:
 		openroad -exit -no_splash flow/common/write_def.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/$(zfb_$*_macro).lef \
 		DEF=build/flow/zfb_$*/placed.def PICTURE=runs/pictures/zfb_$*_placed.png klayout -zz -r flow/common/picture.py
+
+# Any other ORFS target, such as tile-orfs-clean_floorplan or blend-orfs-gui_place
+tile-orfs-%:
+	$(call partition_flow,zfb_tile) $*
+blend-orfs-%:
+	$(call partition_flow,zfb_blend) $*
 
 # Start a partition again from synthesis
 .PHONY: tile-clean blend-clean

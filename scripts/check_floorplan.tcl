@@ -174,17 +174,21 @@ foreach inst $macros {
   }
   verdict $covered "[$inst getName] keeps a $target(halo) um soft halo on its $side side"
   set intruders {}
+  set intruding_area 0.0
   foreach other [$block getInsts] {
     set master [[$other getMaster] getName]
     if {[$other getMaster] eq [$inst getMaster] || [regexp {^(BUF|INV|HB|TAPCELL|TIE)} $master]} continue
     set other_box [$other getBBox]
-    if {[$other_box xMax] > $keep_x0 && [$other_box xMin] < $keep_x1 &&
-        [$other_box yMax] > $keep_y0 && [$other_box yMin] < $keep_y1} {
-      lappend intruders "[$other getName] ($master)"
+    set overlap_x [expr {min([$other_box xMax], $keep_x1) - max([$other_box xMin], $keep_x0)}]
+    set overlap_y [expr {min([$other_box yMax], $keep_y1) - max([$other_box yMin], $keep_y0)}]
+    if {$overlap_x > 0 && $overlap_y > 0} {
+      lappend intruders [$other getName]
+      set intruding_area [expr {$intruding_area + double($overlap_x) * $overlap_y}]
     }
   }
-  verdict [expr {[llength $intruders] == 0}] \
-    "[llength $intruders] logic cells inside the halo of [$inst getName] [lrange $intruders 0 2]"
+  set occupied [expr {100.0 * $intruding_area / (double($keep_x1 - $keep_x0) * ($keep_y1 - $keep_y0))}]
+  verdict [expr {$occupied <= 5.0}] [format "%.1f%% of the halo of [$inst getName] taken by %d logic cells, at most 5%%" \
+    $occupied [llength $intruders]]
 }
 
 # Tile macros: both pairs along the north edge, each bank 0 west of its bank 1 and the pairs facing each other

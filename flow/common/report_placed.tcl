@@ -69,12 +69,19 @@ foreach corner {slow fast} label {SS FF} {
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
 
-# Worst setup paths at SS, one for each endpoint
-say $out "\nworst setup paths at SS:"
-say $out [format "%9s  %-60s  %s" "slack/ps" startpoint endpoint]
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
-  say $out [format "%9.1f  %-60s  %s" [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+# Worst setup paths at SS, one for each endpoint, over all paths and between registers alone
+proc report_paths {out title paths} {
+  say $out "\n$title"
+  say $out [format "%9s  %-60s  %s" "slack/ps" startpoint endpoint]
+  foreach path $paths {
+    say $out [format "%9.1f  %-60s  %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
+report_paths $out "worst setup paths at SS:" \
+  [find_timing_paths -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+report_paths $out "worst setup paths at SS between registers and macros:" \
+  [find_timing_paths -path_delay max -corner slow -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
 close $out
 puts "report: written to $report_file"

@@ -6,10 +6,11 @@ export PLATFORM         = asap7
 export DESIGN_NAME      = zfb_blend
 export DESIGN_NICKNAME  = zfb_blend
 
-# Synthesis
-# The partition's own modules and the shared ones that it instantiates
-export VERILOG_FILES      = $(sort $(wildcard $(ZFB_ROOT)/rtl/zfb_blend*.sv)) \
-                            $(ZFB_ROOT)/rtl/zfb_skid_buffer.sv $(ZFB_ROOT)/rtl/zfb_sram_64x21.sv $(ZFB_ROOT)/rtl/zfb_clock_gate.sv
+# Synthesis of the partition's own modules and the shared ones that it instantiates, from rtl/ unless ZFB_RTL
+# names another copy
+ZFB_RTL ?= $(ZFB_ROOT)/rtl
+export VERILOG_FILES      = $(sort $(wildcard $(ZFB_RTL)/zfb_blend*.sv)) \
+                            $(ZFB_RTL)/zfb_skid_buffer.sv $(ZFB_RTL)/zfb_sram_64x21.sv $(ZFB_RTL)/zfb_clock_gate.sv
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(ZFB_ROOT)/constraints/zfb_blend_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -30,10 +31,10 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
-# Size the core from the first synthesis: 4,370 um2 of cells, 425 um2 more once the 5,858 flops are SDFH, and
-# 226 um2 of macros, at 55% utilization, give 9,130 um2, a square of 95.58 um (354 rows)
-export DIE_AREA   = 0 0 97.74 97.74
-export CORE_AREA  = 1.08 1.08 96.66 96.66
+# Size the core from synthesis: 4,190 um2 of cells, 441 um2 more once the 6,054 flops are SDFH, and 247 um2 of
+# macros, at 55% utilization, give 8,869 um2, a square of 94.23 um (349 rows)
+export DIE_AREA   = 0 0 96.39 96.39
+export CORE_AREA  = 1.08 1.08 95.31 95.31
 export FOOTPRINT_TCL       = $(ZFB_ROOT)/flow/zfb_blend/pins.tcl
 export POST_FLOORPLAN_TCL  = $(ZFB_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ZFB_ROOT)/flow/zfb_blend/macros.tcl

@@ -6,10 +6,11 @@ export PLATFORM         = asap7
 export DESIGN_NAME      = zfb_tile
 export DESIGN_NICKNAME  = zfb_tile
 
-# Synthesis
-# The partition's own modules and the shared ones that it instantiates
-export VERILOG_FILES      = $(sort $(wildcard $(ZFB_ROOT)/rtl/zfb_tile*.sv)) \
-                            $(ZFB_ROOT)/rtl/zfb_skid_buffer.sv $(ZFB_ROOT)/rtl/zfb_sram_256x128.sv $(ZFB_ROOT)/rtl/zfb_clock_gate.sv
+# Synthesis of the partition's own modules and the shared ones that it instantiates, from rtl/ unless ZFB_RTL
+# names another copy
+ZFB_RTL ?= $(ZFB_ROOT)/rtl
+export VERILOG_FILES      = $(sort $(wildcard $(ZFB_RTL)/zfb_tile*.sv)) \
+                            $(ZFB_RTL)/zfb_skid_buffer.sv $(ZFB_RTL)/zfb_sram_256x128.sv $(ZFB_RTL)/zfb_clock_gate.sv
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(ZFB_ROOT)/constraints/zfb_tile_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -30,10 +31,10 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
-# Size the core from the first synthesis: 6,976 um2 of cells, 648 um2 more once the 8,924 flops are SDFH, and
-# 5,618 um2 of macros, at 52% utilization, give 25,465 um2, a square of 159.57 um (591 rows)
-export DIE_AREA   = 0 0 161.73 161.73
-export CORE_AREA  = 1.08 1.08 160.65 160.65
+# Size the core from synthesis: 6,319 um2 of cells, 651 um2 more once the 8,935 flops are SDFH, and 5,618 um2
+# of macros, at 52% utilization, give 24,208 um2, a square of 155.52 um (576 rows)
+export DIE_AREA   = 0 0 157.68 157.68
+export CORE_AREA  = 1.08 1.08 156.60 156.60
 export FOOTPRINT_TCL       = $(ZFB_ROOT)/flow/zfb_tile/pins.tcl
 export POST_FLOORPLAN_TCL  = $(ZFB_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ZFB_ROOT)/flow/zfb_tile/macros.tcl
