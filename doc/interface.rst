@@ -30,10 +30,13 @@ Core reset alone
   configuration shadow sets and the output stage) is cleared, and the frame in
   progress is dropped. ``s_wide_tready``, ``s_tele_tready``,
   ``m_fused_tvalid`` and ``m_flow_tvalid`` are low from the cycle in which
-  ``rst_n`` falls until the core leaves reset, three rising edges of ``clk``
-  after ``rst_n`` rises. The AXI4-Lite registers, a pending commit, the divider
-  and ``axil_phase`` are not touched, and AXI4-Lite transfers go on as normal
-  during a core reset.
+  ``rst_n`` falls until the core leaves reset at the second rising edge of
+  ``clk`` after ``rst_n`` rises, so that the first beat can transfer at the
+  third. The count starts with the first rising edge that comes at least a
+  setup time after ``rst_n`` rises, and it can be one edge more when the
+  synchronizer resolves late. The AXI4-Lite registers, a pending commit, the
+  divider and ``axil_phase`` are not touched, and AXI4-Lite transfers go on as
+  normal during a core reset.
 
 AXI4-Lite reset alone
   While ``axil_aresetn`` is low, the divider is cleared, ``axil_clk`` stops low

@@ -1,7 +1,8 @@
 // Output stage for a stream from the blend partition
 
 module zfb_output_stage #(
-  parameter int WIDTH = 42
+  parameter int WIDTH = 42,
+  parameter int FLAGS = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,6 +20,8 @@ module zfb_output_stage #(
   logic [WIDTH-1:0] buffer_data;
   logic             buffer_ready;
   logic             valid;
+  logic [FLAGS-1:0] flags;
+  logic [WIDTH-FLAGS-1:0] data;
 
   // Receive with ready latency; seven entries cover the six beats in flight and keep the full rate
   zfb_skid_buffer #(
@@ -47,11 +50,22 @@ module zfb_output_stage #(
     end
   end
 
+  // Clear the flags in reset, so that tuser and tlast are never unknown at the port
   always_ff @(posedge clk) begin
-    if (buffer_ready && buffer_valid) begin
-      out_data <= buffer_data;
+    if (!rst_n) begin
+      flags <= '0;
+    end else if (buffer_ready && buffer_valid) begin
+      flags <= buffer_data[WIDTH-1 -: FLAGS];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (buffer_ready && buffer_valid) begin
+      data <= buffer_data[WIDTH-FLAGS-1:0];
+    end
+  end
+
+  assign out_data = {flags, data};
 
   // Gate valid with the reset, so that no beat transfers in the first cycle of an asynchronous reset
   assign out_valid = valid && rst_n;

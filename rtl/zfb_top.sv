@@ -551,7 +551,8 @@ module zfb_top (
 
   // Output stages
   zfb_output_stage #(
-    .WIDTH (42)
+    .WIDTH (42),
+    .FLAGS (2)
   ) u_fused_output (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -564,7 +565,8 @@ module zfb_top (
   );
 
   zfb_output_stage #(
-    .WIDTH (33)
+    .WIDTH (33),
+    .FLAGS (1)
   ) u_fw_output (
     .clk       (clk),
     .rst_n     (core_rst_n),
