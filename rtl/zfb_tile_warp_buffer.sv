@@ -42,17 +42,23 @@ module zfb_tile_warp_buffer (
   logic         line_done;
   logic [3:0]   line_row;
 
-  logic [12:0]  lower [8];
-  logic [12:0]  upper [8];
+  logic         horizontal_valid;
+  logic         horizontal_second;
+  logic [12:0]  horizontal_sum [4];
+  logic         history_clock;
+  logic [12:0]  lower [4];
+  logic [12:0]  middle [4];
+  logic [12:0]  upper [4];
   logic         lower_done;
-  logic         step_clock;
+  logic         lower_half;
   logic [3:0]   lower_row;
 
   logic         pair_load;
   logic         pair_clock;
   logic         pair_done;
+  logic         pair_half;
   logic [2:0]   pair_row;
-  logic [9:0]   warped_sum [8];
+  logic [9:0]   warped_sum [4];
 
   logic [9:0]   wide_pixel [12];
   logic [9:0]   wide_aligned [8];
@@ -62,7 +68,6 @@ module zfb_tile_warp_buffer (
   logic [9:0]   wide [8][8];
   logic [7:0]   tele_full;
   logic [7:0]   wide_full;
-  logic [7:0]   warped_clock;
   logic         row0_frame_first;
 
   logic [79:0]  row_beat [8];
@@ -80,12 +85,15 @@ module zfb_tile_warp_buffer (
   assign tele_shift2 = tele_offset[1] ? tele_shift4[20 +: 100] : tele_shift4[0 +: 100];
   assign tele_rotated = tele_offset[0] ? tele_shift2[10 +: 90] : tele_shift2[0 +: 90];
 
+  // Move the second half down once the first half is interpolated
   for (genvar position = 0; position < 9; position++) begin : g_tele_line
     assign tele_enable[position] = tele_capture && (tele_capture_word == (({1'b0, tele_offset} + 5'(position)) >= 5'd12));
 
     always_ff @(posedge clk) begin
       if (tele_enable[position]) begin
         tele_line[position] <= tele_rotated[10*position +: 10];
+      end else if (line_done && (position < 5)) begin
+        tele_line[position] <= tele_line[(position + 4) % 9];
       end
     end
   end
@@ -104,43 +112,56 @@ module zfb_tile_warp_buffer (
     end
   end
 
-  // Interpolate along the row, keeping the previous row. The weights 8 - f and f
-  // are split into the bits of f, so (8 - f) a + f b = a + sum over k of 2^k (f[k] ? b : a).
+  // Interpolate along the row four pixels a cycle, first half then second half.
+  // The weights 8 - f and f are split into the bits of f, so
+  // (8 - f) a + f b = a + sum over k of 2^k (f[k] ? b : a).
+  assign horizontal_valid = line_done || horizontal_second;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      horizontal_second <= 1'b0;
       lower_done <= 1'b0;
     end else begin
-      lower_done <= line_done;
+      horizontal_second <= line_done;
+      lower_done <= horizontal_valid;
     end
   end
 
-  zfb_clock_gate u_step_gate (
-    .clk         (clk),
-    .enable      (line_done),
-    .test_enable (scan_en),
-    .gated_clk   (step_clock)
-  );
+  always_ff @(posedge clk) begin
+    lower_half <= horizontal_second;
+    if (line_done) begin
+      lower_row <= line_row;
+    end
+  end
 
-  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_horizontal
+  for (genvar pixel = 0; pixel < 4; pixel++) begin : g_horizontal
     logic [9:0] left;
+    logic [9:0] right;
     logic [9:0] pick0;
     logic [9:0] pick1;
     logic [9:0] pick2;
 
     assign left = tele_line[pixel];
-    assign pick0 = fraction_x[0] ? tele_line[pixel + 1] : left;
-    assign pick1 = fraction_x[1] ? tele_line[pixel + 1] : left;
-    assign pick2 = fraction_x[2] ? tele_line[pixel + 1] : left;
-
-    always_ff @(posedge step_clock) begin
-      lower[pixel] <= {3'b000, left} + {3'b000, pick0} + {2'b00, pick1, 1'b0} + {1'b0, pick2, 2'b00};
-      upper[pixel] <= lower[pixel];
-    end
+    assign right = tele_line[pixel + 1];
+    assign pick0 = fraction_x[0] ? right : left;
+    assign pick1 = fraction_x[1] ? right : left;
+    assign pick2 = fraction_x[2] ? right : left;
+    assign horizontal_sum[pixel] = {3'b000, left} + {3'b000, pick0} + {2'b00, pick1, 1'b0} + {1'b0, pick2, 2'b00};
   end
 
-  always_ff @(posedge clk) begin
-    if (line_done) begin
-      lower_row <= line_row;
+  // Keep the last three half rows; the oldest is the same half of the previous row
+  zfb_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (horizontal_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      lower[pixel] <= horizontal_sum[pixel];
+      middle[pixel] <= lower[pixel];
+      upper[pixel] <= middle[pixel];
     end
   end
 
@@ -155,7 +176,9 @@ module zfb_tile_warp_buffer (
     .gated_clk   (pair_clock)
   );
 
-  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_vertical
+  for (genvar pixel = 0; pixel < 4; pixel++) begin : g_vertical
+    logic [12:0] below;
+    logic [12:0] above;
     logic [12:0] top;
     logic [12:0] pick0;
     logic [12:0] pick1;
@@ -164,10 +187,12 @@ module zfb_tile_warp_buffer (
     logic [14:0] far_pair;
     logic [15:0] total;
 
-    assign top = (fraction_y == 3'd0) ? lower[pixel] : upper[pixel];
-    assign pick0 = fraction_y[0] ? lower[pixel] : top;
-    assign pick1 = fraction_y[1] ? lower[pixel] : top;
-    assign pick2 = fraction_y[2] ? lower[pixel] : top;
+    assign below = lower[pixel];
+    assign above = upper[pixel];
+    assign top = (fraction_y == 3'd0) ? below : above;
+    assign pick0 = fraction_y[0] ? below : top;
+    assign pick1 = fraction_y[1] ? below : top;
+    assign pick2 = fraction_y[2] ? below : top;
 
     always_ff @(posedge pair_clock) begin
       near_pair <= {1'b0, top} + {1'b0, pick0};
@@ -188,33 +213,37 @@ module zfb_tile_warp_buffer (
 
   always_ff @(posedge clk) begin
     if (pair_load) begin
+      pair_half <= lower_half;
       pair_row <= (fraction_y == 3'd0) ? lower_row[2:0] : 3'(lower_row - 4'd1);
     end
   end
 
-  // Write the row that this step completes
+  // Write each half into the row that this step completes
   assign warped_ready = pair_done;
   assign warped_row = pair_row;
-  assign warped_write = warped_ready;
+  assign warped_write = pair_done && pair_half;
 
   for (genvar row = 0; row < 8; row++) begin : g_warped_row
-    zfb_clock_gate u_warped_gate (
-      .clk         (clk),
-      .enable      (warped_ready && (warped_row == 3'(row))),
-      .test_enable (scan_en),
-      .gated_clk   (warped_clock[row])
-    );
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic       half_clock;
+      logic [9:0] storage [4];
 
-    logic [9:0] storage [8];
+      zfb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (warped_ready && (warped_row == 3'(row)) && (pair_half == 1'(half))),
+        .test_enable (scan_en),
+        .gated_clk   (half_clock)
+      );
 
-    always_ff @(posedge warped_clock[row]) begin
-      for (int pixel = 0; pixel < 8; pixel++) begin
-        storage[pixel] <= warped_sum[pixel];
+      always_ff @(posedge half_clock) begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+          storage[pixel] <= warped_sum[pixel];
+        end
       end
-    end
 
-    for (genvar pixel = 0; pixel < 8; pixel++) begin : g_pixel
-      assign warped[row][pixel] = storage[pixel];
+      for (genvar pixel = 0; pixel < 4; pixel++) begin : g_pixel
+        assign warped[row][4 * half + pixel] = storage[pixel];
+      end
     end
   end
 
@@ -274,7 +303,7 @@ module zfb_tile_warp_buffer (
       wide_full <= '0;
     end else begin
       for (int row = 0; row < 8; row++) begin
-        if (warped_ready && (warped_row == 3'(row))) begin
+        if (warped_write && (warped_row == 3'(row))) begin
           tele_full[row] <= 1'b1;
         end else if (send && drain_half && (drain_row == 3'(row))) begin
           tele_full[row] <= 1'b0;
@@ -336,6 +365,7 @@ module zfb_tile_warp_buffer (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(warped_ready && tele_full[warped_row]));
+      assert (!(line_done && tele_capture));
       assert (!(wide_capture && wide_capture_last && wide_full[wide_capture_row]));
     end
   end

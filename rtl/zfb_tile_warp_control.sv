@@ -111,6 +111,7 @@ module zfb_tile_warp_control (
   logic [7:0]  tele_row_address;
   logic [2:0]  tele_output_row;
   logic        tele_row_free;
+  logic        tele_row_gap;
 
   logic        wide_started;
   logic [3:0]  wide_row;
@@ -261,7 +262,16 @@ module zfb_tile_warp_control (
     end
   end
 
-  assign tele_request = busy && tele_started && (tele_row < tele_rows) && tele_row_free;
+  // Leave a cycle after each row, which the buffer needs to interpolate it in two halves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tele_row_gap <= 1'b0;
+    end else begin
+      tele_row_gap <= tele_grant && (tele_word == 1'(tele_words - 2'd1));
+    end
+  end
+
+  assign tele_request = busy && tele_started && !tele_row_gap && (tele_row < tele_rows) && tele_row_free;
   assign tele_bank = tele_slot[0];
   assign tele_address = tele_row_address + {7'b0000000, tele_word};
 
