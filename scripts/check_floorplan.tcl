@@ -121,6 +121,11 @@ verdict [expr {[llength $off_edge] == 0}] \
   "[expr {$signal_pins - [llength $off_edge]}] of $signal_pins signal pins on the south edge [lrange $off_edge 0 4]"
 verdict [expr {[dict keys $supply_layers] eq $target(top_layer)}] "supply pins on [dict keys $supply_layers]"
 
+# Supplies: every shape and instance of each supply net joined to its grid
+foreach net {VDD VSS} {
+  verdict [expr {![catch {check_power_grid -net $net} message]}] "$net grid connected"
+}
+
 # Macros: count, orientation, and a soft halo along each pin side
 set macros {}
 foreach inst [$block getInsts] {

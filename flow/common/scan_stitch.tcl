@@ -16,13 +16,36 @@ if {[llength $flops] < $chain_count} {
   utl::error FLW 911 "scan: [llength $flops] scan flops for $chain_count chains"
 }
 
-# Split the flops into chains of equal length by their x, west to east
+# Split the flops into chains. With SCAN_CHAIN_CLOCKS naming one clock for each chain, as the top's clk and
+# axil_clk chains need, a chain takes the flops of its clock. Otherwise the chains are of equal length, west to
+# east by x.
 set flops [lsort -integer -index 1 $flops]
-set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
+  set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+  if {[llength $chain_clocks] != $chain_count} {
+    utl::error FLW 913 "scan: SCAN_CHAIN_CLOCKS names [llength $chain_clocks] clocks for $chain_count chains"
+  }
+  foreach flop $flops {
+    set clocks [get_property [sta::find_pin "[[lindex $flop 0] getName]/CLK"] clocks]
+    set chain [lsearch -exact $chain_clocks [get_full_name [lindex $clocks 0]]]
+    if {$chain < 0} {
+      utl::error FLW 914 "scan: [[lindex $flop 0] getName] is on no clock of SCAN_CHAIN_CLOCKS"
+    }
+    lappend chain_members($chain) $flop
+  }
+} else {
+  set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set chain_members($chain) [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  }
+}
 set column_width [expr {6 * [$block getDbUnitsPerMicron]}]
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set members $chain_members($chain)
+  if {![llength $members]} {
+    utl::error FLW 915 "scan: chain $chain has no flops"
+  }
 
   # Order the chain in columns about 6 um wide, up one column and down the next, so that it starts and ends near
   # the pin edge
