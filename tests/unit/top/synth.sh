@@ -84,5 +84,10 @@ if [ $status -ne 0 ] || [ -z "$generic" ] || [ -z "$mapped" ]; then
   exit 1
 fi
 flops=$(grep -E "DFF[A-Z0-9]*x[0-9]_ASAP7" $out/mapped.txt | awk '{sum += $1} END {print sum}')
-printf "zfb_top: %d generic cells, %d ASAP7 cells, %.1f um2, %d flip-flops\n" $generic $mapped $area $flops
-grep -E "^ +[0-9]+ +[A-Za-z]" $out/mapped.txt | sort -rn | head -12
+partitions=$(grep -E " (zfb_tile|zfb_blend)$" $out/mapped.txt | awk '{sum += $1} END {print sum}')
+if [ "$partitions" != "5" ]; then
+  echo "FAIL expected 5 partition instances in the top, found ${partitions:-none}"
+  exit 1
+fi
+printf "zfb_top: %d ASAP7 cells of its own (%d generic), %.1f um2, %d flip-flops, beside 5 partition instances\n" \
+  $((mapped - partitions)) $((generic - partitions)) $area $flops
