@@ -149,7 +149,7 @@ address    name         access  default    fields
                                            of a pixel
 0x010      CONF_OFFSET  RW      32         bits 7:0
 0x014      CONF_GAIN    RW      32         bits 7:0
-0x018      STATUS       RO      0          bits 15:0: frames completed; bit 16:
+0x018      STATUS       RO      10000      bits 15:0: frames completed; bit 16:
                                            frame pairing in progress
 0x01C      TILE_BAND01  RO      0          bits 8:0: band of tile 0's SAD array;
                                            bits 24:16: tile 1's
@@ -157,16 +157,18 @@ address    name         access  default    fields
 =========  ===========  ======  =========  =======================================
 
 Unused bits read 0. Writing 0 to COMMIT has no effect. The frame count in
-STATUS counts frames whose last fused beat has left, wraps at 65,536 and is
-cleared by a core reset.
+STATUS counts frames whose last fused beat has left the blend partition, wraps
+at 65,536 and is cleared by a core reset. STATUS bit 16 is 1 from a core reset
+until the first pair of frames is taken, so STATUS reads 0x0001_0000 after a
+core reset.
 
 Configuration and commits
 -------------------------
 
 Settings reach the core through a shadow set, so that a group of register
 writes takes effect together on a frame boundary. Write the settings, then
-write 1 to COMMIT. When a start of frame is taken by the splitter and a commit
-is pending, the splitter copies FRAME_BANDS, OCC_STEP, CONF_OFFSET and
+write 1 to COMMIT. When the splitter takes a start of frame on the wide
+stream and a commit is pending, it copies FRAME_BANDS, OCC_STEP, CONF_OFFSET and
 CONF_GAIN into the shadow set, and the commit is no longer pending. Without a
 pending commit the shadow set keeps its settings. The first frame taken after a
 core reset loads the registers whether a commit is pending or not, because
@@ -188,8 +190,11 @@ case                                                 outcome
 ===================================================  ============================================
 AXI4-Lite write and read of one register at one      read returns the old value
 edge
-COMMIT write at the edge that takes a start of       the commit applies to that frame
-frame
+COMMIT write taken at or before the edge that        the commit applies to that frame. A
+takes the wide start of frame                        COMMIT write taken at a later edge
+                                                     applies to the next frame, because the
+                                                     shadow set is copied at the edge after
+                                                     the one that takes the start of frame
 register write after the commit, before the start    that write applies to the frame too, because
 of frame                                             the copy is made at the start of frame
 tele or wide cache write and a read of one bank in   the read goes first; the write waits in its

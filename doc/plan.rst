@@ -44,6 +44,13 @@ Band ``b``'s tele rows ``8b - 2`` to ``8b + 5`` and its wide rows are released
 when the warp of the band's last block ends. Rows above row 0 and below the
 last row are read from the edge row, so no copies are stored.
 
+Each of the blend partition's four 64x21 flow row stores keeps the previous
+band of its stripe, one block column an entry: the raw ``dx`` and ``dy`` that
+the median reads, and the block weight that the feathering reads (20 of 21
+bits). The confidence is not kept, because nothing reads it back. Entries 0 to
+31 are used. The store is read two columns ahead and written one column
+behind, so three previous-band entries are held in registers.
+
 SAD schedule
 ------------
 
