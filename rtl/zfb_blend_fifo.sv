@@ -17,7 +17,6 @@ module zfb_blend_fifo #(
   output logic [WIDTH-1:0] data
 );
 
-  // The pointers wrap on their own, so DEPTH must be a power of two.
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
@@ -34,10 +33,10 @@ module zfb_blend_fifo #(
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       if (push && !pop) begin
         count <= count + 1'b1;

@@ -324,7 +324,10 @@ module zfb_blend_lane #(
   end
 
   // Queue the block for the output stage: up weight, weight, occlusion, conf, rdy and rdx
-  zfb_blend_fifo #(.WIDTH(36), .DEPTH(4)) u_records (
+  // Hold six records, because a stalled tile's flows run six blocks ahead of the blocks that open here.
+  // Four wait in its tag queue, one in its warp fetch and one in its warp buffer, which cannot pass
+  // the whole block on while the receive buffer here takes only half a block.
+  zfb_blend_fifo #(.WIDTH(36), .DEPTH(6)) u_records (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

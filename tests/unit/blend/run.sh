@@ -44,6 +44,11 @@ RUNS=(
   "flat_clip"
   "range_edges +period=64 +warp_delay=8"
   "two_frames +reset_at=6000 +stall=20 +seed=9"
+  # Let the tiles run six blocks ahead, as far as a real tile's flows can, and stall either output
+  "seams +stall=80 +ahead=6 +seed=13"
+  "seams +stall=80 +word_stall=0 +ahead=6 +seed=17"
+  "seams +stall=0 +word_stall=99 +ahead=6 +seed=19"
+  "two_frames +stall=50 +ahead=6 +skew=2 +seed=23"
 )
 
 passed=0
@@ -68,6 +73,29 @@ for run in "${RUNS[@]}"; do
     failed=$((failed + 1))
     echo "blend: FAIL $run ($((SECONDS - start)) s) $summary"
     grep -E "Assertion failed|%Error|^tb: " "$log" | head -12 | sed 's/^/  /'
+  fi
+done
+
+# Run tiles one block further ahead than a real tile can, which must overflow the record queue
+CONTROLS=(
+  "seams +stall=80 +ahead=7 +seed=13"
+  "seams +stall=0 +word_stall=99 +ahead=7 +seed=19"
+)
+
+for run in "${CONTROLS[@]}"; do
+  name=${run%% *}
+  options=${run#* }
+  log="$OUT/control_$(echo "$run" | tr ' +=' '__-').log"
+  start=$SECONDS
+  # shellcheck disable=SC2086
+  timeout 120 "$OUT/obj/zfb_blend_tb" +dir="$CASES/$name" $options > "$log" 2>&1
+  if grep -qE "Assertion failed in zfb_blend_tb.dut.g_lane\[[0-3]\].u_lane.u_records" "$log"; then
+    passed=$((passed + 1))
+    echo "blend: PASS control $run ($((SECONDS - start)) s) overflow caught"
+  else
+    failed=$((failed + 1))
+    echo "blend: FAIL control $run ($((SECONDS - start)) s) no record queue overflow"
+    grep -E "Assertion failed|%Error|^tb: |BENCH" "$log" | head -6 | sed 's/^/  /'
   fi
 done
 

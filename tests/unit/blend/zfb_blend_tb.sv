@@ -19,6 +19,7 @@ module zfb_blend_tb;
   int    warp_delay;
   int    blocks_ahead;
   int    stall_percent;
+  int    word_stall_percent;
   int    skew;
   int    reset_at;
   int    seed;
@@ -446,11 +447,11 @@ module zfb_blend_tb;
   assign fw_tready = word_ready_repeat;
 
   // Drain the buffer unless a stall is running, and start stalls at random
-  task automatic drain_now(inout int stall, output logic drain);
+  task automatic drain_now(input int percent, inout int stall, output logic drain);
     drain = 1'b0;
     if (stall > 0) begin
       stall = stall - 1;
-    end else if (int'($urandom_range(99)) < stall_percent) begin
+    end else if (int'($urandom_range(99)) < percent) begin
       stall = int'($urandom_range(40));
     end else begin
       drain = 1'b1;
@@ -487,7 +488,7 @@ module zfb_blend_tb;
           fail_note("fused beat arrived at a full output buffer");
         end
       end
-      drain_now(fused_stall, fused_drain);
+      drain_now(stall_percent, fused_stall, fused_drain);
       if (fused_queue.size() > 0 && fused_drain) begin
         check_fused(fused_queue.pop_front());
       end
@@ -501,7 +502,7 @@ module zfb_blend_tb;
           fail_note("flow-and-weight word arrived at a full output buffer");
         end
       end
-      drain_now(word_stall, word_drain);
+      drain_now(word_stall_percent, word_stall, word_drain);
       if (word_queue.size() > 0 && word_drain) begin
         check_word(word_queue.pop_front());
       end
@@ -626,12 +627,14 @@ module zfb_blend_tb;
     if (!$value$plusargs("warp_delay=%d", warp_delay)) warp_delay = 24;
     if (!$value$plusargs("ahead=%d", blocks_ahead)) blocks_ahead = 2;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+    if (!$value$plusargs("word_stall=%d", word_stall_percent)) word_stall_percent = stall_percent;
     if (!$value$plusargs("skew=%d", skew)) skew = 0;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = -1;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    $display("tb: period %0d, warp delay %0d, blocks ahead %0d, stall %0d%%, skew %0d, reset at %0d, seed %0d",
-             flow_period, warp_delay, blocks_ahead, stall_percent, skew, reset_at, seed);
+    $display("tb: period %0d, warp delay %0d, blocks ahead %0d, stall %0d%% fused and %0d%% words, skew %0d",
+             flow_period, warp_delay, blocks_ahead, stall_percent, word_stall_percent, skew);
+    $display("tb: reset at %0d, seed %0d", reset_at, seed);
     load_case();
 
     tile_flow_valid = '0;
