@@ -5,10 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 # The platform sets DONT_USE_CELLS itself, so only make's command line can add DFFHQx4, which has no scan twin
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Run an ORFS target for a partition, building under build/flow/NAME
+# Run an ORFS target for a partition, building under build/flow/NAME, on THREADS threads (4 unless given)
+PARTITION_THREADS = $(if $(THREADS),$(THREADS),4)
 partition_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(1) \
-	NUM_CORES=4 DONT_USE_CELLS='$(PARTITION_DONT_USE)'
+	NUM_CORES=$(PARTITION_THREADS) DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 partition_results = build/flow/$(1)/results/asap7/$(1)/base
 
 # Stages, each saving its database under the partition's results
@@ -37,7 +38,7 @@ tile-report blend-report: %-report:
 .PHONY: tile-check-floorplan blend-check-floorplan
 tile-check-floorplan blend-check-floorplan: %-check-floorplan:
 	LEVEL=zfb_$* ODB=$(call partition_results,zfb_$*)/3_place.odb CONFIG=flow/zfb_$*/config.mk \
-		openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+		openroad -exit -no_splash -threads $(PARTITION_THREADS) scripts/check_floorplan.tcl
 
 # Paths for sign-off's early runs: the placed database, and the synthesized netlist after a quiet synthesis
 .PHONY: tile-place-odb blend-place-odb tile-synth-netlist blend-synth-netlist
