@@ -27,8 +27,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x21.lib
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Repair hold with 20 ps to spare, because hold inside a block reads a few ps worse in the flat assembly
+export HOLD_SLACK_MARGIN = 20
 
 # Floorplan
 # Size the core from synthesis: 4,190 um2 of cells, 441 um2 more once the 6,054 flops are SDFH, and 247 um2 of
@@ -40,6 +42,8 @@ export POST_FLOORPLAN_TCL  = $(ZFB_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ZFB_ROOT)/flow/zfb_blend/macros.tcl
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
+
+# Power grid
 export PDN_TCL             = $(ZFB_ROOT)/flow/common/pdn.tcl
 
 # Routing layers

@@ -27,8 +27,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Repair hold with 20 ps to spare, because hold inside a block reads a few ps worse in the flat assembly
+export HOLD_SLACK_MARGIN = 20
 
 # Floorplan
 # Size the core from synthesis: 6,319 um2 of cells, 651 um2 more once the 8,935 flops are SDFH, and 5,618 um2
@@ -40,6 +42,8 @@ export POST_FLOORPLAN_TCL  = $(ZFB_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ZFB_ROOT)/flow/zfb_tile/macros.tcl
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
+
+# Power grid
 export PDN_TCL             = $(ZFB_ROOT)/flow/common/pdn.tcl
 
 # Routing layers
