@@ -13,18 +13,20 @@ sdc = ["constraints/zfb_blend_shift.sdc"]
 [[macro]]
 name = "fakeram7_64x21"
 
-# Partition budgets from the split of the period between levels
+# Partition budgets from the split of the period between levels: 300 ps in the source, 300 ps of top route,
+# 300 ps in the sink and 100 ps for skew between levels, so 700 ps outside the partition each way
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.700]
 
+# Scan shift: the top's 3.0 ns at its own ports plus up to 1.0 ns across the top
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "*"

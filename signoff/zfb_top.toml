@@ -8,6 +8,12 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_64x21"
 
+[[macro]]
+name = "zfb_tile"
+
+[[macro]]
+name = "zfb_blend"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zfb_top_func.sdc"]
