@@ -31,12 +31,13 @@ Core reset alone
   progress is dropped. ``s_wide_tready``, ``s_tele_tready``,
   ``m_fused_tvalid`` and ``m_flow_tvalid`` are low from the cycle in which
   ``rst_n`` falls until the core leaves reset at the second rising edge of
-  ``clk`` after ``rst_n`` rises, so that the first beat can transfer at the
-  third. The count starts with the first rising edge that comes at least a
-  setup time after ``rst_n`` rises, and it can be one edge more when the
-  synchronizer resolves late. The AXI4-Lite registers, a pending commit, the
-  divider and ``axil_phase`` are not touched, and AXI4-Lite transfers go on as
-  normal during a core reset.
+  ``clk`` after ``rst_n`` rises. An input stream then looks at its offered
+  beat for a cycle before it can raise ``tready``, so the first beat can
+  transfer at the fourth rising edge. The count starts with the first rising
+  edge that comes at least a setup time after ``rst_n`` rises, and it can be
+  one edge more when the synchronizer resolves late. The AXI4-Lite registers,
+  a pending commit, the divider and ``axil_phase`` are not touched, and
+  AXI4-Lite transfers go on as normal during a core reset.
 
 AXI4-Lite reset alone
   While ``axil_aresetn`` is low, the divider is cleared, ``axil_clk`` stops low
@@ -79,15 +80,18 @@ Frame pairing after a core reset
   The read clients are not reset with the core, so after ``rst_n`` each stream
   may be anywhere in a frame, and the two streams may be in different frames.
   From the end of a core reset, each stream accepts and discards beats until a
-  beat with start of frame. It then holds that beat (``tready`` low) until the
-  other stream also holds a start of frame. With both held, the frame numbers
-  are compared. If they are equal, both frames are taken. If the wide number
-  is one ahead of the tele number (modulo 4), the tele stream discards its
-  held beat and the rest of that frame, and the wide stream keeps holding. If
-  the wide number is two or three ahead, the wide stream discards its frame in
-  the same way. Once a pair has been taken, frames are taken in order and the
-  numbers are not compared again until the next core reset. STATUS bit 16
-  shows that pairing is still in progress.
+  beat with start of frame. A seeking stream discards at half rate, because it
+  looks at each offered beat in a cycle with ``tready`` low and raises
+  ``tready`` in the next cycle only for a beat that it discards. It then holds
+  that beat (``tready`` low) until the other stream also holds a start of
+  frame. With both held, the frame numbers are compared. If they are equal,
+  both frames are taken. If the wide number is one ahead of the tele number
+  (modulo 4), the tele stream discards its held beat and the rest of that
+  frame, and the wide stream keeps holding. If the wide number is two or three
+  ahead, the wide stream discards its frame in the same way. Once a pair has
+  been taken, frames are taken in order and the numbers are not compared again
+  until the next core reset. STATUS bit 16 shows that pairing is still in
+  progress.
 
 Output streams
 --------------

@@ -3,7 +3,6 @@
 module zfb_splitter_tele (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        enable,
 
   input  logic        head_valid,
   input  logic [39:0] head_data,
@@ -64,7 +63,7 @@ module zfb_splitter_tele (
   assign last_next[3] = right_edge && step == 2'd2;
 
   // Send only when every tile that takes the beat is ready
-  assign send = enable && head_valid && (targets & ~tile_ready) == 4'b0000;
+  assign send = head_valid && (targets & ~tile_ready) == 4'b0000;
   assign head_pop = send && final_step;
 
   // Count beats, steps and rows

@@ -3,7 +3,6 @@
 module zfb_splitter_wide (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        enable,
 
   input  logic        head_valid,
   input  logic [39:0] head_data,
@@ -33,7 +32,7 @@ module zfb_splitter_wide (
   assign first_row_now = head_sof || first_row;
 
   // Send when the one tile that takes the beat is ready
-  assign send = enable && head_valid && tile_ready[target];
+  assign send = head_valid && tile_ready[target];
   assign head_pop = send;
 
   // Count beats and rows

@@ -1,10 +1,12 @@
 // Two-entry input register for a pixel stream
 
 module zfb_top_input_buffer #(
-  parameter int WIDTH = 44
+  parameter int WIDTH = 42
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             seek,
+  input  logic             seek_ready,
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -24,22 +26,24 @@ module zfb_top_input_buffer #(
 
   // Gate ready with the reset, so that no beat transfers in the first cycle of an asynchronous reset
   assign in_ready = ready && rst_n;
-  assign take = in_valid && in_ready;
+
+  // Drop every beat that transfers while the stream seeks a start of frame
+  assign take = in_valid && in_ready && !seek;
   assign main_free = !out_valid || out_ready;
   assign skid_valid_next = !main_free && (skid_valid || take);
 
-  // Track occupancy
+  // Track occupancy, and let the pairing drive ready while the stream seeks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
-      ready <= 1'b1;
+      ready <= 1'b0;
     end else begin
       if (main_free) begin
         out_valid <= skid_valid || take;
       end
       skid_valid <= skid_valid_next;
-      ready <= !skid_valid_next;
+      ready <= seek ? seek_ready : !skid_valid_next;
     end
   end
 

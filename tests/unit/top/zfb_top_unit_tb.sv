@@ -171,6 +171,87 @@ module zfb_top_unit_tb;
     end
   end
 
+  // Check that stream ready moves only at clock edges, whatever the offered beat does
+  always @(posedge clk) begin
+    bit wide_ready_at_edge;
+    bit tele_ready_at_edge;
+    #0.05;
+    wide_ready_at_edge = s_wide_tready;
+    tele_ready_at_edge = s_tele_tready;
+    #0.4;
+    if (rst_n && dut.core_rst_n && (s_wide_tready != wide_ready_at_edge || s_tele_tready != tele_ready_at_edge)) begin
+      fail("stream ready changed between clock edges");
+    end
+  end
+
+  // Follow the pairing rules at the ports after every core reset
+  localparam int PAIR_SEEK = 0;
+  localparam int PAIR_HOLD = 1;
+  localparam int PAIR_DROP = 2;
+  int         pair_mode[2];
+  logic [1:0] pair_number[2];
+  bit         pair_taken = 1'b0;
+  bit         seek_transfer_before[2];
+  int         seek_transfers[2];
+  int         pairs_taken = 0;
+  int         frames_dropped[2];
+
+  always @(negedge clk) begin
+    bit         offers_start[2];
+    bit         transfer[2];
+    logic [1:0] number[2];
+    logic [1:0] lead;
+    offers_start[0] = s_wide_tvalid && s_wide_tuser[0];
+    offers_start[1] = s_tele_tvalid && s_tele_tuser[0];
+    transfer[0] = s_wide_tvalid && s_wide_tready;
+    transfer[1] = s_tele_tvalid && s_tele_tready;
+    number[0] = s_wide_tuser[2:1];
+    number[1] = s_tele_tuser[2:1];
+    if (!dut.core_rst_n) begin
+      pair_taken = 1'b0;
+      for (int stream = 0; stream < 2; stream++) begin
+        pair_mode[stream] = PAIR_SEEK;
+        seek_transfer_before[stream] = 1'b0;
+      end
+    end else if (!pair_taken) begin
+
+      // Note a start of frame as it is offered
+      for (int stream = 0; stream < 2; stream++) begin
+        if (pair_mode[stream] == PAIR_SEEK && offers_start[stream]) begin
+          pair_mode[stream] = PAIR_HOLD;
+          pair_number[stream] = number[stream];
+        end
+      end
+
+      // Compare the numbers once both streams hold
+      if (pair_mode[0] == PAIR_HOLD && pair_mode[1] == PAIR_HOLD) begin
+        lead = pair_number[0] - pair_number[1];
+        if (lead == 2'd0) begin
+          pair_taken = 1'b1;
+          pairs_taken++;
+        end else begin
+          pair_mode[lead == 2'd1 ? 1 : 0] = PAIR_DROP;
+        end
+      end
+
+      // Take no held start of frame, discard at most every other cycle, and seek again after a drop
+      for (int stream = 0; stream < 2; stream++) begin
+        if (!pair_taken && pair_mode[stream] == PAIR_HOLD && transfer[stream]) begin
+          fail($sformatf("%s start of frame taken at the port while it waits for the other stream", stream == 0 ? "wide" : "tele"));
+        end
+        if (!pair_taken && transfer[stream] && seek_transfer_before[stream]) begin
+          fail($sformatf("%s stream took two beats in a row while seeking", stream == 0 ? "wide" : "tele"));
+        end
+        if (pair_mode[stream] == PAIR_DROP && transfer[stream]) begin
+          pair_mode[stream] = PAIR_SEEK;
+          frames_dropped[stream]++;
+        end
+        seek_transfers[stream] += int'(!pair_taken && transfer[stream]);
+        seek_transfer_before[stream] = !pair_taken && transfer[stream];
+      end
+    end
+  end
+
   // Compare every tile's streams with the expected beats
   always @(negedge clk) begin
     if (check_tiles) begin
@@ -734,6 +815,63 @@ module zfb_top_unit_tb;
     expect_frame(1'b0, 34, 1);
     expect_frame(1'b1, 34, 1);
     drain(4000);
+
+    $display("pairing: tele discards at half rate while wide holds its start of frame");
+    stream_gaps = 1'b0;
+    tile_stall_percent = 0;
+    core_reset();
+    queue_frame(1'b0, 40, 1, 2);
+    queue_line(1'b1, 39, 0, 1, 0);
+    queue_frame(1'b1, 40, 1, 2);
+    expect_frame(1'b0, 40, 2);
+    expect_frame(1'b1, 40, 2);
+    cycles(20);
+    begin
+      int wide_beats;
+      int tele_beats;
+      wide_beats = 0;
+      tele_beats = 0;
+      for (int cycle = 0; cycle < 200; cycle++) begin
+        @(negedge clk);
+        wide_beats += int'(s_wide_tvalid && s_wide_tready);
+        tele_beats += int'(s_tele_tvalid && s_tele_tready);
+      end
+      $display("pairing: %0d wide and %0d tele beats taken in 200 cycles", wide_beats, tele_beats);
+      if (wide_beats != 0 || tele_beats != 100) begin
+        fail("seeking streams not at 0 beats (held) and half rate (discarding)");
+      end
+    end
+    expect_pairing(1'b1);
+
+    $display("pairing: a core reset while wide holds its start of frame leaves that beat at the port");
+    begin
+      int wide_left;
+      int edge_count;
+      wide_left = wide_queue.size();
+      @(posedge clk);
+      #0.2;
+      rst_n = 1'b0;
+      cycles(3);
+      fused_next = '0;
+      flow_next = '0;
+      @(posedge clk);
+      #0.2;
+      rst_n = 1'b1;
+      for (edge_count = 0; edge_count <= 5; edge_count++) begin
+        @(negedge clk);
+        if (s_wide_tready || s_tele_tready != (edge_count == 3 || edge_count == 5)) begin
+          fail($sformatf("stream ready %b%b after %0d rising edges from the core release, expected wide held and tele discarding",
+                         s_wide_tready, s_tele_tready, edge_count));
+        end
+      end
+      if (wide_queue.size() != wide_left || !wide_queue[0].user[0]) begin
+        fail($sformatf("held wide start of frame lost in the core reset: %0d of %0d beats left", wide_queue.size(), wide_left));
+      end
+    end
+    drain(8000);
+    expect_pairing(1'b0);
+    $display("pairing: %0d pairs taken, %0d wide and %0d tele frames dropped at the ports", pairs_taken,
+             frames_dropped[0], frames_dropped[1]);
   endtask
 
   task automatic test_commit();
@@ -960,17 +1098,17 @@ module zfb_top_unit_tb;
       end
     end
 
-    $display("resets: core reset release");
+    $display("resets: core reset release, beats offered from the first cycle discarded at half rate");
     @(posedge clk);
     #0.2;
     rst_n = 1'b1;
-    for (edge_count = 0; edge_count <= 3; edge_count++) begin
+    for (edge_count = 0; edge_count <= 7; edge_count++) begin
       @(negedge clk);
-      if (s_wide_tready != (edge_count >= 2) || s_tele_tready != (edge_count >= 2)) begin
+      if (s_wide_tready != (edge_count >= 3 && edge_count % 2 == 1) || s_tele_tready != (edge_count >= 3 && edge_count % 2 == 1)) begin
         fail($sformatf("stream ready %b%b after %0d rising edges from the core release", s_wide_tready, s_tele_tready, edge_count));
       end
-      if (edge_count == 2 && !(s_wide_tvalid && s_wide_tready && s_tele_tvalid && s_tele_tready)) begin
-        fail("no beat taken at the third rising edge after the core release");
+      if (edge_count == 3 && !(s_wide_tvalid && s_wide_tready && s_tele_tvalid && s_tele_tready)) begin
+        fail("no beat taken at the fourth rising edge after the core release");
       end
       expect_axil_handshakes_low("in AXI4-Lite reset");
       if (axil_phase) begin
