@@ -104,7 +104,6 @@ module zfb_tile #(
 
   logic       warp_tele_capture;
   logic       warp_tele_word;
-  logic       warp_tele_last;
   logic [3:0] warp_tele_row;
   logic       warp_wide_capture;
   logic       warp_wide_word;
@@ -330,7 +329,6 @@ module zfb_tile #(
     .wide_grant        (wide_grant[1]),
     .tele_capture      (warp_tele_capture),
     .tele_capture_word (warp_tele_word),
-    .tele_capture_last (warp_tele_last),
     .tele_capture_row  (warp_tele_row),
     .wide_capture      (warp_wide_capture),
     .wide_capture_word (warp_wide_word),
@@ -356,7 +354,6 @@ module zfb_tile #(
     .wide_data         (wide_read_data),
     .tele_capture      (warp_tele_capture),
     .tele_capture_word (warp_tele_word),
-    .tele_capture_last (warp_tele_last),
     .tele_capture_row  (warp_tele_row),
     .wide_capture      (warp_wide_capture),
     .wide_capture_word (warp_wide_word),

@@ -9,7 +9,6 @@ module zfb_tile_warp_buffer (
   input  logic [119:0] wide_data,
   input  logic        tele_capture,
   input  logic        tele_capture_word,
-  input  logic        tele_capture_last,
   input  logic [3:0]  tele_capture_row,
   input  logic        wide_capture,
   input  logic        wide_capture_word,
@@ -102,12 +101,12 @@ module zfb_tile_warp_buffer (
     if (!rst_n) begin
       line_done <= 1'b0;
     end else begin
-      line_done <= tele_capture && tele_capture_last;
+      line_done <= tele_capture && tele_capture_word;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tele_capture && tele_capture_last) begin
+    if (tele_capture && tele_capture_word) begin
       line_row <= tele_capture_row;
     end
   end
@@ -165,9 +164,8 @@ module zfb_tile_warp_buffer (
     end
   end
 
-  // Interpolate between the rows in two additions; without a fraction the lower
-  // row alone counts
-  assign pair_load = lower_done && ((fraction_y == 3'd0) || (lower_row != 4'd0));
+  // Interpolate between each row and the next in two additions
+  assign pair_load = lower_done && (lower_row != 4'd0);
 
   zfb_clock_gate u_pair_gate (
     .clk         (clk),
@@ -179,7 +177,6 @@ module zfb_tile_warp_buffer (
   for (genvar pixel = 0; pixel < 4; pixel++) begin : g_vertical
     logic [12:0] below;
     logic [12:0] above;
-    logic [12:0] top;
     logic [12:0] pick0;
     logic [12:0] pick1;
     logic [12:0] pick2;
@@ -189,13 +186,12 @@ module zfb_tile_warp_buffer (
 
     assign below = lower[pixel];
     assign above = upper[pixel];
-    assign top = (fraction_y == 3'd0) ? below : above;
-    assign pick0 = fraction_y[0] ? below : top;
-    assign pick1 = fraction_y[1] ? below : top;
-    assign pick2 = fraction_y[2] ? below : top;
+    assign pick0 = fraction_y[0] ? below : above;
+    assign pick1 = fraction_y[1] ? below : above;
+    assign pick2 = fraction_y[2] ? below : above;
 
     always_ff @(posedge pair_clock) begin
-      near_pair <= {1'b0, top} + {1'b0, pick0};
+      near_pair <= {1'b0, above} + {1'b0, pick0};
       far_pair <= {2'b00, pick1} + {1'b0, pick2, 1'b0};
     end
 
@@ -214,7 +210,7 @@ module zfb_tile_warp_buffer (
   always_ff @(posedge clk) begin
     if (pair_load) begin
       pair_half <= lower_half;
-      pair_row <= (fraction_y == 3'd0) ? lower_row[2:0] : 3'(lower_row - 4'd1);
+      pair_row <= 3'(lower_row - 4'd1);
     end
   end
 

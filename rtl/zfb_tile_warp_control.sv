@@ -24,7 +24,6 @@ module zfb_tile_warp_control (
 
   output logic        tele_capture,
   output logic        tele_capture_word,
-  output logic        tele_capture_last,
   output logic [3:0]  tele_capture_row,
   output logic        wide_capture,
   output logic        wide_capture_word,
@@ -49,13 +48,18 @@ module zfb_tile_warp_control (
   localparam int WIDE_WORDS = 22;
   localparam int SLOTS = 22;
 
+  // Give the row offset from a band's first stored row. The ninth row of a block
+  // whose dy is +2 pixels lies below the band's rows and has weight 0, so it
+  // reads the band's last row instead.
   function automatic logic [3:0] row_offset(input logic band_first, input logic band_last, input logic [3:0] row);
+    logic [3:0] band_row;
+    band_row = (row > 4'd11) ? 4'd11 : row;
     if (band_first) begin
-      row_offset = (row < 4'd2) ? 4'd0 : row - 4'd2;
+      row_offset = (band_row < 4'd2) ? 4'd0 : band_row - 4'd2;
     end else if (band_last) begin
-      row_offset = (row > 4'd9) ? 4'd9 : row;
+      row_offset = (band_row > 4'd9) ? 4'd9 : band_row;
     end else begin
-      row_offset = row;
+      row_offset = band_row;
     end
   endfunction
 
@@ -85,16 +89,12 @@ module zfb_tile_warp_control (
   logic        band_first;
   logic        band_last;
   logic [3:0]  origin_row;
-  logic        last_row_needed;
-  logic        last_column_needed;
   logic [4:0]  column;
   logic [4:0]  block_word;
   logic [3:0]  block_offset;
   logic [4:0]  tele_band_slot;
   logic [4:0]  wide_band_slot;
   logic [4:0]  tele_word_start;
-  logic [1:0]  tele_words;
-  logic [3:0]  tele_rows;
 
   logic [3:0]  head_start;
   logic [4:0]  head_offset;
@@ -109,7 +109,6 @@ module zfb_tile_warp_control (
   logic        tele_word;
   logic [4:0]  tele_slot;
   logic [7:0]  tele_row_address;
-  logic [2:0]  tele_output_row;
   logic        tele_row_free;
   logic        tele_row_gap;
 
@@ -127,7 +126,6 @@ module zfb_tile_warp_control (
 
   logic        tele_stage_valid;
   logic        tele_stage_word;
-  logic        tele_stage_last;
   logic [3:0]  tele_stage_row;
   logic        wide_stage_valid;
   logic        wide_stage_word;
@@ -174,8 +172,6 @@ module zfb_tile_warp_control (
       fraction_x <= flow_queue[flow_head][2:0];
       fraction_y <= flow_queue[flow_head][9:7];
       origin_row <= 4'({flow_queue[flow_head][12], flow_queue[flow_head][12:10]} + 4'd2);
-      last_row_needed <= (flow_queue[flow_head][9:7] != 3'd0);
-      last_column_needed <= (flow_queue[flow_head][2:0] != 3'd0);
       {frame_first, band_first, band_last} <= tag_queue[tag_head];
       if (head_offset >= 5'd12) begin
         tele_offset <= 4'(head_offset - 5'd12);
@@ -187,8 +183,6 @@ module zfb_tile_warp_control (
     end
   end
 
-  assign tele_words = ({1'b0, tele_offset} + 5'd7 + {4'b0000, last_column_needed} >= 5'd12) ? 2'd2 : 2'd1;
-  assign tele_rows = last_row_needed ? 4'd9 : 4'd8;
   assign wide_words = (block_offset == 4'd8) ? 2'd2 : 2'd1;
   assign wide_offset = block_offset[3:2];
 
@@ -227,9 +221,11 @@ module zfb_tile_warp_control (
     .address    (wide_first_address)
   );
 
-  // Fetch the tele rows once the buffer row that each one completes is free
-  assign tele_output_row = last_row_needed ? 3'(tele_row - 4'd1) : tele_row[2:0];
-  assign tele_row_free = (last_row_needed && (tele_row == 4'd0)) || tele_free[tele_output_row];
+  // Fetch nine rows of two words for every block, so that the warp takes the same
+  // bank cycles whatever the flow. Words and rows that the fractions do not need
+  // are read and weighted 0. Row r completes buffer row r - 1 and waits until
+  // that row is free.
+  assign tele_row_free = (tele_row == 4'd0) || tele_free[3'(tele_row - 4'd1)];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,7 +245,7 @@ module zfb_tile_warp_control (
         tele_row_address <= tele_first_address;
       end
     end else if (tele_grant) begin
-      if (tele_word == 1'(tele_words - 2'd1)) begin
+      if (tele_word) begin
         tele_word <= 1'b0;
         tele_row <= tele_row + 4'd1;
         if (row_offset(band_first, band_last, origin_row + tele_row + 4'd1)
@@ -267,11 +263,11 @@ module zfb_tile_warp_control (
     if (!rst_n) begin
       tele_row_gap <= 1'b0;
     end else begin
-      tele_row_gap <= tele_grant && (tele_word == 1'(tele_words - 2'd1));
+      tele_row_gap <= tele_grant && tele_word;
     end
   end
 
-  assign tele_request = busy && tele_started && !tele_row_gap && (tele_row < tele_rows) && tele_row_free;
+  assign tele_request = busy && tele_started && !tele_row_gap && (tele_row < 4'd9) && tele_row_free;
   assign tele_bank = tele_slot[0];
   assign tele_address = tele_row_address + {7'b0000000, tele_word};
 
@@ -325,10 +321,8 @@ module zfb_tile_warp_control (
 
   always_ff @(posedge clk) begin
     tele_stage_word <= tele_word;
-    tele_stage_last <= (tele_word == 1'(tele_words - 2'd1));
     tele_stage_row <= tele_row;
     tele_capture_word <= tele_stage_word;
-    tele_capture_last <= tele_stage_last;
     tele_capture_row <= tele_stage_row;
     wide_stage_word <= wide_word;
     wide_stage_last <= (wide_word == 1'(wide_words - 2'd1));

@@ -72,6 +72,8 @@ for lanes in $lanes_list; do
     run $lanes two_frames +tile=1
     run $lanes two_frames +tile=2 +stall=1
     run $lanes range_edges +tile=0
+    run $lanes range_edges +tile=1
+    run $lanes range_edges +tile=2
     run $lanes range_edges +tile=3
     run $lanes two_frames +tile=0 +reset_at=9000
   else
