@@ -206,7 +206,8 @@ module zfb_top (
   zfb_top_config u_config (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .axil_rst_n      (axil_run_n),
+    .axil_run_n      (axil_run_n),
+    .axil_rst_n      (axil_rst_n),
     .axil_phase      (axil_phase),
     .frame_start     (frame_start),
     .commit_pending  (commit_pending),

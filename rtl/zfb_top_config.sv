@@ -3,6 +3,7 @@
 module zfb_top_config (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            axil_run_n,
   input  logic            axil_rst_n,
   input  logic            axil_phase,
 
@@ -28,6 +29,7 @@ module zfb_top_config (
   output logic [3:0][8:0] status_band
 );
 
+  logic axil_released;
   logic loaded;
   logic taken;
   logic taken_next;
@@ -36,8 +38,13 @@ module zfb_top_config (
   logic consume;
   logic load;
 
+  // Take no commit until the AXI4-Lite reset has ended on clk, because axil_clk stops in that reset and the pending flag clears only at its first edge after release
+  always_ff @(posedge clk) begin
+    axil_released <= axil_rst_n;
+  end
+
   // Load at the edge after a start of frame, so that a write at the start-of-frame edge counts
-  assign consume = frame_start && commit_pending && !taken;
+  assign consume = frame_start && commit_pending && axil_released && !taken;
   assign load = frame_start && (consume || !loaded);
 
   always_ff @(posedge clk) begin
@@ -65,7 +72,7 @@ module zfb_top_config (
 
   // Hide a taken commit until an AXI4-Lite edge has cleared it; a core reset leaves the hand-shake alone
   always_ff @(posedge clk) begin
-    if (!axil_rst_n) begin
+    if (!axil_run_n) begin
       taken <= 1'b0;
       taken_on_edge <= 1'b0;
     end else begin
@@ -80,7 +87,7 @@ module zfb_top_config (
 
   // Change the signals that axil_clk samples only between its edges, so that they are stable at every one
   always_ff @(posedge clk) begin
-    if (!axil_rst_n) begin
+    if (!axil_run_n) begin
       commit_clear <= 1'b0;
     end else if (!axil_phase) begin
       commit_clear <= taken_next;

@@ -934,6 +934,60 @@ module zfb_top_unit_tb;
     pass_frame(7, 3, 1);
     expect_shadow(3, 6, 7, 9);
 
+    $display("commit: a frame that starts in an AXI4-Lite reset, or before its registers are back at their defaults, takes no commit");
+    begin
+      bit covered_in_reset;
+      bit covered_after_release;
+      covered_in_reset = 1'b0;
+      covered_after_release = 1'b0;
+      for (int delay = 0; delay < 14; delay++) begin
+        bit seen;
+        bit reset_low;
+        bit pending;
+        axil_write(ADDRESS_FRAME_BANDS, 32'(80 + delay), 4'b1111);
+        axil_write(ADDRESS_COMMIT, 32'd1, 4'b0001);
+        cycles(3);
+        #0.2;
+        axil_aresetn = 1'b0;
+        seen = 1'b0;
+        fork
+          begin
+            cycles(delay);
+            queue_frame(1'b0, 70 + delay, delay, 1);
+            queue_frame(1'b1, 70 + delay, delay, 1);
+            expect_frame(1'b0, 70 + delay, 1);
+            expect_frame(1'b1, 70 + delay, 1);
+          end
+          begin
+            cycles(6);
+            #0.2;
+            axil_aresetn = 1'b1;
+          end
+          begin
+            while (!seen) begin
+              @(negedge clk);
+              if (dut.u_config.frame_start) begin
+                seen = 1'b1;
+                reset_low = !axil_aresetn;
+                pending = dut.u_axil_slave.commit_pending;
+              end
+            end
+          end
+        join
+        drain(3000);
+        $display("commit: frame start with axil_aresetn %0d and the old commit %0s", !reset_low,
+                 pending ? "still pending" : "cleared");
+        covered_in_reset |= reset_low && pending;
+        covered_after_release |= !reset_low && pending;
+        expect_shadow(3, 6, 7, 9);
+        expect_register(ADDRESS_COMMIT, 32'd0);
+        expect_register(ADDRESS_FRAME_BANDS, 32'd135);
+      end
+      if (!covered_in_reset || !covered_after_release) begin
+        fail("no frame started with the old commit still pending, in the AXI4-Lite reset and after its release");
+      end
+    end
+
     $display("commit: a core reset keeps the registers and loads them at the first frame");
     core_reset();
     expect_shadow(0, 0, 0, 0);
