@@ -18,7 +18,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/zfb_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x21"],
+  "macros": ["fakeram_256x128", "fakeram7_64x21", "zfb_tile", "zfb_blend"],
   "platform": "asap7",
   "flow": {"config": "flow/zfb_top/config.mk", "sdc": ["constraints/zfb_top_func.sdc"]},
   "goal": {"figure": "bench_fused_px_per_kcycle", "claimed": null},
