@@ -31,7 +31,11 @@ Resets
 ------
 
 ``rst_n`` and ``axil_aresetn`` may be asserted at any time, asynchronously, and
-released at any time. The block synchronizes both. Keep the read clients
+released at any time. The block synchronizes both. The first frame after a
+core reset loads the registers as they stand, so at power-up release
+``axil_aresetn`` first and write the settings before the first start of frame.
+A frame that starts while the AXI4-Lite domain is still in reset, or before it
+has left reset, would otherwise load registers that have not been cleared yet. Keep the read clients
 running across a core reset: the block re-pairs the two streams by their frame
 numbers, so each client must send the two-bit frame number with its start of
 frame, and both clients must give one scene the same number.
