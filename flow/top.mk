@@ -1,0 +1,74 @@
+# Top level flow through placement
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+LIBERTY_DIR   = $(PLATFORM_DIR)/lib/NLDM
+
+# The platform sets DONT_USE_CELLS itself, so only make's command line can add DFFHQx4, which has no scan twin
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Run an ORFS target for the top under build/flow/zfb_top, from the project folder that the SDC counts from
+TOP_WORK    = $(CURDIR)/build/flow/zfb_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/base
+TOP_VIEWS   = $(TOP_WORK)/views
+top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/zfb_top/config.mk WORK_HOME=$(TOP_WORK) PARTITION_VIEWS=$(TOP_VIEWS) \
+	NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# Partition views
+# Each corner's Liberty is written in a session of its own, because with both corners loaded the fast view gets the
+# slow clock-to-output. Every threshold's cells are read, whichever the partition used.
+PARTITION_STAGE ?= 3_place
+cell_libs = $(foreach vt,L R SL,$(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+	$(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+macro_libs = $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram7_64x21.lib
+partition_db = $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base/$(PARTITION_STAGE).odb
+write_abstract = ABSTRACT_DB=$(call partition_db,$(1)) ABSTRACT_SDC=constraints/$(1)_flow.sdc \
+	ABSTRACT_CORNER=$(2) ABSTRACT_LIBS="$(call cell_libs,$(3)) $(macro_libs)" ABSTRACT_DIR=$(TOP_VIEWS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 4 flow/common/write_abstract.tcl
+
+$(TOP_VIEWS)/zfb_tile.lef: $(call partition_db,zfb_tile) constraints/zfb_tile_flow.sdc flow/common/write_abstract.tcl
+	$(call write_abstract,zfb_tile,ss,SS)
+	$(call write_abstract,zfb_tile,ff,FF)
+
+$(TOP_VIEWS)/zfb_blend.lef: $(call partition_db,zfb_blend) constraints/zfb_blend_flow.sdc flow/common/write_abstract.tcl
+	$(call write_abstract,zfb_blend,ss,SS)
+	$(call write_abstract,zfb_blend,ff,FF)
+
+.PHONY: top-abstracts
+top-abstracts: $(TOP_VIEWS)/zfb_tile.lef $(TOP_VIEWS)/zfb_blend.lef
+
+# Stages, each saving its database under the top's results
+.PHONY: top-synth top-floorplan top-place
+top-synth top-floorplan top-place: top-%: top-abstracts
+	$(top_flow) $*
+
+# Bump map for the power sources of sign-off
+.PHONY: top-bumps
+top-bumps:
+	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(TOP_WORK)/bumps.toml \
+		openroad -exit -no_splash -threads 4 flow/zfb_top/bumps.tcl
+
+# Placed timing at SS, one corner loaded
+.PHONY: top-timing
+top-timing:
+	TIMING_DB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=constraints/zfb_top_func.sdc \
+		TIMING_LIBS="$(call cell_libs,SS) $(TOP_VIEWS)/zfb_tile_ss.lib $(TOP_VIEWS)/zfb_blend_ss.lib" \
+		PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 4 flow/zfb_top/timing.tcl
+
+# Layout picture of the placed top
+.PHONY: top-picture
+top-picture:
+	mkdir -p runs/pictures
+	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_SHAPES=$(TOP_WORK)/picture.txt \
+		openroad -exit -no_splash -threads 4 flow/zfb_top/picture.tcl
+	klayout -b -r flow/zfb_top/picture.py -rd shapes=$(TOP_WORK)/picture.txt \
+		-rd picture=runs/pictures/zfb_top_placed.png -rd width=640 -rd height=460
+
+# Start the top again from synthesis, keeping the partition views
+.PHONY: top-clean
+top-clean:
+	rm -rf $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/results

@@ -1,0 +1,54 @@
+# Zoom fusion block top level
+
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = zfb_top
+export DESIGN_NICKNAME = zfb_top
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+# Leave out the partitions' own modules, which come from their Liberty views; read_slang
+# otherwise hands a blackboxed module's genvars to its instance as parameters.
+PARTITION_RTL             = $(PROJECT_DIR)/rtl/zfb_tile.sv $(PROJECT_DIR)/rtl/zfb_blend.sv
+export VERILOG_FILES      = $(filter-out $(PARTITION_RTL),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE          ?= $(PROJECT_DIR)/constraints/zfb_top_flow.sdc
+
+# Partition views, written by write_abstract.tcl from the placed partitions
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/zfb_top/views
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/zfb_tile.lef $(PARTITION_VIEWS)/zfb_blend.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/zfb_tile_ss.lib $(PARTITION_VIEWS)/zfb_blend_ss.lib
+
+# Read the SRAM views in synthesis too, because the wrappers in rtl/ name the macros.
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x21.lib
+
+# Synthesis
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_AREA     = 0
+
+# Corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/zfb_tile_ss.lib $(PARTITION_VIEWS)/zfb_blend_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/zfb_tile_ff.lib $(PARTITION_VIEWS)/zfb_blend_ff.lib
+
+# Floorplan
+# The die is sized from the partitions' abstracts in floorplan.tcl.
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+# Timing-driven global placement is off, because its rebuffering aborts in OpenSTA's required-time
+# search (RequiredCmp::requiredsSave) on this top with both corners and the partitions' views loaded.
+export PLACE_DENSITY      = 0.55
+export GPL_TIMING_DRIVEN  = 0
