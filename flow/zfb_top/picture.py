@@ -4,10 +4,10 @@ import klayout.lay as lay
 
 styles = {
     "die": ("#ffffff", "#000000", 1),
+    "vdd": ("#f4c8c8", "#f4c8c8", 0),
+    "vss": ("#c8d4f4", "#c8d4f4", 0),
     "notch": ("#d0d0d0", "#808080", 0),
-    "vdd": ("#f4b4b4", "#f4b4b4", 0),
-    "vss": ("#b4c8f4", "#b4c8f4", 0),
-    "partition": ("#fff2c0", "#806000", 0),
+    "partition": ("#806000", "#806000", 1),
     "cell": ("#208040", "#208040", 0),
     "reserve": ("#ff8000", "#ff8000", 0),
     "port": ("#c00000", "#c00000", 0),
@@ -40,6 +40,7 @@ for kind, (fill, frame, pattern) in styles.items():
     properties.frame_color = int(frame[1:], 16)
     properties.dither_pattern = pattern
     properties.transparent = False
+    properties.width = 2 if kind == "partition" else 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
