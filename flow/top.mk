@@ -17,7 +17,8 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Partition views
 # Each corner's Liberty is written in a session of its own, because with both corners loaded the fast view gets the
-# slow clock-to-output. Every threshold's cells are read, whichever the partition used.
+# slow clock-to-output. The views come from the partition's flow SDC, whose scan_en is free, so that they keep the
+# shift arcs as well. Every threshold's cells are read, whichever the partition used.
 PARTITION_STAGE ?= 3_place
 cell_libs = $(foreach vt,L R SL,$(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
