@@ -24,6 +24,7 @@ check-cases:
 -include flow/partitions.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include scripts/ci.mk
 
 # Run the checks that CI runs
 test:

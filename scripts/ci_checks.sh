@@ -42,9 +42,9 @@ mkdir -p build/ci
 # Check the reference model
 step model python3 model/test_model.py
 
-# Check the lock, the design file and the bench on the RTL, with mutants
+# Check the lock, the design file and the bench on the RTL, with coverage and mutants
 step top-function verdict build/ci/top-function.log signoff/zfb_top.toml \
-  --only lock,design,bench,mutants --out build/signoff-ci/zfb_top-function -j "$THREADS"
+  --only lock,design,bench,coverage,mutants --out build/signoff-ci/zfb_top-function -j "$THREADS"
 
 # Place the tile through global placement
 step tile-place make tile-place THREADS="$THREADS"
@@ -55,10 +55,12 @@ step tile-floorplan make tile-check-floorplan
 # Judge constraints and taps before routing at every level
 step tile-early verdict build/ci/tile-early.log signoff/zfb_tile.toml \
   --early "$(make -s tile-place-odb)" --out build/signoff-ci/zfb_tile-early -j "$THREADS"
+blend_netlist="$(make -s blend-synth-netlist THREADS="$THREADS")"
 step blend-early verdict build/ci/blend-early.log signoff/zfb_blend.toml \
-  --early "$(make -s blend-synth-netlist THREADS="$THREADS")" --out build/signoff-ci/zfb_blend-early -j "$THREADS"
+  --early "$blend_netlist" --out build/signoff-ci/zfb_blend-early -j "$THREADS"
+top_netlist="$(make -s top-synth-netlist THREADS="$THREADS")"
 step top-early verdict build/ci/top-early.log signoff/zfb_top.toml \
-  --early "$(make -s top-synth-netlist THREADS="$THREADS")" --out build/signoff-ci/zfb_top-early -j "$THREADS"
+  --early "$top_netlist" --out build/signoff-ci/zfb_top-early -j "$THREADS"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
