@@ -1,0 +1,9 @@
+run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,commit
+001,2026-12-21,zfb_tile,synthesis,,,,,,6969,54797,fd2a1e7
+001,2026-12-21,zfb_blend,synthesis,,,,,,,33818,f9bad8c
+002,2026-12-21,zfb_tile,placement,52.2,0.0,-32.6,,,,48492,e837b66
+002,2026-12-21,zfb_blend,placement,57.8,0.0,-33.6,,,,32465,e837b66
+003,2026-12-21,zfb_top,bench workload,,,,,,,,68d6d81
+004,2026-12-21,zfb_top,bench backpressure,,,,,,,,68d6d81
+005,2026-12-21,zfb_top,bench pairing,,,,,,,,68d6d81
+006,2026-12-21,zfb_top,placement,-134.9,-691.0,39.9,0,,1011.6,7102,7212c90
