@@ -55,6 +55,7 @@ module zfb_tb;
   bit source_jump [2];
   int source_jump_position [2];
   logic [1:0] source_number [2][MAX_FRAMES];
+  int wide_start_edge = 0;
 
   // Output streams
   logic sink_ready [2];
@@ -361,6 +362,9 @@ module zfb_tb;
       @(posedge clk);
       accepted = source_valid[which] && (which == WIDE ? s_wide_tready : s_tele_tready);
       if (accepted) begin
+        if (which == WIDE && source_user[WIDE][0]) begin
+          wide_start_edge = cycle;
+        end
         source_position[which] = source_position[which] + 1;
         source_accepted[which] = source_accepted[which] + 1;
       end
@@ -578,6 +582,8 @@ module zfb_tb;
   bit axil_quiet_before = 1'b0;
   bit axil_first_edge = 1'b0;
   int axil_edges_since_release = 0;
+  int axil_marked_edge [2] = '{0, 0};
+  int axil_marked_count = 0;
 
   always @(negedge rst_n) core_fell = 1'b1;
   always @(negedge axil_aresetn) axil_fell = 1'b1;
@@ -603,11 +609,18 @@ module zfb_tb;
       axil_quiet = 1'b1;
       axil_fell = 1'b0;
       axil_edges_since_release = 0;
+      axil_marked_count = 0;
     end else begin
       axil_first_edge = 1'b0;
       axil_quiet = 1'b0;
       if (axil_edges_since_release < 1000) begin
         axil_edges_since_release = axil_edges_since_release + 1;
+      end
+
+      // Note the first two AXI4-Lite edges after a release
+      if (axil_phase && axil_marked_count < 2) begin
+        axil_marked_edge[axil_marked_count] = cycle;
+        axil_marked_count = axil_marked_count + 1;
       end
     end
   endtask
@@ -1299,8 +1312,29 @@ module zfb_tb;
     axil_expect(ADDRESS_STATUS, 32'h0, "STATUS pairing bit after the pair was taken", 32'h0001_0000);
   endtask
 
+  // Wait until both sources have offered every beat up to a position
+  task automatic wait_sources_at(input int position);
+    while (source_position[WIDE] < position || source_position[TELE] < position) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Keep both AXI4-Lite responses low while the master asks for nothing
+  task automatic expect_no_response(input int count, input string what);
+    for (int index = 0; index < count; index++) begin
+      @(posedge clk);
+      if (s_axil_rvalid || s_axil_bvalid) begin
+        report_error($sformatf("%s: rvalid %0d bvalid %0d with no request made since the reset", what, s_axil_rvalid,
+                               s_axil_bvalid));
+      end
+    end
+  endtask
+
   task automatic run_axil_reset();
-    watchdog_limit = 60000;
+    int assert_cycle;
+    int release_cycle;
+    int waited;
+    watchdog_limit = 70000;
     if (frames != 3) begin
       stop_now($sformatf("case pairing has %0d frames, expected 3", frames));
     end
@@ -1309,45 +1343,112 @@ module zfb_tb;
       expect_frame(frame);
     end
     start_sources();
+    source_stop[WIDE] = frame_start[1];
+    source_stop[TELE] = frame_start[1];
     wait_commit_taken("frame 0");
+    wait_sources_at(frame_start[1]);
 
-    // Leave a commit of other settings pending, with a read and a write response waiting
-    wait_leading_position(frame_start[0] + BEATS_PER_BAND + 256);
-    axil_write(ADDRESS_CONF_GAIN, 32'hFF);
+    // Commit other settings, then leave a write and a read response waiting
     axil_write(ADDRESS_FRAME_BANDS, 32'h5);
-    master_call(OP_WRITE_HELD, ADDRESS_COMMIT, 32'h1, 4'hF);
-    master_call(OP_READ_HELD, ADDRESS_STATUS, 32'h0, 4'h0);
+    axil_write(ADDRESS_OCC_STEP, 32'h7F);
+    axil_write(ADDRESS_CONF_OFFSET, 32'h0);
+    axil_write(ADDRESS_COMMIT, 32'h1);
+    axil_expect(ADDRESS_COMMIT, 32'h1, "COMMIT pending before the first AXI4-Lite reset");
+    master_call(OP_WRITE_HELD, ADDRESS_CONF_GAIN, 32'hFF, 4'hF);
+    master_call(OP_READ_HELD, ADDRESS_OCC_STEP, 32'h0, 4'h0);
     master_call(OP_EDGE, 12'h0, 32'h0, 4'h0);
     master_call(OP_EDGE, 12'h0, 32'h0, 4'h0);
     if (!(s_axil_bvalid && s_axil_rvalid)) begin
       stop_now($sformatf("responses not waiting before the AXI4-Lite reset: bvalid %0d rvalid %0d", s_axil_bvalid,
                          s_axil_rvalid));
+    end else if (s_axil_rdata != 32'h7F) begin
+      report_error($sformatf("waiting read of OCC_STEP returns %h, expected 7f", s_axil_rdata));
     end
 
-    // Reset the AXI4-Lite domain alone
+    // Reset the AXI4-Lite domain, and let frame 1 start during the reset
     #(period_ns * 0.3);
     axil_aresetn = 1'b0;
+    assert_cycle = cycle;
     reset_master();
-    $display("%s: cycle %0d: axil_aresetn asserted with a read and a write response waiting", test_name, cycle);
-    wait_edges(24);
+    $display("%s: cycle %0d: axil_aresetn asserted with a commit pending and a read and a write response waiting",
+             test_name, cycle);
+    wide_start_edge = 0;
+    source_stop[WIDE] = frame_start[2];
+    source_stop[TELE] = frame_start[2];
+    waited = 0;
+    while (wide_start_edge == 0 && !stopping) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > 2000) begin
+        stop_now("frame 1's wide start of frame not taken in 2000 cycles of AXI4-Lite reset");
+      end
+    end
+    wait_edges(16);
     #(period_ns * 0.5);
     axil_aresetn = 1'b1;
+    release_cycle = cycle;
+    $display("%s: cycle %0d: axil_aresetn released; frame 1's wide start of frame was taken %0d edges into the reset",
+             test_name, cycle, wide_start_edge - assert_cycle);
+    if (wide_start_edge <= assert_cycle || wide_start_edge > release_cycle) begin
+      stop_now($sformatf("frame 1's wide start of frame taken at cycle %0d, outside the AXI4-Lite reset (cycles %0d to %0d)",
+                         wide_start_edge, assert_cycle + 1, release_cycle));
+    end
+
+    // Let no response from before the reset appear, with bready and rready low
+    expect_no_response(48, "after the first AXI4-Lite reset");
+    axil_expect(ADDRESS_OCC_STEP, 32'd16, "OCC_STEP default, read after its waiting read was reset");
+    axil_expect(ADDRESS_COMMIT, 32'h0, "COMMIT cleared by the first AXI4-Lite reset");
+    axil_expect(ADDRESS_FRAME_BANDS, 32'd135, "FRAME_BANDS default after the first AXI4-Lite reset");
+    axil_expect(ADDRESS_CONF_GAIN, 32'd32, "CONF_GAIN default after the first AXI4-Lite reset");
+
+    // Commit other settings again, and hold frame 2 back
+    axil_write(ADDRESS_FRAME_BANDS, 32'h3);
+    axil_write(ADDRESS_OCC_STEP, 32'h0);
+    axil_write(ADDRESS_CONF_OFFSET, 32'hFF);
+    axil_write(ADDRESS_CONF_GAIN, 32'h80);
+    axil_write(ADDRESS_COMMIT, 32'h1);
+    axil_expect(ADDRESS_COMMIT, 32'h1, "COMMIT pending before the second AXI4-Lite reset");
+    wait_sources_at(frame_start[2]);
+    wait_edges(64);
+
+    // Reset the AXI4-Lite domain again, and offer frame 2 so that it starts at the first edge after the release
+    @(posedge clk);
+    #(period_ns * 0.3);
+    axil_aresetn = 1'b0;
+    assert_cycle = cycle;
+    reset_master();
+    $display("%s: cycle %0d: axil_aresetn asserted with a commit pending", test_name, cycle);
+    wait_edges(24);
+    wide_start_edge = 0;
+    source_stop[WIDE] = total_beats;
+    source_stop[TELE] = total_beats;
+    #(period_ns * 0.5);
+    axil_aresetn = 1'b1;
+    release_cycle = cycle;
     $display("%s: cycle %0d: axil_aresetn released", test_name, cycle);
 
     // Present a read at the first AXI4-Lite edge, then check every default
-    axil_expect(ADDRESS_FRAME_BANDS, 32'd135, "FRAME_BANDS default after the AXI4-Lite reset");
+    axil_expect(ADDRESS_FRAME_BANDS, 32'd135, "FRAME_BANDS default after the second AXI4-Lite reset");
     axil_expect(ADDRESS_ID, ID_VALUE, "ID after the AXI4-Lite reset");
-    axil_expect(ADDRESS_COMMIT, 32'h0, "COMMIT cleared by the AXI4-Lite reset");
-    axil_expect(ADDRESS_OCC_STEP, 32'd16, "OCC_STEP default after the AXI4-Lite reset");
-    axil_expect(ADDRESS_CONF_OFFSET, 32'd32, "CONF_OFFSET default after the AXI4-Lite reset");
-    axil_expect(ADDRESS_CONF_GAIN, 32'd32, "CONF_GAIN default after the AXI4-Lite reset");
-    if (source_position[WIDE] >= frame_start[1] || source_position[TELE] >= frame_start[1]) begin
-      stop_now("frame 1 started before the AXI4-Lite reset ended");
+    axil_expect(ADDRESS_COMMIT, 32'h0, "COMMIT cleared by the second AXI4-Lite reset");
+    axil_expect(ADDRESS_OCC_STEP, 32'd16, "OCC_STEP default after the second AXI4-Lite reset");
+    axil_expect(ADDRESS_CONF_OFFSET, 32'd32, "CONF_OFFSET default after the second AXI4-Lite reset");
+    axil_expect(ADDRESS_CONF_GAIN, 32'd32, "CONF_GAIN default after the second AXI4-Lite reset");
+
+    // Check that frame 2 started between the release and the first AXI4-Lite edge. The registers clear only at
+    // AXI4-Lite edges, so a frame that starts before that edge still sees the old commit pending.
+    $display("%s: frame 2's wide start of frame taken %0d edges after the release; AXI4-Lite edges %0d and %0d after it",
+             test_name, wide_start_edge - release_cycle, axil_marked_edge[0] - release_cycle,
+             axil_marked_edge[1] - release_cycle);
+    if (wide_start_edge <= release_cycle || axil_marked_count < 2 || wide_start_edge >= axil_marked_edge[0]) begin
+      stop_now($sformatf("frame 2's wide start of frame taken at cycle %0d, not between the release at %0d and the first AXI4-Lite edge at %0d",
+                         wide_start_edge, release_cycle, axil_marked_edge[0]));
     end
 
-    // Let every frame run on with the settings loaded before the reset
+    // Let every frame run on with the settings loaded before the resets
     wait_outputs_done();
     check_frame_count(3);
+    axil_expect(ADDRESS_COMMIT, 32'h0, "COMMIT after the last frame");
   endtask
 
   task automatic run_pairing();
