@@ -5,6 +5,12 @@ set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
+# Put chain n on scan_in and scan_out bit n + SCAN_PORT_OFFSET, as the top's chains on bits 10 and 11 need
+set port_offset 0
+if {[info exists ::env(SCAN_PORT_OFFSET)]} {
+  set port_offset $::env(SCAN_PORT_OFFSET)
+}
+
 # Collect the scan flops with their placed centers
 set flops {}
 foreach inst [$block getInsts] {
@@ -66,7 +72,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Start at the end nearer to scan_in
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set port [expr {$chain + $port_offset}]
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
   set port_box [$scan_in getBBox]
   if {abs([$port_box xMin] - $east) < abs([$port_box xMin] - $west)} {
     set order [lreverse $order]
@@ -92,8 +99,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Remove the tie cell that held scan_out low, with any port buffer behind it
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set port_net [$port getNet]
+  set port_net [[$block findBTerm "scan_out\[$port\]"] getNet]
   set net $port_net
   while {$net ne "NULL"} {
     set driver ""
@@ -108,7 +114,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[string match BUF* $driver_master]} {
       set upstream [[$driver findITerm A] getNet]
     } elseif {![string match TIELO* $driver_master]} {
-      utl::error FLW 912 "scan: scan_out\[$chain\] is driven by $driver_master [$driver getName], not by a tie cell"
+      utl::error FLW 912 "scan: scan_out\[$port\] is driven by $driver_master [$driver getName], not by a tie cell"
     }
     odb::dbInst_destroy $driver
     if {$net ne $port_net && [llength [$net getITerms]] == 0} {
@@ -130,5 +136,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
 
-  puts "scan: chain $chain has [llength $order] flops in $columns columns, from scan_in\[$chain\] to scan_out\[$chain\]"
+  puts "scan: chain $chain has [llength $order] flops in $columns columns, from scan_in\[$port\] to scan_out\[$port\]"
 }
