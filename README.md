@@ -14,7 +14,9 @@ centers, because true center-to-center feathering would need a band of warped pi
 The weight is causal and continuous across block and stripe edges.
 
 **The design is not signed off.** It has been placed at every level. Clock trees, routing, GDS and the full sign-off
-run are the next stage of work.
+run are the next stage of work. The two mutants that survive cannot be shown by any bench that keeps to the rules:
+one inverts a row-slot bit that is only read after an even number of flips, and one clocks a blend queue entry on
+the falling edge, which a zero-delay simulation cannot see.
 
 ## Targets and results
 
@@ -25,6 +27,8 @@ run are the next stage of work.
 | setup at SS, placed, ideal clocks, blend | WNS at least -50 ps | +57.8 ps, TNS 0 | run 002 |
 | SLVT share of cells | at most 35% | tile 8.5%, blend 5.7% | runs 001, 002 |
 | utilization at the start | tile 52%, blend 55% | tile 52.2%, blend 55.2% | runs 001, 002 |
+| RTL coverage over all bench runs | 90% of lines and branches | 99.86% of lines, 99.41% of branches | `signoff --only coverage`, commit 50ce5e4 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants`, commit 9b030ad |
 | setup and hold closed at SS and FF, flat, with OCV | closed | not run yet | |
 | H-tree tap spread at SS | at most 20 ps | not built yet | |
 | insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | not built yet | |
