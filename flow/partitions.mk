@@ -1,4 +1,4 @@
-# Partition flows through placement
+# Partition flows
 
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -11,6 +11,7 @@ partition_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(1) \
 	NUM_CORES=$(PARTITION_THREADS) DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 partition_results = build/flow/$(1)/results/asap7/$(1)/base
+partition_reports = build/flow/$(1)/reports/asap7/$(1)/base
 
 # Stages, each saving its database under the partition's results
 .PHONY: tile-synth tile-floorplan tile-place blend-synth blend-floorplan blend-place
@@ -60,6 +61,58 @@ tile-picture blend-picture: %-picture:
 		openroad -exit -no_splash flow/common/write_def.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/$(zfb_$*_macro).lef \
 		DEF=build/flow/zfb_$*/placed.def PICTURE=runs/pictures/zfb_$*_placed.png klayout -zz -r flow/common/picture.py
+
+# Clock tree with timing repair, routing, and the final database with its GDS. Each stage runs on the database that
+# the stage before saved under the partition's results, and never goes back to synthesis, so a run finishes on its
+# own RTL while rtl/ changes. Global routing stops with an error on overflow or on timing far from closure
+# (grt_judge.tcl), so detailed routing starts only from a global route that can close.
+.PHONY: tile-cts tile-route tile-final blend-cts blend-route blend-final
+tile-cts blend-cts: %-cts:
+	$(call partition_flow,zfb_$*) do-cts
+tile-route blend-route: %-route:
+	$(call partition_flow,zfb_$*) do-5_1_grt
+	$(call partition_flow,zfb_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+tile-final blend-final: %-final:
+	$(call partition_flow,zfb_$*) do-finish
+	$(call partition_flow,zfb_$*) do-gds
+	test -s $(call partition_results,zfb_$*)/6_final.gds
+
+# Libraries of one corner (SS, TT or FF) for a partition session: every threshold's cells and the macro
+partition_libs = $(foreach vt,L R SL,$(foreach kind,AO INVBUF OA SEQ SIMPLE, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)VT_$(2)_nldm_*.lib*))) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/$($(1)_macro).lib
+
+# Clock arrivals and slack of the final database at SS, TT and FF in the functional mode, one corner a session,
+# on the extracted parasitics
+.PHONY: tile-clock-report blend-clock-report
+tile-clock-report blend-clock-report: %-clock-report:
+	$(foreach corner,SS TT FF,REPORT_CORNER=$(corner) REPORT_LIBS="$(call partition_libs,zfb_$*,$(corner))" \
+		REPORT_DB=$(call partition_results,zfb_$*)/6_final.odb REPORT_SPEF=$(call partition_results,zfb_$*)/6_final.spef \
+		REPORT_SDC=constraints/zfb_$*_func.sdc CLOCK_LATENCY_TARGET=320 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		REPORT_FILE=$(call partition_reports,zfb_$*)/6_clock_$(corner).txt \
+		openroad -exit -no_splash -threads $(PARTITION_THREADS) flow/common/report_clock.tcl &&) true
+
+# Abstract for the top: the LEF and a Liberty view at SS, TT and FF, each corner in a session of its own, from the
+# flow's constraints without their driving cells, on the final database and its extracted parasitics
+partition_views = build/flow/$(1)/views
+partition_abstract = ABSTRACT_DB=$(CURDIR)/$(call partition_results,$(1))/6_final.odb \
+	ABSTRACT_SPEF=$(CURDIR)/$(call partition_results,$(1))/6_final.spef ABSTRACT_SDC=constraints/$(1)_flow.sdc \
+	ABSTRACT_CORNER=$(2) ABSTRACT_LIBS="$(call partition_libs,$(1),$(3))" ABSTRACT_DIR=$(call partition_views,$(1)) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -exit -no_splash -threads $(PARTITION_THREADS) flow/common/write_abstract.tcl
+.PHONY: tile-abstract blend-abstract
+tile-abstract blend-abstract: %-abstract:
+	$(call partition_abstract,zfb_$*,ss,SS)
+	$(call partition_abstract,zfb_$*,tt,TT)
+	$(call partition_abstract,zfb_$*,ff,FF)
+	$(foreach file,zfb_$*.lef zfb_$*_ss.lib zfb_$*_tt.lib zfb_$*_ff.lib,test -s $(call partition_views,zfb_$*)/$(file) &&) true
+
+# Layout picture of the routed partition, from its GDS
+.PHONY: tile-route-picture blend-route-picture
+tile-route-picture blend-route-picture: %-route-picture:
+	mkdir -p runs/pictures
+	GDS=$(call partition_results,zfb_$*)/6_final.gds PICTURE=runs/pictures/zfb_$*_routed.png \
+		LAYER_PROPERTIES=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp klayout -zz -r flow/common/routed_picture.py
 
 # Any other ORFS target, such as tile-orfs-clean_floorplan or blend-orfs-gui_place
 tile-orfs-%:

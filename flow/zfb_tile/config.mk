@@ -29,8 +29,9 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
 
-# Repair hold with 20 ps to spare, because hold inside a block reads a few ps worse in the flat assembly
-export HOLD_SLACK_MARGIN = 20
+# Repair hold with 10 ps to spare, because hold inside a block reads 4 to 6 ps worse in the flat assembly. At 20 ps
+# nearly every scan link took a buffer, since most chain hops have 0 to 20 ps of hold slack before repair.
+export HOLD_SLACK_MARGIN = 10
 
 # Floorplan
 # Size the core from synthesis: 6,319 um2 of cells, 651 um2 more once the 8,935 flops are SDFH, and 5,618 um2
@@ -56,3 +57,29 @@ export PLACE_DENSITY           = 0.60
 export POST_GLOBAL_PLACE_TCL   = $(ZFB_ROOT)/flow/common/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL    = $(ZFB_ROOT)/flow/common/soften_halos.tcl
 export SCAN_CHAINS             = 2
+
+# Estimates, with clock wires as M5
+export LAYER_PARASITICS_FILE = $(ZFB_ROOT)/flow/common/parasitics.tcl
+
+# Clock tree on SLVT buffers, which take about 50 ps off the LVT tree's insertion. The gates are split into clones
+# of at most 64 registers and made ICGx3 SLVT, so that every gated branch is about as deep as the free ones. The
+# macros join the register tree, the root is padded to the port registers' target arrival at SS, and the
+# constraints are read again before timing repair.
+export PRE_CTS_TCL            = $(ZFB_ROOT)/flow/common/cts_prepare.tcl
+export POST_CTS_TCL           = $(ZFB_ROOT)/flow/common/cts_finish.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 \
+                                -macro_clustering_max_diameter 80 -buf_list BUFx24_ASAP7_75t_SL \
+                                -root_buf BUFx24_ASAP7_75t_SL
+export CLOCK_GATE_CELL        = ICGx3_ASAP7_75t_SL
+export CLOCK_GATE_MAX_SINKS   = 64
+export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
+export CLOCK_LATENCY_TARGET   = 320
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC               = $(SDC_FILE)
+export CTS_SNAPSHOTS          = 1
+export SKIP_REPORT_METRICS    = 1
+
+# Global routing stops before detailed routing when setup at SS misses by more than 30 ps or hold by more than 5 ps
+export POST_GLOBAL_ROUTE_TCL = $(ZFB_ROOT)/flow/common/grt_judge.tcl
+export GRT_SETUP_LIMIT       = 30
+export GRT_HOLD_LIMIT        = 5
