@@ -53,11 +53,14 @@ top-bumps:
 	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(TOP_WORK)/bumps.toml \
 		openroad -exit -no_splash -threads 4 flow/zfb_top/bumps.tcl
 
-# Placed timing at SS, one corner loaded
+# Placed timing at one corner, SS unless TIMING_CORNER=FF
+TIMING_CORNER ?= SS
+timing_view = $(if $(filter FF,$(TIMING_CORNER)),ff,ss)
 .PHONY: top-timing
 top-timing:
 	TIMING_DB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=constraints/zfb_top_func.sdc \
-		TIMING_LIBS="$(call cell_libs,SS) $(TOP_VIEWS)/zfb_tile_ss.lib $(TOP_VIEWS)/zfb_blend_ss.lib" \
+		TIMING_LIBS="$(call cell_libs,$(TIMING_CORNER)) $(TOP_VIEWS)/zfb_tile_$(timing_view).lib \
+		$(TOP_VIEWS)/zfb_blend_$(timing_view).lib" \
 		PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 4 flow/zfb_top/timing.tcl
 
 # Layout picture of the placed top

@@ -6,6 +6,7 @@ module zfb_output_stage #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -16,12 +17,16 @@ module zfb_output_stage #(
   input  logic             out_ready
 );
 
-  logic             buffer_valid;
-  logic [WIDTH-1:0] buffer_data;
-  logic             buffer_ready;
-  logic             valid;
-  logic [FLAGS-1:0] flags;
+  logic                   buffer_valid;
+  logic [WIDTH-1:0]       buffer_data;
+  logic                   buffer_ready;
+  logic                   take;
+  logic                   load;
+  logic                   valid;
+  logic [FLAGS-1:0]       flags;
   logic [WIDTH-FLAGS-1:0] data;
+  logic                   skid_valid;
+  logic [WIDTH-1:0]       skid_data;
 
   // Receive with ready latency; seven entries cover the six beats in flight and keep the full rate
   zfb_skid_buffer #(
@@ -39,14 +44,22 @@ module zfb_output_stage #(
     .out_ready (buffer_ready)
   );
 
-  // Drive the port from registers
-  assign buffer_ready = !valid || out_ready;
+  // Pop the buffer whenever the skid entry is free. The port's tready then reaches only the output register and
+  // the skid entry, not the buffer's pointers and count, whose registers sit far from the south edge.
+  assign buffer_ready = !skid_valid;
+  assign take = buffer_valid && !skid_valid;
+  assign load = !valid || out_ready;
 
+  // Track the output register and the skid entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
-    end else if (buffer_ready) begin
-      valid <= buffer_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        valid <= skid_valid || take;
+      end
+      skid_valid <= !load && (skid_valid || take);
     end
   end
 
@@ -54,20 +67,29 @@ module zfb_output_stage #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flags <= '0;
-    end else if (buffer_ready && buffer_valid) begin
-      flags <= buffer_data[WIDTH-1 -: FLAGS];
+    end else if (load && (skid_valid || take)) begin
+      flags <= skid_valid ? skid_data[WIDTH-1 -: FLAGS] : buffer_data[WIDTH-1 -: FLAGS];
     end
   end
 
+  // Load the port from the skid entry first
   always_ff @(posedge clk) begin
-    if (buffer_ready && buffer_valid) begin
-      data <= buffer_data[WIDTH-FLAGS-1:0];
+    if (load && (skid_valid || take)) begin
+      data <= skid_valid ? skid_data[WIDTH-FLAGS-1:0] : buffer_data[WIDTH-FLAGS-1:0];
+    end
+  end
+
+  // Park a beat that the port cannot take
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= buffer_data;
     end
   end
 
   assign out_data = {flags, data};
 
-  // Gate valid with the reset, so that no beat transfers in the first cycle of an asynchronous reset
-  assign out_valid = valid && rst_n;
+  // Gate valid with the port's copy of the core reset, so that no beat transfers in the first cycle of an
+  // asynchronous reset
+  assign out_valid = valid && port_rst_n;
 
 endmodule

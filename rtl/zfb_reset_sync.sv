@@ -8,7 +8,9 @@ module zfb_reset_sync (
 
   logic stage;
 
-  // Assert at once and release on the second rising edge
+  // Assert at once and release on the second rising edge. Keep both flops, or synthesis merges synchronizers of
+  // one reset into a single one and undoes the copies placed beside the ports.
+  (* keep *)
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
       stage <= 1'b0;

@@ -3,6 +3,7 @@
 module zfb_splitter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   input  logic [39:0] s_wide_tdata,
   input  logic        s_wide_tvalid,
@@ -115,6 +116,7 @@ module zfb_splitter (
   ) u_wide_input (
     .clk        (clk),
     .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
     .seek       (pairing),
     .seek_ready (wide_seek_ready),
     .in_valid   (s_wide_tvalid),
@@ -130,6 +132,7 @@ module zfb_splitter (
   ) u_tele_input (
     .clk        (clk),
     .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
     .seek       (pairing),
     .seek_ready (tele_seek_ready),
     .in_valid   (s_tele_tvalid),

@@ -54,6 +54,8 @@ module zfb_top (
 
   // Clocks and resets
   logic core_rst_n;
+  logic input_port_rst_n;
+  logic output_port_rst_n;
   logic axil_run_n;
   logic axil_clk;
   logic axil_rst_n;
@@ -148,6 +150,21 @@ module zfb_top (
     .sync_rst_n  (core_rst_n)
   );
 
+  // Synchronize the core reset again for the stream handshakes at each port edge, so that the gating clears at once
+  // when rst_n falls with no path through the core reset's tree. A copy may release one edge apart from
+  // u_core_reset_sync, which is harmless because no ready or valid register is high in the first cycle after release.
+  zfb_reset_sync u_input_port_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (input_port_rst_n)
+  );
+
+  zfb_reset_sync u_output_port_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (output_port_rst_n)
+  );
+
   // Synchronize the AXI4-Lite reset on clk to run the divider
   zfb_reset_sync u_axil_run_sync (
     .clk         (clk),
@@ -233,6 +250,7 @@ module zfb_top (
   zfb_splitter u_splitter (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (input_port_rst_n),
     .s_wide_tdata  (s_wide_tdata),
     .s_wide_tvalid (s_wide_tvalid),
     .s_wide_tuser  (s_wide_tuser),
@@ -555,28 +573,30 @@ module zfb_top (
     .WIDTH (42),
     .FLAGS (2)
   ) u_fused_output (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (out_fused_valid),
-    .in_data   (out_fused_data),
-    .in_ready  (out_fused_ready),
-    .out_valid (m_fused_tvalid),
-    .out_data  ({m_fused_tlast, m_fused_tuser, m_fused_tdata}),
-    .out_ready (m_fused_tready)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .port_rst_n (output_port_rst_n),
+    .in_valid   (out_fused_valid),
+    .in_data    (out_fused_data),
+    .in_ready   (out_fused_ready),
+    .out_valid  (m_fused_tvalid),
+    .out_data   ({m_fused_tlast, m_fused_tuser, m_fused_tdata}),
+    .out_ready  (m_fused_tready)
   );
 
   zfb_output_stage #(
     .WIDTH (33),
     .FLAGS (1)
   ) u_fw_output (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (out_fw_valid),
-    .in_data   (out_fw_data),
-    .in_ready  (out_fw_ready),
-    .out_valid (m_flow_tvalid),
-    .out_data  ({m_flow_tuser, m_flow_tdata}),
-    .out_ready (m_flow_tready)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .port_rst_n (output_port_rst_n),
+    .in_valid   (out_fw_valid),
+    .in_data    (out_fw_data),
+    .in_ready   (out_fw_ready),
+    .out_valid  (m_flow_tvalid),
+    .out_data   ({m_flow_tuser, m_flow_tdata}),
+    .out_ready  (m_flow_tready)
   );
 
   // Leave the top's own chains to the scan stitching

@@ -5,6 +5,7 @@ module zfb_top_input_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             seek,
   input  logic             seek_ready,
 
@@ -24,8 +25,9 @@ module zfb_top_input_buffer #(
   logic             skid_valid_next;
   logic [WIDTH-1:0] skid_data;
 
-  // Gate ready with the reset, so that no beat transfers in the first cycle of an asynchronous reset
-  assign in_ready = ready && rst_n;
+  // Gate ready with the port's copy of the core reset, so that no beat transfers in the first cycle of an
+  // asynchronous reset
+  assign in_ready = ready && port_rst_n;
 
   // Drop every beat that transfers while the stream seeks a start of frame
   assign take = in_valid && in_ready && !seek;

@@ -52,3 +52,19 @@ export MAX_ROUTING_LAYER     = M7
 # search (RequiredCmp::requiredsSave) on this top with both corners and the partitions' views loaded.
 export PLACE_DENSITY      = 0.55
 export GPL_TIMING_DRIVEN  = 0
+
+# Scan
+# The flops become SDFH after the floorplan and are stitched after global placement into one chain on clk and
+# one on axil_clk, on scan_in and scan_out bits 10 and 11. The reset synchronizers stay off the chains, because
+# shifting through them would reset the core or the AXI4-Lite domain in the middle of a test, and so does the
+# divider, which must keep running to shift the axil_clk chain. All of them clear asynchronously, which no ASAP7
+# scan flop can. The names are synthesis's, and the swap stops on any asynchronous flop that they miss.
+export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS           = 2
+export SCAN_CHAIN_CLOCKS     = clk axil_clk
+export SCAN_PORT_OFFSET      = 10
+RESET_SYNCHRONIZERS = u_core_reset_sync u_input_port_reset_sync u_output_port_reset_sync u_axil_run_sync \
+                      u_axil_reset_sync
+export SCAN_EXCLUDE = $(foreach sync,$(RESET_SYNCHRONIZERS),$(sync).stage$$_DFF_PN0_ $(sync).sync_rst_n$$_DFF_PN0_) \
+                      $(foreach flop,running toggle phase,u_clock_divider.$(flop)$$_DFF_PN0_)
