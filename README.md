@@ -14,7 +14,8 @@ centers, because true center-to-center feathering would need a band of warped pi
 The weight is causal and continuous across block and stripe edges.
 
 **The design is not signed off.** It has been placed at every level. Clock trees, routing, GDS and the full sign-off
-run are the next stage of work. The two mutants that survive cannot be shown by any bench that keeps to the rules:
+run are the next stage of work. Every level is placed with its scan chains stitched: two chains in each partition, and
+two in the top (1,841 flops on `clk`, 62 on `axil_clk`). The two mutants that survive cannot be shown by any bench that keeps to the rules:
 one inverts a row-slot bit that is only read after an even number of flips, and one clocks a blend queue entry on
 the falling edge, which a zero-delay simulation cannot see.
 
@@ -25,6 +26,7 @@ the falling edge, which a zero-delay simulation cannot see.
 | sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, commit 50ce5e4 |
 | setup at SS, placed, ideal clocks, tile | WNS at least -50 ps | +52.2 ps, TNS 0 | run 001 |
 | setup at SS, placed, ideal clocks, blend | WNS at least -50 ps | +57.8 ps, TNS 0 | run 002 |
+| setup at SS, placed, ideal clocks, top (partition views from placement) | WNS at least -50 ps | +113.0 ps, TNS 0 | run 007 |
 | SLVT share of cells | at most 35% | tile 8.5%, blend 5.7% | runs 001, 002 |
 | utilization at the start | tile 52%, blend 55% | tile 52.2%, blend 55.2% | runs 001, 002 |
 | RTL coverage over all bench runs | 90% of lines and branches | 99.86% of lines, 99.41% of branches | `signoff --only coverage`, commit 50ce5e4 |
@@ -42,7 +44,7 @@ the falling edge, which a zero-delay simulation cannot see.
 |---|---|---|---|
 | `zfb_tile` | `u_tile0` to `u_tile3` | 54,797 | 45,604 |
 | `zfb_blend` | `u_blend` | 33,818 | 30,913 |
-| `zfb_top`, own cells | 1 | 4,837 (Yosys, partitions as black boxes) | see run 003 |
+| `zfb_top`, own cells | 1 | 4,837 (Yosys, partitions as black boxes) | 7,665 (run 007) |
 
 `SAD_LANES` is 40. The tile counts at 20, 40 and 80 lanes were 29,307, 34,214 and 44,072 ASAP7 cells in a quick
 Yosys mapping. 20 lanes would bring the tile nearest the plan's 23,000 cells, but it sustains only 1.0 pixel per
