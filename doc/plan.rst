@@ -178,8 +178,26 @@ blend partition, 55%    cells and 4 x 62 um2 of macros      about 75 um
 ======================  ==================================  ==============
 
 With 10 um channels and the 12 um spine, W is about 3 x 134 + 2 x 10 = 422 um
-and H about 2 x 134 + 12 + 2 x 6 = 292 um. The final sizes come from the
-first synthesis and are recorded in the run records.
+and H about 2 x 134 + 12 + 2 x 6 = 292 um by the plan's estimates.
+
+The first synthesis (run 001) gave larger partitions, mostly in flip-flops, so
+the sizes were derived again from it. The core side is the cell area, plus
+0.073 um2 for each flip-flop swapped to a scan flop, plus the macro area, over
+the starting utilization:
+
+======================  =================================================  ==========  ===========
+partition               area                                               core side   die side
+======================  =================================================  ==========  ===========
+tile, 52%               (6,319 + 651 + 5,618) um2 / 0.52 = 24,208 um2      155.52 um   157.68 um
+blend partition, 55%    (4,190 + 441 + 247) um2 / 0.55 = 8,869 um2         94.23 um    96.39 um
+======================  =================================================  ==========  ===========
+
+The die then follows from the partitions' abstracts (run 006). W is
+3 x 157.68 + 2 x 10 um, rounded up to the site, which is 493.074 um. The spine
+top must sit at 0.5 H below the notch, so H is twice 157.68 + 12 um rounded
+down to whole rows, 339.12 um. The notch starts at x = 295.812 um and
+y = 169.56 um. The channels are 10.0 um and the spine 11.88 um, within the
+12 um limit.
 
 Inside a tile, the two tele macros face each other across the window logic
 (MY and R0), and the two wide macros do the same. Both pairs sit along the
