@@ -2,6 +2,11 @@ include = "signoff/zfb_blend.limits.toml"
 design = "designs/zfb_blend.json"
 patience = 2
 
+[files]
+synth = "build/flow/zfb_blend/results/asap7/zfb_blend/base/1_2_yosys.v"
+odb = "build/flow/zfb_blend/results/asap7/zfb_blend/base/6_final.odb"
+gds = "build/flow/zfb_blend/results/asap7/zfb_blend/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zfb_blend_func.sdc"]

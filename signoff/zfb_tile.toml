@@ -2,6 +2,11 @@ include = "signoff/zfb_tile.limits.toml"
 design = "designs/zfb_tile.json"
 patience = 2
 
+[files]
+synth = "build/flow/zfb_tile/results/asap7/zfb_tile/base/1_2_yosys.v"
+odb = "build/flow/zfb_tile/results/asap7/zfb_tile/base/6_final.odb"
+gds = "build/flow/zfb_tile/results/asap7/zfb_tile/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zfb_tile_func.sdc"]
