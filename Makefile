@@ -8,9 +8,10 @@ THREADS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: all test sim cases check-cases lock-check signoff handoff clean
+.PHONY: all test cases check-cases
 
-all: handoff
+# Build every level as far as the flow goes today: the partitions to GDS and the top through placement
+all: tile-final blend-final top-place
 
 # Regenerate the committed test cases from the reference model
 cases:
