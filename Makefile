@@ -10,8 +10,18 @@ export TMPDIR ?= /tmp
 
 .PHONY: all test cases check-cases
 
-# Build every level as far as the flow goes today: the partitions to GDS and the top through placement
-all: tile-final blend-final top-place
+# Build every level as far as the flow goes today: the partitions to GDS and the top through placement.
+# Each partition stage runs on the database that the stage before saved, so the stages are called in order.
+all:
+	$(MAKE) tile-place
+	$(MAKE) tile-cts
+	$(MAKE) tile-route
+	$(MAKE) tile-final
+	$(MAKE) blend-place
+	$(MAKE) blend-cts
+	$(MAKE) blend-route
+	$(MAKE) blend-final
+	$(MAKE) top-place
 
 # Regenerate the committed test cases from the reference model
 cases:
