@@ -14,10 +14,12 @@ centers, because true center-to-center feathering would need a band of warped pi
 The weight is causal and continuous across block and stripe edges.
 
 **The design is not signed off.** It has been placed at every level. Clock trees, routing, GDS and the full sign-off
-run are the next stage of work. Every level is placed with its scan chains stitched: two chains in each partition, and
-two in the top (1,841 flops on `clk`, 62 on `axil_clk`). The two mutants that survive cannot be shown by any bench that keeps to the rules:
-one inverts a row-slot bit that is only read after an even number of flips, and one clocks a blend queue entry on
-the falling edge, which a zero-delay simulation cannot see.
+run are the next stage of work. Every level is placed with its scan chains stitched: two chains in each partition,
+and two in the top (1,841 flops on `clk`, 62 on `axil_clk`).
+
+The two mutants that survive cannot be shown by any bench that keeps to the rules. One inverts a row-slot bit that
+is only read after an even number of flips, and one clocks a blend queue entry on the falling edge, which a
+zero-delay simulation cannot see.
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ the falling edge, which a zero-delay simulation cannot see.
 | setup at SS, placed, ideal clocks, tile | WNS at least -50 ps | +52.2 ps, TNS 0 | run 001 |
 | setup at SS, placed, ideal clocks, blend | WNS at least -50 ps | +57.8 ps, TNS 0 | run 002 |
 | setup at SS, placed, ideal clocks, top (partition views from placement) | WNS at least -50 ps | +113.0 ps, TNS 0 | run 007 |
-| SLVT share of cells | at most 35% | tile 8.5%, blend 5.7% | runs 001, 002 |
+| SLVT share of cells, placed | at most 35% | tile 8.5%, blend 5.7%, top 15.2% | runs 002, 007 |
 | utilization at the start | tile 52%, blend 55% | tile 52.2%, blend 55.2% | runs 001, 002 |
 | RTL coverage over all bench runs | 90% of lines and branches | 99.86% of lines, 99.41% of branches | `signoff --only coverage`, commit 50ce5e4 |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants`, commit 9b030ad |
