@@ -35,8 +35,9 @@ foreach pin [register_clock_pins] {
 }
 puts "clock: [dict size $leaves] ungated leaf buffers drive registers"
 
-# Hang each macro clock pin on a buffer of its own, a twin of the nearest leaf buffer fed from that leaf's input
-# net, so that the macro is clocked with the registers around it
+# Hang each macro clock pin on a buffer of its own, a twin of the nearest leaf buffer fed one level above that
+# leaf. The macro is then clocked a little ahead of the registers around it, which eases the 50 ps hold of its
+# inputs, and its read data gains the same time.
 set index 0
 foreach pin [macro_clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -55,7 +56,8 @@ foreach pin [macro_clock_pins] {
   set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$index"]
   set net [odb::dbNet_create $block "clk_macro_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set parent [[[[$nearest findITerm A] getNet] getFirstOutput] getInst]
+  [$buffer findITerm A] connect [[$parent findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
@@ -70,7 +72,7 @@ foreach pin [macro_clock_pins] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "clock: [$iterm getName] hung on clkbuf_macro_$index, a [[$nearest getMaster] getName] fed like\
-    [$nearest getName] [format %.1f [expr {$best_distance / double($units)}]] um away"
+    [$parent getName], above [$nearest getName] [format %.1f [expr {$best_distance / double($units)}]] um away"
   incr index
 }
 detailed_placement
@@ -117,11 +119,66 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the inputs for their hold with SLVT cells, whose delay grows least from FF to SS. An input's -30 ps hold
+# budget needs about 80 ps at FF, which RVT hold buffers stretch to over 200 ps at SS, past what the setup budget
+# leaves. Each round gives one more cell to every input still short of the hold margin whose setup at SS can spare
+# it: the delay cell while the input lacks more than INPUT_HOLD_DELAY_STEP, else the buffer.
+set margin $::env(HOLD_SLACK_MARGIN)
+set inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] ni {clk scan_en}} {
+    lappend inputs $port
+  }
+}
+set delayed 0
+for {set round 0} {$round < 12} {incr round} {
+  set short {}
+  foreach port $inputs {
+    set lack [expr {$margin - [get_property $port slack_min]}]
+    set setup [get_property $port slack_max]
+    if {$lack > $::env(INPUT_HOLD_DELAY_STEP) && $setup > 2 * $::env(INPUT_HOLD_SETUP_GUARD)} {
+      lappend short $port $::env(INPUT_HOLD_DELAY_CELL)
+    } elseif {$lack > 0 && $setup > $::env(INPUT_HOLD_SETUP_GUARD)} {
+      lappend short $port $::env(INPUT_HOLD_BUFFER)
+    }
+  }
+  if {![llength $short]} break
+  foreach {port cell} $short {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] \
+      -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \
+      -buffer_name input_hold_$delayed -net_name input_hold_$delayed
+    incr delayed
+  }
+  estimate_parasitics -placement
+  puts "clock: input hold round $round, [expr {[llength $short] / 2}] inputs delayed by one more cell"
+}
+puts "clock: $delayed input hold cells"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup at SS and hold at both corners
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Fix the clock tree in place, so that the legalizations after later repairs cannot stretch its nets
+set fixed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+}
+puts "clock: fixed $fixed clock tree cells in place"
 
 # Report the arrivals and the slack after repair
 report_clock_arrivals $::env(CORNERS) $target $::env(REPORTS_DIR)/4_clock_arrivals.txt

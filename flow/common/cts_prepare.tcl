@@ -96,3 +96,52 @@ foreach gate [$block getInsts] {
   incr split
 }
 puts "clock: gates are $::env(CLOCK_GATE_CELL), $split of them split into $clones more clones of at most $max_sinks registers"
+
+# Return the registers that a net reaches through buffers and inverters, forward to their data pins or back to the
+# one that drives it
+proc port_registers {net forward} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] == $forward} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[$master isSequential]} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+          set pin [expr {$forward ? "Y" : "A"}]
+          lappend next [[$inst findITerm $pin] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Move each input's first register and each output's last register next to its pin when it lies farther than
+# PORT_REGISTER_REACH. The global placer draws them toward their many loads inside, but a port path has only the
+# share of the period that the budget leaves, and an input's path also carries the buffers of its hold.
+set reach [expr {$::env(PORT_REGISTER_REACH) * [$block getDbUnitsPerMicron]}]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk scan_en} || [$bterm getNet] eq "NULL"} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+  foreach register [port_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
+    lassign [$register getLocation] register_x register_y
+    if {abs($register_x - $x) + abs($register_y - $y) > $reach} {
+      $register setLocation [expr {min($x, [$core xMax] - [[$register getMaster] getWidth])}] \
+        [expr {min($y, [$core yMax] - [[$register getMaster] getHeight])}]
+      incr moved
+    }
+  }
+}
+detailed_placement
+puts "clock: moved $moved port registers next to their pins"

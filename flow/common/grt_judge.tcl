@@ -2,7 +2,63 @@
 
 source [file join [file dirname [info script]] clock_latency.tcl]
 
-# Report the arrivals and the slack after the global route's repair, on its parasitics
+# Tune the root padding again on the global route's parasitics, which put the registers about 10 ps later than the
+# placement's estimate did. Every register moves alike, so no path's slack changes.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set target $::env(CLOCK_LATENCY_TARGET)
+set slow [lindex $::env(CORNERS) 0]
+set port_pins [port_register_clock_pins]
+set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]]
+set step 20.7
+estimate_parasitics -global_routing
+set mean [lindex [arrival_summary [clock_arrivals $port_pins $slow]] 0]
+puts [format "route: port registers' mean arrival at %s is %.1f ps on the global route, target %s ps" $slow $mean \
+  $target]
+global_route -start_incremental
+set padding {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {[string match clkbuf_root_* [[$iterm getInst] getName]]} {
+    lappend padding [$iterm getInst]
+  }
+}
+while {$mean - $target > $step / 2 && [llength $padding]} {
+  set buffer [lindex $padding 0]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect [$clock_port getNet]
+    }
+  }
+  puts "route: took the root buffer [$buffer getName] out"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set padding {}
+  foreach iterm [[$clock_port getNet] getITerms] {
+    if {[string match clkbuf_root_* [[$iterm getInst] getName]]} {
+      lappend padding [$iterm getInst]
+    }
+  }
+  set mean [expr {$mean - $step}]
+}
+set added 0
+while {$target - $mean > $step / 2} {
+  set box [$clock_port getBBox]
+  insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [[$clock_port getNet] getName] \
+    -location [list [expr {[$box xCenter] / double($units)}] [expr {[[$block getCoreArea] yMin] / double($units) + 1.0}]] \
+    -buffer_name clkbuf_root_grt_$added -net_name clk_root_grt_$added
+  puts "route: added the root buffer clkbuf_root_grt_$added"
+  incr added
+  set mean [expr {$mean + $step}]
+}
+if {$added} {
+  detailed_placement
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_root.rpt
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# Report the arrivals and the slack on the global route's parasitics
 estimate_parasitics -global_routing
 report_clock_arrivals $::env(CORNERS) $::env(CLOCK_LATENCY_TARGET) $::env(REPORTS_DIR)/5_1_clock_arrivals.txt
 set slow [lindex $::env(CORNERS) 0]

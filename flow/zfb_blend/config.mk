@@ -67,13 +67,20 @@ export LAYER_PARASITICS_FILE = $(ZFB_ROOT)/flow/common/parasitics.tcl
 # constraints are read again before timing repair.
 export PRE_CTS_TCL            = $(ZFB_ROOT)/flow/common/cts_prepare.tcl
 export POST_CTS_TCL           = $(ZFB_ROOT)/flow/common/cts_finish.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 \
-                                -macro_clustering_max_diameter 80 -buf_list BUFx24_ASAP7_75t_SL \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx24_ASAP7_75t_SL \
                                 -root_buf BUFx24_ASAP7_75t_SL
 export CLOCK_GATE_CELL        = ICGx3_ASAP7_75t_SL
 export CLOCK_GATE_MAX_SINKS   = 64
 export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
 export CLOCK_LATENCY_TARGET   = 320
+export PORT_REGISTER_REACH    = 10
+export INPUT_HOLD_BUFFER      = BUFx2_ASAP7_75t_SL
+export INPUT_HOLD_SETUP_GUARD = 25
+
+# Delay the 460 inputs on the south edge mostly with HB4 cells, each worth about three SLVT buffers, so that their
+# hold chains fit beside the pins
+export INPUT_HOLD_DELAY_CELL  = HB4xp67_ASAP7_75t_SL
+export INPUT_HOLD_DELAY_STEP  = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)
 export CTS_SNAPSHOTS          = 1
