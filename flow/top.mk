@@ -63,6 +63,24 @@ top-timing:
 		$(TOP_VIEWS)/zfb_blend_$(timing_view).lib" \
 		PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 4 flow/zfb_top/timing.tcl
 
+# Clock tree on the placed top: the H-tree, the own trees and timing repair. Give PARTITION_STAGE=4_cts once the
+# partitions have their trees, so that the views carry their clock latency.
+.PHONY: top-cts
+top-cts: top-abstracts
+	$(top_flow) do-cts
+
+# Tap report of the clock tree at SS and FF, each corner in a session of its own, with the spread at SS held to
+# 20 ps
+tap_view_SS = ss
+tap_view_FF = ff
+.PHONY: top-taps
+top-taps:
+	$(foreach corner,SS FF,TAP_CORNER=$(corner) TAP_DB=$(TOP_RESULTS)/4_cts.odb TAP_SDC=constraints/zfb_top_func.sdc \
+		TAP_LIBS="$(call cell_libs,$(corner)) $(TOP_VIEWS)/zfb_tile_$(tap_view_$(corner)).lib \
+		$(TOP_VIEWS)/zfb_blend_$(tap_view_$(corner)).lib" TAP_SPREAD_LIMIT=$(if $(filter SS,$(corner)),20) \
+		TAP_REPORT=$(TOP_WORK)/reports/asap7/zfb_top/base/4_htree_taps_$(corner).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -exit -no_splash -threads 4 flow/zfb_top/tap_report.tcl &&) true
+
 # Layout picture of the placed top
 .PHONY: top-picture
 top-picture:

@@ -68,3 +68,18 @@ RESET_SYNCHRONIZERS = u_core_reset_sync u_input_port_reset_sync u_output_port_re
                       u_axil_reset_sync
 export SCAN_EXCLUDE = $(foreach sync,$(RESET_SYNCHRONIZERS),$(sync).stage$$_DFF_PN0_ $(sync).sync_rst_n$$_DFF_PN0_) \
                       $(foreach flop,running toggle phase,u_clock_divider.$(flop)$$_DFF_PN0_)
+
+# Clock tree
+# htree.tcl builds the H-tree from clk to the partitions' clk pins and to the tap of the top's own registers, so
+# the tree builder builds only the trees below that tap and below the divider. cts_finish.tcl pads the own tree to
+# the partitions' latency at the port registers, balances its tap with wire and repairs timing.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/htree.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_finish.tcl
+export HTREE_BUFFER           = BUFx12f_ASAP7_75t_SL
+export HTREE_TAP_BUFFER       = BUFx6f_ASAP7_75t_SL
+export CTS_ARGS               = -clk_nets {clk_tap_top axil_clk} -sink_clustering_enable -dont_use_dummy_load \
+                                -buf_list BUFx24_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
+export CLOCK_LATENCY_TARGET   = 320
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC               = $(SDC_FILE)

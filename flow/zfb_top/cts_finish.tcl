@@ -1,0 +1,242 @@
+# Own clock tree, tap balance and timing repair of the top level
+
+set block [ord::get_db_block]
+set slow [lindex $::env(CORNERS) 0]
+set_propagated_clock [all_clocks]
+
+# Return the instance pins that a net drives
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Pull each branching buffer of the own trees to the mean of its loads, deepest first
+# The tree builder lays out its levels over the bounding box of the top's registers, which is mostly partition,
+# and legalizes the upper buffers into channels up to 80 um away from the spine. The registers along the spine then
+# see about 100 ps of skew, and 15 to 20 ps with every branching buffer among its loads.
+set own_buffer [$block findInst clkbuf_tap_top]
+set own_net [[$own_buffer findITerm Y] getNet]
+set roots [list $own_net]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {![$source is_top_level_port]} {
+      lappend roots [[sta::sta_to_db_pin $source] getNet]
+    }
+  }
+}
+set levels {}
+set nets $roots
+while {[llength $nets]} {
+  set buffers {}
+  foreach net $nets {
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend buffers $inst
+      }
+    }
+  }
+  lappend levels $buffers
+  set nets [lmap inst $buffers {[$inst findITerm Y] getNet}]
+}
+set moved 0
+foreach buffers [lreverse $levels] {
+  foreach inst $buffers {
+    set loads [net_loads [[$inst findITerm Y] getNet]]
+    set branching 0
+    foreach iterm $loads {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set branching 1
+      }
+    }
+    if {!$branching} continue
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    $inst setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
+    incr moved
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "htree: moved $moved branching buffers of the own trees to the mean of their loads"
+
+# Return the own tap, the single load of the own tap net
+proc own_tap {net} {
+  set loads [net_loads $net]
+  if {[llength $loads] != 1} {
+    utl::error FLW 954 "htree: [$net getName] drives [llength $loads] pins, not the one root of the own tree"
+  }
+  return [lindex $loads 0]
+}
+
+# Return the mean latency of the own port registers after the own tap at a corner, in ps
+proc own_latency {tap port_pins corner} {
+  estimate_parasitics -placement
+  set tap_arrival [lindex [clock_arrivals [list [sta::find_pin [$tap getName]]] $corner] 0]
+  return [expr {[lindex [arrival_summary [clock_arrivals $port_pins $corner]] 0] - $tap_arrival}]
+}
+
+# Add a buffer at the root of the own tree, between the own tap net and the pins that it drove
+proc pad_own_root {net name location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)] $name]
+  set below [odb::dbNet_create $block [regsub {^clkbuf_} $name clk_]]
+  $below setSigType CLOCK
+  foreach iterm [net_loads $net] {
+    $iterm disconnect
+    $iterm connect $below
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $below
+  lassign $location x y
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+}
+
+# Move the own tap buffer to the arm on the side of the own root, beside the root, so that the root sees about the
+# slew it will have once the tap is padded
+set root_x [lindex [pin_location [own_tap $own_net]] 0]
+set side [expr {$root_x < $::htree(branch) ? "west" : "east"}]
+[$own_buffer findITerm A] disconnect
+[$own_buffer findITerm A] connect $::htree(arm,$side)
+place_tree_buffer $own_buffer $root_x $::htree(y)
+detailed_placement
+
+# Pad the root of the own tree with buffers until its port registers arrive at the target latency after the tap at
+# the slow corner. Buffers pad here rather than wire, so that the own tree scales between corners as the partitions'
+# trees do. The partitions count the target from a clk port that the environment's BUFx2 drives, so the own tree
+# takes that driver's delay, as it reaches the H-tree's root buffer from the clk port, off the target.
+set driver_delay [lindex [clock_arrivals [list [get_pins clkbuf_htree_root/A]] $slow] 0]
+set root_location [pin_location [own_tap $own_net]]
+set target [expr {$::env(CLOCK_LATENCY_TARGET) - $driver_delay}]
+set port_pins [port_register_clock_pins]
+set latency [own_latency [own_tap $own_net] $port_pins $slow]
+puts [format "htree: own port registers %.1f ps after the own tap at %s as built, target %.1f ps" $latency $slow \
+  $target]
+set step 20.0
+set padded 0
+while {$target - $latency > $step / 2 && $padded < 20} {
+  pad_own_root $own_net clkbuf_top_root_$padded $root_location
+  detailed_placement
+  incr padded
+  set previous $latency
+  set latency [own_latency [own_tap $own_net] $port_pins $slow]
+  set step [expr {max(1.0, $latency - $previous)}]
+  puts [format "htree: %d root buffers, own port registers %.1f ps after the tap (%.1f ps a buffer)" $padded \
+    $latency $step]
+}
+
+# Return the mean late arrival of some registers' clock pins on a clock at a corner, in ps. The early arrival of a
+# divided clock takes the fast corner's delay through the divider when both corners are loaded, the late one does not.
+proc late_mean {pins clock corner} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin $pins {
+    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    if {[dict exists $times [list $clock $corner rise]]} {
+      lappend arrivals [expr {[dict get $times [list $clock $corner rise]] * 1e12}]
+    }
+  }
+  return [lindex [arrival_summary $arrivals] 0]
+}
+
+# Find the divider register behind the divided clock, and stand the cells between them beside it
+set source [sta::sta_to_db_pin [lindex [get_property [get_clocks axil_clk] sources] 0]]
+set divider [$source getInst]
+set stage {}
+while {![[$divider getMaster] isSequential]} {
+  lappend stage $divider
+  set divider [[[[$divider findITerm A] getNet] getFirstOutput] getInst]
+}
+lassign [$divider getLocation] x y
+foreach inst $stage {
+  set x [expr {$x + [[$divider getMaster] getWidth]}]
+  $inst setLocation $x $y
+}
+detailed_placement
+
+# Clock the divider from the pad buffer that brings the registers on the divided clock closest to the own port
+# registers at the slow corner. Behind the divider's clock-to-output and a tree of its own they came about 300 ps
+# after them, and the paths between the two clocks would have had to make that up in hold buffers.
+set divider_pin [sta::sta_to_db_pin [get_pins -of_objects [get_cells [$divider getName]] -filter "is_register_clock == 1"]]
+set divided_pins [all_registers -clock_pins -clock axil_clk]
+set candidates [list [$divider_pin getNet]]
+set pad [[own_tap $own_net] getInst]
+while {[string match clkbuf_top_root_* [$pad getName]]} {
+  set net [[$pad findITerm Y] getNet]
+  lappend candidates $net
+  set pad [[own_tap $net] getInst]
+}
+set best ""
+foreach net $candidates {
+  $divider_pin disconnect
+  $divider_pin connect $net
+  set offset [expr {[late_mean $divided_pins axil_clk $slow] - [late_mean $port_pins clk $slow]}]
+  puts [format "htree: divider on %s, divided clock registers %+.1f ps from the own port registers" [$net getName] \
+    $offset]
+  if {$best eq "" || abs($offset) < abs($best_offset)} {
+    set best $net
+    set best_offset $offset
+  }
+}
+$divider_pin disconnect
+$divider_pin connect $best
+puts "htree: [$divider getName] clocked from [$best getName]"
+
+# Pad the own tap with wire on its arm
+set own_tap [own_tap $own_net]
+pad_with_wire $own_buffer $own_tap $slow $root_x $::htree(end,$side)
+
+# Pad the near partition taps again, since the own tap buffer moved on the arms
+foreach tap $::htree(near_taps) {
+  lassign $tap buffer iterm side
+  lassign [pin_location $iterm] x y
+  pad_with_wire $buffer $iterm $slow $x $::htree(end,$side)
+}
+detailed_placement
+
+# Connect the new buffers' supplies and keep the resizer off the H-tree
+global_connect
+foreach inst $::htree(buffers) {
+  set_dont_touch [get_cells [$inst getName]]
+  foreach pin {A Y} {
+    set_dont_touch [get_nets [[[$inst findITerm $pin] getNet] getName]]
+  }
+}
+estimate_parasitics -placement
+
+# Read the constraints again now that the tree stands, so that every port delay counts from the mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup at SS and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the taps, the own latency and the slack at each corner
+set taps [concat $::htree(far_taps) [lmap tap $::htree(near_taps) {lindex $tap 1}] [list $own_tap]]
+foreach corner $::env(CORNERS) {
+  set arrivals [tap_arrivals $taps $corner]
+  lassign [arrival_summary $arrivals] mean low high
+  puts [format "htree: at %s the six taps arrive from %.1f to %.1f ps, spread %.1f ps, own port registers %.1f ps\
+    after the own tap" $corner $low $high [expr {$high - $low}] [own_latency $own_tap $port_pins $corner]]
+  puts [format "htree: after repair at %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
