@@ -224,9 +224,9 @@ core domain.
 A scripted H-tree on M6 and M7 runs from ``clk`` on the west edge along the
 spine to six taps: the ``clk`` pins of the four tiles and of the blend
 partition, and the root of the top's own register tree. A common trunk runs to
-the first branch point at the middle of the spine, about 211 um in. From there
-the branches to tiles 0 and 1 (one branch point serves both, since they face
-each other) and to tile 3 are about 144 um each. Tile 2, the blend partition
+the first branch point at the middle of the spine. On the die of run 006 that
+point lies 246.5 um in, and the arms to the shared branch point of tiles 0 and
+1 (which face each other) and to tile 3 are 168 and 166 um (run 008). Tile 2, the blend partition
 and the top's own tap sit near the branch point and are padded with wire
 rather than buffers, because buffer delay scales between corners and ASAP7
 wire delay does not.
