@@ -13,8 +13,8 @@ The feather nodes sit on each block's last pixel (row 7, column 7), half a block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
 The weight is causal and continuous across block and stripe edges.
 
-**The design is not signed off.** It has been placed at every level. Clock trees, routing, GDS and the full sign-off
-run are the next stage of work. Every level is placed with its scan chains stitched: two chains in each partition,
+**The design is not signed off.** It has been placed at every level, and the top's H-tree and the partitions' clock
+trees are built. Routing, GDS and the full sign-off run are the next stage of work. Every level is placed with its scan chains stitched: two chains in each partition,
 and two in the top (1,841 flops on `clk`, 62 on `axil_clk`).
 
 The two mutants that survive cannot be shown by any bench that keeps to the rules. One inverts a row-slot bit that
@@ -34,10 +34,10 @@ zero-delay simulation cannot see.
 | RTL coverage over all bench runs | 90% of lines and branches | 99.86% of lines, 99.41% of branches | `signoff --only coverage`, commit 50ce5e4 |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants`, commit 9b030ad |
 | setup and hold closed at SS and FF, flat, with OCV | closed | not run yet | |
-| H-tree tap spread at SS | at most 20 ps | not built yet | |
-| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | not built yet | |
+| H-tree tap spread at SS | at most 20 ps | 4.2 ps (4.5 ps at FF), estimate before routing | run 008 |
+| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | top's own port registers 495 to 513 ps at SS, estimate; through the partitions not measured yet | run 008 |
 | skew through the hierarchy | at most 100 ps | not built yet | |
-| hold buffers | at most 10% of cell area | not repaired yet | |
+| hold buffers | at most 10% of cell area | top 10.7% after its clock tree, from partition views without clock wires; partitions not measured yet | run 008 |
 | static IR drop per rail | 2.5% top, 0.5% each partition | not run yet | |
 
 ## Levels and size
