@@ -1,4 +1,4 @@
-Run 007: partition clock trees to 320 ps
+Run 009: partition clock trees to 320 ps
 =======================================
 
 The clock tree of each partition must bring the clock to its port registers
