@@ -10,3 +10,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 007,2026-12-21,zfb_top,placement,113.0,0.0,38.6,,,1252.9,7665,7f6eca0
 008,2026-12-21,zfb_top,clock tree,46.1,0.0,-1.3,,,1465.2,9944,d9c8392
 009,2026-12-21,zfb_tile,global route,-2.7,,4.3,,,,,e9a3aa6
+010,2026-12-21,zfb_blend,global route,-28.2,-166.5,-12.8,,,,,e9a3aa6
