@@ -33,6 +33,7 @@ zero-delay simulation cannot see.
 | utilization at the start | tile 52%, blend 55% | tile 52.2%, blend 55.2% | runs 001, 002 |
 | RTL coverage over all bench runs | 90% of lines and branches | 99.86% of lines, 99.41% of branches | `signoff --only coverage`, commit 50ce5e4 |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants`, commit 9b030ad |
+| setup and hold at global route, partitions | closed | tile -2.7 ps setup at SS, +4.3 ps hold; blend -28.2 ps setup at SS, -12.8 ps hold at FF | runs 009, 010 |
 | setup and hold closed at SS and FF, flat, with OCV | closed | not run yet | |
 | H-tree tap spread at SS | at most 20 ps | 4.2 ps (4.5 ps at FF), estimate before routing | run 008 |
 | insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | top's own port registers 495 to 513 ps at SS, estimate; through the partitions not measured yet | run 008 |
