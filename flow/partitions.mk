@@ -77,10 +77,15 @@ tile-final blend-final: %-final:
 	$(call partition_flow,zfb_$*) do-gds
 	test -s $(call partition_results,zfb_$*)/6_final.gds
 
-# Libraries of one corner (SS, TT or FF) for a partition session: every threshold's cells and the macro
-partition_libs = $(foreach vt,L R SL,$(foreach kind,AO INVBUF OA SEQ SIMPLE, \
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)VT_$(2)_nldm_*.lib*))) \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/$($(1)_macro).lib
+# Libraries of one corner (SS, TT or FF) for a partition session: every threshold's cells in the releases that the
+# platform reads (the kit also holds a later SIMPLE RVT FF file), and the macro
+partition_lib_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+partition_libs = $(foreach vt,L R SL,$(partition_lib_dir)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120.lib.gz \
+	$(partition_lib_dir)/asap7sc7p5t_INVBUF_$(vt)VT_$(2)_nldm_220122.lib.gz \
+	$(partition_lib_dir)/asap7sc7p5t_OA_$(vt)VT_$(2)_nldm_211120.lib.gz \
+	$(partition_lib_dir)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib \
+	$(partition_lib_dir)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz) \
+	$(partition_lib_dir)/$($(1)_macro).lib
 
 # Clock arrivals and slack of the final database at SS, TT and FF in the functional mode, one corner a session,
 # on the extracted parasitics

@@ -42,13 +42,16 @@ proc register_clock_pins {} {
 }
 
 # Return the rising clock arrival of each pin at a corner in ps, midway between early and late, as the sign-off
-# port budgets count it
+# port budgets count it. An empty corner stands for the only one loaded.
 proc clock_arrivals {pins corner} {
   sta::worst_slack_cmd max
   set arrivals {}
   foreach pin $pins {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {[dict exists $times clk $corner]} {
+    if {![dict exists $times clk]} continue
+    if {$corner eq ""} {
+      lappend arrivals [expr {[lindex [dict values [dict get $times clk]] 0] * 1e12}]
+    } elseif {[dict exists $times clk $corner]} {
       lappend arrivals [expr {[dict get $times clk $corner] * 1e12}]
     }
   }
@@ -81,18 +84,21 @@ proc macro_clock_pins {} {
 }
 
 # Write the clock arrivals at each corner to the log and to a file: the port registers against the target, every
-# register, the macros, and the worst slew at a clock pin
-proc report_clock_arrivals {corners target file} {
+# register, the macros, and the worst slew at a clock pin. Names, if given, label the corners.
+proc report_clock_arrivals {corners target file {names {}}} {
   set port_pins [port_register_clock_pins]
   set all_pins [register_clock_pins]
   set macro_pins [macro_clock_pins]
   set out [open $file w]
   set lines [list [format "%-8s %-16s %6s %8s %8s %8s %8s" corner registers count "mean/ps" "min/ps" "max/ps" \
     "spread"]]
-  foreach corner $corners {
+  if {![llength $names]} {
+    set names $corners
+  }
+  foreach corner $corners label_corner $names {
     foreach {label pins} [list port $port_pins all $all_pins macros $macro_pins] {
       lassign [arrival_summary [clock_arrivals $pins $corner]] mean low high count
-      lappend lines [format "%-8s %-16s %6d %8.1f %8.1f %8.1f %8.1f" $corner $label $count $mean $low $high \
+      lappend lines [format "%-8s %-16s %6d %8.1f %8.1f %8.1f %8.1f" $label_corner $label $count $mean $low $high \
         [expr {$high - $low}]]
     }
   }
@@ -100,7 +106,7 @@ proc report_clock_arrivals {corners target file} {
   foreach pin [concat $all_pins $macro_pins] {
     set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
   }
-  lappend lines [format "worst clock pin slew, the slowest corner loaded: %.1f ps" $worst_slew]
+  lappend lines [format "worst clock pin slew of the corners loaded: %.1f ps" $worst_slew]
   lappend lines "target at the port registers: $target ps"
   foreach line $lines {
     puts "clock: $line"

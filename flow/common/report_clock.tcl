@@ -25,9 +25,7 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
 puts "report: $::env(REPORT_DB) at $corner, parasitics $parasitics"
 
 # Report the clock arrivals, the skew at the port registers and the worst clock pin slew
-set corner_name [sta::cmd_corner]
-set corner_name [$corner_name name]
-report_clock_arrivals [list $corner_name] $::env(CLOCK_LATENCY_TARGET) $::env(REPORT_FILE)
+report_clock_arrivals [list ""] $::env(CLOCK_LATENCY_TARGET) $::env(REPORT_FILE) [list $corner]
 set out [open $::env(REPORT_FILE) a]
 puts $out "corner: $corner, parasitics $parasitics"
 set lines [list [format "setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]] \
