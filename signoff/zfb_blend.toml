@@ -18,6 +18,16 @@ sdc = ["constraints/zfb_blend_shift.sdc"]
 [[macro]]
 name = "fakeram7_64x21"
 
+# The tiles' row stores, which the top's bench instantiates around the blend
+[[macro]]
+name = "fakeram_256x128"
+
+# Bits 31:29 of the flow-and-weight word are 0 by the specification (section "Outputs", the word's field table)
+[[allow]]
+what = "constant_output"
+names = ["fw_tdata[29]", "fw_tdata[30]", "fw_tdata[31]"]
+reason = "bits 31:29 of the flow-and-weight word are reserved and 0 in the specification"
+
 # Partition budgets from the split of the period between levels: 300 ps in the source, 300 ps of top route,
 # 300 ps in the sink and 100 ps for skew between levels, so 700 ps outside the partition each way
 [[timing.port]]

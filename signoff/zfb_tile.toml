@@ -18,6 +18,10 @@ sdc = ["constraints/zfb_tile_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The blend's flow row stores, which the top's bench instantiates around the tile
+[[macro]]
+name = "fakeram7_64x21"
+
 # Partition budgets from the split of the period between levels: 300 ps in the source, 300 ps of top route,
 # 300 ps in the sink and 100 ps for skew between levels, so 700 ps outside the partition each way
 [[timing.port]]
