@@ -97,21 +97,6 @@ tile-clock-report blend-clock-report: %-clock-report:
 		REPORT_FILE=$(call partition_reports,zfb_$*)/6_clock_$(corner).txt \
 		openroad -exit -no_splash -threads $(PARTITION_THREADS) flow/common/report_clock.tcl &&) true
 
-# Abstract for the top: the LEF and a Liberty view at SS, TT and FF, each corner in a session of its own, from the
-# flow's constraints without their driving cells, on the final database and its extracted parasitics
-partition_views = build/flow/$(1)/views
-partition_abstract = ABSTRACT_DB=$(CURDIR)/$(call partition_results,$(1))/6_final.odb \
-	ABSTRACT_SPEF=$(CURDIR)/$(call partition_results,$(1))/6_final.spef ABSTRACT_SDC=constraints/$(1)_flow.sdc \
-	ABSTRACT_CORNER=$(2) ABSTRACT_LIBS="$(call partition_libs,$(1),$(3))" ABSTRACT_DIR=$(call partition_views,$(1)) \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	openroad -exit -no_splash -threads $(PARTITION_THREADS) flow/common/write_abstract.tcl
-.PHONY: tile-abstract blend-abstract
-tile-abstract blend-abstract: %-abstract:
-	$(call partition_abstract,zfb_$*,ss,SS)
-	$(call partition_abstract,zfb_$*,tt,TT)
-	$(call partition_abstract,zfb_$*,ff,FF)
-	$(foreach file,zfb_$*.lef zfb_$*_ss.lib zfb_$*_tt.lib zfb_$*_ff.lib,test -s $(call partition_views,zfb_$*)/$(file) &&) true
-
 # Layout picture of the routed partition, from its GDS
 .PHONY: tile-route-picture blend-route-picture
 tile-route-picture blend-route-picture: %-route-picture:
@@ -129,3 +114,16 @@ blend-orfs-%:
 .PHONY: tile-clean blend-clean
 tile-clean blend-clean: %-clean:
 	rm -rf build/flow/zfb_$*
+
+# Timing ECO on the routed partition, as a variant of its own: repair on the base's extracted parasitics, route the
+# changed nets, then the flow's finishing steps and the GDS in the variant's folder (flow/common/eco.tcl)
+partition_eco = $(call partition_flow,$(1)) FLOW_VARIANT=eco
+.PHONY: tile-eco blend-eco
+tile-eco blend-eco: %-eco:
+	mkdir -p build/flow/zfb_$*/results/asap7/zfb_$*/eco
+	$(call partition_eco,zfb_$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+		ECO_BASE=../base ECO_SPEF=$(CURDIR)/$(call partition_results,zfb_$*)/6_final.spef
+	grep -q "^eco: written" build/flow/zfb_$*/logs/asap7/zfb_$*/eco/5_eco.log
+	$(call partition_eco,zfb_$*) do-finish
+	$(call partition_eco,zfb_$*) do-gds
+	test -s build/flow/zfb_$*/results/asap7/zfb_$*/eco/6_final.gds

@@ -1,4 +1,4 @@
-# Top level flow through placement
+# Top level flow
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
@@ -13,31 +13,34 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/base
 TOP_VIEWS   = $(TOP_WORK)/views
 top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/zfb_top/config.mk WORK_HOME=$(TOP_WORK) PARTITION_VIEWS=$(TOP_VIEWS) \
-	NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
+	NUM_CORES=$(if $(THREADS),$(THREADS),4) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # Partition views
 # Each corner's Liberty is written in a session of its own, because with both corners loaded the fast view gets the
 # slow clock-to-output. The views come from the partition's flow SDC, whose scan_en is free, so that they keep the
 # shift arcs as well. Every threshold's cells are read, whichever the partition used.
-PARTITION_STAGE ?= 3_place
+# Each partition's views come from its ECO'd final database and extracted parasitics unless TILE_VIEW_DB or
+# BLEND_VIEW_DB names another stage's database, whose wires are then estimated from the placement.
+TILE_VIEW_DB  ?= $(CURDIR)/build/flow/zfb_tile/results/asap7/zfb_tile/eco/6_final.odb
+BLEND_VIEW_DB ?= $(CURDIR)/build/flow/zfb_blend/results/asap7/zfb_blend/eco/6_final.odb
 cell_libs = $(foreach vt,L R SL,$(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
 	$(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
 	$(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 macro_libs = $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram7_64x21.lib
-partition_db = $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base/$(PARTITION_STAGE).odb
-write_abstract = ABSTRACT_DB=$(call partition_db,$(1)) ABSTRACT_SDC=constraints/$(1)_flow.sdc \
-	ABSTRACT_CORNER=$(2) ABSTRACT_LIBS="$(call cell_libs,$(3)) $(macro_libs)" ABSTRACT_DIR=$(TOP_VIEWS) \
+view_spef = $(if $(filter 6_final.odb,$(notdir $(1))),$(1:.odb=.spef))
+write_abstract = ABSTRACT_DB=$(2) ABSTRACT_SPEF=$(call view_spef,$(2)) ABSTRACT_SDC=constraints/$(1)_flow.sdc \
+	ABSTRACT_CORNER=$(3) ABSTRACT_LIBS="$(call cell_libs,$(4)) $(macro_libs)" ABSTRACT_DIR=$(TOP_VIEWS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 4 flow/common/write_abstract.tcl
+write_views = $(call write_abstract,$(1),$(2),ss,SS) && $(call write_abstract,$(1),$(2),tt,TT) && \
+	$(call write_abstract,$(1),$(2),ff,FF)
 
-$(TOP_VIEWS)/zfb_tile.lef: $(call partition_db,zfb_tile) constraints/zfb_tile_flow.sdc flow/common/write_abstract.tcl
-	$(call write_abstract,zfb_tile,ss,SS)
-	$(call write_abstract,zfb_tile,ff,FF)
+$(TOP_VIEWS)/zfb_tile.lef: $(TILE_VIEW_DB) constraints/zfb_tile_flow.sdc flow/common/write_abstract.tcl
+	$(call write_views,zfb_tile,$(TILE_VIEW_DB))
 
-$(TOP_VIEWS)/zfb_blend.lef: $(call partition_db,zfb_blend) constraints/zfb_blend_flow.sdc flow/common/write_abstract.tcl
-	$(call write_abstract,zfb_blend,ss,SS)
-	$(call write_abstract,zfb_blend,ff,FF)
+$(TOP_VIEWS)/zfb_blend.lef: $(BLEND_VIEW_DB) constraints/zfb_blend_flow.sdc flow/common/write_abstract.tcl
+	$(call write_views,zfb_blend,$(BLEND_VIEW_DB))
 
 .PHONY: top-abstracts
 top-abstracts: $(TOP_VIEWS)/zfb_tile.lef $(TOP_VIEWS)/zfb_blend.lef
@@ -63,11 +66,35 @@ top-timing:
 		$(TOP_VIEWS)/zfb_blend_$(timing_view).lib" \
 		PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 4 flow/zfb_top/timing.tcl
 
-# Clock tree on the placed top: the H-tree, the own trees and timing repair. Give PARTITION_STAGE=4_cts once the
-# partitions have their trees, so that the views carry their clock latency.
+# Clock tree on the placed top: the H-tree, the own trees and timing repair, on views that carry the partitions'
+# clock latency
 .PHONY: top-cts
 top-cts: top-abstracts
 	$(top_flow) do-cts
+
+# Routing, then the final database and the GDS with the partitions' GDS merged in
+.PHONY: top-route top-final
+top-route:
+	$(top_flow) do-5_1_grt
+	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+top-final:
+	$(top_flow) do-finish
+	$(top_flow) do-gds
+	test -s $(TOP_RESULTS)/6_final.gds
+
+# The top's own views for hand-off, from its final database and extracted parasitics, one corner a session, with the
+# partitions' views of that corner
+top_view = ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	ABSTRACT_SDC=constraints/zfb_top_flow.sdc ABSTRACT_CORNER=$(1) \
+	ABSTRACT_LIBS="$(call cell_libs,$(2)) $(macro_libs) $(TOP_VIEWS)/zfb_tile_$(1).lib $(TOP_VIEWS)/zfb_blend_$(1).lib" \
+	ABSTRACT_DIR=$(TOP_VIEWS)/top PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 4 \
+	flow/common/write_abstract.tcl
+.PHONY: top-views
+top-views:
+	$(call top_view,ss,SS)
+	$(call top_view,tt,TT)
+	$(call top_view,ff,FF)
+	$(foreach file,zfb_top.lef zfb_top_ss.lib zfb_top_tt.lib zfb_top_ff.lib,test -s $(TOP_VIEWS)/top/$(file) &&) true
 
 # Tap report of the clock tree at SS and FF, each corner in a session of its own, with the spread at SS held to
 # 20 ps

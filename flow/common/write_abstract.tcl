@@ -20,20 +20,24 @@ read_sdc $::env(ABSTRACT_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
-# Estimate the wires from the placement, or read the extracted parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
-if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) != "" } {
-  read_spef $::env(ABSTRACT_SPEF)
-} else {
-  estimate_parasitics -placement
-}
-
-# Propagate the clock once the partition has its tree
+# Propagate the clock once the partition has its tree. This comes before the wires are estimated, because the
+# estimate leaves out the nets of an ideal clock, and a view without the clock wires gives arcs that leave out the
+# tree's wire delay, for which the top then inserts hold buffers that the routed partition does not need.
 set stage [file tail $::env(ABSTRACT_DB)]
 if { [regexp {^[4-6]_} $stage] } {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+
+# Read the extracted parasitics, or estimate the wires from the placement with the flow's layer settings
+if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) != "" } {
+  read_spef $::env(ABSTRACT_SPEF)
+  puts "Parasitics from $::env(ABSTRACT_SPEF)"
+} else {
+  source [file join [file dirname [info script]] parasitics.tcl]
+  estimate_parasitics -placement
+  puts "Parasitics estimated from the placement"
+}
 
 # Write the timing view of this corner
 file mkdir $::env(ABSTRACT_DIR)
