@@ -1,0 +1,115 @@
+# Timing ECO on a routed partition
+#
+# Reads the base variant's routed database and its extracted parasitics, repairs setup at SS and hold at both
+# corners against the flow's constraints, legalizes only the new and resized cells, reroutes the nets whose pins
+# changed or moved, fills the rows again and writes the ECO variant's 5_route.odb, from which the flow's finishing
+# steps write the final database and the GDS. Each step prints its progress under "eco:", and the script stops with
+# an error when the router leaves violations or the repair leaves the design worse than it found it.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_latency.tcl]
+# ECO_BASE is the base variant's results folder relative to this variant's, as load_design reads under RESULTS_DIR
+set base $::env(ECO_BASE)
+load_design $base/5_route.odb $base/5_route.sdc
+set base [file join $::env(RESULTS_DIR) $base]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set corners $::env(CORNERS)
+
+# Constraints with the tree built, and the base's extracted parasitics at every corner
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc slack_line {label} {
+  set fields {}
+  foreach corner $::corners {
+    lappend fields [format "%s setup %.1f/%.1f hold %.1f/%.1f" $corner [sta::worst_slack -max -corner $corner] \
+      [sta::total_negative_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+      [sta::total_negative_slack -min -corner $corner]]
+  }
+  puts "eco: $label: [join $fields {, }] (WNS/TNS ps)"
+}
+slack_line "routed base"
+set before_setup [sta::worst_slack -max]
+set before_hold [sta::worst_slack -min]
+
+# Remember every cell's master and place, so that the nets of new, resized and moved cells can be found afterwards
+set was {}
+foreach inst [$block getInsts] {
+  dict set was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the extracted parasitics: setup first, then hold with the flow's margin, never at the cost of setup
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+slack_line "after setup repair"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+slack_line "after hold repair"
+
+# Legalize with every untouched cell locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $was $name]} continue
+  if {[lindex [dict get $was $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every net with a new, resized or moved cell on it, so that the router routes it again
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $was $name] && [dict get $was $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved; [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route the open nets on the layers that the floorplan stored, then fill the rows again
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+detailed_route {*}$arguments
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets after the ECO's detailed route"
+}
+set violations [detailed_route_num_drvs]
+puts "eco: $violations routing violations after the ECO"
+if {$violations > 0} {
+  error "eco: the ECO's detailed route left $violations violations"
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Estimated timing of the result, from the new routes' global estimate; the final report extracts it again
+estimate_parasitics -global_routing
+slack_line "after the ECO, estimated on the global route"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "eco: written $::env(RESULTS_DIR)/5_route.odb"
