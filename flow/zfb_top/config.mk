@@ -20,6 +20,11 @@ PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/zfb_top/views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/zfb_tile.lef $(PARTITION_VIEWS)/zfb_blend.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/zfb_tile_ss.lib $(PARTITION_VIEWS)/zfb_blend_ss.lib
 
+# The partitions' layouts, merged into the top's GDS: the ECO'd final ones unless TILE_GDS or BLEND_GDS names another
+TILE_GDS  ?= $(PROJECT_DIR)/build/flow/zfb_tile/results/asap7/zfb_tile/eco/6_final.gds
+BLEND_GDS ?= $(PROJECT_DIR)/build/flow/zfb_blend/results/asap7/zfb_blend/eco/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS) $(BLEND_GDS)
+
 # Read the SRAM views in synthesis too, because the wrappers in rtl/ name the macros.
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x21.lib
 
@@ -42,9 +47,11 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 
-# Routing layers
+# Routing layers. The partitions route up to M5, so the top's wires cross them on M6 and M7. The clock nets, the
+# H-tree's trunk and branches with them, route on M6 and M7 only, as the plan's clock section asks; the top's own
+# leaf nets reach their flops through via stacks.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
@@ -83,3 +90,6 @@ export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
 export CLOCK_LATENCY_TARGET   = 320
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
