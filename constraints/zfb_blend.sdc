@@ -15,10 +15,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x21]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# A launching register in another level may clock up to 50 ps before this partition's mean arrival, and its
-# clock-to-output at FF is at least 20 ps, so an input may change 30 ps before the mean. The input stage here repairs
-# that hold, and an output holds only until the mean arrival.
-set input_hold -30
+# Every input comes from a register of the top. Those registers clock at most 20 ps before this partition's mean
+# arrival (the port registers of every level are built to one target within 15 ps, and the H-tree's taps spread by
+# under 5 ps: the top's own port registers stood 7 ps before the partitions' mean at FF in run 008), and their
+# clock-to-output at FF is at least 20 ps, so an input changes no earlier than the mean arrival. The input stage here
+# repairs that hold, and an output holds only until the mean arrival. This was -30 ps until run 011, which left the
+# blend's south-edge inputs, whose clock wires make them late at FF only, no window between setup at SS and hold at FF.
+set input_hold 0
 set output_hold 0
 
 # Raw flow from the four tiles

@@ -207,3 +207,36 @@ was worked through the plan as it stood, and each held.
        clock its flops at these ports with that latency, giving the figure at
        SS and FF.
      - Sign-off timing at SS and FF, and :doc:`integration`.
+
+Findings from the layout runs
+-----------------------------
+
+These came from the project's own layout runs, not from a review of the plan.
+Each names the run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - With an input hold budget of -30 ps (an input may change 30 ps before
+       the partition's mean clock arrival), the blend's south-edge input
+       registers had no window between setup at SS and hold at FF: their
+       clock wires are long, so they clock at the mean at SS but 30 ps after
+       it at FF, and the hold cells take about twice as long at SS as at FF.
+       The routed blend missed setup by 28.2 ps at SS and hold by 16.7 ps at
+       FF in sign-off (run 011).
+     - serious
+     - Every partition input comes from a register of the top, which clocks
+       at most 20 ps before the partition's mean arrival (one latency target
+       within 15 ps at every level, taps within 5 ps; 7 ps before at FF in
+       run 008), with at least 20 ps of clock-to-output at FF. The partition
+       input hold budget is therefore 0 ps from the mean arrival, as the
+       partitions' sign-off port budgets already state.
+     - Partition sign-off at FF, and the flat timing of the assembly at FF,
+       which times the real launch.
