@@ -11,3 +11,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 008,2026-12-21,zfb_top,clock tree,46.1,0.0,-1.3,,,1465.2,9944,d9c8392
 009,2026-12-21,zfb_tile,global route,-2.7,,4.3,,,,,e9a3aa6
 010,2026-12-21,zfb_blend,global route,-28.2,-166.5,-12.8,,,,,e9a3aa6
+011,2026-12-21,zfb_blend,route and sign-off,-28.2,,-16.7,0,0,5334.6,32521,778343a
