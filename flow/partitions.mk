@@ -122,7 +122,7 @@ partition_eco = $(call partition_flow,$(1)) FLOW_VARIANT=eco
 tile-eco blend-eco: %-eco:
 	mkdir -p build/flow/zfb_$*/results/asap7/zfb_$*/eco
 	$(call partition_eco,zfb_$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-		ECO_BASE=../base ECO_SPEF=$(CURDIR)/$(call partition_results,zfb_$*)/6_final.spef
+		ECO_BASE=../base ECO_SPEF=$(CURDIR)/$(call partition_results,zfb_$*)/6_final.spef ECO_SLEW_MARGIN=5
 	grep -q "^eco: written" build/flow/zfb_$*/logs/asap7/zfb_$*/eco/5_eco.log
 	$(call partition_eco,zfb_$*) do-finish
 	$(call partition_eco,zfb_$*) do-gds

@@ -72,19 +72,32 @@ top-timing:
 top-cts: top-abstracts
 	$(top_flow) do-cts
 
-# Routing, then the final database and the GDS with the partitions' GDS merged in
+# Routing, then the final database
 .PHONY: top-route top-final
 top-route:
 	$(top_flow) do-5_1_grt
 	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 top-final:
 	$(top_flow) do-finish
-	$(top_flow) do-gds
-	test -s $(TOP_RESULTS)/6_final.gds
+	test -s $(TOP_RESULTS)/6_final.odb
+
+# Timing ECO on the routed top with the partitions' final views (flow/common/eco.tcl), then the final database and
+# the GDS, with the partitions' GDS merged in, in the ECO variant's folder. axil_clk's hold is left out of the
+# session's repair, because the divider's generated clock reads false hold misses with both corners loaded.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/eco
+.PHONY: top-eco
+top-eco: top-abstracts
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(top_flow) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+		ECO_BASE=../base ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SLEW_MARGIN=5 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
+	grep -q "^eco: written" $(TOP_WORK)/logs/asap7/zfb_top/eco/5_eco.log
+	$(top_flow) FLOW_VARIANT=eco do-finish
+	$(top_flow) FLOW_VARIANT=eco do-gds
+	test -s $(TOP_ECO_RESULTS)/6_final.gds
 
 # The top's own views for hand-off, from its final database and extracted parasitics, one corner a session, with the
 # partitions' views of that corner
-top_view = ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
+top_view = ABSTRACT_DB=$(TOP_ECO_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 	ABSTRACT_SDC=constraints/zfb_top_flow.sdc ABSTRACT_CORNER=$(1) \
 	ABSTRACT_LIBS="$(call cell_libs,$(2)) $(macro_libs) $(TOP_VIEWS)/zfb_tile_$(1).lib $(TOP_VIEWS)/zfb_blend_$(1).lib" \
 	ABSTRACT_DIR=$(TOP_VIEWS)/top PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 4 \

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/flow/zfb_blend/results/asap7/zfb_blend/base/1_2_yosys.v"
-odb = "build/flow/zfb_blend/results/asap7/zfb_blend/base/6_final.odb"
-gds = "build/flow/zfb_blend/results/asap7/zfb_blend/base/6_final.gds"
+odb = "build/flow/zfb_blend/results/asap7/zfb_blend/eco/6_final.odb"
+gds = "build/flow/zfb_blend/results/asap7/zfb_blend/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/flow/zfb_tile/results/asap7/zfb_tile/base/1_2_yosys.v"
-odb = "build/flow/zfb_tile/results/asap7/zfb_tile/base/6_final.odb"
-gds = "build/flow/zfb_tile/results/asap7/zfb_tile/base/6_final.gds"
+odb = "build/flow/zfb_tile/results/asap7/zfb_tile/eco/6_final.odb"
+gds = "build/flow/zfb_tile/results/asap7/zfb_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"

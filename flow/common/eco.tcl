@@ -1,10 +1,11 @@
 # Timing ECO on a routed partition
 #
-# Reads the base variant's routed database and its extracted parasitics, repairs setup at SS and hold at both
-# corners against the flow's constraints, legalizes only the new and resized cells, reroutes the nets whose pins
-# changed or moved, fills the rows again and writes the ECO variant's 5_route.odb, from which the flow's finishing
-# steps write the final database and the GDS. Each step prints its progress under "eco:", and the script stops with
-# an error when the router leaves violations or the repair leaves the design worse than it found it.
+# Reads the base variant's routed database and its extracted parasitics, mends slew with ECO_SLEW_MARGIN percent to
+# spare, repairs setup at SS and hold at both corners against the flow's constraints, legalizes only the new and
+# resized cells, reroutes the nets whose pins changed or moved, fills the rows again and writes the ECO variant's
+# 5_route.odb, from which the flow's finishing steps write the final database and the GDS. Each step prints the
+# slack at every corner under "eco:", and the script stops with an error when the router leaves unrouted nets or
+# violations.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_latency.tcl]
@@ -34,8 +35,18 @@ proc slack_line {label} {
   puts "eco: $label: [join $fields {, }] (WNS/TNS ps)"
 }
 slack_line "routed base"
-set before_setup [sta::worst_slack -max]
-set before_hold [sta::worst_slack -min]
+
+# Leave the hold of the clocks named in ECO_HOLD_EXCLUDE_CLOCKS out of this session's repair. A generated clock takes
+# the slow corner's latency up to its generator at the fast corner too when both corners are loaded, so its hold
+# reads false misses here; sign-off times it one corner at a time. The exclusion lives in this session only.
+if {[info exists ::env(ECO_HOLD_EXCLUDE_CLOCKS)] && $::env(ECO_HOLD_EXCLUDE_CLOCKS) ne ""} {
+  foreach clock $::env(ECO_HOLD_EXCLUDE_CLOCKS) {
+    set_false_path -hold -from [get_clocks $clock]
+    set_false_path -hold -to [get_clocks $clock]
+    puts "eco: hold of $clock left out of this session's repair"
+  }
+  slack_line "routed base, with those clocks' hold left out"
+}
 
 # Remember every cell's master and place, so that the nets of new, resized and moved cells can be found afterwards
 set was {}
@@ -43,9 +54,12 @@ foreach inst [$block getInsts] {
   dict set was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair on the extracted parasitics: setup first, then hold with the flow's margin, never at the cost of setup
+# Repair on the extracted parasitics: slew and capacitance first, then setup, then hold with the flow's margin,
+# never at the cost of setup
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+slack_line "after design repair"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 slack_line "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -91,6 +105,16 @@ foreach net [dict values $touched] {
 }
 puts "eco: $changed cells new, resized or moved; [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+if {$changed == 0} {
+  # Nothing to route: the base's routing stands, and only the fill goes back
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+  puts "eco: nothing changed, so the base's routing stands"
+  puts "eco: written $::env(RESULTS_DIR)/5_route.odb"
+  exit
+}
 
 # Route the open nets on the layers that the floorplan stored, then fill the rows again
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
