@@ -265,3 +265,14 @@ partition and two in the top (one on ``clk``, one on ``axil_clk``). Flops are
 swapped to SDFH cells by script, because the flow's scan insertion fails on
 ASAP7, and chains are stitched in placement order. Clock gates are ICGx1
 cells with their test enable on ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 7f6eca0, the last change to ``rtl/``, which
+every layout run since has used. From the freeze on, an RTL change needs a
+reason from a report (sign-off, a flow run or one of the project's own
+checks), a review finding or a failing test, named in its commit message and
+in the run record that shows it. Coverage of lines and branches over all bench
+runs is measured in CI on every landing (``signoff run --only coverage``
+within ``make test``), and must stay at 90% or more of each.
