@@ -70,7 +70,7 @@ proc census::vt {name} {
 
 # Count the cells, areas and outlines of one block
 proc census::count {block} {
-  set hold_pattern {^hold[0-9]+$}
+  set hold_pattern {^(hold|input_hold_)[0-9]+$}
   if {[info exists ::env(HOLD_PATTERN)] && $::env(HOLD_PATTERN) ne ""} {
     set hold_pattern $::env(HOLD_PATTERN)
   }
