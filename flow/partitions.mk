@@ -97,11 +97,11 @@ tile-clock-report blend-clock-report: %-clock-report:
 		REPORT_FILE=$(call partition_reports,zfb_$*)/6_clock_$(corner).txt \
 		openroad -exit -no_splash -threads $(PARTITION_THREADS) flow/common/report_clock.tcl &&) true
 
-# Layout picture of the routed partition, from its GDS
+# Layout picture of the routed partition, from its ECO'd GDS
 .PHONY: tile-route-picture blend-route-picture
 tile-route-picture blend-route-picture: %-route-picture:
 	mkdir -p runs/pictures
-	GDS=$(call partition_results,zfb_$*)/6_final.gds PICTURE=runs/pictures/zfb_$*_routed.png \
+	GDS=build/flow/zfb_$*/results/asap7/zfb_$*/eco/6_final.gds PICTURE=runs/pictures/zfb_$*_routed.png \
 		LAYER_PROPERTIES=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp klayout -zz -r flow/common/routed_picture.py
 
 # Any other ORFS target, such as tile-orfs-clean_floorplan or blend-orfs-gui_place

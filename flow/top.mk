@@ -130,6 +130,15 @@ top-picture:
 	klayout -b -r flow/zfb_top/picture.py -rd shapes=$(TOP_WORK)/picture.txt \
 		-rd picture=runs/pictures/zfb_top_placed.png -rd width=640 -rd height=460
 
+# Layout picture of the routed top from its GDS, with the partitions in it: M4 to M7, where the top's own wires and
+# the H-tree run over the partitions' upper layers
+.PHONY: top-route-picture
+top-route-picture:
+	mkdir -p runs/pictures
+	GDS=$(TOP_ECO_RESULTS)/6_final.gds PICTURE=runs/pictures/zfb_top_routed.png SHOWN="M4 M5 M6 M7 V5 V6" \
+		PICTURE_WIDTH=960 PICTURE_HEIGHT=660 LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+		klayout -zz -r flow/common/routed_picture.py
+
 # Start the top again from synthesis, keeping the partition views
 .PHONY: top-clean
 top-clean:
