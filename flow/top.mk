@@ -110,16 +110,21 @@ top-views:
 	$(foreach file,zfb_top.lef zfb_top_ss.lib zfb_top_tt.lib zfb_top_ff.lib,test -s $(TOP_VIEWS)/top/$(file) &&) true
 
 # Tap report of the clock tree at SS and FF, each corner in a session of its own, with the spread at SS held to
-# 20 ps
+# 20 ps: on the ECO'd final database and its extracted parasitics, or with TAP_STAGE=4_cts on the clock tree's
+# database and estimated wires
 tap_view_SS = ss
 tap_view_FF = ff
+TAP_STAGE ?= final
+tap_db = $(if $(filter final,$(TAP_STAGE)),$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_RESULTS)/$(TAP_STAGE).odb)
+tap_spef = $(if $(filter final,$(TAP_STAGE)),$(TOP_ECO_RESULTS)/6_final.spef)
 .PHONY: top-taps
 top-taps:
-	$(foreach corner,SS FF,TAP_CORNER=$(corner) TAP_DB=$(TOP_RESULTS)/4_cts.odb TAP_SDC=constraints/zfb_top_func.sdc \
+	$(foreach corner,SS FF,TAP_CORNER=$(corner) TAP_DB=$(tap_db) TAP_SPEF=$(tap_spef) \
+		TAP_SDC=constraints/zfb_top_func.sdc \
 		TAP_LIBS="$(call cell_libs,$(corner)) $(TOP_VIEWS)/zfb_tile_$(tap_view_$(corner)).lib \
 		$(TOP_VIEWS)/zfb_blend_$(tap_view_$(corner)).lib" TAP_SPREAD_LIMIT=$(if $(filter SS,$(corner)),20) \
-		TAP_REPORT=$(TOP_WORK)/reports/asap7/zfb_top/base/4_htree_taps_$(corner).txt PLATFORM_DIR=$(PLATFORM_DIR) \
-		openroad -exit -no_splash -threads 4 flow/zfb_top/tap_report.tcl &&) true
+		TAP_REPORT=$(TOP_WORK)/reports/asap7/zfb_top/base/htree_taps_$(TAP_STAGE)_$(corner).txt \
+		PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 4 flow/zfb_top/tap_report.tcl &&) true
 
 # Layout picture of the placed top
 .PHONY: top-picture

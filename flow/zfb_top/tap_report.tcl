@@ -14,10 +14,17 @@ set_propagated_clock [all_clocks]
 set corner [sta::cmd_scene]
 puts "taps: $::env(TAP_DB) at $::env(TAP_CORNER)"
 
-# Estimate the wires from the placement, clock wires as M6 and M7 as when the tree was built
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layers {M6 M7}
-estimate_parasitics -placement
+# Read the extracted parasitics of a routed database, or estimate the wires from the placement, clock wires as M6
+# and M7 as when the tree was built
+if {[info exists ::env(TAP_SPEF)] && $::env(TAP_SPEF) ne ""} {
+  read_spef $::env(TAP_SPEF)
+  puts "taps: parasitics from $::env(TAP_SPEF)"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layers {M6 M7}
+  estimate_parasitics -placement
+  puts "taps: parasitics estimated from the placement"
+}
 
 # Find the taps, each the one pin that a tap buffer drives
 set block [ord::get_db_block]
