@@ -50,10 +50,11 @@ top-abstracts: $(TOP_VIEWS)/zfb_tile.lef $(TOP_VIEWS)/zfb_blend.lef
 top-synth top-floorplan top-place: top-%: top-abstracts
 	$(top_flow) $*
 
-# Bump map for the power sources of sign-off
+# Bump map for the power sources of sign-off, committed as signoff/zfb_top.bumps.toml, which the top's sign-off
+# configuration includes
 .PHONY: top-bumps
 top-bumps:
-	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(TOP_WORK)/bumps.toml \
+	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/zfb_top.bumps.toml \
 		openroad -exit -no_splash -threads 4 flow/zfb_top/bumps.tcl
 
 # Placed timing at one corner, SS unless TIMING_CORNER=FF

@@ -1,4 +1,5 @@
-include = "signoff/zfb_top.limits.toml"
+# The bumps' feed points as power sources (written by make top-bumps from the floorplan)
+include = ["signoff/zfb_top.limits.toml", "signoff/zfb_top.bumps.toml"]
 design = "designs/zfb_top.json"
 patience = 4
 
