@@ -3,9 +3,9 @@
 # Reads the base variant's routed database and its extracted parasitics, mends slew with ECO_SLEW_MARGIN percent to
 # spare, repairs setup at SS and hold at both corners against the flow's constraints, legalizes only the new and
 # resized cells, reroutes the nets whose pins changed or moved, fills the rows again and writes the ECO variant's
-# 5_route.odb, from which the flow's finishing steps write the final database and the GDS. Each step prints the
-# slack at every corner under "eco:", and the script stops with an error when the router leaves unrouted nets or
-# violations.
+# 5_route.odb, from which the flow's finishing steps write the final database and the GDS. A base that meets its
+# constraints is written unchanged. Each step prints the slack at every corner under "eco:", and the script stops
+# with an error when the router leaves unrouted nets or violations.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_latency.tcl]
@@ -46,6 +46,19 @@ if {[info exists ::env(ECO_HOLD_EXCLUDE_CLOCKS)] && $::env(ECO_HOLD_EXCLUDE_CLOC
     puts "eco: hold of $clock left out of this session's repair"
   }
   slack_line "routed base, with those clocks' hold left out"
+}
+
+# Repair only a base that misses: with setup and hold met at every corner and no slew or capacitance violation, the
+# base's routing stands, and no detailed route (a full pass of the router on this database) is spent on margins
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts "eco: $slews slew and $caps capacitance violations in the routed base"
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $slews == 0 && $caps == 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+  puts "eco: the routed base meets its constraints, so it stands unchanged"
+  puts "eco: written $::env(RESULTS_DIR)/5_route.odb"
+  exit
 }
 
 # Remember every cell's master and place, so that the nets of new, resized and moved cells can be found afterwards
