@@ -22,6 +22,13 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_64x21"
 
+# The row caches follow the frame by counting beats and lines (rtl/zfb_tile_row_cache.sv); the start-of-frame flag
+# reaches them only for a simulation assertion that the count agrees with it, so synthesis keeps no logic on it
+[[allow]]
+what = "unread_input"
+names = ["tele_tuser", "wide_tuser"]
+reason = "the row caches count beats and lines; the start-of-frame flag is read only by a simulation assertion"
+
 # Partition budgets from the split of the period between levels: 300 ps in the source, 300 ps of top route,
 # 300 ps in the sink and 100 ps for skew between levels, so 700 ps outside the partition each way
 [[timing.port]]
