@@ -95,7 +95,7 @@ foreach inst $locked {
 }
 check_placement
 
-# Take the wires off every net with a new, resized or moved cell on it, so that the router routes it again
+# Count the nets with a new, resized or moved cell on them
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
@@ -110,13 +110,7 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed cells new, resized or moved; [dict size $touched] nets to route again"
+puts "eco: $changed cells new, resized or moved, on [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 if {$changed == 0} {
   # Nothing to route: the base's routing stands, and only the fill goes back
@@ -129,7 +123,20 @@ if {$changed == 0} {
   exit
 }
 
-# Route the open nets on the layers that the floorplan stored, then fill the rows again
+# Take the wires off every signal and clock net and route them all again from the global route's guides, on the
+# layers that the floorplan stored. With only the touched nets open, the router's first pass still swept the whole
+# partition, as long as a first route, and stopped ten minutes into its third pass with DRT-1231 (no access point)
+# on a scan pin of a net that had kept its wires (run 012). Then fill the rows again.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: wires taken off $destroyed nets, to be routed again from their guides"
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 detailed_route {*}$arguments
 if {![design_is_routed]} {
