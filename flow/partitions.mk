@@ -115,11 +115,27 @@ blend-orfs-%:
 tile-clean blend-clean: %-clean:
 	rm -rf build/flow/zfb_$*
 
-# Timing ECO on the routed partition, as a variant of its own: repair on the base's extracted parasitics, route the
-# changed nets, then the flow's finishing steps and the GDS in the variant's folder (flow/common/eco.tcl)
+# Timing ECO on the routed partition, as a variant of its own: setup misses mended by swapping cells on the failing
+# paths to a faster threshold of the same footprint (flow/common/vt_eco.tcl), so that the base's routing stands; then
+# the flow's final report and the GDS in the variant's folder
 partition_eco = $(call partition_flow,$(1)) FLOW_VARIANT=eco
+partition_eco_dirs = $(foreach kind,results logs reports objects,build/flow/$(1)/$(kind)/asap7/$(1)/eco)
 .PHONY: tile-eco blend-eco
 tile-eco blend-eco: %-eco:
+	rm -rf $(call partition_eco_dirs,zfb_$*)
+	mkdir -p build/flow/zfb_$*/results/asap7/zfb_$*/eco
+	$(call partition_eco,zfb_$*) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco ECO_BASE=../base
+	grep -q "^eco: written" build/flow/zfb_$*/logs/asap7/zfb_$*/eco/6_vt_eco.log
+	$(call partition_eco,zfb_$*) do-6_report
+	$(call partition_eco,zfb_$*) do-gds
+	test -s build/flow/zfb_$*/results/asap7/zfb_$*/eco/6_final.gds
+
+# The heavier ECO, with buffers and a new detailed route (flow/common/eco.tcl), for misses that threshold swaps cannot
+# mend. Its runs on both partitions (run 012) were stopped before the end: the router's passes over the whole
+# partition took as long as a first route, and one stopped with DRT-1231. It has not yet completed a run.
+.PHONY: tile-eco-reroute blend-eco-reroute
+tile-eco-reroute blend-eco-reroute: %-eco-reroute:
+	rm -rf $(call partition_eco_dirs,zfb_$*)
 	mkdir -p build/flow/zfb_$*/results/asap7/zfb_$*/eco
 	$(call partition_eco,zfb_$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 		ECO_BASE=../base ECO_SPEF=$(CURDIR)/$(call partition_results,zfb_$*)/6_final.spef ECO_SLEW_MARGIN=5

@@ -82,17 +82,20 @@ top-final:
 	$(top_flow) do-finish
 	test -s $(TOP_RESULTS)/6_final.odb
 
-# Timing ECO on the routed top with the partitions' final views (flow/common/eco.tcl), then the final database and
-# the GDS, with the partitions' GDS merged in, in the ECO variant's folder. axil_clk's hold is left out of the
-# session's repair, because the divider's generated clock reads false hold misses with both corners loaded.
+# Timing ECO on the routed top with the partitions' final views (flow/common/vt_eco.tcl): the H-tree's taps
+# balanced and setup mended by threshold swaps of the same footprint, so that the routing stands; then the final
+# report and the GDS, with the partitions' GDS merged in, in the ECO variant's folder. axil_clk's hold is left out of
+# the two-corner session, because the divider's generated clock reads false hold misses there.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/eco
+TOP_ECO_DIRS = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/zfb_top/eco)
 .PHONY: top-eco
 top-eco: top-abstracts
+	rm -rf $(TOP_ECO_DIRS)
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(top_flow) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-		ECO_BASE=../base ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SLEW_MARGIN=5 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
-	grep -q "^eco: written" $(TOP_WORK)/logs/asap7/zfb_top/eco/5_eco.log
-	$(top_flow) FLOW_VARIANT=eco do-finish
+	$(top_flow) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco \
+		ECO_BASE=../base ECO_BALANCE_TAPS=1 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
+	grep -q "^eco: written" $(TOP_WORK)/logs/asap7/zfb_top/eco/6_vt_eco.log
+	$(top_flow) FLOW_VARIANT=eco do-6_report
 	$(top_flow) FLOW_VARIANT=eco do-gds
 	test -s $(TOP_ECO_RESULTS)/6_final.gds
 

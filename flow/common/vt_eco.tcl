@@ -1,0 +1,217 @@
+# Threshold-swap ECO on a routed level
+#
+# Reads the base variant's final database and its extracted parasitics at every corner, optionally narrows the
+# H-tree's tap spread by slowing the buffers of the earliest taps (ECO_BALANCE_TAPS), and mends setup misses by
+# swapping cells on the failing paths to a faster threshold of the same cell (RVT to LVT to SLVT). The twins share
+# their footprint and pins, so no wire changes and the routing, fill and extraction stay valid. A swap that would
+# take an endpoint's hold below the smaller of its slack before and the flow's hold margin is undone. The result is
+# written as the ECO variant's 6_1_fill.odb, from which the flow's final report and GDS stages write the final
+# database. Every step prints its progress under "eco:".
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_latency.tcl]
+
+# ECO_BASE is the base variant's results folder relative to this variant's, as load_design reads under RESULTS_DIR
+set base $::env(ECO_BASE)
+load_design $base/6_final.odb $base/6_final.sdc
+set base [file join $::env(RESULTS_DIR) $base]
+set corners $::env(CORNERS)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $base/6_final.spef
+}
+if {[info exists ::env(ECO_HOLD_EXCLUDE_CLOCKS)] && $::env(ECO_HOLD_EXCLUDE_CLOCKS) ne ""} {
+  # A generated clock reads false hold misses with both corners loaded; sign-off times it one corner at a time
+  foreach clock $::env(ECO_HOLD_EXCLUDE_CLOCKS) {
+    set_false_path -hold -from [get_clocks $clock]
+    set_false_path -hold -to [get_clocks $clock]
+    puts "eco: hold of $clock left out of this session"
+  }
+}
+
+proc slack_line {label} {
+  set fields {}
+  foreach corner $::corners {
+    lappend fields [format "%s setup %.1f/%.1f hold %.1f/%.1f" $corner [sta::worst_slack -max -corner $corner] \
+      [sta::total_negative_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+      [sta::total_negative_slack -min -corner $corner]]
+  }
+  puts "eco: $label: [join $fields {, }] (WNS/TNS ps)"
+}
+slack_line "routed base"
+
+# The faster twin of a master: the same cell name with the next threshold's suffix, or "" for none
+set order {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+proc faster_twin {master} {
+  foreach {slow fast} [list [lindex $::order 0] [lindex $::order 1] [lindex $::order 1] [lindex $::order 2]] {
+    if {[string match *$slow $master]} {
+      set name "[string range $master 0 end-[string length $slow]]$fast"
+      if {[llength [get_lib_cells -quiet */$name]]} {
+        return $name
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# The cells on a path's data part, clock tree cells left out, so that no clock arrival moves
+proc path_cells {end} {
+  set cells {}
+  foreach pin [[$end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {$name in $cells} continue
+    set clock 0
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {!$clock} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
+# The slower twin of a master, or "" for none
+proc slower_twin {master} {
+  foreach {fast slow} [list [lindex $::order 2] [lindex $::order 1] [lindex $::order 1] [lindex $::order 0]] {
+    if {[string match *$fast $master]} {
+      set name "[string range $master 0 end-[string length $fast]]$slow"
+      if {[llength [get_lib_cells -quiet */$name]]} {
+        return $name
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# With ECO_BALANCE_TAPS, first narrow the H-tree's tap spread at the slow corner by slowing the tap and arm buffers
+# that feed the earliest tap (SLVT to LVT to RVT), keeping a swap only where the spread at the slow corner narrows and
+# the spread at the fast corner does not widen by more than 2 ps
+proc tap_spread {taps corner} {
+  set times [clock_arrivals $taps $corner]
+  if {[llength $times] != [llength $taps]} {
+    error "eco: only [llength $times] of [llength $taps] taps have a clock arrival at $corner"
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $times]
+}
+if {[info exists ::env(ECO_BALANCE_TAPS)] && $::env(ECO_BALANCE_TAPS)} {
+  set block [ord::get_db_block]
+  set taps {}
+  set feeders {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_tap_* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend taps [sta::find_pin [$iterm getName]]
+        set arm [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+        lappend feeders [list [$inst getName] [$arm getName]]
+      }
+    }
+  }
+  lassign $corners slow fast
+  for {set step 0} {$step < 12} {incr step} {
+    lassign [tap_spread $taps $slow] spread times
+    set fast_spread [lindex [tap_spread $taps $fast] 0]
+    puts [format "eco: tap spread %.1f ps at %s, %.1f ps at %s" $spread $slow $fast_spread $fast]
+    set earliest [lsearch -exact $times [tcl::mathfunc::min {*}$times]]
+    set accepted 0
+    foreach name [lindex $feeders $earliest] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set twin [slower_twin $master]
+      if {$twin eq ""} continue
+      # The tree's buffers are dont_touch against repair; the swap keeps their place, pins and nets
+      unset_dont_touch $cell
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      set_dont_touch $cell
+      set new_spread [lindex [tap_spread $taps $slow] 0]
+      set new_fast [lindex [tap_spread $taps $fast] 0]
+      if {$new_spread < $spread - 0.5 && $new_fast <= $fast_spread + 2.0} {
+        puts "eco: $name $master to $twin"
+        set accepted 1
+        break
+      }
+      unset_dont_touch $cell
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      set_dont_touch $cell
+    }
+    if {!$accepted} break
+  }
+  slack_line "after the tap balance"
+}
+
+set margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set swapped 0
+set undone 0
+set tried {}
+for {set round 0} {$round < 40} {incr round} {
+  # Slack margins in the constraints' unit (ps); a path end's own slack in seconds
+  set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
+    -sort_by_slack]
+  if {![llength $ends]} break
+  # Choose every swap of the round before making any, since a swap invalidates the path ends: on each failing path
+  # the slowest-threshold cell with a twin that was not tried at its present threshold, RVT first, then LVT
+  set plan {}
+  foreach end $ends {
+    if {[$end slack] >= $margin * 1e-12} continue
+    set choice ""
+    foreach threshold [lrange $::order 0 1] {
+      foreach name [path_cells $end] {
+        set master [[[ord::get_db_block] findInst $name] getMaster]
+        if {[dict exists $tried "$name [$master getName]"]} continue
+        if {[string match *$threshold [$master getName]] && [faster_twin [$master getName]] ne ""} {
+          set choice $name
+          dict set tried "$name [$master getName]" 1
+          break
+        }
+      }
+      if {$choice ne ""} break
+    }
+    if {$choice ne ""} {
+      lappend plan [get_full_name [$end pin]] $choice
+    }
+  }
+  set ends {}
+  set swaps 0
+  foreach {endpoint_name choice} $plan {
+    # An endpoint is a register pin or an output port
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {![llength $endpoint]} {
+      set endpoint [get_ports $endpoint_name]
+    }
+    set floor [expr {min([get_property $endpoint slack_min], $hold_margin)}]
+    set cell [get_cells $choice]
+    set master [get_property $cell ref_name]
+    if {[catch {replace_cell $cell [lindex [get_lib_cells */[faster_twin $master]] 0]} error]} {
+      # A dont_touch cell keeps its master
+      puts "eco: $choice kept: $error"
+      continue
+    }
+    if {[get_property $endpoint slack_min] < $floor} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      incr undone
+    } else {
+      incr swaps
+      incr swapped
+    }
+  }
+  slack_line "round $round, $swaps swaps"
+  if {!$swaps} break
+}
+puts "eco: $swapped cells swapped to a faster threshold, $undone swaps undone for hold"
+
+# Write the ECO variant's database, with the constraints that the final report reads
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+puts "eco: written $::env(RESULTS_DIR)/6_1_fill.odb"
