@@ -69,12 +69,24 @@ module zfb_blend_fifo #(
   assign space = (int'(count) < DEPTH);
   assign data = storage[read_pointer];
 
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once the reset has been seen low, because before it the registers hold
+  // no defined state (a gate-level run starts them random or all ones)
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check for overflow and underflow
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(push && !pop && int'(count) == DEPTH));
       assert (!(pop && count == '0));
     end
   end
+`endif
 
 endmodule

@@ -352,8 +352,19 @@ module zfb_blend_lane #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once the reset has been seen low, because before it the registers hold
+  // no defined state (a gate-level run starts them random or all ones)
+  logic checks_armed;
+  initial checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       if (return_wait == 3'd5) begin
         assert (rflow_tvalid);
       end
@@ -365,5 +376,6 @@ module zfb_blend_lane #(
       end
     end
   end
+`endif
 
 endmodule

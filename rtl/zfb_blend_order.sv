@@ -169,9 +169,20 @@ module zfb_blend_order (
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once the reset has been seen low, because before it the registers hold
+  // no defined state (a gate-level run starts them random or all ones)
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the block framing against the beat count
   always_ff @(posedge clk) begin
-    if (rst_n && issue) begin
+    if (checks_armed && rst_n && issue) begin
       assert (warp_last[stripe] == (beat == 4'd15));
       assert (!warp_first[stripe] || beat == 4'd0);
     end
@@ -179,5 +190,6 @@ module zfb_blend_order (
       assert (stripe == 2'd0 || (next_column == 5'd0 && next_top));
     end
   end
+`endif
 
 endmodule

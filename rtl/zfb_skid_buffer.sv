@@ -89,11 +89,23 @@ module zfb_skid_buffer #(
   assign out_valid = (count != '0);
   assign out_data = storage[read_pointer];
 
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once the reset has been seen low, because before it the registers hold
+  // no defined state (a gate-level run starts them random or all ones)
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no beat arrives at a full buffer
   always_ff @(posedge clk) begin
-    if (rst_n && push && !pop) begin
+    if (checks_armed && rst_n && push && !pop) begin
       assert (int'(count) < DEPTH);
     end
   end
+`endif
 
 endmodule

@@ -346,11 +346,23 @@ module zfb_tile_flow_estimator #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once the reset has been seen low, because before it the registers hold
+  // no defined state (a gate-level run starts them random or all ones)
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no pass arrives while the store or the result is still in use
   always_ff @(posedge clk) begin
-    if (rst_n && cost_valid) begin
+    if (checks_armed && rst_n && cost_valid) begin
       assert (!scan_busy && !busy);
     end
   end
+`endif
 
 endmodule

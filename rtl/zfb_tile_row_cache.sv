@@ -224,14 +224,26 @@ module zfb_tile_row_cache #(
 
   assign read_data = read_bank_data ? bank_read_data[1][119:0] : bank_read_data[0][119:0];
 
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once the reset has been seen low, because before it the registers hold
+  // no defined state (a gate-level run starts them random or all ones)
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the buffers
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(accept && (complete == 3'd4)));
       assert (!(accept && beat_first && (fill_position != 2'd0)));
       assert (int'(slots_used) <= SLOTS);
       assert (int'(slots_used) + int'(write_go && !row_claimed) >= int'(release_rows));
     end
   end
+`endif
 
 endmodule

@@ -549,9 +549,20 @@ module zfb_tile_sad_control #(
 
   assign stat_band = current_band;
 
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once the reset has been seen low, because before it the registers hold
+  // no defined state (a gate-level run starts them random or all ones)
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that every line is in place when the array needs it
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(row_step && !(incoming_full && wide_full)));
       assert (!(tele_capture && tele_capture_last && (tele_capture_target == 3'(INCOMING)) && incoming_full));
       assert (!(wide_capture && wide_capture_last && wide_full));
@@ -560,5 +571,6 @@ module zfb_tile_sad_control #(
       assert (int'(wide_rows_ready) <= SLOTS);
     end
   end
+`endif
 
 endmodule

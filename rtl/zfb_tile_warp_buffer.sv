@@ -357,13 +357,25 @@ module zfb_tile_warp_buffer (
     warp_tdata <= row_beat[drain_row];
   end
 
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once the reset has been seen low, because before it the registers hold
+  // no defined state (a gate-level run starts them random or all ones)
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no buffer row is written twice before it is sent
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(warped_ready && tele_full[warped_row]));
       assert (!(line_done && tele_capture));
       assert (!(wide_capture && wide_capture_last && wide_full[wide_capture_row]));
     end
   end
+`endif
 
 endmodule

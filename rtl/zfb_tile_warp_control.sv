@@ -382,14 +382,26 @@ module zfb_tile_warp_control (
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once the reset has been seen low, because before it the registers hold
+  // no defined state (a gate-level run starts them random or all ones)
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the queues
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(block_start && (tag_count == 3'(DEPTH))));
       assert (!(rflow_valid && !take_block && (flow_count == 3'(DEPTH))));
       assert (!(rflow_valid && (flow_count >= tag_count) && !block_start));
       assert (!(busy && (warped_rows > 4'd8)));
     end
   end
+`endif
 
 endmodule
