@@ -30,6 +30,50 @@ lef = "build/flow/zfb_top/views/zfb_blend.lef"
 gds = "build/flow/zfb_blend/results/asap7/zfb_blend/eco/6_final.gds"
 lib = { slow = "build/flow/zfb_top/views/zfb_blend_ss.lib", typical = "build/flow/zfb_top/views/zfb_blend_tt.lib", fast = "build/flow/zfb_top/views/zfb_blend_ff.lib" }
 
+# AXI4-Lite (interface, section "AXI4-Lite"): the low two address bits are ignored, every register holds at most
+# nine bits, so write data above bit 8 and the upper two byte strobes reach no register, unused bits read 0, and
+# every response is OKAY
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[9]",
+         "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]",
+         "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+         "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]",
+         "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+         "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the AXI4-Lite slave ignores the low two address bits, and no register has a bit above bit 8"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp", "s_axil_rdata[26]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "every AXI4-Lite response is OKAY, and these read-data bits belong to no register field, so they read 0"
+
+# Crossings into the core clock's reset synchronizers, and inputs that the functional mode holds still
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage", "u_core_reset_sync.sync_rst_n", "u_input_port_reset_sync.stage",
+      "u_input_port_reset_sync.sync_rst_n", "u_output_port_reset_sync.stage", "u_output_port_reset_sync.sync_rst_n"]
+reason = "the core reset asserts at once and is released through two-flop synchronizers (interface, section Clocks and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_aresetn"]
+to = ["u_axil_run_sync.stage", "u_axil_run_sync.sync_rst_n"]
+reason = "the AXI4-Lite reset reaches the core clock only through this two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_blend.scan_in", "u_tile*.scan_in"]
+modes = ["func"]
+reason = "with scan_en at 0 every partition's scan flops take their functional input, so scan_in is not read in this mode"
+
+[[crossing]]
+scheme = "static"
+from = ["u_blend.fw_tdata"]
+reason = "the bits of fw_tdata that reach no timing arc of the blend's view are bits 31:29, which are 0 by the specification"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zfb_top_func.sdc"]
