@@ -276,3 +276,10 @@ checks), a review finding or a failing test, named in its commit message and
 in the run record that shows it. Coverage of lines and branches over all bench
 runs is measured in CI on every landing (``signoff run --only coverage``
 within ``make test``), and must stay at 90% or more of each.
+
+Changes after the freeze:
+
+- Commit 643d6ec: the RTL assertions wait until the reset has been seen low,
+  outside synthesis. Reason: the gate-level runs of sign-off (run 015) start
+  the other levels' RTL from random and all-ones states, where the checks
+  fired at the first clock edge. No netlist changes.

@@ -12,3 +12,13 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 009,2026-12-21,zfb_tile,global route,-2.7,,4.3,,,,,e9a3aa6
 010,2026-12-21,zfb_blend,global route,-28.2,-166.5,-12.8,,,,,e9a3aa6
 011,2026-12-21,zfb_blend,route and sign-off,-28.2,,-16.7,0,0,5334.6,32521,778343a
+012,2026-12-21,zfb_tile,rerouting ECO (stopped),-5.4,-5.4,10.0,,,,,6b3f5b1
+012,2026-12-21,zfb_blend,rerouting ECO (stopped),0.1,0.0,3.3,,,,,6b3f5b1
+013,2026-12-21,zfb_top,route,-69.1,-83.5,-49.2,0,0,,,26181da
+014,2026-12-21,zfb_tile,threshold ECO,-3.7,-20.3,5.0,,,,,88bb60e
+014,2026-12-21,zfb_blend,threshold ECO,-6.5,-12.7,0.2,,,,,88bb60e
+014,2026-12-21,zfb_top,threshold ECO and tap balance,-28.9,-43.5,-63.5,,,,,88bb60e
+015,2026-12-21,zfb_tile,sign-off,8.2,,5.0,0,0,7620.67,52513,643d6ec
+015,2026-12-21,zfb_blend,sign-off,-0.6,,0.2,0,0,5334.6,36296,643d6ec
+015,2026-12-21,zfb_top,sign-off,,,-63.5,0,,1377.31,8686,643d6ec
+015,2026-12-21,assembly,flat timing,-146.55,-361.63,-67.57,,,,,643d6ec

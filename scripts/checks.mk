@@ -74,6 +74,10 @@ check-scan:
 	  --out $(CHECKS_OUT)/scan_shift/$(level) --timeout $(CHECK_TIMEOUT) || failed="$$failed $(level)";) \
 	if [ -n "$$failed" ]; then echo "scan_shift: failed:$$failed"; exit 1; fi
 
+# The H-tree's tap of the top's own tree: the output of its tap buffer, ahead of the root padding that the top's tree
+# adds to match the partitions' latency (the shared pin of the top's registers lies below that padding)
+TOP_TAP ?= clkbuf_tap_top/Y
+
 # Flat timing and the clock tree of the assembly, one corner a session
 FLAT_CORNERS ?= SS FF
 FLAT_SDC     ?= constraints/zfb_top_func.sdc

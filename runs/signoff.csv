@@ -1,0 +1,33 @@
+name,figure,value
+zfb_blend,bench_cycles,27756
+zfb_blend,bench_fused_px_per_kcycle,2000
+zfb_blend,bench_workload_steady_from_ns,6889
+zfb_blend,bench_workload_steady_to_ns,23273
+zfb_blend,cell_area_um2,5334.6
+zfb_blend,core_area_um2,8879.29
+zfb_blend,die_area_um2,9291.03
+zfb_blend,excepted_endpoints,0
+zfb_blend,exceptions,2
+zfb_blend,hold_slack_ns,0.000195
+zfb_blend,period_ns,1
+zfb_blend,power_mw,31.532
+zfb_blend,setup_slack_ns,-0.000611
+zfb_blend,synth_cells,32521
+zfb_blend,timed_endpoints,26028
+zfb_blend,wire_length_um,193172
+zfb_tile,bench_cycles,27756
+zfb_tile,bench_fused_px_per_kcycle,2000
+zfb_tile,bench_workload_steady_from_ns,6889
+zfb_tile,bench_workload_steady_to_ns,23273
+zfb_tile,cell_area_um2,7620.67
+zfb_tile,core_area_um2,24186.5
+zfb_tile,die_area_um2,24863
+zfb_tile,excepted_endpoints,0
+zfb_tile,exceptions,2
+zfb_tile,hold_slack_ns,0.004969
+zfb_tile,period_ns,1
+zfb_tile,power_mw,51.5818
+zfb_tile,setup_slack_ns,0.008155
+zfb_tile,synth_cells,43257
+zfb_tile,timed_endpoints,36606
+zfb_tile,wire_length_um,260076

@@ -7,47 +7,64 @@ grid and blends the two images with a feathered per-pixel weight. It is built in
 hierarchy: four hardened search tiles (`zfb_tile`), one hardened blend partition (`zfb_blend`) and a top
 (`zfb_top`) on an L-shaped outline around the noise-reduction block's notch.
 
-![Placed top level](runs/pictures/zfb_top_placed.png)
+![Routed top level, M4 to M7](runs/pictures/zfb_top_routed.png)
 
 The feather nodes sit on each block's last pixel (row 7, column 7), half a block down and right of the block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
 The weight is causal and continuous across block and stripe edges.
 
-**The design is not signed off.** It has been placed at every level, and the top's H-tree and the partitions' clock
-trees are built. Routing, GDS and the full sign-off run are the next stage of work. Every level is placed with its scan chains stitched: two chains in each partition,
-and two in the top (1,841 flops on `clk`, 62 on `axil_clk`).
+**The design is not signed off.** Every level is routed with a GDS, and `signoff run` has run in full on
+`zfb_tile`, `zfb_blend` and `zfb_top` (run 015): all three end in SIGNOFF FAIL, and every miss stands in
+`signoff/pending` with its figure. The partitions meet DRC, LVS (metal traced to the cells' pins; the kit has no
+LVS deck), routing, equivalence, crossings, the bench and coverage; the tile meets setup and hold at every corner,
+the blend misses setup by 0.6 ps at one endpoint. Their open items are the static drop (about 1% against the
+partitions' 0.5% share), gate-level runs started from random states, and one clock pin's slew in the tile. The
+top's open items follow mostly from its H-tree: the routed trunk and arms are single unrepeated wires whose
+extracted delay is about twice the placement's estimate, so the taps spread by 36.5 ps before the ECO (15.8 ps at
+SS and 28.2 ps at FF after it), the insertion delay reaches 710.8 ps, and hold at FF misses by 63.5 ps on the
+boundary from tile 2. The fix, repeaters on the trunk and arms balanced on routed parasitics, needs the top's tree
+and routing again (run 013).
 
-The two mutants that survive cannot be shown by any bench that keeps to the rules. One inverts a row-slot bit that
-is only read after an even number of flips, and one clocks a blend queue entry on the falling edge, which a
-zero-delay simulation cannot see.
+The two mutants that survive in the last committed counts cannot be shown by any bench that keeps to the rules. One
+inverts a row-slot bit that is only read after an even number of flips, and one clocks a blend queue entry on the
+falling edge, which a zero-delay simulation cannot see.
 
 ## Targets and results
 
+Figures from sign-off are from the full runs of run 015 (`signoff run signoff/LEVEL.toml --record`, every mode and
+corner); "flow" marks the flow's own timing on its extraction.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, commit 50ce5e4 |
-| setup at SS, placed, ideal clocks, tile | WNS at least -50 ps | +52.2 ps, TNS 0 | run 001 |
-| setup at SS, placed, ideal clocks, blend | WNS at least -50 ps | +57.8 ps, TNS 0 | run 002 |
-| setup at SS, placed, ideal clocks, top (partition views from placement) | WNS at least -50 ps | +113.0 ps, TNS 0 | run 007 |
-| SLVT share of cells, placed | at most 35% | tile 8.5%, blend 5.7%, top 15.2% | runs 002, 007 |
-| utilization at the start | tile 52%, blend 55% | tile 52.2%, blend 55.2% | runs 001, 002 |
-| RTL coverage over all bench runs | 90% of lines and branches | 99.86% of lines, 99.41% of branches | `signoff --only coverage`, commit 50ce5e4 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants`, commit 9b030ad |
-| setup and hold at global route, partitions | closed | tile -2.7 ps setup at SS, +4.3 ps hold; blend -28.2 ps setup at SS, -12.8 ps hold at FF | runs 009, 010 |
-| setup and hold closed at SS and FF, flat, with OCV | closed | not run yet | |
-| H-tree tap spread at SS | at most 20 ps | 4.2 ps (4.5 ps at FF), estimate before routing | run 008 |
-| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | top's own port registers 495 to 513 ps at SS, estimate; through the partitions not measured yet | run 008 |
-| skew through the hierarchy | at most 100 ps | not built yet | |
-| hold buffers | at most 10% of cell area | top 10.7% after its clock tree, from partition views without clock wires; partitions not measured yet | run 008 |
-| static IR drop per rail | 2.5% top, 0.5% each partition | not run yet | |
+| sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, run 015 |
+| setup, every corner and mode, `zfb_tile` | closed | +8.2 ps | run 015 |
+| hold, every corner and mode, `zfb_tile` | closed | +5.0 ps | run 015 |
+| setup, `zfb_blend` | closed | -0.6 ps at SS, 1 endpoint (pending) | run 015 |
+| hold, `zfb_blend` | closed | +0.2 ps | run 015 |
+| hold, `zfb_top` (partition views) | closed | -34.6 ps at SS, -63.5 ps at FF, 522 endpoints (pending) | run 015 |
+| setup and hold closed at SS and FF, flat, with OCV | closed | setup -146.6 ps at SS (5 endpoints, top to tiles 3 and 2), +74.7 ps at FF; hold -39.4 ps at SS, -67.6 ps at FF (616 endpoints, tiles to the top's warp repeaters) | run 015, `make check-flat-timing` |
+| H-tree tap spread at SS | at most 20 ps | 15.8 ps (28.2 ps at FF), after the ECO's tap balance; 36.5 ps routed before it | runs 013, 014; runs/reports/htree_taps_SS.txt, _FF.txt |
+| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 710.8 ps at SS on `clk` (missed; partitions' registers 614.6 to 702.6 ps), 711.0 ps on `axil_clk` (met) | run 015, `make check-clock-tree` |
+| skew through the hierarchy | at most 100 ps | 245.8 ps at SS, 188.5 ps at FF (missed), from the divider's registers at 465.0 ps to the top's output stage at 710.8 ps | run 015, `make check-clock-tree` |
+| SLVT share of cells | at most 35% | tile 10.37%, blend 10.18%, top 14.97%, assembly 10.50% | run 015, `make check-slvt` |
+| hold buffers | at most 10% of cell area | tile 8.81%, blend 5.59%, top 4.57%, assembly 8.19% | run 015, `make check-hold-buffers` |
+| utilization | tile 52%, blend 55% at least | tile 55.08%, blend 63.37%, top 65.96%, the L 45.20% | run 015, `make check-utilization` |
+| static IR drop per rail | 2.5% top, 0.5% each partition | tile 1.10% VDD, 0.875% VSS; blend 0.955%, 0.841%; top 3.52%, 8.69% (all pending) | run 015 |
+| DRC and LVS | clean | tile, blend: DRC 0 of 258 rules, LVS traced clean; top: LVS not traced (the blend's views changed after the top was built), DRC see run 015 | run 015 |
+| RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.75% branches; blend 99.43%, 99.41% | run 015 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20 | run 015 |
+| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, 0 bits wrong; top see run 015 | run 015, `make check-scan` |
+| die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
 
 ## Levels and size
 
-| level | instances | cells at first synthesis | cells after placement (taps aside) |
-|---|---|---|---|
-| `zfb_tile` | `u_tile0` to `u_tile3` | 54,797 | 45,604 |
-| `zfb_blend` | `u_blend` | 33,818 | 30,913 |
-| `zfb_top`, own cells | 1 | 4,837 (Yosys, partitions as black boxes) | 7,665 (run 007) |
+| level | instances | cells at first synthesis | cells after placement (taps aside) | cells routed, run 015 |
+|---|---|---|---|---|
+| `zfb_tile` | `u_tile0` to `u_tile3` | 54,797 | 45,604 | 52,513 |
+| `zfb_blend` | `u_blend` | 33,818 | 30,913 | 36,296 |
+| `zfb_top`, own cells | 1 | 4,837 (Yosys, partitions as black boxes) | 7,665 (run 007) | 8,686 |
+
+The assembly holds 255,034 standard cells and 20 SRAM macros (four 256x128 in each tile, four 64x21 in the blend).
 
 `SAD_LANES` is 40. The tile counts at 20, 40 and 80 lanes were 29,307, 34,214 and 44,072 ASAP7 cells in a quick
 Yosys mapping. 20 lanes would bring the tile nearest the plan's 23,000 cells, but it sustains only 1.0 pixel per
@@ -74,10 +91,36 @@ blend core 94.2 um square.
 | `runs/` | the run table, run records and layout pictures |
 
 The test command is `make test`, which CI calls through `.ci/run`. It checks the model, runs `signoff` on the lock,
-the design file, the bench and the mutants, places the tile through global placement, holds the placed tile to the
-floorplan and scan targets, and runs `signoff run --early` on every level. `make tile-place`, `make blend-place` and
-`make top-place` build each level through placement under `build/`.
+the design file, the bench, coverage and the mutants, places the tile through global placement, holds the placed
+tile to the floorplan and scan targets, and runs `signoff run --early` on every level.
+
+`make` builds every level from a clean checkout to its GDS: each partition through placement, its clock tree,
+routing, the final report and the threshold-swap ECO (`flow/common/vt_eco.tcl`), then its views at SS, TT and FF,
+then the top from synthesis through the H-tree, routing and its own ECO, and last the hand-off views under
+`build/handoff/LEVEL` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the sign-off SDC). `make
+signoff` does that and then runs `signoff` on every level and the project's own checks (`make checks`). A clean
+build takes about eight hours on 8 threads by this session's stage times, most of it in the detailed routes.
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS at every level, with
 the project's own checks passing, signs the design off. It also needs OpenROAD, OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+
+## RTL freeze
+
+The RTL is frozen as of commit 7f6eca0 (doc/plan.rst, section "RTL freeze"). One change came after it, with its
+reason: the RTL assertions wait for the reset to be seen before they check (commit 643d6ec), because sign-off's gate-level runs start the other levels' RTL from random and all-ones
+states, where the checks fired at the first clock edge. It is outside synthesis and changes no netlist.
+
+## Open items
+
+Every miss of run 015 stands in `signoff/pending`. Beside them:
+
+- The H-tree needs repeaters on its trunk and arms and balancing on routed parasitics; until then the tap spread at
+  FF (28.2 ps), the insertion delay (710.8 ps against 600 ps), the skew through the hierarchy (245.8 ps against
+  100 ps) and the top's boundary hold stay open (runs 013 to 015).
+- The top's layout holds the partitions' views from before their ECO, which is why the top's macros and LVS checks
+  fail; the top must be rebuilt on the final views.
+- The rerouting ECO (`make tile-eco-reroute`, `flow/common/eco.tcl`) has never completed a run: its detailed route
+  took as long as a first route and once stopped with DRT-1231 (run 012).
+- The gate-level runs from random seeds 1 and 2 still fail on a blend assertion, and seed 2 of the blend's runs on
+  an AXI4-Lite handshake seen high during the AXI4-Lite reset (pending rows); neither has been traced to its cause.
