@@ -125,8 +125,9 @@ arrivals from the clk port with its driving cell) failed at both corners::
 The partitions' registers arrive at 614.6 to 702.6 ps at SS, the top's own at
 465.0 (the divider's registers, clocked early by design) to 710.8 ps. Its first
 run took the top's tap at the last pin that the top's registers share, below
-the root padding, and so read a tap spread of 110.38 ps; ``TOP_TAP`` now names
-the tap buffer's output.
+the root padding, and so read a tap spread of 110.38 ps; with ``TOP_TAP``
+naming the tap buffer's output it reads 14.23 ps at SS (the tap report's 15.8
+ps counts from the clk pin without its driving cell, at the taps' load pins).
 
 ``make check-scan`` (scripts/own/scan_shift.py, Verilator on the final
 netlists with the cells' Liberty functions) shifted a pattern through every
