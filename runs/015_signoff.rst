@@ -133,3 +133,25 @@ ps counts from the clk pin without its driving cell, at the taps' load pins).
 netlists with the cells' Liberty functions) shifted a pattern through every
 chain of the tile (4,386 and 4,385 flops) and the blend (3,175 and 3,175) with
 0 bits wrong at each scan_out.
+
+The top's two chains shifted too (1,841 flops on ``clk`` at full rate, 62 on
+``axil_clk`` at half rate), as did every partition chain inside the
+assembly, 0 bits wrong at each of the twelve scan outputs.
+
+``make check-four-state`` (scripts/own/four_state_reset.py, Icarus, 400 idle
+cycles after both resets) passed on the RTL (25 control outputs, 0 X or Z) and
+failed on the assembled netlists::
+
+    miss: netlist: scan_out[11] is X or Z in 12 cycles, first in cycle 12, last value 1
+    miss: netlist: scan_out[10] is X or Z in 409 cycles, first in cycle 12, last value x
+    miss: netlist: scan_out[8] is X or Z in 409 cycles, first in cycle 12, last value x
+
+In the functional mode a scan output carries the Q of its chain's last flop.
+The top's clk chain (scan_out[10]) and the blend's second chain (scan_out[8])
+end on data registers without a reset, which stay X in a four-state
+simulation; the axil_clk chain's end settles after 12 cycles. The check counts
+the scan outputs among the control outputs; no valid, ready or response output
+was X. It stays a listed miss.
+
+``make handoff`` wrote the hand-off views of every level under
+build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC).

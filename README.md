@@ -53,7 +53,8 @@ corner); "flow" marks the flow's own timing on its extraction.
 | DRC and LVS | clean | tile, blend: DRC 0 of 258 rules, LVS traced clean; top: LVS not traced (the blend's views changed after the top was built), DRC see run 015 | run 015 |
 | RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.75% branches; blend 99.43%, 99.41% | run 015 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20 | run 015 |
-| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, 0 bits wrong; top see run 015 | run 015, `make check-scan` |
+| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,841 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 015, `make check-scan` |
+| no control output unknown after reset, four-state | none | RTL: 0 of 25; netlists: scan_out[8], [10] and [11] X (chains ending on data registers without reset; missed as the check counts them) | run 015, `make check-four-state` |
 | die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
 
 ## Levels and size
@@ -122,5 +123,7 @@ Every miss of run 015 stands in `signoff/pending`. Beside them:
   fail; the top must be rebuilt on the final views.
 - The rerouting ECO (`make tile-eco-reroute`, `flow/common/eco.tcl`) has never completed a run: its detailed route
   took as long as a first route and once stopped with DRT-1231 (run 012).
+- The four-state reset check on the netlists finds scan_out[8], [10] and [11] unknown after reset, because those
+  chains end on data registers without a reset (run 015).
 - The gate-level runs from random seeds 1 and 2 still fail on a blend assertion, and seed 2 of the blend's runs on
   an AXI4-Lite handshake seen high during the AXI4-Lite reset (pending rows); neither has been traced to its cause.
