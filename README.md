@@ -25,9 +25,10 @@ SS and 28.2 ps at FF after it), the insertion delay reaches 710.8 ps, and hold a
 boundary from tile 2. The fix, repeaters on the trunk and arms balanced on routed parasitics, needs the top's tree
 and routing again (run 013).
 
-The two mutants that survive in the last committed counts cannot be shown by any bench that keeps to the rules. One
-inverts a row-slot bit that is only read after an even number of flips, and one clocks a blend queue entry on the
-falling edge, which a zero-delay simulation cannot see.
+Sign-off's mutants in run 015 left one survivor of 30 in the tile and two of 20 in control at each partition
+(build/signoff/LEVEL/mutants/mutants.csv); they were not examined in this run. Of the two survivors examined
+earlier, one inverted a row-slot bit that is only read after an even number of flips, and one clocked a blend
+queue entry on the falling edge, which a zero-delay simulation cannot see.
 
 ## Targets and results
 
