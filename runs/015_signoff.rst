@@ -15,6 +15,7 @@ Verdicts
 
     SIGNOFF FAIL zfb_tile (not signed off): 24 passed; failed: gatesim, ir, clocks
     SIGNOFF FAIL zfb_blend (not signed off): 24 passed; failed: gatesim, ir, slack
+    zfb_top: stopped in drc; failed: structure, crossings, electrical, slack, constrained, macros, lvs, ir
 
 ``zfb_tile``: setup +8.2 ps and hold +5.0 ps over every mode and corner; DRC 0
 markers in 258 rules; LVS traced clean (metal and vias to the cells' pins; the
@@ -44,9 +45,13 @@ passed; power 31.5 mW. Misses::
     fail synth/test=workload: fails from seed2: BENCH FAIL, after: ERROR workload cycle 4: AXI4-Lite
       handshake high during axil_aresetn: awready 0 wready 0 arready 1 bvalid 0 rvalid 0
 
-``zfb_top`` (partition views of run 014): gate-level runs (22 of 22), bench,
-coverage, power, mutants, clocks, equivalence, routing and the SDC checks
-passed. Misses::
+``zfb_top`` (partition views of run 014): the run judged every check but the
+DRC deck, which on this top cuts the layout into 340 windows and had finished
+133 of them after 55 minutes, when the session's landing time came and the run
+was stopped; so the top has no verdict line, no report.json and no row in
+runs/signoff.csv. Gate-level runs (22 of 22), bench, coverage, power, mutants,
+clocks, equivalence, routing, placement, grid, parasitics, corners, design,
+size, rtl, exceptions and the SDC checks passed. Misses::
 
     fail hold/func/FF: -0.063453 ns (at least 0), u_tile2/warp_tdata[15] to
       g_stripe[2].u_warp_repeater.out_data[15]$_DFF_P_/D; 522 of 4715 endpoints miss, by 12.33 ns in all
