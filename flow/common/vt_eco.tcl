@@ -1,7 +1,8 @@
 # Threshold-swap ECO on a routed level
 #
 # Reads the base variant's final database and its extracted parasitics at every corner, optionally narrows the
-# H-tree's tap spread by slowing the buffers of the earliest taps (ECO_BALANCE_TAPS), and mends setup misses by
+# H-tree's tap spread by slowing the buffers of the earliest taps (ECO_BALANCE_TAPS), mends slew violations by a
+# faster threshold of their drivers, and mends setup misses by
 # swapping cells on the failing paths to a faster threshold of the same cell (RVT to LVT to SLVT). The twins share
 # their footprint and pins, so no wire changes and the routing, fill and extraction stay valid. A swap that would
 # take an endpoint's hold below the smaller of its slack before and the flow's hold margin is undone. The result is
@@ -149,7 +150,47 @@ if {[info exists ::env(ECO_BALANCE_TAPS)] && $::env(ECO_BALANCE_TAPS)} {
   slack_line "after the tap balance"
 }
 
+# Mend slew violations by swapping each violating pin's driver to a faster threshold, whose stronger drive gives a
+# sharper edge, keeping a swap only where the pin's slew falls
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set mended 0
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} continue
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set cell [get_cells [[$driver getInst] getName]]
+  set master [get_property $cell ref_name]
+  set twin [faster_twin $master]
+  if {$twin eq ""} {
+    puts "eco: slew at $pin_name: its driver [get_full_name $cell] ($master) has no faster twin"
+    continue
+  }
+  set before [get_property $pin slew_max]
+  if {[catch {replace_cell $cell [lindex [get_lib_cells */$twin] 0]} error]} {
+    puts "eco: slew at $pin_name: [get_full_name $cell] kept: $error"
+    continue
+  }
+  set after [get_property $pin slew_max]
+  if {$after < $before} {
+    puts [format "eco: slew at %s %.1f to %.1f ps, %s %s to %s" $pin_name $before $after [get_full_name $cell] \
+      $master $twin]
+    incr mended
+  } else {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
+}
+puts "eco: $mended slew violations mended, [sta::max_slew_violation_count] left"
+
+# The setup margin of the swaps: ECO_SETUP_MARGIN where the level's configuration gives one, else the flow's
 set margin $::env(SETUP_SLACK_MARGIN)
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set margin $::env(ECO_SETUP_MARGIN)
+}
+puts "eco: setup margin $margin ps"
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set swapped 0
 set undone 0

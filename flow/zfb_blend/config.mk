@@ -90,3 +90,8 @@ export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_ROUTE_TCL = $(ZFB_ROOT)/flow/common/grt_judge.tcl
 export GRT_SETUP_LIMIT       = 30
 export GRT_HOLD_LIMIT        = 5
+
+# Threshold-swap ECO: swap until setup at SS has 10 ps to spare on the flow's extraction, because sign-off extracts
+# the layout itself and its slack differs from the flow's by several ps: after the first ECO (run 014) the flow read
+# -6.5 ps at worst, and sign-off missed by 5.0 ps at the rflow2_tdata[0] output and by 0.6 ps at an input register
+export ECO_SETUP_MARGIN = 10
