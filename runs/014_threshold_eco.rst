@@ -34,6 +34,21 @@ Blend partition (4 threads)::
 On the tile's routed base, sign-off had read -0.3 ps at SS where the flow read
 -12.2 ps; sign-off extracts the layout itself.
 
+A first sign-off of this blend result still missed setup by 0.6 ps at an
+input and 5.0 ps at the ``rflow2_tdata[0]`` output, and slew at two pins
+(330.9 and 323.5 ps against 320 ps). The ECO then gained a slew step (the
+violating pin's driver to a faster threshold) and the blend a 10 ps setup
+margin, and ran again on the same base::
+
+    eco: slew at place3009/A 330.6 to 290.2 ps, reset_n$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL
+    eco: 1 slew violations mended, 0 left
+    eco: setup margin 10 ps
+    eco: round 5, 0 swaps: slow setup -6.5/-12.7 hold 21.3/0.0, fast setup 113.4/0.0 hold 0.2/0.0 (WNS/TNS ps)
+    eco: 465 cells swapped to a faster threshold, 0 swaps undone for hold
+
+In run 015 sign-off passed its slew and the output, and still read -0.6 ps at
+the one input (``cfg_conf_gain[4]``).
+
 Top, with the partitions' ECO'd views::
 
     eco: routed base: slow setup -28.9/-43.7 hold -58.8/-5037.7, fast setup 47.3/0.0 hold -73.5/-13752.7 (WNS/TNS ps)
