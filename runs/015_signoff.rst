@@ -160,3 +160,20 @@ was X. It stays a listed miss.
 
 ``make handoff`` wrote the hand-off views of every level under
 build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC).
+
+Mutant survivors
+----------------
+
+Listed from build/signoff/LEVEL/mutants/mutants.csv; none was examined in this
+run, and each needs a better test or a reason:
+
+* tile 15 (all): ``rtl/zfb_tile_sad_control.sv:72``,
+  ``current_pass_offset[2]`` stuck at 0 in the incoming request's row offset.
+* tile 93 (control): ``rtl/zfb_tile_sad_control.sv:330``,
+  ``current_frame_first`` inverted.
+* tile 98 (control): ``rtl/zfb_tile_sad_control.sv:312``, the flow
+  estimator's ``rst_n`` stuck at 1 in the logic of ``pixel_active``.
+* blend 102 (control): ``rtl/zfb_blend_lane.sv:114``, ``flow_first`` stuck at
+  0 in ``left_now``.
+* blend 103 (control): ``rtl/zfb_blend_lane.sv:255``, ``stage[2]`` inverted as
+  the condition of the ``left_flow`` load.
