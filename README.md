@@ -91,7 +91,7 @@ blend core 94.2 um square.
 | `flow/` | ORFS configurations and the project's Tcl hooks for each level |
 | `signoff/` | sign-off configurations, with the specification's locked limits |
 | `scripts/` | CI checks and the project's own checks beside sign-off |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, layout pictures, sign-off figures (`runs/signoff.csv`) and the H-tree tap reports |
 
 The test command is `make test`, which CI calls through `.ci/run`. It checks the model, runs `signoff` on the lock,
 the design file, the bench, coverage and the mutants, places the tile through global placement, holds the placed
