@@ -47,7 +47,7 @@ passed; power 31.5 mW. Misses::
 
 ``zfb_top`` (partition views of run 014): the run judged every check but the
 DRC deck, which on this top cuts the layout into 340 windows and had finished
-133 of them after 55 minutes, when the session's landing time came and the run
+134 of them after 57 minutes, when the session's landing time came and the run
 was stopped; so the top has no verdict line, no report.json and no row in
 runs/signoff.csv. Gate-level runs (22 of 22), bench, coverage, power, mutants,
 clocks, equivalence, routing, placement, grid, parasitics, corners, design,
