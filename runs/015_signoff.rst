@@ -47,8 +47,8 @@ passed; power 31.5 mW. Misses::
 
 ``zfb_top`` (partition views of run 014): the run judged every check but the
 DRC deck, which on this top cuts the layout into 340 windows and had finished
-134 of them after 57 minutes, when the session's landing time came and the run
-was stopped; so the top has no verdict line, no report.json and no row in
+134 of them after 57 minutes; it was stopped there, since the other 206 would
+have run about 80 minutes more, past this session's landing; so the top has no verdict line, no report.json and no row in
 runs/signoff.csv. Gate-level runs (22 of 22), bench, coverage, power, mutants,
 clocks, equivalence, routing, placement, grid, parasitics, corners, design,
 size, rtl, exceptions and the SDC checks passed. Misses::

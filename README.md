@@ -15,7 +15,7 @@ The weight is causal and continuous across block and stripe edges.
 
 **The design is not signed off.** Every level is routed with a GDS, and `signoff run` has run in full on
 `zfb_tile` and `zfb_blend` (run 015), both ending in SIGNOFF FAIL. The full run on `zfb_top` judged every check but
-its DRC deck, which was still running when this session landed and was stopped, so the top has no verdict line; its
+its DRC deck, which was stopped after 134 of 340 windows because the rest would have run past this session's landing, so the top has no verdict line; its
 failed checks are all known from the run's own lines. Every miss stands in `signoff/pending` with its figure. The partitions meet DRC, LVS (metal traced to the cells' pins; the kit has no
 LVS deck), routing, equivalence, crossings, the bench and coverage; the tile meets setup and hold at every corner,
 the blend misses setup by 0.6 ps at one endpoint. Their open items are the static drop (about 1% against the
@@ -52,7 +52,7 @@ corner); "flow" marks the flow's own timing on its extraction.
 | hold buffers | at most 10% of cell area | tile 8.81%, blend 5.59%, top 4.57%, assembly 8.19% | run 015, `make check-hold-buffers` |
 | utilization | tile 52%, blend 55% at least | tile 55.08%, blend 63.37%, top 65.96%, the L 45.20% | run 015, `make check-utilization` |
 | static IR drop per rail | 2.5% top, 0.5% each partition | tile 1.10% VDD, 0.875% VSS; blend 0.955%, 0.841%; top 3.52%, 8.69% (all pending) | run 015 |
-| DRC and LVS | clean | tile, blend: DRC 0 of 258 rules, LVS traced clean; top: LVS not traced (the blend's views changed after the top was built), DRC not judged (its run was stopped in the deck, after 134 of 340 windows, at this session's landing) | run 015 |
+| DRC and LVS | clean | tile, blend: DRC 0 of 258 rules, LVS traced clean; top: LVS not traced (the blend's views changed after the top was built), DRC not judged (its run was stopped in the deck after 134 of 340 windows, since the rest would have run past this session's landing) | run 015 |
 | RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.75% branches; blend 99.43%, 99.41% | run 015 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20 | run 015 |
 | scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,841 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 015, `make check-scan` |
