@@ -44,7 +44,15 @@ wires and new neighbours.
 Tile
 ----
 
-::
+The tile's detailed route (the ORFS stages from run 010's global route, 8
+threads) ended clean after about two hours::
+
+    [INFO DRT-0199]   Number of violations = 14344.     (first pass)
+    [INFO DRT-0199]   Number of violations = 1488.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its ECO::
 
     eco: routed base: slow setup -12.2/-391.5 hold 23.3/0.0, fast setup 107.0/0.0 hold 6.6/0.0 (WNS/TNS ps)
     eco: after hold repair: slow setup -5.4/-5.4 hold 23.3/0.0, fast setup 108.2/0.0 hold 10.0/0.0 (WNS/TNS ps)
