@@ -12,6 +12,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 009,2026-12-21,zfb_tile,global route,-2.7,,4.3,,,,,e9a3aa6
 010,2026-12-21,zfb_blend,global route,-28.2,-166.5,-12.8,,,,,e9a3aa6
 011,2026-12-21,zfb_blend,route and sign-off,-28.2,,-16.7,0,0,5334.6,32521,778343a
+012,2026-12-21,zfb_tile,detailed route,,,,,0,,,39b0be2
 012,2026-12-21,zfb_tile,rerouting ECO (stopped),-5.4,-5.4,10.0,,,,,6b3f5b1
 012,2026-12-21,zfb_blend,rerouting ECO (stopped),0.1,0.0,3.3,,,,,6b3f5b1
 013,2026-12-21,zfb_top,route,-69.1,-83.5,-49.2,0,0,,,26181da
