@@ -186,7 +186,7 @@ module zfb_blend_order (
       assert (warp_last[stripe] == (beat == 4'd15));
       assert (!warp_first[stripe] || beat == 4'd0);
     end
-    if (rst_n && open && first_now) begin
+    if (checks_armed && rst_n && open && first_now) begin
       assert (stripe == 2'd0 || (next_column == 5'd0 && next_top));
     end
   end

@@ -364,16 +364,19 @@ module zfb_top (
     .out_data  (out_fused_data)
   );
 
+  // Repeat the flow-and-weight word without its reserved bits 31:29, which the blend partition drives 0 and which
+  // would otherwise leave three repeater registers with no timed input
   zfb_repeater #(
-    .WIDTH (33)
+    .WIDTH (30)
   ) u_fw_repeater (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .in_valid  (blend_fw_valid),
-    .in_data   ({blend_fw_user, blend_fw_data}),
+    .in_data   ({blend_fw_user, blend_fw_data[28:0]}),
     .out_valid (out_fw_valid),
-    .out_data  (out_fw_data)
+    .out_data  ({out_fw_data[32], out_fw_data[28:0]})
   );
+  assign out_fw_data[31:29] = 3'b000;
 
   zfb_repeater_ready #(
     .WIDTH (2)

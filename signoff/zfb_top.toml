@@ -48,6 +48,13 @@ what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp", "s_axil_rdata[26]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
 reason = "every AXI4-Lite response is OKAY, and these read-data bits belong to no register field, so they read 0"
 
+# The flow-and-weight word's bits 31:29 are 0 (specification, section Outputs), so the top ties them rather than
+# repeating the blend partition's constant outputs
+[[allow]]
+what = "constant_output"
+names = ["m_flow_tdata[29]", "m_flow_tdata[30]", "m_flow_tdata[31]"]
+reason = "bits 31:29 of the flow-and-weight word are 0 by the specification, section Outputs"
+
 # Crossings into the core clock's reset synchronizers, and inputs that the functional mode holds still
 [[crossing]]
 scheme = "reset"

@@ -79,6 +79,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lreverse $order]
   }
 
+  # End the chain on the flop with a synchronous reset nearest to its end where SCAN_CHAIN_END_RESET is set.
+  # Synthesis names such flops $_SDFF*_. A data register without reset at the end would leave scan_out unknown
+  # after reset in the functional mode.
+  if {[info exists ::env(SCAN_CHAIN_END_RESET)] && $::env(SCAN_CHAIN_END_RESET)} {
+    set end_box [[lindex $order end] getBBox]
+    set best -1
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      set inst [lindex $order $index]
+      if {![string match {*$_SDFF*} [$inst getName]]} continue
+      set box [$inst getBBox]
+      set distance [expr {abs([$box xMin] - [$end_box xMin]) + abs([$box yMin] - [$end_box yMin])}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      utl::error FLW 916 "scan: chain $chain has no flop with a synchronous reset to end on"
+    }
+    set last [lindex $order $best]
+    set order [concat [lreplace $order $best $best] [list $last]]
+    puts [format "scan: chain %d ends on %s, %.1f um from the last flop in placement order" $chain [$last getName] \
+      [ord::dbu_to_microns $best_distance]]
+  }
+
   # Feed the first flop from scan_in
   set scan_in_net [$scan_in getNet]
   if {$scan_in_net eq "NULL"} {

@@ -71,6 +71,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS           = 2
 export SCAN_CHAIN_CLOCKS     = clk axil_clk
 export SCAN_PORT_OFFSET      = 10
+export SCAN_CHAIN_END_RESET  = 1
 RESET_SYNCHRONIZERS = u_core_reset_sync u_input_port_reset_sync u_output_port_reset_sync u_axil_run_sync \
                       u_axil_reset_sync
 export SCAN_EXCLUDE = $(foreach sync,$(RESET_SYNCHRONIZERS),$(sync).stage$$_DFF_PN0_ $(sync).sync_rst_n$$_DFF_PN0_) \
@@ -83,7 +84,10 @@ export SCAN_EXCLUDE = $(foreach sync,$(RESET_SYNCHRONIZERS),$(sync).stage$$_DFF_
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/htree.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_finish.tcl
 export HTREE_BUFFER           = BUFx12f_ASAP7_75t_SL
-export HTREE_TAP_BUFFER       = BUFx6f_ASAP7_75t_SL
+export HTREE_TAP_BUFFER       = BUFx12f_ASAP7_75t_SL
+export HTREE_REPEATER_SPACING = 60
+export HTREE_WIRE_RES         = 0.024
+export HTREE_WIRE_CAP         = 0.22
 export CTS_ARGS               = -clk_nets {clk_tap_top axil_clk} -sink_clustering_enable -dont_use_dummy_load \
                                 -buf_list BUFx24_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL

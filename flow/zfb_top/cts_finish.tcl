@@ -108,9 +108,7 @@ proc pad_own_root {net name location} {
 # slew it will have once the tap is padded
 set root_x [lindex [pin_location [own_tap $own_net]] 0]
 set side [expr {$root_x < $::htree(branch) ? "west" : "east"}]
-[$own_buffer findITerm A] disconnect
-[$own_buffer findITerm A] connect $::htree(arm,$side)
-place_tree_buffer $own_buffer $root_x $::htree(y)
+place_tap $own_buffer $side $root_x
 detailed_placement
 
 # Pad the root of the own tree with buffers until its port registers arrive at the target latency after the tap at
@@ -197,13 +195,13 @@ puts "htree: [$divider getName] clocked from [$best getName]"
 
 # Pad the own tap with wire on its arm
 set own_tap [own_tap $own_net]
-pad_with_wire $own_buffer $own_tap $slow $root_x $::htree(end,$side)
+pad_with_wire $own_buffer $own_tap $side $slow $root_x $::htree(end,$side)
 
 # Pad the near partition taps again, since the own tap buffer moved on the arms
 foreach tap $::htree(near_taps) {
   lassign $tap buffer iterm side
   lassign [pin_location $iterm] x y
-  pad_with_wire $buffer $iterm $slow $x $::htree(end,$side)
+  pad_with_wire $buffer $iterm $side $slow $x $::htree(end,$side)
 }
 detailed_placement
 

@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] .. common clock_latency.tcl]
 set block [ord::get_db_block]
 set slow [lindex $::env(CORNERS) 0]
 
-# Estimate clock wires as M6 and M7
-# The H-tree runs on them, and the platform's 51 ohm/um for clock wires is four times that of M6.
-set_wire_rc -clock -layers {M6 M7}
+# Estimate clock wires as they extract on M6 and M7
+# The routed H-tree nets of run 015 extracted at about 24 ohm/um and 0.23 fF/um, twice the resistance of the
+# platform's M6 figure, and taps balanced on the platform's figures came 32 ps apart after routing.
+set_wire_rc -clock -resistance $::env(HTREE_WIRE_RES) -capacitance $::env(HTREE_WIRE_CAP)
 set_propagated_clock [all_clocks]
 
 # Drop the spine reserves that kept room for the buffers
@@ -130,6 +131,46 @@ proc add_tree_buffer {name cell input_net x y} {
   return $inst
 }
 
+# Add repeaters on the spine from one point to another, driven from a net, and return the segments that they cut
+# the line into, each as its net and the x range that it spans in microns
+proc add_repeated_line {prefix input_net from to} {
+  set count [expr {max(1, int(ceil(abs($to - $from) / $::env(HTREE_REPEATER_SPACING))))}]
+  set net $input_net
+  set start $from
+  set segments {}
+  for {set k 1} {$k < $count} {incr k} {
+    set x [expr {$from + ($to - $from) * $k / double($count)}]
+    lappend segments [list $net $start $x]
+    set inst [add_tree_buffer ${prefix}_$k $::env(HTREE_BUFFER) $net $x $::htree(y)]
+    set net [[$inst findITerm Y] getNet]
+    set start $x
+  }
+  lappend segments [list $net $start $to]
+  return $segments
+}
+
+# Return the arm net that passes a point of the spine on one side
+proc arm_net {side x} {
+  foreach segment $::htree(segments,$side) {
+    lassign $segment net from to
+    if {($x - $from) * ($x - $to) <= 0} {
+      return $net
+    }
+  }
+  return [lindex $::htree(segments,$side) end 0]
+}
+
+# Place a tap buffer on the spine and drive it from the arm segment that passes there
+proc place_tap {buffer side x} {
+  set input [$buffer findITerm A]
+  set net [arm_net $side $x]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+  place_tree_buffer $buffer $x $::htree(y)
+}
+
 # Return the midway clock arrivals at instance pins at a corner, in ps
 proc tap_arrivals {iterms corner} {
   estimate_parasitics -placement
@@ -142,47 +183,68 @@ proc tap_lateness {tap corner} {
   return [expr {[lindex $arrivals 0] - [lindex [arrival_summary [lrange $arrivals 1 end]] 0]}]
 }
 
-# Slide a tap buffer along the spine, from beside its tap towards the end of its arm (x in microns), until the tap
+# Slide a tap buffer along its arm, from beside its tap towards the end of the arm (x in microns), until the tap
 # arrives with the far taps at a corner. The wire out to the buffer and back to the tap pads the tap, because wire
-# delay stays the same from corner to corner where a buffer's does not.
-proc pad_with_wire {buffer tap corner from to} {
-  place_tree_buffer $buffer $from $::htree(y)
-  if {[tap_lateness $tap $corner] >= 0} {
-    utl::warn FLW 952 "htree: [$tap getName] arrives late with its buffer beside it"
+# delay stays the same from corner to corner where a buffer's does not. The buffer takes its input from the arm
+# segment where it stands, so it passes the same repeaters as the far taps up to there, and the arrival rises in a
+# step at each repeater that it passes; the search keeps the nearer side of such a step.
+proc pad_with_wire {buffer tap side corner from to} {
+  place_tap $buffer $side $from
+  set early_lateness [tap_lateness $tap $corner]
+  if {$early_lateness >= 0} {
+    utl::warn FLW 952 [format "htree: %s arrives %.1f ps late with its buffer beside it" [$tap getName] \
+      $early_lateness]
     return
   }
-  place_tree_buffer $buffer $to $::htree(y)
-  if {[tap_lateness $tap $corner] <= 0} {
-    utl::warn FLW 953 "htree: [$tap getName] arrives early with its buffer at the end of its arm"
+  place_tap $buffer $side $to
+  set late_lateness [tap_lateness $tap $corner]
+  if {$late_lateness <= 0} {
+    utl::warn FLW 953 [format "htree: %s arrives %.1f ps early with its buffer at the end of its arm" \
+      [$tap getName] $late_lateness]
     return
   }
   set early $from
   set late $to
-  for {set step 0} {$step < 11} {incr step} {
+  for {set step 0} {$step < 12} {incr step} {
     set x [expr {($early + $late) / 2}]
-    place_tree_buffer $buffer $x $::htree(y)
-    if {[tap_lateness $tap $corner] < 0} {
+    place_tap $buffer $side $x
+    set lateness [tap_lateness $tap $corner]
+    if {$lateness < 0} {
       set early $x
+      set early_lateness $lateness
     } else {
       set late $x
+      set late_lateness $lateness
     }
   }
+  if {abs($early_lateness) < abs($late_lateness)} {
+    set x $early
+  } else {
+    set x $late
+  }
+  place_tap $buffer $side $x
   set lateness [tap_lateness $tap $corner]
-  set x [ord::dbu_to_microns [lindex [$buffer getLocation] 0]]
   puts [format "htree: %s padded with %.1f um of wire, %+.1f ps from the far taps" [$tap getName] \
     [expr {2 * abs($x - $from)}] $lateness]
 }
 
-# Root the tree at the port, run the trunk to the branch point and drive one arm each way from there
+# Root the tree at the port, repeat the trunk to the branch point and drive one repeated arm each way from there
+# A single buffer drove each of the 246 um trunk and the 168 um arms in run 013, which left 462 ps of slew at the arm
+# buffers and 335 ps of insertion at the taps.
 set port_box [$clock_port getBBox]
-set root [add_tree_buffer clkbuf_htree_root $::env(HTREE_BUFFER) $clock_net \
-  [ord::dbu_to_microns [$port_box xCenter]] $::htree(y)]
-set trunk_net [[$root findITerm Y] getNet]
+set port_x [ord::dbu_to_microns [$port_box xCenter]]
+set root [add_tree_buffer clkbuf_htree_root $::env(HTREE_BUFFER) $clock_net $port_x $::htree(y)]
+set trunk [add_repeated_line clkbuf_htree_trunk [[$root findITerm Y] getNet] $port_x $::htree(branch)]
+set trunk_net [lindex $trunk end 0]
 foreach side {west east} {
   set buffer [add_tree_buffer clkbuf_htree_$side $::env(HTREE_BUFFER) $trunk_net $::htree(branch) $::htree(y)]
   set ::htree(arm,$side) [[$buffer findITerm Y] getNet]
+  set ::htree(segments,$side) [add_repeated_line clkbuf_htree_$side $::htree(arm,$side) $::htree(branch) \
+    $::htree(end,$side)]
   set taps($side) 0
+  puts [format "htree: %s arm in %d segments" $side [llength $::htree(segments,$side)]]
 }
+puts [format "htree: trunk in %d segments" [llength $trunk]]
 
 # Give every partition a tap buffer on the arm on its side of the branch point
 # A partition whose pin lies in the outer quarters of the span has its tap buffer in the spine next to its pin,
@@ -193,7 +255,7 @@ set ::htree(far_taps) {}
 dict for {name iterm} $partition_pins {
   lassign [pin_location $iterm] x y
   set side [expr {$x < $::htree(branch) ? "west" : "east"}]
-  set buffer [add_tree_buffer clkbuf_tap_$name $::env(HTREE_TAP_BUFFER) $::htree(arm,$side) $x $::htree(y)]
+  set buffer [add_tree_buffer clkbuf_tap_$name $::env(HTREE_TAP_BUFFER) [arm_net $side $x] $x $::htree(y)]
   incr taps($side)
   $iterm disconnect
   $iterm connect [[$buffer findITerm Y] getNet]
@@ -207,8 +269,8 @@ dict for {name iterm} $partition_pins {
 # Give the top's own registers a tap buffer beside the branch point, on the arm with fewer taps, until their tree
 # is built
 set side [expr {$taps(west) <= $taps(east) ? "west" : "east"}]
-set own_buffer [add_tree_buffer clkbuf_tap_top $::env(HTREE_TAP_BUFFER) $::htree(arm,$side) $::htree(branch) \
-  $::htree(y)]
+set own_buffer [add_tree_buffer clkbuf_tap_top $::env(HTREE_TAP_BUFFER) [arm_net $side $::htree(branch)] \
+  $::htree(branch) $::htree(y)]
 set own_net [[$own_buffer findITerm Y] getNet]
 foreach iterm $own_sinks {
   $iterm disconnect
@@ -231,7 +293,7 @@ foreach name $clock_nets {
 foreach tap $::htree(near_taps) {
   lassign $tap buffer iterm side
   lassign [pin_location $iterm] x y
-  pad_with_wire $buffer $iterm $slow $x $::htree(end,$side)
+  pad_with_wire $buffer $iterm $side $slow $x $::htree(end,$side)
 }
 
 # Report the arrival at each partition tap
