@@ -231,6 +231,15 @@ and the top's own tap sit near the branch point and are padded with wire
 rather than buffers, because buffer delay scales between corners and ASAP7
 wire delay does not.
 
+BUFx12f repeaters cut the trunk into five segments and each arm into three,
+none longer than 60 um. A single buffer driving the whole trunk left 462 ps of
+slew at the arm buffers and 335 ps of insertion at the taps (run 013). Every
+tap buffer takes its clock from the arm segment where it stands, so a near tap
+that is padded with wire out along its arm passes the same repeaters as the
+far taps up to that point. The taps are balanced at SS with clock wires
+estimated at 24 ohm/um and 0.22 fF/um, the figures that the routed H-tree's
+nets extracted at in run 015.
+
 ===========================================  ========
 budget                                       ps
 ===========================================  ========

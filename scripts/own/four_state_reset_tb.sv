@@ -120,6 +120,11 @@ module four_state_reset_tb;
   int unsigned first_unknown [CONTROLS];
   int unsigned unknown_cycles [CONTROLS];
   bit checking;
+  bit in_axil_reset;
+  int unsigned handshake_cycles;
+
+  // Gather the AXI4-Lite handshake outputs, which must be low during axil_aresetn
+  wire [4:0] handshakes = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
 
   // Run the core clock at 1 GHz
   initial begin
@@ -131,9 +136,14 @@ module four_state_reset_tb;
   initial begin
     cycle = 0;
     checking = 1'b0;
+    in_axil_reset = 1'b0;
+    handshake_cycles = 0;
     forever begin
       @(negedge clk);
       cycle++;
+      if (in_axil_reset && handshakes !== 5'b0) begin
+        handshake_cycles++;
+      end
       if (checking) begin
         for (int index = 0; index < CONTROLS; index++) begin
           if ($isunknown(controls[index])) begin
@@ -190,8 +200,10 @@ module four_state_reset_tb;
     $display("four_state_reset: cycle %0d, both resets asserted", cycle);
     repeat (8) @(posedge clk);
     checking = 1'b1;
+    in_axil_reset = 1'b1;
     $display("four_state_reset: cycle %0d, checking starts", cycle);
     repeat (8) @(posedge clk);
+    in_axil_reset = 1'b0;
 
     // Release both resets and idle
     #0.25;
@@ -222,7 +234,12 @@ module four_state_reset_tb;
                  control_name(index), unknown_cycles[index], first_unknown[index], controls[index]);
       end
     end
-    $display("four_state_reset: checked %0d control outputs up to cycle %0d, %0d X or Z", CONTROLS, cycle, missed);
+    if (handshake_cycles != 0) begin
+      missed++;
+      $display("four_state_reset: miss: an AXI4-Lite handshake output is high or unknown during axil_aresetn in %0d cycles",
+               handshake_cycles);
+    end
+    $display("four_state_reset: checked %0d control outputs up to cycle %0d, %0d missed", CONTROLS, cycle, missed);
     $display("four_state_reset: %s", missed == 0 ? "PASS" : "FAIL");
   endtask
 

@@ -110,9 +110,14 @@ the project's own checks passing, signs the design off. It also needs OpenROAD, 
 
 ## RTL freeze
 
-The RTL is frozen as of commit 7f6eca0 (doc/plan.rst, section "RTL freeze"). One change came after it, with its
-reason: the RTL assertions wait for the reset to be seen before they check (commit 643d6ec), because sign-off's gate-level runs start the other levels' RTL from random and all-ones
-states, where the checks fired at the first clock edge. It is outside synthesis and changes no netlist.
+The RTL is frozen as of commit 7f6eca0 (doc/plan.rst, section "RTL freeze"). Three changes came after it, each
+with its reason:
+
+| commit | change | reason |
+|---|---|---|
+| 643d6ec | the RTL assertions wait for the reset to be seen before they check | sign-off's gate-level runs start the other levels' RTL from random and all-ones states, where the checks fired at the first clock edge; outside synthesis |
+| dd6d846 | the last check of `zfb_blend_order` that did not wait for the reset now does | it fired in the tile's gate-level runs from seed 1; outside synthesis |
+| dd6d846 | the top's flow-and-weight repeater leaves out bits 31:29, and the top ties them to 0 | the blend partition drives them 0 (specification, section Outputs), so the three repeater registers had no timed input and the top's sign-off failed `constrained`; the top's netlist changes, the partitions' do not |
 
 ## Open items
 
