@@ -240,3 +240,25 @@ Each names the run that showed it.
        partitions' sign-off port budgets already state.
      - Partition sign-off at FF, and the flat timing of the assembly at FF,
        which times the real launch.
+   * - L2
+     - The top's partition grid had a halo of 0.54 um north and south, two
+       rail pitches, so its edges fell on the spine channel's outermost ground
+       rails, and the grid generator stopped the channel's ground straps short
+       of them. Those rails fed the top's cells along the spine over M1 and M2
+       from 8 and 110 vias instead of 228, and the top's ground drop reached
+       8.69% at the west edge (run 015).
+     - serious
+     - The halo's north and south edges lie between two rails (0.405 um).
+     - Static IR drop in the top's sign-off (run 016).
+   * - L3
+     - Sign-off feeds a partition along its M5 pin straps, 5.4 um apart for
+       each supply, so the drop of 0.96 to 1.10% (limit 0.5%) lies in the
+       M1 and M2 rails and the M2 to M5 via stacks between them: rows that end
+       at an SRAM halo run 4.5 um past the last strap, and each 64x21 SRAM of
+       the blend is crossed by one strap of each supply (run 015).
+     - serious
+     - M5 straps 2.7 um apart for each supply in the partitions, which an
+       analysis of the final placements with the run's powers puts at 0.44%
+       and 0.34%. The partitions must be placed and routed again with it,
+       and the top after them, which did not fit in run 016.
+     - Static IR drop in the partitions' sign-off.

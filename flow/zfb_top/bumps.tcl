@@ -8,8 +8,8 @@ set pad 16.0
 set first(VDD) 25.0
 set first(VSS) 50.0
 
-# Take three feed points along each strap that passes under a pad
-set along [list [expr {-0.375 * $pad}] 0.0 [expr {0.375 * $pad}]]
+# Take five feed points along each strap that passes under a pad, 3.5 um apart
+set along [lmap fraction {-0.4375 -0.21875 0.0 0.21875 0.4375} {expr {$fraction * $pad}}]
 
 # Find the die and the notch from the outline's blockage
 set die [$block getDieArea]

@@ -221,8 +221,16 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup at SS and hold at both corners
+# Repair setup at SS and hold at both corners, axil_clk's hold left out
+# With both corners loaded the divided clock's early arrival at FF takes the slow corner's delay up to the
+# divider, so its paths read false hold misses of up to 176 ps. The repair spent itself on them and left a real
+# 77 ps miss from the divider's toggle register to its phase register (run 016); one corner a session, axil_clk's
+# hold paths met at SS and FF.
+set_false_path -hold -from [get_clocks axil_clk]
+set_false_path -hold -to [get_clocks axil_clk]
 repair_timing_helper
+unset_path_exceptions -hold -from [get_clocks axil_clk]
+unset_path_exceptions -hold -to [get_clocks axil_clk]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
