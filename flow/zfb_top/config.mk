@@ -97,7 +97,7 @@ export FLOW_SDC               = $(SDC_FILE)
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
-export TOP_UPPER_LAYER_ADJUSTMENT = 0.05
+export TOP_UPPER_LAYER_ADJUSTMENT = 0.10
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
 

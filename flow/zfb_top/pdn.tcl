@@ -33,4 +33,6 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # then fed the top's cells along the spine over M1 and M2 from few vias (60.8 mV, run 015).
 define_pdn_grid -macro -name partitions -cells {zfb_tile zfb_blend} -voltage_domains CORE \
   -halo {1.08 0.405 1.08 0.405}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+# Hold each stack to six rows of cuts under the 1.5 um strap. Full stacks under every M8 strap blocked every M6
+# track across it, and eight gcells over the partitions came one M6 track short in global routing (run 016).
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 6

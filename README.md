@@ -26,10 +26,24 @@ SS and 28.2 ps at FF after it), the insertion delay reaches 710.8 ps, and hold a
 boundary from tile 2. The fix, repeaters on the trunk and arms balanced on routed parasitics, needs the top's tree
 and routing again (run 013).
 
-Sign-off's mutants in run 015 left one survivor of 30 in the tile and two of 20 in control at each partition
-(build/signoff/LEVEL/mutants/mutants.csv); they were not examined in this run. Of the two survivors examined
-earlier, one inverted a row-slot bit that is only read after an even number of flips, and one clocked a blend
-queue entry on the falling edge, which a zero-delay simulation cannot see.
+Sign-off's mutants left five survivors at the partitions in run 015 (one of 30 in the tile, two of 20 in control at
+each partition) and three at the top in run 016 (build/signoff/LEVEL/mutants/mutants.csv). A trace of every top and
+partition port over all bench runs was identical with and without each of them (run 016), and none is answered by a
+test yet:
+
+| level | mutant | why no bench run shows it |
+|---|---|---|
+| tile | 15, a stuck bit of the pass offset in the tele word count | it matters only at offsets 12 and 13, and a pass starts at offset 0, 4 or 8 |
+| tile | 93, the frame-first flag inverted | the flag then toggles every cycle and is read 63 cycles into a 64-cycle pass, an odd number of flips |
+| tile | 98, the SAD array's active flag not reset | a core reset in mid-pass leaves one extra pass that gives no flow word, and the next pass reloads every pointer that it moved; this rests on that argument and one experiment, not a proof |
+| blend | 102, the left-edge flag of the median lost | a frame's first block already stands in for three of its five median points, so the left point alone cannot move the median |
+| blend | 103, the left flow loaded one cycle early | it is read only at the next block, at least 128 cycles later |
+| top | 7, a record-queue entry clocked on the falling edge | the early load shows only on a push into a full queue with a pop on the same edge, which the lane's sizing rules out (argued, not proved) |
+| top | 107, a row-slot bit inverted | it toggles every cycle and is read after an odd number of flips |
+| top | 29, the core reset synchronizer's output not reset | the core reset acts one edge late; with a commit pending and the reset in the cycle after the wide start of frame, COMMIT then reads 0 instead of 1, but the interface does not say which edge takes the start of frame, so no test can state the right value until it does |
+
+Of the two survivors examined earlier, one inverted a row-slot bit that is only read after an even number of flips,
+and one clocked a blend queue entry on the falling edge, which a zero-delay simulation cannot see.
 
 ## Targets and results
 
