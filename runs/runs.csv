@@ -23,3 +23,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 015,2026-12-21,zfb_blend,sign-off,-0.6,,0.2,0,0,5334.6,36296,643d6ec
 015,2026-12-21,zfb_top,sign-off,,,-63.5,0,,1377.31,8686,643d6ec
 015,2026-12-21,assembly,flat timing,-146.55,-361.63,-67.57,,,,,643d6ec
+016,2026-12-22,zfb_top,clock tree (single corner),67.7,,-84.2,,,,,5a0812f
+016,2026-12-22,zfb_top,detailed route,,,,0,0,,,5a0812f
+016,2026-12-22,zfb_top,sign-off,101.7,0.0,-85.8,0,,1343.82,8428,5a0812f
+016,2026-12-22,assembly,flat timing,-20.38,-23.43,-85.76,,,,,5a0812f

@@ -76,11 +76,6 @@ to = ["u_blend.scan_in", "u_tile*.scan_in"]
 modes = ["func"]
 reason = "with scan_en at 0 every partition's scan flops take their functional input, so scan_in is not read in this mode"
 
-[[crossing]]
-scheme = "static"
-from = ["u_blend.fw_tdata"]
-reason = "the bits of fw_tdata that reach no timing arc of the blend's view are bits 31:29, which are 0 by the specification"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/zfb_top_func.sdc"]

@@ -80,14 +80,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # End the chain on the flop with a synchronous reset nearest to its end where SCAN_CHAIN_END_RESET is set.
-  # Synthesis names such flops $_SDFF*_. A data register without reset at the end would leave scan_out unknown
-  # after reset in the functional mode.
+  # Synthesis names such flops $_SDFF_*_ or, with an enable below the reset, $_SDFFE_*_; in $_SDFFCE_*_ the
+  # reset waits for the enable. A data register without reset at the end would leave scan_out unknown after
+  # reset in the functional mode.
   if {[info exists ::env(SCAN_CHAIN_END_RESET)] && $::env(SCAN_CHAIN_END_RESET)} {
     set end_box [[lindex $order end] getBBox]
     set best -1
     for {set index 0} {$index < [llength $order]} {incr index} {
       set inst [lindex $order $index]
-      if {![string match {*$_SDFF*} [$inst getName]]} continue
+      if {![string match {*$_SDFF_*} [$inst getName]] && ![string match {*$_SDFFE_*} [$inst getName]]} continue
       set box [$inst getBBox]
       set distance [expr {abs([$box xMin] - [$end_box xMin]) + abs([$box yMin] - [$end_box yMin])}]
       if {$best < 0 || $distance < $best_distance} {
@@ -110,7 +111,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_in_net [odb::dbNet_create $block "scan_in_$chain"]
     $scan_in connect $scan_in_net
   }
-  [[lindex $order 0] findITerm SI] connect $scan_in_net
+
+  # Buffer scan_in where SCAN_IN_BUFFERED is set. Sign-off wants a buffer between every switching port and its
+  # logic, and a chain whose first flop sits near its port got none from the repair.
+  set first_input [[lindex $order 0] findITerm SI]
+  if {[info exists ::env(SCAN_IN_BUFFERED)] && $::env(SCAN_IN_BUFFERED)} {
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set buffered_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$in_buffer findITerm A] connect $scan_in_net
+    [$in_buffer findITerm Y] connect $buffered_net
+    set first_box [[lindex $order 0] getBBox]
+    $in_buffer setLocation [$first_box xMin] [$first_box yMin]
+    $in_buffer setPlacementStatus PLACED
+    set scan_in_net $buffered_net
+  }
+  $first_input connect $scan_in_net
 
   # Feed each flop from the QN of the one before, which inverts the data at every stage
   for {set index 1} {$index < [llength $order]} {incr index} {

@@ -72,6 +72,7 @@ export SCAN_CHAINS           = 2
 export SCAN_CHAIN_CLOCKS     = clk axil_clk
 export SCAN_PORT_OFFSET      = 10
 export SCAN_CHAIN_END_RESET  = 1
+export SCAN_IN_BUFFERED      = 1
 RESET_SYNCHRONIZERS = u_core_reset_sync u_input_port_reset_sync u_output_port_reset_sync u_axil_run_sync \
                       u_axil_reset_sync
 export SCAN_EXCLUDE = $(foreach sync,$(RESET_SYNCHRONIZERS),$(sync).stage$$_DFF_PN0_ $(sync).sync_rst_n$$_DFF_PN0_) \
