@@ -167,11 +167,26 @@ mutants (28 of 30, 19 of 20 in control). Misses::
     fail drop/VDD: 2.9761 % (at most 2.5), 20.8 mV at u_tile0 (77.172, 248.4)
     fail drop/VSS: 3.0433 % (at most 2.5), 21.3 mV at u_tile1 (76.98, 78.843)
 
+The run ended in 78 minutes::
+
+    SIGNOFF FAIL zfb_top (not signed off): 21 passed; failed: crossings, macros, lvs, constrained;
+      open: ir, slack, electrical, levels
+
+Macros, LVS and constrained failed only on their pending rows, under which
+nothing failed any more ("nothing fails under the pending row ...: remove the
+row"); the rows were removed. DRC passed on the deck's 340 windows (of 1,700;
+136,371 markers lie in 18 rules that stock blocks break too, which the check
+does not judge), the first full DRC verdict of the top. LVS traced every
+connection of the top's metal and vias to the cells' and the partitions' pins.
+The levels check reads the partitions' run 015 reports as changed since,
+because rtl/zfb_blend_order.sv and rtl/zfb_top.sv changed after them.
+
 Setup is +101.7 ps at SS, +172.2 ps at TT and +209.6 ps at FF. The crossing
 entry for the blend's reserved ``fw_tdata`` bits no longer matched anything,
 since the top no longer reads them; it was removed, and
-``--only lvs,crossings,levels,grid`` into its own folder then passed crossings
-(5 of 5) and grid (7 of 7). The drop halved on VSS (8.69 to 3.04%) and fell
+``--only lvs,crossings,levels,grid`` into its own folder (build/probe_top_lvs)
+then passed crossings (5 of 5) and grid (7 of 7). No full run was made with
+the corrected configuration and pending list. The drop halved on VSS (8.69 to 3.04%) and fell
 from 3.52 to 2.98% on VDD, with the blend's 31.5 mW now counted, but stays over
 2.5%: the rest lies in the partitions' own M5 pin straps and in the M5 to M8
 stacks, which are held to six rows of cuts for routing.
