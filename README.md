@@ -15,13 +15,14 @@ The weight is causal and continuous across block and stripe edges.
 
 **The design is not signed off.** Every level is routed with a GDS. `signoff run` has run in full on `zfb_tile` and
 `zfb_blend` (run 015), both ending in SIGNOFF FAIL, and on `zfb_top` (run 016), which was rebuilt from synthesis on
-the partitions' final views with a repeated H-tree and a stronger power mesh. Every miss stands in `signoff/pending`
+the partitions' final views with a repeated H-tree and a stronger power mesh and ended in SIGNOFF FAIL on pending
+rows that no longer applied and one stale crossing entry, all removed after it. Every miss stands in `signoff/pending`
 with its figure. The partitions meet DRC, LVS (metal traced to the cells' pins; the kit has no LVS deck), routing,
 equivalence, crossings, the bench and coverage; the tile meets setup and hold at every corner, the blend misses setup
 by 0.6 ps at one endpoint. Their open items are the static drop (about 1% against the partitions' 0.5% share, for
 which a grid with M5 straps 2.7 um apart is the next step) and one clock pin's slew in the tile; their gate-level
-runs fail from one random start because of the tool's bench (a `tool:` row). The top now meets setup in sign-off,
-its macros, crossings and constrained checks; it misses hold on one divider path and a few boundary paths, slew on
+runs fail from one random start because of the tool's bench (a `tool:` row). The top now meets setup, DRC, LVS
+(traced), its macros, crossings and constrained checks; it misses hold on one divider path and a few boundary paths, slew on
 31 long nets, and its static drop (2.98% and 3.04% against 2.5%). The H-tree's taps are 24 ps apart
 and the insertion delay is 679.8 ps against 600 ps (run 016).
 
@@ -65,7 +66,7 @@ corner); "flow" marks the flow's own timing on its extraction.
 | hold buffers | at most 10% of cell area | tile 8.81%, blend 5.59% (run 015), top 4.40%, assembly 8.19% | run 016, `make check-hold-buffers` |
 | utilization | tile 52%, blend 55% at least | tile 55.08%, blend 63.37% (run 015), top 65.94%, the L 45.18% | run 016, `make check-utilization` |
 | static IR drop per rail | 2.5% top, 0.5% each partition | tile 1.10% VDD, 0.875% VSS; blend 0.955%, 0.841% (run 015); top 2.98%, 3.04% (run 016, was 3.52% and 8.69%); all pending | runs 015, 016 |
-| DRC and LVS | clean | tile, blend: DRC 0 of 258 rules, LVS traced clean; top: LVS not traced (the blend's views changed after the top was built), DRC not judged (its run was stopped in the deck after 134 of 340 windows, since the rest would have run past this session's landing) | run 015 |
+| DRC and LVS | clean | tile, blend: DRC 0 markers in 258 rules, LVS traced clean (run 015); top: DRC passed on the deck's 340 windows, LVS traced clean (run 016) | runs 015, 016 |
 | RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.75% branches; blend 99.43%, 99.41% | run 015 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20 (run 015); top 28 of 30, 19 of 20 (run 016) | runs 015, 016 |
 | scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 016, `make check-scan` |
@@ -78,7 +79,7 @@ corner); "flow" marks the flow's own timing on its extraction.
 |---|---|---|---|---|
 | `zfb_tile` | `u_tile0` to `u_tile3` | 54,797 | 45,604 | 52,513 |
 | `zfb_blend` | `u_blend` | 33,818 | 30,913 | 36,296 |
-| `zfb_top`, own cells | 1 | 4,837 (Yosys, partitions as black boxes) | 7,665 (run 007) | 8,686 |
+| `zfb_top`, own cells | 1 | 4,837 (Yosys, partitions as black boxes) | 7,665 (run 007) | 8,428 (run 016) |
 
 The assembly holds 255,034 standard cells and 20 SRAM macros (four 256x128 in each tile, four 64x21 in the blend).
 
