@@ -14,12 +14,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock: took [llength $::macro_clock_pins] macro clock pins off the clock net for the tree builder"
 
-# Split points {x y index} into groups of at most a given size by cutting each group at its median across its
-# longer side, and return the groups
-proc bisect_points {points limit} {
-  if {[llength $points] <= $limit} {
-    return [list $points]
-  }
+# Split points {x y index} into groups of at most a given size and at most a given span across (in database units)
+# by cutting each group at its median across its longer side, and return the groups. Without the span, a register
+# placed far from the rest of its gate's group stayed in it: in run 015 a tile register 50 um from its clone's other
+# 12 registers took a 68 um leaf net, whose clock pin slew was 72.4 ps at TT against 60.
+proc bisect_points {points limit span} {
   set xs {}
   set ys {}
   foreach point $points {
@@ -28,10 +27,13 @@ proc bisect_points {points limit} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && max($width, $height) <= $span} {
+    return [list $points]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [bisect_points [lrange $sorted $half end] $limit]]
+  return [concat [bisect_points [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [bisect_points [lrange $sorted $half end] $limit $span]]
 }
 
 # Split each clock gate that clocks more than CLOCK_GATE_MAX_SINKS registers into clones, one for each group of
@@ -40,6 +42,7 @@ proc bisect_points {points limit} {
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set max_sinks $::env(CLOCK_GATE_MAX_SINKS)
+set max_span [expr {$::env(CLOCK_GATE_MAX_SPAN) * [$block getDbUnitsPerMicron]}]
 set split 0
 set clones 0
 foreach gate [$block getInsts] {
@@ -56,8 +59,9 @@ foreach gate [$block getInsts] {
     lappend points [list $x $y [llength $sinks]]
     lappend sinks $iterm
   }
-  if {[llength $sinks] <= $max_sinks} continue
-  set groups [bisect_points $points $max_sinks]
+  if {![llength $points]} continue
+  set groups [bisect_points $points $max_sinks $max_span]
+  if {[llength $groups] == 1} continue
 
   # Keep the first group on the gate and give each other group a clone with the same inputs, each gate at the
   # center of its group
@@ -95,7 +99,8 @@ foreach gate [$block getInsts] {
   }
   incr split
 }
-puts "clock: gates are $::env(CLOCK_GATE_CELL), $split of them split into $clones more clones of at most $max_sinks registers"
+puts "clock: gates are $::env(CLOCK_GATE_CELL), $split of them split into $clones more clones of at most $max_sinks registers\
+  and $::env(CLOCK_GATE_MAX_SPAN) um across"
 
 # Return the registers that a net reaches through buffers and inverters, forward to their data pins or back to the
 # one that drives it

@@ -8,10 +8,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid: rails on M1 and M2 along the rows, and M5 straps across the whole core, which are the
 # partition's supply pins for the top
+# The M5 pairs repeat every 2.7 um. At 5.4 um the rows ending at a macro's halo hung up to 4.5 um past the last
+# strap, and the clock buffers that sit there dropped 7.7 mV; a 64x21 macro met a single strap of each supply.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

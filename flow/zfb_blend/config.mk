@@ -27,7 +27,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x21.lib
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export SETUP_SLACK_MARGIN = 0
+# Repair setup with 10 ps to spare, because sign-off extracts the layout itself and its slack differed from the
+# flow's by several ps (run 015: the blend ended 0.6 ps short at sign-off after a threshold ECO to +10 ps on the
+# flow's extraction, and the tile 8.2 ps over)
+export SETUP_SLACK_MARGIN = 10
 
 # Repair hold with 10 ps to spare, because hold inside a block reads 4 to 6 ps worse in the flat assembly. At 20 ps
 # nearly every scan link took a buffer, since most chain hops have 0 to 20 ps of hold slack before repair.
@@ -58,6 +61,10 @@ export POST_GLOBAL_PLACE_TCL   = $(ZFB_ROOT)/flow/common/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL    = $(ZFB_ROOT)/flow/common/soften_halos.tcl
 export SCAN_CHAINS             = 2
 
+# End each chain on a register with a synchronous reset, so that scan_out is known after reset (in run 016 the
+# blend's chain 0 ended on a data register without reset, and scan_out[8] stayed unknown in the four-state check)
+export SCAN_CHAIN_END_RESET    = 1
+
 # Estimates, with clock wires as M5
 export LAYER_PARASITICS_FILE = $(ZFB_ROOT)/flow/common/parasitics.tcl
 
@@ -71,6 +78,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_
                                 -root_buf BUFx24_ASAP7_75t_SL
 export CLOCK_GATE_CELL        = ICGx3_ASAP7_75t_SL
 export CLOCK_GATE_MAX_SINKS   = 64
+export CLOCK_GATE_MAX_SPAN    = 30
 export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
 export CLOCK_LATENCY_TARGET   = 320
 export PORT_REGISTER_REACH    = 10

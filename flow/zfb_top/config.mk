@@ -94,7 +94,21 @@ export CTS_ARGS               = -clk_nets {clk_tap_top axil_clk} -sink_clusterin
 export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
 export CLOCK_LATENCY_TARGET   = 320
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair hold with 15 ps to spare: with none (run 016) the routed top missed hold at FF by up to 11.4 ps at the
+# output ports' ready inputs and 9.1 ps at tile 2's boundary
+export HOLD_SLACK_MARGIN      = 15
+
+# Pad the divider's toggle-to-phase path, which repair_timing leaves short (cts_finish.tcl)
+export DIVIDER_HOLD_CELL      = HB4xp67_ASAP7_75t_R
+export DIVIDER_HOLD_MARGIN    = 20
 export FLOW_SDC               = $(SDC_FILE)
+
+# Design repair keeps 20% of slew and capacitance to spare, at placement and on the global route: sign-off's
+# extraction read long top nets up to 20% slower than the global route's estimate (run 016: 31 pins over the 320 ps
+# limit at SS, worst 383.6 ps at _07971_/A2, after repair_design without margin)
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl

@@ -231,6 +231,29 @@ set_false_path -hold -to [get_clocks axil_clk]
 repair_timing_helper
 unset_path_exceptions -hold -from [get_clocks axil_clk]
 unset_path_exceptions -hold -to [get_clocks axil_clk]
+
+# Pad the divider's toggle-to-phase path with delay cells until its hold has DIVIDER_HOLD_MARGIN to spare at both
+# corners. The toggle register is clocked from a pad buffer at the own tree's root, about 300 ps before the phase
+# register's leaf of the own tree (a choice that aligns axil_clk with the own port registers), so the path needs
+# that much data delay; repair_timing stopped 103 ps short on it (run 016: -78.0 ps at SS, -85.8 ps at FF at
+# sign-off). Both registers are on clk, so this path reads the same in the two-corner session as one corner a
+# session. The cells are named divider_hold_<N>, which the hold-buffer share counts.
+set phase_d [get_pins "u_clock_divider.phase\$_DFF_PN0_/D"]
+lassign [[sta::sta_to_db_pin $phase_d] getAvgXY] found phase_x phase_y
+set pads 0
+estimate_parasitics -placement
+while {[get_property $phase_d slack_min] < $::env(DIVIDER_HOLD_MARGIN) && $pads < 12} {
+  insert_buffer -buffer_cell $::env(DIVIDER_HOLD_CELL) -load_pins [list $phase_d] \
+    -location [list [ord::dbu_to_microns $phase_x] [ord::dbu_to_microns $phase_y]] \
+    -buffer_name divider_hold_$pads -net_name divider_hold_net_$pads
+  incr pads
+  estimate_parasitics -placement
+  puts [format "htree: divider phase/D padded with %d %s, hold slack %.1f ps, setup slack %.1f ps" $pads \
+    $::env(DIVIDER_HOLD_CELL) [get_property $phase_d slack_min] [get_property $phase_d slack_max]]
+}
+if {[get_property $phase_d slack_min] < $::env(DIVIDER_HOLD_MARGIN)} {
+  utl::error FLW 955 "htree: the divider's phase register misses hold after $pads delay cells"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
