@@ -11,3 +11,111 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 puts "route: design repaired on the global route; timing repair is left to the routed ECO"
+
+# Report the H-tree's routes against the spans of their pins
+# A detour round a crowded stretch of the spine delays one arm and no other, which the placement estimate that
+# balanced the tree in htree.tcl does not see. In run 016 the west arm's middle segment was routed 133 um for a
+# 57 um span, and the west taps came 24 ps after the east ones once extracted. Detailed routing keeps to the guides.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_htree_* [$inst getName]] && ![string match clkbuf_tap_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[[$guide getLayer] getRoutingLevel] >= 6} {
+      set length [expr {$length + max([$box dx], [$box dy])}]
+    }
+  }
+  set box [$net getTermBBox]
+  puts [format "route: %-20s %6.1f um on M6 and M7 for a %6.1f um span" [$net getName] [ord::dbu_to_microns $length] \
+    [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]]
+}
+
+# Balance the taps on the global route
+# Each tap that arrives more than HTREE_ROUTE_TOLERANCE before the latest one at the slow corner gets the weaker
+# or slower buffer, no wider than its own, that brings it closest to the latest without passing it, as long as its
+# pin sees no more than HTREE_TAP_MAX_SLEW. A narrower master needs no new placement, and the incremental route
+# takes its pins.
+source [file join [file dirname [info script]] .. common clock_latency.tcl]
+set slow [lindex $::env(CORNERS) 0]
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_tap_* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend taps [list $inst [sta::find_pin [$iterm getName]]]
+    }
+  }
+}
+
+# Report the taps' arrivals at a corner and return them
+proc tap_report {taps corner} {
+  set arrivals [clock_arrivals [lmap tap $taps {lindex $tap 1}] $corner]
+  foreach tap $taps arrival $arrivals {
+    puts [format "route: at %s %-22s %-24s %6.1f ps" $corner [get_full_name [lindex $tap 1]] \
+      [[[lindex $tap 0] getMaster] getName] $arrival]
+  }
+  lassign [arrival_summary $arrivals] mean low high
+  puts [format "route: at %s the six taps arrive from %.1f to %.1f ps, spread %.1f ps" $corner $low $high \
+    [expr {$high - $low}]]
+  return $arrivals
+}
+
+# Collect the buffers that a tap may take
+set candidates {}
+foreach size {12f 12 10 8 6f 5 4f 4 3 2} {
+  foreach threshold {SL L R} {
+    set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$threshold]
+    if {$master ne "NULL"} {
+      lappend candidates $master
+    }
+  }
+}
+
+# Swap in two rounds, since each round's new route moves the latest tap a little
+for {set round 1} {$round <= 2} {incr round} {
+  set arrivals [tap_report $taps $slow]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set swaps {}
+  foreach tap $taps arrival $arrivals {
+    lassign $tap inst pin
+    if {$latest - $arrival <= $::env(HTREE_ROUTE_TOLERANCE)} continue
+    set own [$inst getMaster]
+    $inst setDoNotTouch 0
+    set best $own
+    set best_arrival $arrival
+    foreach master $candidates {
+      if {[$master getWidth] > [$own getWidth] || $master eq $own} continue
+      $inst swapMaster $master
+      estimate_parasitics -global_routing
+      set trial [lindex [clock_arrivals [list $pin] $slow] 0]
+      set slew [get_property $pin slew_max]
+      if {$trial <= $latest && $trial > $best_arrival && $slew <= $::env(HTREE_TAP_MAX_SLEW)} {
+        set best $master
+        set best_arrival $trial
+      }
+    }
+    $inst swapMaster $own
+    $inst setDoNotTouch 1
+    if {$best ne $own} {
+      lappend swaps [list $inst $best]
+    }
+  }
+  if {![llength $swaps]} break
+  global_route -start_incremental
+  foreach swap $swaps {
+    lassign $swap inst master
+    puts "route: round $round, [$inst getName] [[$inst getMaster] getName] to [$master getName]"
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch 1
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_tap_balance.rpt
+  estimate_parasitics -global_routing
+}
+foreach corner $::env(CORNERS) {
+  tap_report $taps $corner
+}
