@@ -116,9 +116,9 @@ export TOP_UPPER_LAYER_ADJUSTMENT = 0.10
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
 
-# H-tree balance on the global route (grt_repair.tcl): taps more than 2 ps early take a weaker or slower buffer,
+# H-tree balance on the global route (grt_repair.tcl): taps more than 4 ps early take a weaker or slower buffer,
 # with at most 100 ps of slew at their pins
-export HTREE_ROUTE_TOLERANCE   = 2
+export HTREE_ROUTE_TOLERANCE   = 4
 export HTREE_TAP_MAX_SLEW      = 100
 
 # Final report

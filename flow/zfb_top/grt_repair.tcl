@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 # Balance the taps on the global route
 # Each tap that arrives more than HTREE_ROUTE_TOLERANCE before the latest one at the slow corner gets the weaker
 # or slower buffer, no wider than its own, that brings it closest to the latest without passing it, as long as its
-# pin sees no more than HTREE_TAP_MAX_SLEW. A narrower master needs no new placement, and the incremental route
-# takes its pins.
+# pin sees no more than HTREE_TAP_MAX_SLEW; then the same for the repeater before it, where that drives the tap
+# buffer alone. A narrower master needs no new placement, and the incremental route takes its pins.
 source [file join [file dirname [info script]] .. common clock_latency.tcl]
 set slow [lindex $::env(CORNERS) 0]
 set_propagated_clock [all_clocks]
@@ -66,7 +66,7 @@ proc tap_report {taps corner} {
 
 # Collect the buffers that a tap may take
 set candidates {}
-foreach size {12f 12 10 8 6f 5 4f 4 3 2} {
+foreach size {12f 10 8 6f 4f 3 2} {
   foreach threshold {SL L R} {
     set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$threshold]
     if {$master ne "NULL"} {
@@ -75,47 +75,75 @@ foreach size {12f 12 10 8 6f 5 4f 4 3 2} {
   }
 }
 
+# Return the buffers that set a tap's arrival alone: its tap buffer and, where the tap buffer's driver drives
+# nothing else, that repeater too
+proc tap_knobs {inst} {
+  set knobs [list $inst]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set repeater [$driver getInst]
+    set loads 0
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads == 1 && [string match clkbuf_htree_* [$repeater getName]]} {
+      lappend knobs $repeater
+    }
+  }
+  return $knobs
+}
+
+# Return a tap's arrival at the slow corner on a route that takes in the buffers swapped since the last call
+# A swapped instance's nets have no parasitics on the global route until they are routed again.
+proc routed_arrival {pin} {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  set arrival [lindex [clock_arrivals [list $pin] [lindex $::env(CORNERS) 0]] 0]
+  global_route -start_incremental
+  return $arrival
+}
+
 # Swap in two rounds, since each round's new route moves the latest tap a little
+global_route -start_incremental
 for {set round 1} {$round <= 2} {incr round} {
-  set arrivals [tap_report $taps $slow]
+  set arrivals [lmap tap $taps {routed_arrival [lindex $tap 1]}]
+  tap_report $taps $slow
   set latest [tcl::mathfunc::max {*}$arrivals]
-  set swaps {}
+  set swapped 0
   foreach tap $taps arrival $arrivals {
     lassign $tap inst pin
     if {$latest - $arrival <= $::env(HTREE_ROUTE_TOLERANCE)} continue
-    set own [$inst getMaster]
-    $inst setDoNotTouch 0
-    set best $own
     set best_arrival $arrival
-    foreach master $candidates {
-      if {[$master getWidth] > [$own getWidth] || $master eq $own} continue
-      $inst swapMaster $master
-      estimate_parasitics -global_routing
-      set trial [lindex [clock_arrivals [list $pin] $slow] 0]
-      set slew [get_property $pin slew_max]
-      if {$trial <= $latest && $trial > $best_arrival && $slew <= $::env(HTREE_TAP_MAX_SLEW)} {
-        set best $master
-        set best_arrival $trial
+    foreach knob [tap_knobs $inst] {
+      set own [$knob getMaster]
+      $knob setDoNotTouch 0
+      set best $own
+      foreach master $candidates {
+        if {[$master getWidth] > [$own getWidth] || $master eq $own} continue
+        $knob swapMaster $master
+        set trial [routed_arrival $pin]
+        set slew [get_property $pin slew_max]
+        if {$trial <= $latest && $trial > $best_arrival && $slew <= $::env(HTREE_TAP_MAX_SLEW)} {
+          set best $master
+          set best_arrival $trial
+        }
       }
-    }
-    $inst swapMaster $own
-    $inst setDoNotTouch 1
-    if {$best ne $own} {
-      lappend swaps [list $inst $best]
+      $knob swapMaster $best
+      $knob setDoNotTouch 1
+      if {$best ne $own} {
+        puts [format "route: round %d, %s %s to %s, %s at %.1f ps" $round [$knob getName] [$own getName] \
+          [$best getName] [get_full_name $pin] $best_arrival]
+        incr swapped
+      }
+      if {$latest - $best_arrival <= $::env(HTREE_ROUTE_TOLERANCE)} break
     }
   }
-  if {![llength $swaps]} break
-  global_route -start_incremental
-  foreach swap $swaps {
-    lassign $swap inst master
-    puts "route: round $round, [$inst getName] [[$inst getMaster] getName] to [$master getName]"
-    $inst setDoNotTouch 0
-    $inst swapMaster $master
-    $inst setDoNotTouch 1
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_tap_balance.rpt
-  estimate_parasitics -global_routing
+  if {!$swapped} break
 }
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_tap_balance.rpt
+estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   tap_report $taps $corner
 }
