@@ -2,8 +2,8 @@
 #
 # Reads the base variant's final database and its extracted parasitics at every corner, optionally narrows the
 # H-tree's tap spread by slowing the buffers of the earliest taps (ECO_BALANCE_TAPS), mends slew violations by a
-# faster threshold of their drivers, and mends setup misses by
-# swapping cells on the failing paths to a faster threshold of the same cell (RVT to LVT to SLVT). The twins share
+# faster threshold of their drivers, mends setup misses by swapping cells on the failing paths to a faster
+# threshold of the same cell (RVT to LVT to SLVT), and then hold misses by a slower one. The twins share
 # their footprint and pins, so no wire changes and the routing, fill and extraction stay valid. A swap that would
 # take an endpoint's hold below the smaller of its slack before and the flow's hold margin is undone. The result is
 # written as the ECO variant's 6_1_fill.odb, from which the flow's final report and GDS stages write the final
@@ -250,6 +250,59 @@ for {set round 0} {$round < 40} {incr round} {
   if {!$swaps} break
 }
 puts "eco: $swapped cells swapped to a faster threshold, $undone swaps undone for hold"
+
+# Mend hold misses up to ECO_HOLD_TARGET by swapping a cell on each failing path to its slower twin (SLVT to LVT to
+# RVT), the cell whose output has the most setup slack, keeping a swap only where that output keeps the setup
+# margin. Run 017's routed partitions missed hold at FF by 0.5 and 1.8 ps on scan hops, which no setup swap causes
+# and the flow's hold repair on the global route left.
+set hold_target $::env(ECO_HOLD_TARGET)
+set slowed 0
+set tried {}
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1 \
+    -sort_by_slack]
+  set plan {}
+  foreach end $ends {
+    if {[$end slack] >= $hold_target * 1e-12} continue
+    set choice ""
+    set choice_slack 0
+    foreach name [path_cells $end] {
+      set master [[[ord::get_db_block] findInst $name] getMaster]
+      if {[dict exists $tried "$name [$master getName]"] || [slower_twin [$master getName]] eq ""} continue
+      foreach output [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+        set setup [get_property $output slack_max]
+        if {$setup > $choice_slack} {
+          set choice $name
+          set choice_slack $setup
+        }
+      }
+    }
+    if {$choice ne "" && $choice_slack > $margin} {
+      dict set tried "$choice [[[ord::get_db_block] findInst $choice] getMaster]" 1
+      lappend plan $choice
+    }
+  }
+  set swaps 0
+  foreach choice [lsort -unique $plan] {
+    set cell [get_cells $choice]
+    set master [get_property $cell ref_name]
+    if {[catch {replace_cell $cell [lindex [get_lib_cells */[slower_twin $master]] 0]} error]} {
+      puts "eco: $choice kept: $error"
+      continue
+    }
+    set setup [tcl::mathfunc::min {*}[lmap output [get_pins -of_objects $cell -filter "direction == output"] \
+      {get_property $output slack_max}]]
+    if {$setup < $margin} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr swaps
+      incr slowed
+    }
+  }
+  slack_line "hold round $round, $swaps swaps"
+  if {!$swaps} break
+}
+puts "eco: $slowed cells swapped to a slower threshold for hold"
 
 # Write the ECO variant's database, with the constraints that the final report reads
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

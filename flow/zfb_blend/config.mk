@@ -103,3 +103,6 @@ export GRT_HOLD_LIMIT        = 5
 # the layout itself and its slack differs from the flow's by several ps: after the first ECO (run 014) the flow read
 # -6.5 ps at worst, and sign-off missed by 5.0 ps at the rflow2_tdata[0] output and by 0.6 ps at an input register
 export ECO_SETUP_MARGIN = 10
+
+# Threshold-swap ECO: hold misses mended to 2 ps of slack by slower thresholds (flow/common/vt_eco.tcl)
+export ECO_HOLD_TARGET = 2

@@ -95,3 +95,6 @@ export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_ROUTE_TCL = $(ZFB_ROOT)/flow/common/grt_judge.tcl
 export GRT_SETUP_LIMIT       = 30
 export GRT_HOLD_LIMIT        = 5
+
+# Threshold-swap ECO: hold misses mended to 2 ps of slack by slower thresholds (flow/common/vt_eco.tcl)
+export ECO_HOLD_TARGET = 2

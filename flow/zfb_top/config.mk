@@ -121,5 +121,8 @@ export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
 export HTREE_ROUTE_TOLERANCE   = 4
 export HTREE_TAP_MAX_SLEW      = 100
 
+# Threshold-swap ECO: hold misses mended to 2 ps of slack by slower thresholds (flow/common/vt_eco.tcl)
+export ECO_HOLD_TARGET = 2
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report_rc.tcl
