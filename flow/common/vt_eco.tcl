@@ -251,50 +251,38 @@ for {set round 0} {$round < 40} {incr round} {
 }
 puts "eco: $swapped cells swapped to a faster threshold, $undone swaps undone for hold"
 
-# Mend hold misses up to ECO_HOLD_TARGET by swapping a cell on each failing path to its slower twin (SLVT to LVT to
-# RVT), the cell whose output has the most setup slack, keeping a swap only where that output keeps the setup
-# margin. Run 017's routed partitions missed hold at FF by 0.5 and 1.8 ps on scan hops, which no setup swap causes
-# and the flow's hold repair on the global route left.
+# Mend hold misses up to ECO_HOLD_TARGET by swapping the driver of each failing register input to its slower twin
+# (SLVT to LVT to RVT), keeping a swap only where the input's hold improves and the worst setup slack stays above
+# the smaller of the margin and its value before. Run 017's routed partitions missed hold at FF by 0.5 and 1.8 ps on
+# scan hops that the global route's hold repair left. The endpoints are found by their slack, since
+# find_timing_paths on hold paths crashed OpenSTA here.
 set hold_target $::env(ECO_HOLD_TARGET)
+set setup_floor [expr {min([sta::worst_slack -max], $margin)}]
+set data_pins [all_registers -data_pins]
 set slowed 0
 set tried {}
-for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1 \
-    -sort_by_slack]
-  set plan {}
-  foreach end $ends {
-    if {[$end slack] >= $hold_target * 1e-12} continue
-    set choice ""
-    set choice_slack 0
-    foreach name [path_cells $end] {
-      set master [[[ord::get_db_block] findInst $name] getMaster]
-      if {[dict exists $tried "$name [$master getName]"] || [slower_twin [$master getName]] eq ""} continue
-      foreach output [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
-        set setup [get_property $output slack_max]
-        if {$setup > $choice_slack} {
-          set choice $name
-          set choice_slack $setup
-        }
-      }
-    }
-    if {$choice ne "" && $choice_slack > $margin} {
-      dict set tried "$choice [[[ord::get_db_block] findInst $choice] getMaster]" 1
-      lappend plan $choice
-    }
-  }
+for {set round 0} {$round < 10} {incr round} {
   set swaps 0
-  foreach choice [lsort -unique $plan] {
-    set cell [get_cells $choice]
+  foreach pin $data_pins {
+    set before [get_property $pin slack_min]
+    if {$before >= $hold_target} continue
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
     set master [get_property $cell ref_name]
-    if {[catch {replace_cell $cell [lindex [get_lib_cells */[slower_twin $master]] 0]} error]} {
-      puts "eco: $choice kept: $error"
+    set twin [slower_twin $master]
+    if {$twin eq "" || [dict exists $tried "$name $master"]} continue
+    dict set tried "$name $master" 1
+    if {[catch {replace_cell $cell [lindex [get_lib_cells */$twin] 0]} error]} {
+      puts "eco: $name kept: $error"
       continue
     }
-    set setup [tcl::mathfunc::min {*}[lmap output [get_pins -of_objects $cell -filter "direction == output"] \
-      {get_property $output slack_max}]]
-    if {$setup < $margin} {
+    if {[get_property $pin slack_min] <= $before || [sta::worst_slack -max] < $setup_floor} {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
     } else {
+      puts [format "eco: hold at %s %.1f to %.1f ps, %s %s to %s" [get_full_name $pin] $before \
+        [get_property $pin slack_min] $name $master $twin]
       incr swaps
       incr slowed
     }
