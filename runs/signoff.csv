@@ -3,34 +3,34 @@ zfb_blend,bench_cycles,27756
 zfb_blend,bench_fused_px_per_kcycle,2000
 zfb_blend,bench_workload_steady_from_ns,6889
 zfb_blend,bench_workload_steady_to_ns,23273
-zfb_blend,cell_area_um2,5334.6
+zfb_blend,cell_area_um2,5338.09
 zfb_blend,core_area_um2,8879.29
 zfb_blend,die_area_um2,9291.03
 zfb_blend,excepted_endpoints,0
 zfb_blend,exceptions,2
-zfb_blend,hold_slack_ns,0.000195
+zfb_blend,hold_slack_ns,0.002053
 zfb_blend,period_ns,1
-zfb_blend,power_mw,31.532
-zfb_blend,setup_slack_ns,-0.000611
-zfb_blend,synth_cells,32521
-zfb_blend,timed_endpoints,26028
-zfb_blend,wire_length_um,193172
+zfb_blend,power_mw,32.0997
+zfb_blend,setup_slack_ns,0.008264
+zfb_blend,synth_cells,32619
+zfb_blend,timed_endpoints,26064
+zfb_blend,wire_length_um,186853
 zfb_tile,bench_cycles,27756
 zfb_tile,bench_fused_px_per_kcycle,2000
 zfb_tile,bench_workload_steady_from_ns,6889
 zfb_tile,bench_workload_steady_to_ns,23273
-zfb_tile,cell_area_um2,7620.67
+zfb_tile,cell_area_um2,7675.71
 zfb_tile,core_area_um2,24186.5
 zfb_tile,die_area_um2,24863
 zfb_tile,excepted_endpoints,0
 zfb_tile,exceptions,2
-zfb_tile,hold_slack_ns,0.004969
+zfb_tile,hold_slack_ns,0.005472
 zfb_tile,period_ns,1
-zfb_tile,power_mw,51.5818
-zfb_tile,setup_slack_ns,0.008155
-zfb_tile,synth_cells,43257
-zfb_tile,timed_endpoints,36606
-zfb_tile,wire_length_um,260076
+zfb_tile,power_mw,52.7477
+zfb_tile,setup_slack_ns,0.029538
+zfb_tile,synth_cells,42801
+zfb_tile,timed_endpoints,36734
+zfb_tile,wire_length_um,255864
 zfb_top,bench_cycles,27756
 zfb_top,bench_fused_px_per_kcycle,2000
 zfb_top,bench_workload_steady_from_ns,6889

@@ -53,10 +53,10 @@ corner); "flow" marks the flow's own timing on its extraction.
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, run 015 |
-| setup, every corner and mode, `zfb_tile` | closed | +8.2 ps | run 015 |
-| hold, every corner and mode, `zfb_tile` | closed | +5.0 ps | run 015 |
-| setup, `zfb_blend` | closed | -0.6 ps at SS, 1 endpoint (pending) | run 015 |
-| hold, `zfb_blend` | closed | +0.2 ps | run 015 |
+| setup, every corner and mode, `zfb_tile` | closed | +29.5 ps | run 017 |
+| hold, every corner and mode, `zfb_tile` | closed | +5.5 ps | run 017 |
+| setup, `zfb_blend` | closed | +8.3 ps | run 017 |
+| hold, `zfb_blend` | closed | +2.1 ps, after one threshold swap in the ECO (-0.5 ps before) | run 017 |
 | setup and hold, `zfb_top` (partition views) | closed | setup +101.7 ps at SS; hold -78.0 ps at SS (1 endpoint, the divider), -85.8 ps at FF (87 endpoints; pending) | run 016 |
 | setup and hold closed at SS and FF, flat, with OCV | closed | setup -20.4 ps at SS (3 endpoints, top to tile 3), +204.8 ps at FF; hold -78.0 ps at SS (3 endpoints), -85.8 ps at FF (199 endpoints, 103 of them boundary paths from tiles 1 and 2 and the blend to the top, at most -10.2 ps) | run 016, `make check-flat-timing` |
 | H-tree tap spread at SS | at most 20 ps | 24.0 ps (24.3 ps at FF) after the ECO's tap balance, 32.1 ps routed before it; the clock-tree check reads 26.25 ps with late arrivals and derates | run 016; runs/reports/htree_taps_SS.txt, _FF.txt |
@@ -65,10 +65,10 @@ corner); "flow" marks the flow's own timing on its extraction.
 | SLVT share of cells | at most 35% | tile 10.37%, blend 10.18% (run 015), top 17.47%, assembly 10.58% | run 016, `make check-slvt` |
 | hold buffers | at most 10% of cell area | tile 8.81%, blend 5.59% (run 015), top 4.40%, assembly 8.19% | run 016, `make check-hold-buffers` |
 | utilization | tile 52%, blend 55% at least | tile 55.08%, blend 63.37% (run 015), top 65.94%, the L 45.18% | run 016, `make check-utilization` |
-| static IR drop per rail | 2.5% top, 0.5% each partition | tile 1.10% VDD, 0.875% VSS; blend 0.955%, 0.841% (run 015); top 2.98%, 3.04% (run 016, was 3.52% and 8.69%); all pending | runs 015, 016 |
-| DRC and LVS | clean | tile, blend: DRC 0 markers in 258 rules, LVS traced clean (run 015); top: DRC passed on the deck's 340 windows, LVS traced clean (run 016) | runs 015, 016 |
-| RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.75% branches; blend 99.43%, 99.41% | run 015 |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20 (run 015); top 28 of 30, 19 of 20 (run 016) | runs 015, 016 |
+| static IR drop per rail | 2.5% top, 0.5% each partition | tile within 0.5% on both rails; blend VDD within 0.5%, VSS 0.645% (pending) (run 017, was 1.10%, 0.875% and 0.955%, 0.841% in run 015); top 2.98% VDD, 3.04% VSS (run 016; run 017's top sign-off was cut off by a machine shutdown before its drop run) | runs 017 |
+| DRC and LVS | clean | tile, blend: DRC 0 judged markers (52 and 36 windows), LVS traced clean (run 017); top: DRC passed on the deck's 340 windows, LVS traced clean (run 016; run 017's top sign-off was cut off) | runs 016, 017 |
+| RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41% | run 017 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20 (run 017); top 28 of 30, 19 of 20 (run 016) | runs 016, 017 |
 | scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 016, `make check-scan` |
 | no control output unknown after reset, four-state | none | RTL: 0 of 25, and the AXI4-Lite handshakes low during their reset; netlists: scan_out[8] and [11] X (chains ending on a data register without reset and on one whose reset waits for its enable; pending) | run 016, `make check-four-state` |
 | die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
