@@ -27,3 +27,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 016,2026-12-22,zfb_top,detailed route,,,,0,0,,,5a0812f
 016,2026-12-22,zfb_top,sign-off,101.7,0.0,-85.8,0,,1343.82,8428,5a0812f
 016,2026-12-22,assembly,flat timing,-20.38,-23.43,-85.76,,,,,5a0812f
+017,2026-12-22,zfb_tile,sign-off,29.5,,5.5,0,0,7675.7,,5001b8e
+017,2026-12-22,zfb_blend,sign-off,8.3,,2.1,0,0,5338.1,,5001b8e
+018,2026-12-22,zfb_tile,sign-off (rebuild),29.5,,5.5,0,0,7675.7,,3443113
+018,2026-12-22,zfb_blend,sign-off (rebuild),8.3,,2.1,0,0,5338.1,,3443113

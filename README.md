@@ -14,17 +14,16 @@ centers, because true center-to-center feathering would need a band of warped pi
 The weight is causal and continuous across block and stripe edges.
 
 **The design is not signed off.** Every level is routed with a GDS. `signoff run` has run in full on `zfb_tile` and
-`zfb_blend` (run 015), both ending in SIGNOFF FAIL, and on `zfb_top` (run 016), which was rebuilt from synthesis on
-the partitions' final views with a repeated H-tree and a stronger power mesh and ended in SIGNOFF FAIL on pending
-rows that no longer applied and one stale crossing entry, all removed after it. Every miss stands in `signoff/pending`
-with its figure. The partitions meet DRC, LVS (metal traced to the cells' pins; the kit has no LVS deck), routing,
-equivalence, crossings, the bench and coverage; the tile meets setup and hold at every corner, the blend misses setup
-by 0.6 ps at one endpoint. Their open items are the static drop (about 1% against the partitions' 0.5% share, for
-which a grid with M5 straps 2.7 um apart is the next step) and one clock pin's slew in the tile; their gate-level
-runs fail from one random start because of the tool's bench (a `tool:` row). The top now meets setup, DRC, LVS
-(traced), its macros, crossings and constrained checks; it misses hold on one divider path and a few boundary paths, slew on
-31 long nets, and its static drop (2.98% and 3.04% against 2.5%). The H-tree's taps are 24 ps apart
-and the insertion delay is 679.8 ps against 600 ps (run 016).
+`zfb_blend` on the 2.7 um M5 grid (run 017, repeated bit for bit from a clean build on a new machine in run 018), both
+ending in SIGNOFF OPEN: every check passes or stands in `signoff/pending`. The partitions meet setup and hold at every
+corner (tile +29.5 and +5.5 ps, blend +8.3 and +2.1 ps), DRC, LVS (metal traced to the cells' pins; the kit has no LVS
+deck), routing, equivalence, crossings, the bench, coverage and mutants. Their open items are one clock tree net's
+slew in the tile at TT and FF (346.7 ps against 320), the blend's VSS drop (0.645% against 0.5%), and their gate-level
+runs, which fail from one random start because of the tool's bench (a `tool:` row). The top's last verdict is run
+016's, SIGNOFF FAIL: it met setup, DRC, LVS (traced), its macros, crossings and constrained checks, and missed hold on
+one divider path and a few boundary paths, slew on 31 long nets and its static drop (2.98% and 3.04% against 2.5%);
+its H-tree's taps were 24 ps apart and the insertion delay 679.8 ps against 600 ps. The top was rebuilt on the new
+partitions in runs 017 and 018; see runs/017_partition_grid.rst and runs/018_rebuild.rst for what those runs printed.
 
 Sign-off's mutants left five survivors at the partitions in run 015 (one of 30 in the tile, two of 20 in control at
 each partition) and three at the top in run 016 (build/signoff/LEVEL/mutants/mutants.csv). A trace of every top and
