@@ -30,3 +30,30 @@ with setup +29.5 ps and hold +5.5 ps on the tile and +8.3 and +2.1 ps on the
 blend, DRC, LVS (traced), coverage and mutants passing, and the misses of run
 017 unchanged (tile slew 346.7 ps at FF on ``clknet_2_3_0_clk``, blend VSS
 drop 0.645%).
+
+Top
+---
+
+``make top-place top-cts top-route top-final top-eco top-bumps THREADS=8`` on
+the partitions' final views took 50 minutes. The flow's ECO printed::
+
+    eco: 18 slew violations mended, 1 left
+    eco: round 0, 0 swaps: slow setup -78.2/-152.8 hold 30.4/0.0, fast setup 1.4/0.0 hold -1.8/-1.8 (WNS/TNS ps)
+
+``signoff run signoff/zfb_top.toml -j 12 --record`` (72 minutes, most of it
+DRC) read otherwise: setup +90.0 ps and hold +1.9 ps over every corner and
+mode, so the flow's -78.2 ps at SS is not a sign-off miss; its cause (the
+flow's own timing setup against sign-off's) was not traced. Its end::
+
+    fail slew/func/SS: 1 pins over; worst _08522_/B 0.3305 ns (at most 0.32)
+    fail pending/*: nothing fails under the pending row zfb_top:slack: remove the row
+    fail pending/*: nothing fails under the pending row zfb_top:ir: remove the row
+    SIGNOFF FAIL zfb_top (not signed off): 25 passed; failed: ir, slack; open: electrical, levels; ...
+
+Figures: static drop 1.91% (13.4 mV) at the worse rail against 2.5%, clock
+latency 607.4 ps and skew 212.4 ps as sign-off counts them (its own registers
+only), clock pin slew 48.6 ps, mutants 28 of 30 and 19 of 20, DRC passed on 340
+of 1,700 windows, LVS traced. The macro check passes: this top was built on one
+set of partition views throughout, where run 017's had been placed on earlier
+ones. The stale slack and drop rows were removed from signoff/pending, and the
+electrical and levels rows rewritten; the top was not run again after that.

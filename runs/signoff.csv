@@ -35,16 +35,16 @@ zfb_top,bench_cycles,27756
 zfb_top,bench_fused_px_per_kcycle,2000
 zfb_top,bench_workload_steady_from_ns,6889
 zfb_top,bench_workload_steady_to_ns,23273
-zfb_top,cell_area_um2,1343.82
+zfb_top,cell_area_um2,1416.26
 zfb_top,core_area_um2,167211
 zfb_top,die_area_um2,167211
 zfb_top,excepted_endpoints,56
 zfb_top,exceptions,6
-zfb_top,hold_slack_ns,-0.085759
+zfb_top,hold_slack_ns,0.001852
 zfb_top,max_delays_ns,1
 zfb_top,period_ns,1
-zfb_top,power_mw,244.604
-zfb_top,setup_slack_ns,0.101707
+zfb_top,power_mw,249.766
+zfb_top,setup_slack_ns,0.089991
 zfb_top,synth_cells,6789
 zfb_top,timed_endpoints,9552
-zfb_top,wire_length_um,186701
+zfb_top,wire_length_um,184266

@@ -19,11 +19,13 @@ ending in SIGNOFF OPEN: every check passes or stands in `signoff/pending`. The p
 corner (tile +29.5 and +5.5 ps, blend +8.3 and +2.1 ps), DRC, LVS (metal traced to the cells' pins; the kit has no LVS
 deck), routing, equivalence, crossings, the bench, coverage and mutants. Their open items are one clock tree net's
 slew in the tile at TT and FF (346.7 ps against 320), the blend's VSS drop (0.645% against 0.5%), and their gate-level
-runs, which fail from one random start because of the tool's bench (a `tool:` row). The top's last verdict is run
-016's, SIGNOFF FAIL: it met setup, DRC, LVS (traced), its macros, crossings and constrained checks, and missed hold on
-one divider path and a few boundary paths, slew on 31 long nets and its static drop (2.98% and 3.04% against 2.5%);
-its H-tree's taps were 24 ps apart and the insertion delay 679.8 ps against 600 ps. The top was rebuilt on the new
-partitions in runs 017 and 018; see runs/017_partition_grid.rst and runs/018_rebuild.rst for what those runs printed.
+runs, which fail from one random start because of the tool's bench (a `tool:` row). The top, rebuilt on these
+partitions in run 018, ended in SIGNOFF FAIL only on two pending rows that nothing failed under any more (its setup
+and hold, now +90.0 and +1.9 ps, and its static drop, now 1.91% against 2.5%), both removed after the run; its other
+open items are slew on one long net (330.5 ps against 320 at SS) and the levels check, which is open while the
+partitions are. It meets DRC, LVS (traced), routing, macros, crossings, clocks, the bench, gate-level runs, coverage
+and mutants (run 018, runs/018_rebuild.rst). The H-tree's tap spread and the insertion delay of run 016 (24 ps
+against 20, 679.8 ps against 600) were not measured again in run 018 unless the rows below name it.
 
 Sign-off's mutants left five survivors at the partitions in run 015 (one of 30 in the tile, two of 20 in control at
 each partition) and three at the top in run 016 (build/signoff/LEVEL/mutants/mutants.csv). A trace of every top and
@@ -56,7 +58,7 @@ corner); "flow" marks the flow's own timing on its extraction.
 | hold, every corner and mode, `zfb_tile` | closed | +5.5 ps | run 017 |
 | setup, `zfb_blend` | closed | +8.3 ps | run 017 |
 | hold, `zfb_blend` | closed | +2.1 ps, after one threshold swap in the ECO (-0.5 ps before) | run 017 |
-| setup and hold, `zfb_top` (partition views) | closed | setup +101.7 ps at SS; hold -78.0 ps at SS (1 endpoint, the divider), -85.8 ps at FF (87 endpoints; pending) | run 016 |
+| setup and hold, `zfb_top` (partition views) | closed | setup +90.0 ps, hold +1.9 ps over every corner and mode (run 018; run 016: hold -85.8 ps at FF) | run 018 |
 | setup and hold closed at SS and FF, flat, with OCV | closed | setup -20.4 ps at SS (3 endpoints, top to tile 3), +204.8 ps at FF; hold -78.0 ps at SS (3 endpoints), -85.8 ps at FF (199 endpoints, 103 of them boundary paths from tiles 1 and 2 and the blend to the top, at most -10.2 ps) | run 016, `make check-flat-timing` |
 | H-tree tap spread at SS | at most 20 ps | 24.0 ps (24.3 ps at FF) after the ECO's tap balance, 32.1 ps routed before it; the clock-tree check reads 26.25 ps with late arrivals and derates | run 016; runs/reports/htree_taps_SS.txt, _FF.txt |
 | insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 679.8 ps at SS on `clk` (missed; partitions' registers 573.2 to 679.8 ps behind taps at 315.1 to 341.4 ps), 679.2 ps on `axil_clk` (met) | run 016, `make check-clock-tree` |
@@ -64,10 +66,10 @@ corner); "flow" marks the flow's own timing on its extraction.
 | SLVT share of cells | at most 35% | tile 10.37%, blend 10.18% (run 015), top 17.47%, assembly 10.58% | run 016, `make check-slvt` |
 | hold buffers | at most 10% of cell area | tile 8.81%, blend 5.59% (run 015), top 4.40%, assembly 8.19% | run 016, `make check-hold-buffers` |
 | utilization | tile 52%, blend 55% at least | tile 55.08%, blend 63.37% (run 015), top 65.94%, the L 45.18% | run 016, `make check-utilization` |
-| static IR drop per rail | 2.5% top, 0.5% each partition | tile within 0.5% on both rails; blend VDD within 0.5%, VSS 0.645% (pending) (run 017, was 1.10%, 0.875% and 0.955%, 0.841% in run 015); top 2.98% VDD, 3.04% VSS (run 016; run 017's top sign-off was cut off by a machine shutdown before its drop run) | runs 017 |
-| DRC and LVS | clean | tile, blend: DRC 0 judged markers (52 and 36 windows), LVS traced clean (run 017); top: DRC passed on the deck's 340 windows, LVS traced clean (run 016; run 017's top sign-off was cut off) | runs 016, 017 |
+| static IR drop per rail | 2.5% top, 0.5% each partition | tile within 0.5% on both rails; blend VDD within 0.5%, VSS 0.645% (pending) (runs 017, 018); top 1.91% at its worse rail, 13.4 mV (met; run 016: 2.98%, 3.04%) | runs 017, 018 |
+| DRC and LVS | clean | tile, blend: DRC 0 judged markers (52 and 36 windows), LVS traced clean (runs 017, 018); top: DRC passed on 340 of 1,700 windows, LVS traced clean (run 018) | runs 017, 018 |
 | RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41% | run 017 |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20 (run 017); top 28 of 30, 19 of 20 (run 016) | runs 016, 017 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20 (runs 017, 018); top 28 of 30, 19 of 20 (run 018) | runs 017, 018 |
 | scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 016, `make check-scan` |
 | no control output unknown after reset, four-state | none | RTL: 0 of 25, and the AXI4-Lite handshakes low during their reset; netlists: scan_out[8] and [11] X (chains ending on a data register without reset and on one whose reset waits for its enable; pending) | run 016, `make check-four-state` |
 | die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
