@@ -57,3 +57,13 @@ of 1,700 windows, LVS traced. The macro check passes: this top was built on one
 set of partition views throughout, where run 017's had been placed on earlier
 ones. The stale slack and drop rows were removed from signoff/pending, and the
 electrical and levels rows rewritten; the top was not run again after that.
+
+Own checks
+----------
+
+``make checks THREADS=8`` on the run 018 sign-off outputs: flat timing of the
+assembly passes at SS (setup +29.54 ps, hold +25.13 ps) and at FF (setup
++216.84 ps, hold +2.05 ps); SLVT share 10.11% of the assembly's cells; hold
+buffers 8.42% of its cell area; utilization tile 55.31%, blend 63.41%; scan
+shift 0 bits wrong on every chain read. The clock tree and four-state checks
+had not ended when this record was written.

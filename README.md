@@ -59,13 +59,13 @@ corner); "flow" marks the flow's own timing on its extraction.
 | setup, `zfb_blend` | closed | +8.3 ps | run 017 |
 | hold, `zfb_blend` | closed | +2.1 ps, after one threshold swap in the ECO (-0.5 ps before) | run 017 |
 | setup and hold, `zfb_top` (partition views) | closed | setup +90.0 ps, hold +1.9 ps over every corner and mode (run 018; run 016: hold -85.8 ps at FF) | run 018 |
-| setup and hold closed at SS and FF, flat, with OCV | closed | setup -20.4 ps at SS (3 endpoints, top to tile 3), +204.8 ps at FF; hold -78.0 ps at SS (3 endpoints), -85.8 ps at FF (199 endpoints, 103 of them boundary paths from tiles 1 and 2 and the blend to the top, at most -10.2 ps) | run 016, `make check-flat-timing` |
+| setup and hold closed at SS and FF, flat, with OCV | closed | setup +29.5 ps at SS, +216.8 ps at FF; hold +25.1 ps at SS, +2.1 ps at FF (met; run 016: setup -20.4 ps, hold -85.8 ps) | run 018, `make check-flat-timing` |
 | H-tree tap spread at SS | at most 20 ps | 24.0 ps (24.3 ps at FF) after the ECO's tap balance, 32.1 ps routed before it; the clock-tree check reads 26.25 ps with late arrivals and derates | run 016; runs/reports/htree_taps_SS.txt, _FF.txt |
 | insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 679.8 ps at SS on `clk` (missed; partitions' registers 573.2 to 679.8 ps behind taps at 315.1 to 341.4 ps), 679.2 ps on `axil_clk` (met) | run 016, `make check-clock-tree` |
 | skew through the hierarchy | at most 100 ps | 238.8 ps at SS, 189.0 ps at FF (missed), from the divider's toggle register, clocked early by design, to tile 1's latest registers | run 016, `make check-clock-tree` |
-| SLVT share of cells | at most 35% | tile 10.37%, blend 10.18% (run 015), top 17.47%, assembly 10.58% | run 016, `make check-slvt` |
-| hold buffers | at most 10% of cell area | tile 8.81%, blend 5.59% (run 015), top 4.40%, assembly 8.19% | run 016, `make check-hold-buffers` |
-| utilization | tile 52%, blend 55% at least | tile 55.08%, blend 63.37% (run 015), top 65.94%, the L 45.18% | run 016, `make check-utilization` |
+| SLVT share of cells | at most 35% | tile 9.67%, blend 11.19%, top 15.90%, assembly 10.11% | run 018, `make check-slvt` |
+| hold buffers | at most 10% of cell area | tile 9.07%, blend 4.93%, top 7.36%, assembly 8.42% | run 018, `make check-hold-buffers` |
+| utilization | tile 52%, blend 55% at least | tile 55.31%, blend 63.41%, top 65.98% of its bounding box | run 018, `make check-utilization` |
 | static IR drop per rail | 2.5% top, 0.5% each partition | tile within 0.5% on both rails; blend VDD within 0.5%, VSS 0.645% (pending) (runs 017, 018); top 1.91% at its worse rail, 13.4 mV (met; run 016: 2.98%, 3.04%) | runs 017, 018 |
 | DRC and LVS | clean | tile, blend: DRC 0 judged markers (52 and 36 windows), LVS traced clean (runs 017, 018); top: DRC passed on 340 of 1,700 windows, LVS traced clean (run 018) | runs 017, 018 |
 | RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41% | run 017 |
