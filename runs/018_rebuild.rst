@@ -67,3 +67,9 @@ assembly passes at SS (setup +29.54 ps, hold +25.13 ps) and at FF (setup
 buffers 8.42% of its cell area; utilization tile 55.31%, blend 63.41%; scan
 shift 0 bits wrong on every chain read. The clock tree and four-state checks
 had not ended when this record was written.
+
+``make check-clock-tree`` at SS (read after the paragraph above): the six
+H-tree taps arrive at 320.4 to 326.5 ps, a spread of 6.17 ps against 20 (met);
+insertion 754.97 ps at u_tile2's latest register against 600 ps and skew
+through the hierarchy 333.51 ps against 100 ps (both missed, worse than run
+016). The FF run and the four-state check were not read in this run.

@@ -60,9 +60,9 @@ corner); "flow" marks the flow's own timing on its extraction.
 | hold, `zfb_blend` | closed | +2.1 ps, after one threshold swap in the ECO (-0.5 ps before) | run 017 |
 | setup and hold, `zfb_top` (partition views) | closed | setup +90.0 ps, hold +1.9 ps over every corner and mode (run 018; run 016: hold -85.8 ps at FF) | run 018 |
 | setup and hold closed at SS and FF, flat, with OCV | closed | setup +29.5 ps at SS, +216.8 ps at FF; hold +25.1 ps at SS, +2.1 ps at FF (met; run 016: setup -20.4 ps, hold -85.8 ps) | run 018, `make check-flat-timing` |
-| H-tree tap spread at SS | at most 20 ps | 24.0 ps (24.3 ps at FF) after the ECO's tap balance, 32.1 ps routed before it; the clock-tree check reads 26.25 ps with late arrivals and derates | run 016; runs/reports/htree_taps_SS.txt, _FF.txt |
-| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 679.8 ps at SS on `clk` (missed; partitions' registers 573.2 to 679.8 ps behind taps at 315.1 to 341.4 ps), 679.2 ps on `axil_clk` (met) | run 016, `make check-clock-tree` |
-| skew through the hierarchy | at most 100 ps | 238.8 ps at SS, 189.0 ps at FF (missed), from the divider's toggle register, clocked early by design, to tile 1's latest registers | run 016, `make check-clock-tree` |
+| H-tree tap spread at SS | at most 20 ps | 6.17 ps, taps at 320.4 to 326.5 ps (met; run 016: 24.0 ps); FF not run again in run 018 | run 018, `make check-clock-tree` |
+| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 754.97 ps at SS on `clk`, at u_tile2's latest register (missed; run 016: 679.8 ps); the taps arrive at 320 to 327 ps and tile registers up to 738 ps | run 018, `make check-clock-tree` |
+| skew through the hierarchy | at most 100 ps | 333.51 ps at SS (missed; run 016: 238.8 ps), top registers from 421.5 ps to tile registers at 755 ps | run 018, `make check-clock-tree` |
 | SLVT share of cells | at most 35% | tile 9.67%, blend 11.19%, top 15.90%, assembly 10.11% | run 018, `make check-slvt` |
 | hold buffers | at most 10% of cell area | tile 9.07%, blend 4.93%, top 7.36%, assembly 8.42% | run 018, `make check-hold-buffers` |
 | utilization | tile 52%, blend 55% at least | tile 55.31%, blend 63.41%, top 65.98% of its bounding box | run 018, `make check-utilization` |
