@@ -35,7 +35,8 @@ module zfb_tb;
   int cycle = 0;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic axil_aresetn = 1'b0;
+  // High at first, so that start_bench can give the AXI4-Lite reset a falling edge (see there)
+  logic axil_aresetn = 1'b1;
   wire axil_phase;
 
   // Input streams
@@ -1075,6 +1076,17 @@ module zfb_tb;
   // Common steps
 
   task automatic start_bench();
+
+    // Assert the AXI4-Lite reset with a falling edge, after the clock has run 12 edges with it high. The domain's
+    // second synchronizer is clocked by the divided clock, which stops in reset, and is cleared only asynchronously.
+    // An event-driven simulation clears a register's asynchronous reset on its edge, not on its level, so a reset
+    // held low from time 0 left that synchronizer, and the AXI4-Lite registers behind it, at their random power-on
+    // values whenever the first synchronizer also started low (sign-off's gate-level runs from a random start).
+    // Each synchronizer holds 1 before this edge, so the edge passes down the whole chain. The core reset is low
+    // from time 0; its synchronizers run on clk and clear at the first edge. No output is judged before checks_on.
+    wait_edges(12);
+    #(period_ns * 0.3);
+    axil_aresetn = 1'b0;
 
     // Hold both resets, then release them away from a clock edge
     wait_edges(4);

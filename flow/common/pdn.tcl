@@ -13,7 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# PDN_M5_OFFSET moves the straps, so that a partition whose width is no whole number of periods ends its rows
+# equally close to a pair at both core edges (0.3 unless given)
+set m5_offset [expr {[info exists ::env(PDN_M5_OFFSET)] ? $::env(PDN_M5_OFFSET) : 0.3}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $m5_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

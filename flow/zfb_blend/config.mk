@@ -49,6 +49,9 @@ export MACRO_ROWS_HALO_Y   = 1
 
 # Power grid
 export PDN_TCL             = $(ZFB_ROOT)/flow/common/pdn.tcl
+# Center the M5 straps across the core: at the default 0.3 um the rows ended 0.24 um past a pair at the left edge
+# and 2.07 um at the right; at 1.62 both ends hang 1.56 um
+export PDN_M5_OFFSET       = 1.62
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
