@@ -15,10 +15,10 @@ zfb_blend,setup_slack_ns,0.008264
 zfb_blend,synth_cells,32619
 zfb_blend,timed_endpoints,26064
 zfb_blend,wire_length_um,186853
-zfb_tile,bench_cycles,27756
+zfb_tile,bench_cycles,27768
 zfb_tile,bench_fused_px_per_kcycle,2000
-zfb_tile,bench_workload_steady_from_ns,6889
-zfb_tile,bench_workload_steady_to_ns,23273
+zfb_tile,bench_workload_steady_from_ns,6901
+zfb_tile,bench_workload_steady_to_ns,23285
 zfb_tile,cell_area_um2,7675.71
 zfb_tile,core_area_um2,24186.5
 zfb_tile,die_area_um2,24863
@@ -26,7 +26,7 @@ zfb_tile,excepted_endpoints,0
 zfb_tile,exceptions,2
 zfb_tile,hold_slack_ns,0.005472
 zfb_tile,period_ns,1
-zfb_tile,power_mw,52.7477
+zfb_tile,power_mw,52.7427
 zfb_tile,setup_slack_ns,0.029538
 zfb_tile,synth_cells,42801
 zfb_tile,timed_endpoints,36734
