@@ -90,7 +90,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops to scan flops and stitches the chains after synthesis"
 
-# The blend partition's power on the workload from its own sign-off run (run 017). The check takes the tiles' own
+# The blend partition's power on the workload from its own sign-off run (run 019). The check takes the tiles' own
 # figure but gave the blend instance 0 W in run 015, which left 45 mA out of the top's drop.
 [power]
-macro_mw.zfb_blend = 32.0997
+macro_mw.zfb_blend = 31.452
