@@ -99,3 +99,16 @@ threshold ECO cannot mend it; removing the dummy load would leave its wire and
 via on a pin that no longer exists. The fix to try is in the tree stage:
 ``-dont_use_dummy_load`` and a cap on the clock nets' wire length, with the tile
 rebuilt from its tree and the top after it.
+
+Blend sign-off after the rows were removed
+------------------------------------------
+
+``signoff run signoff/zfb_blend.toml -j 4 --record`` again, with the ``ir``
+and ``gatesim`` rows gone from ``signoff/pending``::
+
+    SIGNOFF PASS zfb_blend: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with the same figures: setup +3.4 ps, hold +5.8 ps, drop 0.355% (VDD) and
+0.331% (VSS), DRC 0 judged markers on 36 of 100 windows, LVS traced, coverage
+99.43% of lines and 99.41% of branches, mutants 30 of 30 and 18 of 20, power
+31.45 mW on the workload (now the blend's figure in signoff/zfb_top.toml).

@@ -32,3 +32,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 018,2026-12-22,zfb_tile,sign-off (rebuild),29.5,,5.5,0,0,7675.7,,3443113
 018,2026-12-22,zfb_blend,sign-off (rebuild),8.3,,2.1,0,0,5338.1,,3443113
 018,2026-12-22,zfb_top,sign-off (rebuild),90.0,,1.9,0,0,1416.3,,f23150d
+019,2026-12-22,zfb_tile,sign-off (rebuild),29.5,,5.5,0,0,7675.7,,9504503
+019,2026-12-22,zfb_blend,sign-off (strap pairs),3.4,,5.8,0,0,5295.9,,9fefa2a

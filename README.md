@@ -13,19 +13,15 @@ The feather nodes sit on each block's last pixel (row 7, column 7), half a block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
 The weight is causal and continuous across block and stripe edges.
 
-**The design is not signed off.** Every level is routed with a GDS. `signoff run` has run in full on `zfb_tile` and
-`zfb_blend` on the 2.7 um M5 grid (run 017, repeated bit for bit from a clean build on a new machine in run 018), both
-ending in SIGNOFF OPEN: every check passes or stands in `signoff/pending`. The partitions meet setup and hold at every
-corner (tile +29.5 and +5.5 ps, blend +8.3 and +2.1 ps), DRC, LVS (metal traced to the cells' pins; the kit has no LVS
-deck), routing, equivalence, crossings, the bench, coverage and mutants. Their open items are one clock tree net's
-slew in the tile at TT and FF (346.7 ps against 320), the blend's VSS drop (0.645% against 0.5%), and their gate-level
-runs, which fail from one random start because of the tool's bench (a `tool:` row). The top, rebuilt on these
-partitions in run 018, ended in SIGNOFF FAIL only on two pending rows that nothing failed under any more (its setup
-and hold, now +90.0 and +1.9 ps, and its static drop, now 1.91% against 2.5%), both removed after the run; its other
-open items are slew on one long net (330.5 ps against 320 at SS) and the levels check, which is open while the
-partitions are. It meets DRC, LVS (traced), routing, macros, crossings, clocks, the bench, gate-level runs, coverage
-and mutants (run 018, runs/018_rebuild.rst). The H-tree's tap spread and the insertion delay of run 016 (24 ps
-against 20, 679.8 ps against 600) were not measured again in run 018 unless the rows below name it.
+**The design is not signed off.** Every level is routed with a GDS. In run 019 (runs/019_blend_straps_reset_edge.rst)
+the blend partition ends in SIGNOFF PASS: its rows now end at M5 strap pairs, which took its VSS drop from 0.645% to
+0.331%, and sign-off's gate-level runs pass at both partitions since the bench gives the AXI4-Lite reset a falling
+edge. The tile ends in SIGNOFF OPEN with one miss, the slew on one clock tree net at TT and FF (346.7 ps against
+320), and meets everything else: setup +29.5 ps, hold +5.5 ps, drop, DRC, LVS (metal traced to the cells' pins; the
+kit has no LVS deck), equivalence, crossings, the bench, gate-level runs, coverage and mutants. The top was rebuilt
+on these partitions in run 019; its sign-off figures below are from run 018 unless a row names run 019. The
+project's own clock tree check misses the insertion delay (754.97 ps against 600) and the skew through the hierarchy
+(333.51 ps against 100) (run 018).
 
 Sign-off's mutants left five survivors at the partitions in run 015 (one of 30 in the tile, two of 20 in control at
 each partition) and three at the top in run 016 (build/signoff/LEVEL/mutants/mutants.csv). A trace of every top and
@@ -48,16 +44,16 @@ and one clocked a blend queue entry on the falling edge, which a zero-delay simu
 
 ## Targets and results
 
-Figures from sign-off are from the full runs of run 015 (`signoff run signoff/LEVEL.toml --record`, every mode and
-corner); "flow" marks the flow's own timing on its extraction.
+Figures from sign-off are from the full runs (`signoff run signoff/LEVEL.toml --record`, every mode and corner) of
+the run that each row names.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, run 015 |
-| setup, every corner and mode, `zfb_tile` | closed | +29.5 ps | run 017 |
-| hold, every corner and mode, `zfb_tile` | closed | +5.5 ps | run 017 |
-| setup, `zfb_blend` | closed | +8.3 ps | run 017 |
-| hold, `zfb_blend` | closed | +2.1 ps, after one threshold swap in the ECO (-0.5 ps before) | run 017 |
+| setup, every corner and mode, `zfb_tile` | closed | +29.5 ps (runs 017 to 019) | run 019 |
+| hold, every corner and mode, `zfb_tile` | closed | +5.5 ps (runs 017 to 019) | run 019 |
+| setup, `zfb_blend` | closed | +3.4 ps, an output path of lane 0 (run 018: +8.3 ps) | run 019 |
+| hold, `zfb_blend` | closed | +5.8 ps (run 018: +2.1 ps) | run 019 |
 | setup and hold, `zfb_top` (partition views) | closed | setup +90.0 ps, hold +1.9 ps over every corner and mode (run 018; run 016: hold -85.8 ps at FF) | run 018 |
 | setup and hold closed at SS and FF, flat, with OCV | closed | setup +29.5 ps at SS, +216.8 ps at FF; hold +25.1 ps at SS, +2.1 ps at FF (met; run 016: setup -20.4 ps, hold -85.8 ps) | run 018, `make check-flat-timing` |
 | H-tree tap spread at SS | at most 20 ps | 6.17 ps, taps at 320.4 to 326.5 ps (met; run 016: 24.0 ps); FF not run again in run 018 | run 018, `make check-clock-tree` |
@@ -66,10 +62,10 @@ corner); "flow" marks the flow's own timing on its extraction.
 | SLVT share of cells | at most 35% | tile 9.67%, blend 11.19%, top 15.90%, assembly 10.11% | run 018, `make check-slvt` |
 | hold buffers | at most 10% of cell area | tile 9.07%, blend 4.93%, top 7.36%, assembly 8.42% | run 018, `make check-hold-buffers` |
 | utilization | tile 52%, blend 55% at least | tile 55.31%, blend 63.41%, top 65.98% of its bounding box | run 018, `make check-utilization` |
-| static IR drop per rail | 2.5% top, 0.5% each partition | tile within 0.5% on both rails; blend VDD within 0.5%, VSS 0.645% (pending) (runs 017, 018); top 1.91% at its worse rail, 13.4 mV (met; run 016: 2.98%, 3.04%) | runs 017, 018 |
-| DRC and LVS | clean | tile, blend: DRC 0 judged markers (52 and 36 windows), LVS traced clean (runs 017, 018); top: DRC passed on 340 of 1,700 windows, LVS traced clean (run 018) | runs 017, 018 |
-| RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41% | run 017 |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20 (runs 017, 018); top 28 of 30, 19 of 20 (run 018) | runs 017, 018 |
+| static IR drop per rail | 2.5% top, 0.5% each partition | tile 0.426% VDD, 0.369% VSS (run 019); blend 0.355% VDD, 0.331% VSS (met; runs 017, 018: VSS 0.645%) (run 019); top 1.91% at its worse rail, 13.4 mV (met, run 018) | runs 018, 019 |
+| DRC and LVS | clean | tile, blend: DRC 0 judged markers (52 and 36 windows), LVS traced clean (run 019); top: DRC passed on 340 of 1,700 windows, LVS traced clean (run 018) | runs 018, 019 |
+| RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41% | run 019 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20 (run 019); top 28 of 30, 19 of 20 (run 018) | runs 018, 019 |
 | scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 016, `make check-scan` |
 | no control output unknown after reset, four-state | none | RTL: 0 of 25, and the AXI4-Lite handshakes low during their reset; netlists: scan_out[8] and [11] X (chains ending on a data register without reset and on one whose reset waits for its enable; pending) | run 016, `make check-four-state` |
 | die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
@@ -138,21 +134,18 @@ with its reason:
 
 Every miss stands in `signoff/pending`, the project's own checks under keys without a colon. Beside them:
 
-- The H-tree (run 016) is repeated every 56 to 61 um, and its taps came 24 ps earlier than in run 015, but its west
-  arm arrives about 24 ps after its east arm on extracted wires. Its balance should be done on global-route
-  parasitics, and the near taps' wire pads (208 um for tile 2, with 94 ps of slew) want a buffer of their own.
-- The insertion delay (679.8 ps against 600 ps) needs the partitions' own trees shorter as well as the H-tree: the
-  partitions take 258 to 339 ps after their taps.
-- The divider's toggle-to-phase path misses hold by 78 to 86 ps, because toggle is clocked about 160 ps before
-  phase by design and the clock tree's repair left it in run 016; a hold pad in front of the phase register that
-  is judged one corner a session is the fix to try.
-- The partitions' grid with M5 straps 2.7 um apart (finding L3 in doc/design_review.rst) needs the partitions
-  placed and routed again, and the top after them.
-- `flow/common/scan_stitch.tcl` now buffers the top's scan inputs and ends the top's chains on flops whose reset
-  does not wait for an enable; both came after run 016 and have not been built yet.
+- The tile's clock net `clknet_2_3_0_clk` routes 232 um with 53 M4-M5 vias (its sibling with 14 loads, 135 um) and
+  carries the tree builder's 14.4 fF dummy load; the threshold ECO cannot mend it. The tree stage should run with
+  `-dont_use_dummy_load` and a cap on clock net length, and the tile and then the top be built again (run 019).
+- Insertion delay and skew through the hierarchy: the H-tree reaches the taps at about 320 ps over nine BUFx12f
+  stages of about 33 ps each, against the plan's 200 ps, and the tile's latest register comes about 430 ps after its
+  tap on the routed tree, where the tree stage estimated 358 ps (run 018; plan: 350). Meeting 600 ps needs both the
+  H-tree (longer stages on M6 and M7, or fewer, stronger buffers) and a partition tree whose latest register stays
+  within 350 ps; the skew needs the top's own registers (421.5 ps at their earliest) moved with them.
+- The top's flow ECO reads setup -78.2 ps at SS where sign-off reads +90.0 ps (run 018). The ECO loads the slow
+  and fast corners in one session, where a generated clock's latency mixes the corners (the `axil_clk` divider); this
+  is the likely cause and has not been traced.
 - The top's mutant 29 shows that doc/interface.rst does not say which edge takes the wide start of frame when the
   core reset follows it with a commit pending; the interface must say so before a test can.
 - The rerouting ECO (`make tile-eco-reroute`, `flow/common/eco.tcl`) has never completed a run: its detailed route
   took as long as a first route and once stopped with DRT-1231 (run 012).
-- The top's static drop check took the tiles' power from their own runs but gave the blend instance 0 W (run 015);
-  signoff/zfb_top.toml now names the blend's own figure.
