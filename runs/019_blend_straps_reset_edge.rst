@@ -112,3 +112,38 @@ with the same figures: setup +3.4 ps, hold +5.8 ps, drop 0.355% (VDD) and
 0.331% (VSS), DRC 0 judged markers on 36 of 100 windows, LVS traced, coverage
 99.43% of lines and 99.41% of branches, mutants 30 of 30 and 18 of 20, power
 31.45 mW on the workload (now the blend's figure in signoff/zfb_top.toml).
+
+Top
+---
+
+``make top-place top-cts top-route top-final top-eco top-bumps THREADS=12`` on
+the tile's and the new blend's final views (12 threads this time, so the top is
+not the same as run 018's; the bump map came out unchanged). The H-tree's taps
+arrive at 320.4 to 326.5 ps at SS on the global route (spread 6.2 ps), as in
+run 018. The flow's ECO printed::
+
+    eco: 27 slew violations mended, 0 left
+    eco: round 0, 0 swaps: slow setup -86.1/-169.8 hold 24.4/0.0, fast setup 3.7/0.0 hold -4.0/-7.0 (WNS/TNS ps)
+
+As in run 018 (-78.2 ps in the flow, +90.0 ps at sign-off), the flow's setup at
+SS is read with the slow and fast corners loaded in one session, where the
+divided clock's latency mixes the corners; sign-off times one corner at a time.
+
+``make top-taps`` on the ECO'd top and its extracted parasitics
+(runs/reports/htree_taps_SS.txt and _FF.txt): the six taps arrive at 302.9 to
+310.3 ps at SS, a spread of 7.3 ps against 20 (met), and at 198.3 to 216.9 ps at
+FF, a spread of 18.6 ps (run 016: 24.0 and 24.3 ps).
+
+``signoff run signoff/zfb_top.toml -j 8 --record`` was started on this top.
+Its clock check failed on one pin, which run 018's top had not::
+
+    fail slew/func/TT: 156.97 ps (at most 60), g_stripe[3].u_warp_repeater.out_data[50]$_DFF_P_/CLK; 1 of 1883 pins over
+
+The leaf buffer ``clkbuf_leaf_84_clk_tap_top`` at (166.0, 127.3) um drives eight
+flops of ``u_fw_output`` beside it and this repeater flop 107 um away, at
+(272.8, 159.7) um (read on the ECO'd database). The row ``zfb_top:clocks``
+holds it. The rest of that run had not ended when this record was written, and
+``make checks`` had read the top's sign-off database while the new run had
+emptied its folder, so its SLVT check could not run and it must run again once
+sign-off ends. Scan shift read 0 bits wrong on the tile's and the blend's chains
+before that.

@@ -19,7 +19,9 @@ the blend partition ends in SIGNOFF PASS: its rows now end at M5 strap pairs, wh
 edge. The tile ends in SIGNOFF OPEN with one miss, the slew on one clock tree net at TT and FF (346.7 ps against
 320), and meets everything else: setup +29.5 ps, hold +5.5 ps, drop, DRC, LVS (metal traced to the cells' pins; the
 kit has no LVS deck), equivalence, crossings, the bench, gate-level runs, coverage and mutants. The top was rebuilt
-on these partitions in run 019; its sign-off figures below are from run 018 unless a row names run 019. The
+on these partitions in run 019, on 12 threads; its sign-off run had not ended when this was written, and had
+already failed its clock check on one pin (157 ps against 60, `zfb_top:clocks`), which run 018's top passed. The
+top's sign-off figures below are from run 018 unless a row names run 019. The
 project's own clock tree check misses the insertion delay (754.97 ps against 600) and the skew through the hierarchy
 (333.51 ps against 100) (run 018).
 
@@ -56,7 +58,7 @@ the run that each row names.
 | hold, `zfb_blend` | closed | +5.8 ps (run 018: +2.1 ps) | run 019 |
 | setup and hold, `zfb_top` (partition views) | closed | setup +90.0 ps, hold +1.9 ps over every corner and mode (run 018; run 016: hold -85.8 ps at FF) | run 018 |
 | setup and hold closed at SS and FF, flat, with OCV | closed | setup +29.5 ps at SS, +216.8 ps at FF; hold +25.1 ps at SS, +2.1 ps at FF (met; run 016: setup -20.4 ps, hold -85.8 ps) | run 018, `make check-flat-timing` |
-| H-tree tap spread at SS | at most 20 ps | 6.17 ps, taps at 320.4 to 326.5 ps (met; run 016: 24.0 ps); FF not run again in run 018 | run 018, `make check-clock-tree` |
+| H-tree tap spread at SS | at most 20 ps | 7.3 ps, taps at 302.9 to 310.3 ps (met; run 018: 6.17 ps); at FF 18.6 ps, 198.3 to 216.9 ps | run 019, `make top-taps` |
 | insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 754.97 ps at SS on `clk`, at u_tile2's latest register (missed; run 016: 679.8 ps); the taps arrive at 320 to 327 ps and tile registers up to 738 ps | run 018, `make check-clock-tree` |
 | skew through the hierarchy | at most 100 ps | 333.51 ps at SS (missed; run 016: 238.8 ps), top registers from 421.5 ps to tile registers at 755 ps | run 018, `make check-clock-tree` |
 | SLVT share of cells | at most 35% | tile 9.67%, blend 11.19%, top 15.90%, assembly 10.11% | run 018, `make check-slvt` |
