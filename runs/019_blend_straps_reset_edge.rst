@@ -147,3 +147,24 @@ holds it. The rest of that run had not ended when this record was written, and
 emptied its folder, so its SLVT check could not run and it must run again once
 sign-off ends. Scan shift read 0 bits wrong on the tile's and the blend's chains
 before that.
+
+The same sign-off run, read at 00:51 while its DRC was still running (later
+lines are not in this record)::
+
+    FAIL  electrical   13 of 14 items passed, 59 s
+            fail pending/*: nothing fails under the pending row zfb_top:electrical: remove the row
+    FAIL  slack        40 of 42 items passed, 60 s
+            fail hold/func/FF: -0.004641 ns (at least 0), m_flow_tready to u_fw_output.skid_valid$_SDFF_PN0_/D; 1 of 4652 endpoints miss, by 0.004641 ns in all
+    FAIL  clocks       14 of 16 items passed, 237 s
+    PASS  gatesim      22 of 22 items passed, 656 s
+    PASS  ir           2 of 2 items passed, 1336 s
+    PASS  mutants      2 of 2 items passed, 1361 s
+    PASS  lvs          7 of 7 items passed, 1937 s
+
+The slew pin of run 018 is gone, so the ``zfb_top:electrical`` row was removed.
+Hold misses by 4.6 ps at FF on one input path into the flow output's skid
+buffer, where run 018's top met it by 1.9 ps; the flow's ECO had read -4.0 ps
+there and swapped the flop to RVT. That miss is the row ``zfb_top:slack``.
+Both new misses at the top (this one and the clock pin) came with the build on
+12 threads; the next top build goes back to 8 threads and mends them in its own
+stages, not by relaxing anything.

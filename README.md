@@ -19,8 +19,9 @@ the blend partition ends in SIGNOFF PASS: its rows now end at M5 strap pairs, wh
 edge. The tile ends in SIGNOFF OPEN with one miss, the slew on one clock tree net at TT and FF (346.7 ps against
 320), and meets everything else: setup +29.5 ps, hold +5.5 ps, drop, DRC, LVS (metal traced to the cells' pins; the
 kit has no LVS deck), equivalence, crossings, the bench, gate-level runs, coverage and mutants. The top was rebuilt
-on these partitions in run 019, on 12 threads; its sign-off run had not ended when this was written, and had
-already failed its clock check on one pin (157 ps against 60, `zfb_top:clocks`), which run 018's top passed. The
+on these partitions in run 019, on 12 threads; its sign-off run had not ended when this was written. It had already
+failed hold by 4.6 ps at FF on one input path (`zfb_top:slack`) and the clock pin slew limit on one pin (157 ps
+against 60, `zfb_top:clocks`), both of which run 018's top met; the slew pin of run 018 is gone. The
 top's sign-off figures below are from run 018 unless a row names run 019. The
 project's own clock tree check misses the insertion delay (754.97 ps against 600) and the skew through the hierarchy
 (333.51 ps against 100) (run 018).
