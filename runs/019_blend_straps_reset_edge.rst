@@ -168,3 +168,14 @@ there and swapped the flop to RVT. That miss is the row ``zfb_top:slack``.
 Both new misses at the top (this one and the clock pin) came with the build on
 12 threads; the next top build goes back to 8 threads and mends them in its own
 stages, not by relaxing anything.
+
+The run ended at 01:08 (DRC took 5,478 s on 8 jobs)::
+
+    PASS  drc          3 of 3 items passed, 5478 s
+    SIGNOFF FAIL zfb_top (not signed off): 25 passed; failed: slack, clocks, electrical; open: levels; ...
+
+It failed on the two misses above, which had no row when it started, and on
+the stale ``zfb_top:electrical`` row. Setup +87.9 ps, hold -4.6 ps, static drop
+1.91% (13.4 mV) against 2.5%, DRC passed on 340 of 1,700 windows, sign-off's
+clock latency 602.5 ps and skew 248.8 ps at the top's own registers. The levels
+check is open on the tile alone. ``make checks`` was not run again on this top.

@@ -31,20 +31,20 @@ zfb_tile,setup_slack_ns,0.029538
 zfb_tile,synth_cells,42801
 zfb_tile,timed_endpoints,36734
 zfb_tile,wire_length_um,255864
-zfb_top,bench_cycles,27756
+zfb_top,bench_cycles,27768
 zfb_top,bench_fused_px_per_kcycle,2000
-zfb_top,bench_workload_steady_from_ns,6889
-zfb_top,bench_workload_steady_to_ns,23273
-zfb_top,cell_area_um2,1416.26
+zfb_top,bench_workload_steady_from_ns,6901
+zfb_top,bench_workload_steady_to_ns,23285
+zfb_top,cell_area_um2,1411.1
 zfb_top,core_area_um2,167211
 zfb_top,die_area_um2,167211
 zfb_top,excepted_endpoints,56
 zfb_top,exceptions,6
-zfb_top,hold_slack_ns,0.001852
+zfb_top,hold_slack_ns,-0.004641
 zfb_top,max_delays_ns,1
 zfb_top,period_ns,1
-zfb_top,power_mw,249.766
-zfb_top,setup_slack_ns,0.089991
+zfb_top,power_mw,249.112
+zfb_top,setup_slack_ns,0.087865
 zfb_top,synth_cells,6789
 zfb_top,timed_endpoints,9552
-zfb_top,wire_length_um,184266
+zfb_top,wire_length_um,189014

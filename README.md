@@ -19,8 +19,8 @@ the blend partition ends in SIGNOFF PASS: its rows now end at M5 strap pairs, wh
 edge. The tile ends in SIGNOFF OPEN with one miss, the slew on one clock tree net at TT and FF (346.7 ps against
 320), and meets everything else: setup +29.5 ps, hold +5.5 ps, drop, DRC, LVS (metal traced to the cells' pins; the
 kit has no LVS deck), equivalence, crossings, the bench, gate-level runs, coverage and mutants. The top was rebuilt
-on these partitions in run 019, on 12 threads; its sign-off run had not ended when this was written. It had already
-failed hold by 4.6 ps at FF on one input path (`zfb_top:slack`) and the clock pin slew limit on one pin (157 ps
+on these partitions in run 019, on 12 threads, and its sign-off ended in SIGNOFF FAIL on misses that had no row when it
+started (now pending) and one stale row: it failed hold by 4.6 ps at FF on one input path (`zfb_top:slack`) and the clock pin slew limit on one pin (157 ps
 against 60, `zfb_top:clocks`), both of which run 018's top met; the slew pin of run 018 is gone. The
 top's sign-off figures below are from run 018 unless a row names run 019. The
 project's own clock tree check misses the insertion delay (754.97 ps against 600) and the skew through the hierarchy
@@ -57,7 +57,7 @@ the run that each row names.
 | hold, every corner and mode, `zfb_tile` | closed | +5.5 ps (runs 017 to 019) | run 019 |
 | setup, `zfb_blend` | closed | +3.4 ps, an output path of lane 0 (run 018: +8.3 ps) | run 019 |
 | hold, `zfb_blend` | closed | +5.8 ps (run 018: +2.1 ps) | run 019 |
-| setup and hold, `zfb_top` (partition views) | closed | setup +90.0 ps, hold +1.9 ps over every corner and mode (run 018; run 016: hold -85.8 ps at FF) | run 018 |
+| setup and hold, `zfb_top` (partition views) | closed | setup +87.9 ps, hold -4.6 ps at FF on one input path (pending; run 018: +90.0 and +1.9 ps) | run 019 |
 | setup and hold closed at SS and FF, flat, with OCV | closed | setup +29.5 ps at SS, +216.8 ps at FF; hold +25.1 ps at SS, +2.1 ps at FF (met; run 016: setup -20.4 ps, hold -85.8 ps) | run 018, `make check-flat-timing` |
 | H-tree tap spread at SS | at most 20 ps | 7.3 ps, taps at 302.9 to 310.3 ps (met; run 018: 6.17 ps); at FF 18.6 ps, 198.3 to 216.9 ps | run 019, `make top-taps` |
 | insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 754.97 ps at SS on `clk`, at u_tile2's latest register (missed; run 016: 679.8 ps); the taps arrive at 320 to 327 ps and tile registers up to 738 ps | run 018, `make check-clock-tree` |
