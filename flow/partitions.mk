@@ -118,13 +118,28 @@ tile-clean blend-clean: %-clean:
 # Timing ECO on the routed partition, as a variant of its own: setup misses mended by swapping cells on the failing
 # paths to a faster threshold of the same footprint (flow/common/vt_eco.tcl), so that the base's routing stands; then
 # the flow's final report and the GDS in the variant's folder
+# A partition that names ROUTE_ECO_zfb_NAME = 1 first takes the routed ECO (flow/common/route_eco.tcl) in a variant of
+# its own, fix, for misses that need a wire changed: dummy clock loads on nets over their slew limit; the threshold
+# ECO then starts from that variant's final database.
+ROUTE_ECO_zfb_tile = 1
 partition_eco = $(call partition_flow,$(1)) FLOW_VARIANT=eco
-partition_eco_dirs = $(foreach kind,results logs reports objects,build/flow/$(1)/$(kind)/asap7/$(1)/eco)
-.PHONY: tile-eco blend-eco
+partition_eco_dirs = $(foreach kind,results logs reports objects,build/flow/$(1)/$(kind)/asap7/$(1)/$(2))
+partition_eco_base = $(if $(ROUTE_ECO_$(1)),../fix,../base)
+.PHONY: tile-eco blend-eco tile-route-eco blend-route-eco
+tile-route-eco blend-route-eco: %-route-eco:
+	rm -rf $(call partition_eco_dirs,zfb_$*,fix)
+	mkdir -p build/flow/zfb_$*/results/asap7/zfb_$*/fix
+	$(call partition_flow,zfb_$*) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl \
+		RUN_LOG_NAME_STEM=6_route_eco ECO_BASE=../base
+	grep -q "^route_eco: written" build/flow/zfb_$*/logs/asap7/zfb_$*/fix/6_route_eco.log
+	$(call partition_flow,zfb_$*) FLOW_VARIANT=fix do-6_report
+	test -s build/flow/zfb_$*/results/asap7/zfb_$*/fix/6_final.spef
 tile-eco blend-eco: %-eco:
-	rm -rf $(call partition_eco_dirs,zfb_$*)
+	$(if $(ROUTE_ECO_zfb_$*),$(MAKE) --no-print-directory $*-route-eco)
+	rm -rf $(call partition_eco_dirs,zfb_$*,eco)
 	mkdir -p build/flow/zfb_$*/results/asap7/zfb_$*/eco
-	$(call partition_eco,zfb_$*) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco ECO_BASE=../base
+	$(call partition_eco,zfb_$*) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco \
+		ECO_BASE=$(call partition_eco_base,zfb_$*)
 	grep -q "^eco: written" build/flow/zfb_$*/logs/asap7/zfb_$*/eco/6_vt_eco.log
 	$(call partition_eco,zfb_$*) do-6_report
 	$(call partition_eco,zfb_$*) do-gds
@@ -135,7 +150,7 @@ tile-eco blend-eco: %-eco:
 # partition took as long as a first route, and one stopped with DRT-1231. It has not yet completed a run.
 .PHONY: tile-eco-reroute blend-eco-reroute
 tile-eco-reroute blend-eco-reroute: %-eco-reroute:
-	rm -rf $(call partition_eco_dirs,zfb_$*)
+	rm -rf $(call partition_eco_dirs,zfb_$*,eco)
 	mkdir -p build/flow/zfb_$*/results/asap7/zfb_$*/eco
 	$(call partition_eco,zfb_$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 		ECO_BASE=../base ECO_SPEF=$(CURDIR)/$(call partition_results,zfb_$*)/6_final.spef ECO_SLEW_MARGIN=5

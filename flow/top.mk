@@ -86,14 +86,25 @@ top-final:
 # balanced and setup mended by threshold swaps of the same footprint, so that the routing stands; then the final
 # report and the GDS, with the partitions' GDS merged in, in the ECO variant's folder. axil_clk's hold is left out of
 # the two-corner session, because the divider's generated clock reads false hold misses there.
+# The routed ECO (flow/common/route_eco.tcl) comes first, in the variant fix: a register clock pin over the sign-off
+# clock pin slew limit (60 ps) moves to a nearer leaf buffer, and hold misses at FF get buffers to 5 ps of slack,
+# which the threshold swaps cannot give an input path; the wires of the changed nets are routed again.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/eco
-TOP_ECO_DIRS = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/zfb_top/eco)
-.PHONY: top-eco
-top-eco: top-abstracts
-	rm -rf $(TOP_ECO_DIRS)
+top_variant_dirs = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/zfb_top/$(1))
+.PHONY: top-eco top-route-eco
+top-route-eco: top-abstracts
+	rm -rf $(call top_variant_dirs,fix)
+	mkdir -p $(TOP_WORK)/results/asap7/zfb_top/fix
+	$(top_flow) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_route_eco \
+		ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_HOLD_MARGIN=5 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
+	grep -q "^route_eco: written" $(TOP_WORK)/logs/asap7/zfb_top/fix/6_route_eco.log
+	$(top_flow) FLOW_VARIANT=fix do-6_report
+	test -s $(TOP_WORK)/results/asap7/zfb_top/fix/6_final.spef
+top-eco: top-abstracts top-route-eco
+	rm -rf $(call top_variant_dirs,eco)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(top_flow) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco \
-		ECO_BASE=../base ECO_BALANCE_TAPS=1 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
+		ECO_BASE=../fix ECO_BALANCE_TAPS=1 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
 	grep -q "^eco: written" $(TOP_WORK)/logs/asap7/zfb_top/eco/6_vt_eco.log
 	$(top_flow) FLOW_VARIANT=eco do-6_report
 	$(top_flow) FLOW_VARIANT=eco do-gds

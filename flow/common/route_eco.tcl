@@ -1,0 +1,279 @@
+# Routed ECO on a level's final database, for misses that threshold swaps cannot mend
+#
+# Reads the base variant's final database and its extracted parasitics at every corner and makes three kinds of
+# edit, each only where the base misses:
+#   1. A clock tree net whose pins break their slew limit loses the tree builder's dummy loads (the clkload*
+#      inverters, whose outputs drive nothing), which only add capacitance to the net. The net keeps its wire, less
+#      the branch that led to the removed pin (trim_wire.tcl), so that it is not routed again.
+#   2. A register clock pin whose slew exceeds ECO_CLOCK_PIN_SLEW (ps, at the slow corner) is moved to the nearest
+#      leaf buffer of the same tree, when that buffer stands at most half as far from it as its own.
+#   3. With ECO_HOLD_MARGIN set (ps), hold is repaired to that margin by buffers (repair_timing -hold), never at
+#      the cost of setup.
+# After edits of the second and third kind, new cells are legalized with every other cell locked, the wires of every
+# net whose pins changed are taken off, the global route is updated incrementally and the detailed router runs again.
+# Its passes cover the whole level and take as long as a first route (run 020: the tile's first pass 33 minutes,
+# against 32 in its first route, with the same total wire length within 2 um), so such an ECO costs a detailed route.
+# The rows are filled again and the result is written as this variant's 6_1_fill.odb, from which the flow's final
+# report extracts and times it. Every step prints its progress under "route_eco:", and the script stops with an error
+# when the router leaves unrouted nets or violations.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_latency.tcl]
+source [file join [file dirname [info script]] trim_wire.tcl]
+
+# ECO_BASE is the base variant's results folder relative to this variant's, as load_design reads under RESULTS_DIR
+set base $::env(ECO_BASE)
+load_design $base/6_final.odb $base/6_final.sdc
+set base [file join $::env(RESULTS_DIR) $base]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set corners $::env(CORNERS)
+set slow [lindex $corners 0]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $base/6_final.spef
+}
+if {[info exists ::env(ECO_HOLD_EXCLUDE_CLOCKS)] && $::env(ECO_HOLD_EXCLUDE_CLOCKS) ne ""} {
+  # A generated clock reads false hold misses with both corners loaded; sign-off times it one corner at a time
+  foreach clock $::env(ECO_HOLD_EXCLUDE_CLOCKS) {
+    set_false_path -hold -from [get_clocks $clock]
+    set_false_path -hold -to [get_clocks $clock]
+    puts "route_eco: hold of $clock left out of this session"
+  }
+}
+
+proc slack_line {label} {
+  set fields {}
+  foreach corner $::corners {
+    lappend fields [format "%s setup %.1f/%.1f hold %.1f/%.1f" $corner [sta::worst_slack -max -corner $corner] \
+      [sta::total_negative_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+      [sta::total_negative_slack -min -corner $corner]]
+  }
+  puts "route_eco: $label: [join $fields {, }] (WNS/TNS ps), [sta::max_slew_violation_count] slew violations"
+}
+slack_line "routed base"
+
+# Every instance's master and place, so that new, resized and moved cells can be found afterwards
+set was {}
+foreach inst [$block getInsts] {
+  dict set was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# Nets whose pins change by a reconnection, to be routed again, and nets to be trimmed, with the removed pins' outlines
+set touched {}
+set trims {}
+
+proc micron {dbu} {
+  return [expr {$dbu / double($::units)}]
+}
+
+# 1. Dummy loads on clock tree nets that break a slew limit
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} continue
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    dict set slew_nets [$net getName] $net
+  }
+}
+puts "route_eco: [dict size $slew_nets] clock nets break a slew limit"
+set removed 0
+foreach net [dict values $slew_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkload* [$inst getName]]} continue
+    set drives 0
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] > 1} {
+        set drives 1
+      }
+    }
+    if {$drives} {
+      puts "route_eco: [$inst getName] drives a load and stays"
+      continue
+    }
+    puts "route_eco: dummy load [$inst getName] ([[$inst getMaster] getName]) taken off [$net getName]"
+    set pin_box [$iterm getBBox]
+    dict lappend trims [$net getName] [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+    foreach out [$inst getITerms] {
+      if {[$out getNet] ne "NULL" && ![[$out getNet] isSpecial]} {
+        set out_net [$out getNet]
+        $out disconnect
+        if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+          odb::dbNet_destroy $out_net
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "route_eco: $removed dummy loads removed"
+# Their nets keep their wires, less the branches to the removed pins, so that no net is routed again for them
+dict for {name boxes} $trims {
+  trim_wire [$block findNet $name] $base/6_final.def $boxes
+}
+# This session keeps the base's parasitics for the trimmed nets, so their new slew is read only after the final
+# report has extracted the result
+
+# 2. Register clock pins over ECO_CLOCK_PIN_SLEW, moved to the nearest leaf buffer of their tree. The tree builder
+# names a leaf net clknet_leaf_N_ROOT after the root net of its tree, so leaves of one tree share the suffix.
+if {[info exists ::env(ECO_CLOCK_PIN_SLEW)] && $::env(ECO_CLOCK_PIN_SLEW) ne ""} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend leaves $root [$driver getInst]
+  }
+  set moved 0
+  foreach pin [register_clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $::env(ECO_CLOCK_PIN_SLEW)} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+      puts [format "route_eco: clock pin %s slew %.1f ps, on %s, which is no leaf net; left" \
+        [get_full_name $pin] $slew [$net getName]]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set own [[$net getFirstOutput] getInst]
+    lassign [$own getLocation] own_x own_y
+    set own_distance [expr {abs($own_x - $x) + abs($own_y - $y)}]
+    set nearest ""
+    set best 0
+    foreach leaf [dict get $leaves $root] {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    if {$nearest eq $own || 2 * $best > $own_distance} {
+      puts [format "route_eco: clock pin %s slew %.1f ps, %.1f um from %s; no leaf buffer of %s stands at half that; left" \
+        [get_full_name $pin] $slew [micron $own_distance] [$own getName] $root]
+      continue
+    }
+    set new_net [[$nearest findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $new_net
+    dict set touched [$net getName] 1
+    dict set touched [$new_net getName] 1
+    puts [format "route_eco: clock pin %s slew %.1f ps, %.1f um from %s, moved to %s, %.1f um away" \
+      [get_full_name $pin] $slew [micron $own_distance] [$own getName] [$nearest getName] [micron $best]]
+    incr moved
+  }
+  puts "route_eco: $moved register clock pins moved to a nearer leaf buffer"
+}
+slack_line "after the clock edits, on the old wires"
+
+# A trim alone needs no routing: the rows are filled again and the result written
+remove_fillers
+if {[dict size $touched] == 0 && (![info exists ::env(ECO_HOLD_MARGIN)] || $::env(ECO_HOLD_MARGIN) eq "")} {
+  if {[dict size $trims] == 0} {
+    error "route_eco: nothing to change; this stage runs only on a base that misses"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+  puts "route_eco: [dict size $trims] nets trimmed, none routed again"
+  puts "route_eco: written $::env(RESULTS_DIR)/6_1_fill.odb"
+  exit
+}
+
+# 3. Hold repair with buffers
+global_route -start_incremental
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN) * 1e-12} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+    slack_line "after hold repair"
+  } else {
+    puts "route_eco: hold meets its $::env(ECO_HOLD_MARGIN) ps margin"
+  }
+}
+
+# Legalize with every untouched cell locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $was $name]} continue
+  if {[lindex [dict get $was $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# The nets of new, resized and moved cells join the touched ones
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $was $name] && [dict get $was $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] 1
+  }
+}
+puts "route_eco: $changed cells new, resized or moved; [dict size $touched] nets to route again"
+if {[dict size $touched] == 0} {
+  error "route_eco: nothing to change; this stage runs only on a base that misses"
+}
+
+# Take the wires off the touched nets, update the global route and route them among the wires that stayed
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "route_eco: routing $name again"
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -verbose 1]
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route {*}$arguments
+if {![design_is_routed]} {
+  error "route_eco: the design has unrouted nets after the ECO's detailed route"
+}
+set violations [detailed_route_num_drvs]
+puts "route_eco: $violations routing violations after the ECO"
+if {$violations > 0} {
+  error "route_eco: the ECO's detailed route left $violations violations"
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+puts "route_eco: written $::env(RESULTS_DIR)/6_1_fill.odb"
