@@ -36,3 +36,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 019,2026-12-22,zfb_blend,sign-off (strap pairs),3.4,,5.8,0,0,5295.9,,9fefa2a
 019,2026-12-22,zfb_top,flow ECO (12 threads),-86.1,-169.8,-4.0,0,,,,8a3b4a4
 019,2026-12-22,zfb_top,sign-off (12 threads),87.9,,-4.6,0,0,1411.1,,8c18387
+020,2026-12-23,zfb_tile,sign-off (dummy clock load off),29.5,,5.6,0,0,7675.2,,a01c06a
