@@ -100,3 +100,51 @@ balanced the taps as in run 019 (spread 8.5 to 7.4 ps at SS on its reading),
 mended 27 slew violations and read fast hold +5.0 ps, the same as on the old
 views. The rows ``zfb_top:clocks``, ``zfb_top:slack`` and ``zfb_top:levels``
 were removed before the top's sign-off.
+
+``signoff run signoff/zfb_top.toml -j 12 --record`` (81 minutes, DRC 4,870 s)::
+
+    PASS  slack        42 of 42 items passed, 72 s
+    PASS  clocks       16 of 16 items passed, 152 s
+    PASS  ir           2 of 2 items passed, 1328 s
+    PASS  mutants      2 of 2 items passed, 1402 s
+    PASS  lvs          7 of 7 items passed, 2231 s
+    PASS  drc          3 of 3 items passed, 4870 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS zfb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +13.6 ps at SS, now on a path from ``m_flow_tready`` behind the new hold
+buffers (run 019: +87.9 ps); hold +5.0 ps at FF (run 019: -4.6 ps); the worst
+register clock pin 42.97 ps at TT against 60; drop 1.84% on VDD and 1.91% on VSS
+(13.4 mV); DRC 0 judged markers on 340 of 1,700 windows; LVS traced; mutants 28
+of 30 and 19 of 20; sign-off's clock latency 602.9 ps and skew 226.5 ps at the
+top's own registers; port skew at most 13.8 ps. The levels check reads PASS from
+the tile's (run 020) and the blend's (run 019) runs. With the blend's run 019
+verdict, every level has SIGNOFF PASS.
+
+The setup figure shows the cost of the hold repair in a two-corner session
+whose SS setup reads -86.2 ps on the axil_clk paths (the mixing of the divided
+clock's latency across corners): the repair could not tell real setup margin
+from that reading.
+
+``make top-taps`` on the new top (runs/reports/htree_taps_SS.txt and
+_FF.txt): spread 7.4 ps at SS (302.9 to 310.3 ps) and 18.6 ps at FF.
+
+Own checks
+----------
+
+``make checks CHECK_THREADS=3`` on sign-off's outputs of this run (tile and top
+run 020, blend run 019), started after the top's sign-off had written its
+layout and parasitics::
+
+    slvt_share: PASS           tile 9.66%, blend 10.73%, top 15.79%, assembly 10.04% (limit 35%)
+    hold_buffer_share: PASS    tile 9.07%, blend 4.48%, top 7.96%, assembly 8.38% (limit 10%)
+    utilization: PASS          tile 55.31%, blend 62.93%, top 65.98% of its bounding box, the L 45.36%
+    scan_shift: PASS           all twelve chains of the assembly, 0 bits wrong
+    flat_timing: PASS          SS setup +22.93 ps, hold +26.58 ps; FF setup +204.20 ps, hold +0.33 ps
+    clock_tree: FAIL           clk insertion 727.43 ps at SS (limit 600), skew 303.82 ps (limit 100); FF 530.92 and 239.88 ps
+    four_state_reset: FAIL     netlist: scan_out[11] X in cycles 12 to 23; RTL 0 of 25
+    checks: failed: check-clock-tree check-four-state
+
+The flat hold at FF (+0.33 ps) is on u_tile0's outputs into
+``g_stripe[0].u_warp_repeater.out_data[39]``. The insertion, skew and
+four-state rows in signoff/pending carry these figures.

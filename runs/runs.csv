@@ -37,3 +37,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 019,2026-12-22,zfb_top,flow ECO (12 threads),-86.1,-169.8,-4.0,0,,,,8a3b4a4
 019,2026-12-22,zfb_top,sign-off (12 threads),87.9,,-4.6,0,0,1411.1,,8c18387
 020,2026-12-23,zfb_tile,sign-off (dummy clock load off),29.5,,5.6,0,0,7675.2,,a01c06a
+020,2026-12-23,zfb_top,routed ECO (clock pin and 4 hold buffers),-86.2,-169.9,5.0,0,0,,,a01c06a
+020,2026-12-23,zfb_top,sign-off (route ECO),13.6,,5.0,0,0,1411.5,,a01c06a

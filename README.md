@@ -13,18 +13,16 @@ The feather nodes sit on each block's last pixel (row 7, column 7), half a block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
 The weight is causal and continuous across block and stripe edges.
 
-**The design is not signed off.** Every level is routed with a GDS. In run 019 (runs/019_blend_straps_reset_edge.rst)
-the blend partition ends in SIGNOFF PASS: its rows now end at M5 strap pairs, which took its VSS drop from 0.645% to
-0.331%, and sign-off's gate-level runs pass at both partitions since the bench gives the AXI4-Lite reset a falling
-edge. The tile ends in SIGNOFF OPEN with one miss, the slew on one clock tree net at TT and FF (346.7 ps against
-320), and meets everything else: setup +29.5 ps, hold +5.5 ps, drop, DRC, LVS (metal traced to the cells' pins; the
-kit has no LVS deck), equivalence, crossings, the bench, gate-level runs, coverage and mutants. The top was rebuilt
-on these partitions in run 019, on 12 threads, and its sign-off ended in SIGNOFF FAIL on misses that had no row when it
-started (now pending) and one stale row: it failed hold by 4.6 ps at FF on one input path (`zfb_top:slack`) and the clock pin slew limit on one pin (157 ps
-against 60, `zfb_top:clocks`), both of which run 018's top met; the slew pin of run 018 is gone. The
-top's sign-off figures below are from run 018 unless a row names run 019. The
-project's own clock tree check misses the insertion delay (754.97 ps against 600) and the skew through the hierarchy
-(333.51 ps against 100) (run 018).
+**The design is not signed off.** Every level is routed with a GDS, and in run 020 (runs/020_route_eco.rst) every
+level ends in SIGNOFF PASS: the tile (27 passed) and the top (29 passed) in run 020, the blend (27 passed) in run
+019. A routed ECO stage (`flow/common/route_eco.tcl`) now comes between each level's final report and its threshold
+ECO: on the tile it took the tree builder's dummy load off the clock net that broke the slew limit and trimmed the
+net's wire without routing it again (its worst slew went from 346.7 ps to 247.5 ps at FF against 320 on the flow's extraction; sign-off's worst slew at FF is now a data pin at 302.4 ps), and on the top it moved
+one clock pin to a nearer leaf buffer and buffered the one input path that missed hold. The design stays open on
+the project's own checks: the clock tree check misses the insertion delay (727.43 ps against 600) and the skew
+through the hierarchy (303.82 ps against 100), and the four-state netlist run finds `scan_out[11]` unknown for four
+cycles after reset (run 020). Every other own check passes (run 020). LVS is the kit's metal traced to the cells'
+pins, since the kit has no LVS deck.
 
 Sign-off's mutants left five survivors at the partitions in run 015 (one of 30 in the tile, two of 20 in control at
 each partition) and three at the top in run 016 (build/signoff/LEVEL/mutants/mutants.csv). A trace of every top and
@@ -53,24 +51,24 @@ the run that each row names.
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, run 015 |
-| setup, every corner and mode, `zfb_tile` | closed | +29.5 ps (runs 017 to 019) | run 019 |
-| hold, every corner and mode, `zfb_tile` | closed | +5.5 ps (runs 017 to 019) | run 019 |
+| setup, every corner and mode, `zfb_tile` | closed | +29.5 ps (runs 017 to 020) | run 020 |
+| hold, every corner and mode, `zfb_tile` | closed | +5.6 ps (runs 017 to 019: +5.5 ps) | run 020 |
 | setup, `zfb_blend` | closed | +3.4 ps, an output path of lane 0 (run 018: +8.3 ps) | run 019 |
 | hold, `zfb_blend` | closed | +5.8 ps (run 018: +2.1 ps) | run 019 |
-| setup and hold, `zfb_top` (partition views) | closed | setup +87.9 ps, hold -4.6 ps at FF on one input path (pending; run 018: +90.0 and +1.9 ps) | run 019 |
-| setup and hold closed at SS and FF, flat, with OCV | closed | setup +29.5 ps at SS, +216.8 ps at FF; hold +25.1 ps at SS, +2.1 ps at FF (met; run 016: setup -20.4 ps, hold -85.8 ps) | run 018, `make check-flat-timing` |
-| H-tree tap spread at SS | at most 20 ps | 7.3 ps, taps at 302.9 to 310.3 ps (met; run 018: 6.17 ps); at FF 18.6 ps, 198.3 to 216.9 ps | run 019, `make top-taps` |
-| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 754.97 ps at SS on `clk`, at u_tile2's latest register (missed; run 016: 679.8 ps); the taps arrive at 320 to 327 ps and tile registers up to 738 ps | run 018, `make check-clock-tree` |
-| skew through the hierarchy | at most 100 ps | 333.51 ps at SS (missed; run 016: 238.8 ps), top registers from 421.5 ps to tile registers at 755 ps | run 018, `make check-clock-tree` |
-| SLVT share of cells | at most 35% | tile 9.67%, blend 11.19%, top 15.90%, assembly 10.11% | run 018, `make check-slvt` |
-| hold buffers | at most 10% of cell area | tile 9.07%, blend 4.93%, top 7.36%, assembly 8.42% | run 018, `make check-hold-buffers` |
-| utilization | tile 52%, blend 55% at least | tile 55.31%, blend 63.41%, top 65.98% of its bounding box | run 018, `make check-utilization` |
-| static IR drop per rail | 2.5% top, 0.5% each partition | tile 0.426% VDD, 0.369% VSS (run 019); blend 0.355% VDD, 0.331% VSS (met; runs 017, 018: VSS 0.645%) (run 019); top 1.91% at its worse rail, 13.4 mV (met, run 018) | runs 018, 019 |
-| DRC and LVS | clean | tile, blend: DRC 0 judged markers (52 and 36 windows), LVS traced clean (run 019); top: DRC passed on 340 of 1,700 windows, LVS traced clean (run 018) | runs 018, 019 |
-| RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41% | run 019 |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20 (run 019); top 28 of 30, 19 of 20 (run 018) | runs 018, 019 |
-| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 016, `make check-scan` |
-| no control output unknown after reset, four-state | none | RTL: 0 of 25, and the AXI4-Lite handshakes low during their reset; netlists: scan_out[8] and [11] X (chains ending on a data register without reset and on one whose reset waits for its enable; pending) | run 016, `make check-four-state` |
+| setup and hold, `zfb_top` (partition views) | closed | setup +13.6 ps at SS, hold +5.0 ps at FF (run 019: +87.9 ps and -4.6 ps; the worst setup path now starts at `m_flow_tready`, behind the new hold buffers) | run 020 |
+| setup and hold closed at SS and FF, flat, with OCV | closed | setup +22.93 ps at SS, +204.20 ps at FF; hold +26.58 ps at SS, +0.33 ps at FF, u_tile0 to a warp repeater (met; run 018: setup +29.5 ps, hold +2.1 ps at FF) | run 020, `make check-flat-timing` |
+| H-tree tap spread at SS | at most 20 ps | 7.4 ps, taps at 302.9 to 310.3 ps (met; run 019: 7.3 ps); at FF 18.6 ps, 198.3 to 216.9 ps | run 020, `make top-taps` |
+| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 727.43 ps at SS on `clk`, at u_tile2's latest register (missed; run 018: 754.97 ps); 657.49 ps on `axil_clk` (met); the taps arrive at 302.9 to 310.3 ps | run 020, `make check-clock-tree` |
+| skew through the hierarchy | at most 100 ps | 303.82 ps at SS, from the divider's flop to u_tile2's latest register (missed; run 018: 333.51 ps); 239.88 ps at FF | run 020, `make check-clock-tree` |
+| SLVT share of cells | at most 35% | tile 9.66%, blend 10.73%, top 15.79%, assembly 10.04% | run 020, `make check-slvt` |
+| hold buffers | at most 10% of cell area | tile 9.07%, blend 4.48%, top 7.96%, assembly 8.38% | run 020, `make check-hold-buffers` |
+| utilization | tile 52%, blend 55% at least | tile 55.31%, blend 62.93%, top 65.98% of its bounding box, the L 45.36% | run 020, `make check-utilization` |
+| static IR drop per rail | 2.5% top, 0.5% each partition | tile 0.426% VDD, 0.351% VSS (run 020); blend 0.355% VDD, 0.331% VSS (run 019); top 1.84% VDD, 1.91% VSS, 13.4 mV (run 020); all met | runs 019, 020 |
+| DRC and LVS | clean | tile: DRC 0 judged markers on 52 of 256 windows, LVS traced clean (run 020); blend: 0 on 36 of 100 windows, LVS traced clean (run 019); top: DRC 0 judged markers on 340 of 1,700 windows, LVS traced clean (run 020) | runs 019, 020 |
+| RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches (run 020); blend 99.43%, 99.41% (run 019); top 99.87%, 99.43% (run 020) | runs 019, 020 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20 (run 020); blend 30 of 30, 18 of 20 (run 019); top 28 of 30, 19 of 20 (run 020) | runs 019, 020 |
+| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 020, `make check-scan` |
+| no control output unknown after reset, four-state | none | RTL: 0 of 25, and the AXI4-Lite handshakes low during their reset; netlists: 1 of 25, scan_out[11] X in cycles 12 to 23, four cycles past the release (the `axil_clk` chain ends on a flop with a synchronous reset on the divided clock, which stands still in reset; pending) | run 020, `make check-four-state` |
 | die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
 
 ## Levels and size
@@ -112,8 +110,9 @@ the design file, the bench, coverage and the mutants, places the tile through gl
 tile to the floorplan and scan targets, and runs `signoff run --early` on every level.
 
 `make` builds every level from a clean checkout to its GDS: each partition through placement, its clock tree,
-routing, the final report and the threshold-swap ECO (`flow/common/vt_eco.tcl`), then its views at SS, TT and FF,
-then the top from synthesis through the H-tree, routing and its own ECO, and last the hand-off views under
+routing, the final report, the routed ECO where the level names it (`flow/common/route_eco.tcl`, the tile) and the
+threshold-swap ECO (`flow/common/vt_eco.tcl`), then its views at SS, TT and FF, then the top from synthesis through
+the H-tree, routing and its two ECOs, and last the hand-off views under
 `build/handoff/LEVEL` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the sign-off SDC). `make
 signoff` does that and then runs `signoff` on every level and the project's own checks (`make checks`). A clean
 build takes about eight hours on 8 threads by this session's stage times, most of it in the detailed routes.
@@ -137,17 +136,25 @@ with its reason:
 
 Every miss stands in `signoff/pending`, the project's own checks under keys without a colon. Beside them:
 
-- The tile's clock net `clknet_2_3_0_clk` routes 232 um with 53 M4-M5 vias (its sibling with 14 loads, 135 um) and
-  carries the tree builder's 14.4 fF dummy load; the threshold ECO cannot mend it. The tree stage should run with
-  `-dont_use_dummy_load` and a cap on clock net length, and the tile and then the top be built again (run 019).
-- Insertion delay and skew through the hierarchy: the H-tree reaches the taps at about 320 ps over nine BUFx12f
-  stages of about 33 ps each, against the plan's 200 ps, and the tile's latest register comes about 430 ps after its
-  tap on the routed tree, where the tree stage estimated 358 ps (run 018; plan: 350). Meeting 600 ps needs both the
-  H-tree (longer stages on M6 and M7, or fewer, stronger buffers) and a partition tree whose latest register stays
-  within 350 ps; the skew needs the top's own registers (421.5 ps at their earliest) moved with them.
-- The top's flow ECO reads setup -78.2 ps at SS where sign-off reads +90.0 ps (run 018). The ECO loads the slow
-  and fast corners in one session, where a generated clock's latency mixes the corners (the `axil_clk` divider); this
-  is the likely cause and has not been traced.
+- The routed ECO (`flow/common/route_eco.tcl`) trims a net's wire where it only removes a load, but any edit that
+  needs a new route (a moved clock pin, a hold buffer) costs a detailed route over the whole level: the router's
+  passes took as long as a first route (run 020), and on the tile one stopped with DRT-1231 on a pin that the ECO
+  had not touched.
+- Insertion delay and skew through the hierarchy: the H-tree reaches the taps at 302.9 to 310.3 ps at SS over nine
+  BUFx12f stages of about 33 ps each, against the plan's 200 ps, and u_tile2's latest register comes about 417 ps
+  after its tap (run 020; plan: 350). Meeting 600 ps needs both the H-tree (longer stages on M6 and M7, or fewer,
+  stronger buffers) and a partition tree whose latest register stays within 350 ps of its tap; the skew needs the
+  top's own registers, from the divider's flop at its earliest, moved with them.
+- The top's flow ECO reads setup -86.2 ps at SS where sign-off reads +13.6 ps (run 020; run 018: -78.2 and +90.0).
+  The ECO loads the slow and fast corners in one session, where a generated clock's latency mixes the corners (the
+  `axil_clk` divider); this is the likely cause and has not been traced. Because of it the routed ECO's hold repair
+  at the top could not weigh setup: after its four buffers on `m_fused_tready` and `m_flow_tready`, the worst setup
+  path at SS starts at `m_flow_tready`, +13.6 ps (run 020), where run 019's worst path had +87.9 ps and its
+  `m_fused_tready` paths +119 ps. Setup is met, with little to spare.
+- The four-state netlist run: `scan_out[11]` ends the `axil_clk` chain on a flop with a synchronous reset, and its
+  clock stands still while the core reset is low, so it is unknown until four cycles after the release. Ending the
+  chain elsewhere cannot help, since no scan flop has an asynchronous reset; gating the scan outputs with `scan_en`
+  would, and is a netlist change at the top not yet made.
 - The top's mutant 29 shows that doc/interface.rst does not say which edge takes the wide start of frame when the
   core reset follows it with a commit pending; the interface must say so before a test can.
 - The rerouting ECO (`make tile-eco-reroute`, `flow/common/eco.tcl`) has never completed a run: its detailed route
