@@ -122,9 +122,9 @@ the tile's (run 020) and the blend's (run 019) runs. With the blend's run 019
 verdict, every level has SIGNOFF PASS.
 
 The setup figure shows the cost of the hold repair in a two-corner session
-whose SS setup reads -86.2 ps on the axil_clk paths (the mixing of the divided
-clock's latency across corners): the repair could not tell real setup margin
-from that reading.
+whose SS setup reads -86.2 ps where sign-off read +87.9 ps (likely the divided
+clock's latency mixing the corners; not traced): the repair could not tell real
+setup margin from that reading.
 
 ``make top-taps`` on the new top (runs/reports/htree_taps_SS.txt and
 _FF.txt): spread 7.4 ps at SS (302.9 to 310.3 ps) and 18.6 ps at FF.
