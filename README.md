@@ -15,13 +15,13 @@ The weight is causal and continuous across block and stripe edges.
 
 **The design is not signed off.** Every level is routed with a GDS, and in run 020 (runs/020_route_eco.rst) every
 level ends in SIGNOFF PASS: the tile (27 passed) and the top (29 passed) in run 020, the blend (27 passed) in run
-019. A routed ECO stage (`flow/common/route_eco.tcl`) now comes between each level's final report and its threshold
-ECO: on the tile it took the tree builder's dummy load off the clock net that broke the slew limit and trimmed the
+019. A routed ECO stage (`flow/common/route_eco.tcl`) now comes between the final report and the threshold ECO of the
+tile and the top: on the tile it took the tree builder's dummy load off the clock net that broke the slew limit and trimmed the
 net's wire without routing it again (its worst slew went from 346.7 ps to 247.5 ps at FF against 320 on the flow's extraction; sign-off's worst slew at FF is now a data pin at 302.4 ps), and on the top it moved
 one clock pin to a nearer leaf buffer and buffered the one input path that missed hold. The design stays open on
 the project's own checks: the clock tree check misses the insertion delay (727.43 ps against 600) and the skew
 through the hierarchy (303.82 ps against 100), and the four-state netlist run finds `scan_out[11]` unknown for four
-cycles after reset (run 020). Every other own check passes (run 020). LVS is the kit's metal traced to the cells'
+cycles after reset (run 020). Every other own check passes (run 020). LVS traces the layout's metal and vias to the cells'
 pins, since the kit has no LVS deck.
 
 Sign-off's mutants left five survivors at the partitions in run 015 (one of 30 in the tile, two of 20 in control at
@@ -151,6 +151,10 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
   at the top could not weigh setup: after its four buffers on `m_fused_tready` and `m_flow_tready`, the worst setup
   path at SS starts at `m_flow_tready`, +13.6 ps (run 020), where run 019's worst path had +87.9 ps and its
   `m_fused_tready` paths +119 ps. Setup is met, with little to spare.
+- The top of run 020 keeps run 019's placement, tree and routes, built on the tile's views from before the tile's
+  ECO; its routed ECO ran on those views too. The views were written again after the tile's ECO, and the threshold
+  ECO's reading on them was the same (hold +5.0 ps at FF, setup -86.2 ps at SS). A clean `make` builds the top on
+  the new views, so it will not repeat this top exactly.
 - The four-state netlist run: `scan_out[11]` ends the `axil_clk` chain on a flop with a synchronous reset, and its
   clock stands still while the core reset is low, so it is unknown until four cycles after the release. Ending the
   chain elsewhere cannot help, since no scan flop has an asynchronous reset; gating the scan outputs with `scan_en`
