@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline from the synthesized area at 55% starting utilization: 96.39 um square
+[[goal]]
+figure = "die_area_um2"
+max = 9300

@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline from the synthesized area at 52% starting utilization: 157.68 um square
+[[goal]]
+figure = "die_area_um2"
+max = 24870

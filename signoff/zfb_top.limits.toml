@@ -97,3 +97,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_fused_px_per_kcycle"
 min = 2000
+
+# Bounding box of the L: three tiles and two 10 um channels wide, two tiles and the spine high, 493.074 x 339.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 167220
