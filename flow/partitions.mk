@@ -144,17 +144,3 @@ tile-eco blend-eco: %-eco:
 	$(call partition_eco,zfb_$*) do-6_report
 	$(call partition_eco,zfb_$*) do-gds
 	test -s build/flow/zfb_$*/results/asap7/zfb_$*/eco/6_final.gds
-
-# The heavier ECO, with buffers and a new detailed route (flow/common/eco.tcl), for misses that threshold swaps cannot
-# mend. Its runs on both partitions (run 012) were stopped before the end: the router's passes over the whole
-# partition took as long as a first route, and one stopped with DRT-1231. It has not yet completed a run.
-.PHONY: tile-eco-reroute blend-eco-reroute
-tile-eco-reroute blend-eco-reroute: %-eco-reroute:
-	rm -rf $(call partition_eco_dirs,zfb_$*,eco)
-	mkdir -p build/flow/zfb_$*/results/asap7/zfb_$*/eco
-	$(call partition_eco,zfb_$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-		ECO_BASE=../base ECO_SPEF=$(CURDIR)/$(call partition_results,zfb_$*)/6_final.spef ECO_SLEW_MARGIN=5
-	grep -q "^eco: written" build/flow/zfb_$*/logs/asap7/zfb_$*/eco/5_eco.log
-	$(call partition_eco,zfb_$*) do-finish
-	$(call partition_eco,zfb_$*) do-gds
-	test -s build/flow/zfb_$*/results/asap7/zfb_$*/eco/6_final.gds

@@ -161,5 +161,3 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
   would, and is a netlist change at the top not yet made.
 - The top's mutant 29 shows that doc/interface.rst does not say which edge takes the wide start of frame when the
   core reset follows it with a commit pending; the interface must say so before a test can.
-- The rerouting ECO (`make tile-eco-reroute`, `flow/common/eco.tcl`) has never completed a run: its detailed route
-  took as long as a first route and once stopped with DRT-1231 (run 012).
