@@ -15,13 +15,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every input comes from a register of the top. Those registers clock at most 20 ps before this partition's mean
-# arrival (the port registers of every level are built to one target within 15 ps, and the H-tree's taps spread by
-# under 5 ps: the top's own port registers stood 7 ps before the partitions' mean at FF in run 008), and their
-# clock-to-output at FF is at least 20 ps, so an input changes no earlier than the mean arrival. The input stage here
-# repairs that hold, and an output holds only until the mean arrival. This was -30 ps until run 011, which left the
-# blend's south-edge inputs, whose clock wires make them late at FF only, no window between setup at SS and hold at FF.
-set input_hold 0
+# Every input comes from a register of the top or of another partition. Such a register clocks at most 35 ps before
+# this partition's mean arrival: the port registers of every level lie within 15 ps of the common target, and the
+# H-tree's taps within 20 ps of each other at SS and at FF, where run 020's taps spread by 18.6 ps at FF. Its
+# clock-to-output at FF is at least 20 ps (23 ps for the fastest SDFH), so an input changes no earlier than 15 ps
+# before the mean arrival. The input stage here repairs that hold, and an output holds only until the mean arrival.
+# With the taps assumed within 5 ps this was 0 until run 020.
+set input_hold -15
 set output_hold 0
 
 # Stripe streams from the splitter, and their readies

@@ -78,6 +78,11 @@ foreach pin [macro_clock_pins] {
 detailed_placement
 estimate_parasitics -placement
 
+# Balance every sink, macros included, where CLOCK_BALANCE_WINDOW is set
+if {[info exists ::env(CLOCK_BALANCE_WINDOW)] && $::env(CLOCK_BALANCE_WINDOW) ne ""} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
+
 # Stand a buffer at the clock port, so that the port's driver sees a short net and the long wire to the tree's
 # root is driven by a clock buffer
 set target $::env(CLOCK_LATENCY_TARGET)
@@ -92,7 +97,7 @@ insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [[$clock_port getNet] 
 estimate_parasitics -placement
 set mean [lindex [arrival_summary [clock_arrivals $port_pins $slow]] 0]
 puts [format "clock: port registers' mean arrival at %s is %.1f ps as built, target %s ps" $slow $mean $target]
-if {$mean - $target > 15} {
+if {$target > 0 && $mean - $target > 15} {
   utl::warn FLW 941 [format "clock: the tree alone arrives %.1f ps late at the port registers" [expr {$mean - $target}]]
 }
 

@@ -70,8 +70,10 @@ export LAYER_PARASITICS_FILE = $(ZFB_ROOT)/flow/common/parasitics.tcl
 
 # Clock tree on SLVT buffers, which take about 50 ps off the LVT tree's insertion. The gates are split into clones
 # of at most 64 registers and made ICGx3 SLVT, so that every gated branch is about as deep as the free ones. The
-# macros join the register tree, the root is padded to the port registers' target arrival at SS, and the
-# constraints are read again before timing repair.
+# macros join the register tree, every leaf is balanced to within CLOCK_BALANCE_WINDOW of the latest at SS, and the
+# constraints are read again before timing repair. The tile is the slowest level, so its balanced mean sets the
+# common target and its root is not padded: run 020's two root buffers put the port registers at 320 ps and the
+# latest register 417 ps after the tap.
 export PRE_CTS_TCL            = $(ZFB_ROOT)/flow/common/cts_prepare.tcl
 export POST_CTS_TCL           = $(ZFB_ROOT)/flow/common/cts_finish.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx24_ASAP7_75t_SL \
@@ -80,7 +82,10 @@ export CLOCK_GATE_CELL        = ICGx3_ASAP7_75t_SL
 export CLOCK_GATE_MAX_SINKS   = 64
 export CLOCK_GATE_MAX_SPAN    = 30
 export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
-export CLOCK_LATENCY_TARGET   = 320
+export CLOCK_LATENCY_TARGET   = 0
+export CLOCK_BALANCE_WINDOW   = 20
+export CLOCK_BALANCE_BUFFER   = BUFx2_ASAP7_75t_SL
+export CLOCK_BALANCE_ROUNDS   = 6
 export PORT_REGISTER_REACH    = 10
 export INPUT_HOLD_BUFFER      = BUFx2_ASAP7_75t_SL
 export INPUT_HOLD_SETUP_GUARD = 25
