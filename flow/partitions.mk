@@ -20,13 +20,17 @@ tile-synth:
 tile-floorplan:
 	$(call partition_flow,zfb_tile) floorplan
 tile-place:
+	$(call stage_start,$@)
 	$(call partition_flow,zfb_tile) place
+	$(call stage_done,$@)
 blend-synth:
 	$(call partition_flow,zfb_blend) synth
 blend-floorplan:
 	$(call partition_flow,zfb_blend) floorplan
 blend-place:
+	$(call stage_start,$@)
 	$(call partition_flow,zfb_blend) place
+	$(call stage_done,$@)
 
 # Placed timing at SS and FF in the functional mode, cells and thresholds
 .PHONY: tile-report blend-report
@@ -68,14 +72,20 @@ tile-picture blend-picture: %-picture:
 # (grt_judge.tcl), so detailed routing starts only from a global route that can close.
 .PHONY: tile-cts tile-route tile-final blend-cts blend-route blend-final
 tile-cts blend-cts: %-cts:
+	$(call stage_start,$@)
 	$(call partition_flow,zfb_$*) do-cts
+	$(call stage_done,$@)
 tile-route blend-route: %-route:
+	$(call stage_start,$@)
 	$(call partition_flow,zfb_$*) do-5_1_grt
 	$(call partition_flow,zfb_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_done,$@)
 tile-final blend-final: %-final:
+	$(call stage_start,$@)
 	$(call partition_flow,zfb_$*) do-finish
 	$(call partition_flow,zfb_$*) do-gds
 	test -s $(call partition_results,zfb_$*)/6_final.gds
+	$(call stage_done,$@)
 
 # Libraries of one corner (SS, TT or FF) for a partition session: every threshold's cells in the releases that the
 # platform reads (the kit also holds a later SIMPLE RVT FF file), and the macro
@@ -135,6 +145,7 @@ tile-route-eco blend-route-eco: %-route-eco:
 	$(call partition_flow,zfb_$*) FLOW_VARIANT=fix do-6_report
 	test -s build/flow/zfb_$*/results/asap7/zfb_$*/fix/6_final.spef
 tile-eco blend-eco: %-eco:
+	$(call stage_start,$@)
 	$(if $(ROUTE_ECO_zfb_$*),$(MAKE) --no-print-directory $*-route-eco)
 	rm -rf $(call partition_eco_dirs,zfb_$*,eco)
 	mkdir -p build/flow/zfb_$*/results/asap7/zfb_$*/eco
@@ -144,3 +155,38 @@ tile-eco blend-eco: %-eco:
 	$(call partition_eco,zfb_$*) do-6_report
 	$(call partition_eco,zfb_$*) do-gds
 	test -s build/flow/zfb_$*/results/asap7/zfb_$*/eco/6_final.gds
+	$(call stage_done,$@)
+
+# Stage files for the stamps (Makefile): each stage reads the outputs of the stage before it, the partition's
+# settings and constraints, and the Tcl scripts that the stage sources. The stages that ORFS judges by file dates
+# are cleaned before make all runs them again.
+zfb_tile_rtl        = $(wildcard rtl/zfb_tile*.sv) rtl/zfb_skid_buffer.sv rtl/zfb_sram_256x128.sv rtl/zfb_clock_gate.sv
+zfb_blend_rtl       = $(wildcard rtl/zfb_blend*.sv) rtl/zfb_skid_buffer.sv rtl/zfb_sram_64x21.sv rtl/zfb_clock_gate.sv
+partition_settings  = flow/$(1)/config.mk $(addprefix constraints/,$(1)_flow.sdc $(1).sdc zfb_environment.sdc)
+partition_files     = $(addprefix build/flow/$(1)/results/asap7/$(1)/$(2)/,$(3))
+partition_place_tcl = flow/$(1)/pins.tcl flow/$(1)/macros.tcl \
+	$(addprefix flow/common/,pins.tcl scan_swap.tcl pdn.tcl scan_stitch.tcl soften_halos.tcl parasitics.tcl)
+partition_cts_tcl   = $(addprefix flow/common/,cts_prepare.tcl cts_finish.tcl clock_latency.tcl parasitics.tcl) \
+	$(wildcard flow/common/clock_balance.tcl)
+partition_route_tcl = $(addprefix flow/common/,grt_judge.tcl clock_latency.tcl parasitics.tcl)
+partition_eco_tcl   = $(addprefix flow/common/,vt_eco.tcl clock_latency.tcl $(if $(ROUTE_ECO_$(1)),route_eco.tcl trim_wire.tcl))
+define partition_stages
+$(1)-place_inputs   = $$(zfb_$(1)_rtl) $$(call partition_place_tcl,zfb_$(1)) $$(call partition_settings,zfb_$(1))
+$(1)-place_settings = $$(PARTITION_DONT_USE)
+$(1)-place_outputs  = $$(call partition_files,zfb_$(1),base,3_place.odb 3_place.sdc)
+$(1)-place_fresh    = $$(call partition_flow,zfb_$(1)) clean_synth clean_floorplan clean_place
+$(1)-cts_after      = $(1)-place
+$(1)-cts_inputs     = $$($(1)-place_outputs) $$(partition_cts_tcl) $$(call partition_settings,zfb_$(1))
+$(1)-cts_outputs    = $$(call partition_files,zfb_$(1),base,4_cts.odb 4_cts.sdc)
+$(1)-route_after    = $(1)-cts
+$(1)-route_inputs   = $$($(1)-cts_outputs) $$(partition_route_tcl) $$(call partition_settings,zfb_$(1))
+$(1)-route_outputs  = $$(call partition_files,zfb_$(1),base,5_route.odb 5_route.sdc)
+$(1)-final_after    = $(1)-route
+$(1)-final_inputs   = $$($(1)-route_outputs) flow/common/parasitics.tcl $$(call partition_settings,zfb_$(1))
+$(1)-final_outputs  = $$(call partition_files,zfb_$(1),base,6_final.odb 6_final.sdc 6_final.spef 6_final.gds)
+$(1)-eco_after      = $(1)-final
+$(1)-eco_inputs     = $$($(1)-final_outputs) $$(call partition_eco_tcl,zfb_$(1)) $$(call partition_settings,zfb_$(1))
+$(1)-eco_settings   = routed ECO $$(ROUTE_ECO_zfb_$(1))
+$(1)-eco_outputs    = $$(call partition_files,zfb_$(1),eco,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds)
+endef
+$(foreach part,tile blend,$(eval $(call partition_stages,$(part))))

@@ -43,19 +43,28 @@ $(TOP_VIEWS)/zfb_blend.lef: $(BLEND_VIEW_DB) constraints/zfb_blend_flow.sdc flow
 	$(call write_views,zfb_blend,$(BLEND_VIEW_DB))
 
 .PHONY: top-abstracts
-top-abstracts: $(TOP_VIEWS)/zfb_tile.lef $(TOP_VIEWS)/zfb_blend.lef
+top-abstracts:
+	$(call stage_start,$@)
+	$(MAKE) --no-print-directory $(TOP_VIEWS)/zfb_tile.lef $(TOP_VIEWS)/zfb_blend.lef
+	$(call stage_done,$@)
 
 # Stages, each saving its database under the top's results
 .PHONY: top-synth top-floorplan top-place
-top-synth top-floorplan top-place: top-%: top-abstracts
+top-synth top-floorplan: top-%: top-abstracts
 	$(top_flow) $*
+top-place: top-abstracts
+	$(call stage_start,$@)
+	$(top_flow) place
+	$(call stage_done,$@)
 
 # Bump map for the power sources of sign-off, committed as signoff/zfb_top.bumps.toml, which the top's sign-off
 # configuration includes
 .PHONY: top-bumps
 top-bumps:
+	$(call stage_start,$@)
 	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/zfb_top.bumps.toml \
 		openroad -exit -no_splash -threads 4 flow/zfb_top/bumps.tcl
+	$(call stage_done,$@)
 
 # Placed timing at one corner, SS unless TIMING_CORNER=FF
 TIMING_CORNER ?= SS
@@ -71,16 +80,22 @@ top-timing:
 # clock latency
 .PHONY: top-cts
 top-cts: top-abstracts
+	$(call stage_start,$@)
 	$(top_flow) do-cts
+	$(call stage_done,$@)
 
 # Routing, then the final database
 .PHONY: top-route top-final
 top-route:
+	$(call stage_start,$@)
 	$(top_flow) do-5_1_grt
 	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_done,$@)
 top-final:
+	$(call stage_start,$@)
 	$(top_flow) do-finish
 	test -s $(TOP_RESULTS)/6_final.odb
+	$(call stage_done,$@)
 
 # Timing ECO on the routed top with the partitions' final views (flow/common/vt_eco.tcl): the H-tree's taps
 # balanced and setup mended by threshold swaps of the same footprint, so that the routing stands; then the final
@@ -90,25 +105,30 @@ top-final:
 # clock pin slew limit (60 ps) moves to a nearer leaf buffer, and hold misses at FF get buffers to 5 ps of slack,
 # which the threshold swaps cannot give an input path; the wires of the changed nets are routed again.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/eco
+TOP_ROUTE_ECO_ARGS = ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_HOLD_MARGIN=5 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
+TOP_ECO_ARGS       = ECO_BASE=../fix ECO_BALANCE_TAPS=1 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
 top_variant_dirs = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/zfb_top/$(1))
 .PHONY: top-eco top-route-eco
 top-route-eco: top-abstracts
 	rm -rf $(call top_variant_dirs,fix)
 	mkdir -p $(TOP_WORK)/results/asap7/zfb_top/fix
 	$(top_flow) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_route_eco \
-		ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_HOLD_MARGIN=5 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
+		$(TOP_ROUTE_ECO_ARGS)
 	grep -q "^route_eco: written" $(TOP_WORK)/logs/asap7/zfb_top/fix/6_route_eco.log
 	$(top_flow) FLOW_VARIANT=fix do-6_report
 	test -s $(TOP_WORK)/results/asap7/zfb_top/fix/6_final.spef
-top-eco: top-abstracts top-route-eco
+top-eco: top-abstracts
+	$(call stage_start,$@)
+	$(MAKE) --no-print-directory -o top-abstracts top-route-eco
 	rm -rf $(call top_variant_dirs,eco)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(top_flow) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco \
-		ECO_BASE=../fix ECO_BALANCE_TAPS=1 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
+		$(TOP_ECO_ARGS)
 	grep -q "^eco: written" $(TOP_WORK)/logs/asap7/zfb_top/eco/6_vt_eco.log
 	$(top_flow) FLOW_VARIANT=eco do-6_report
 	$(top_flow) FLOW_VARIANT=eco do-gds
 	test -s $(TOP_ECO_RESULTS)/6_final.gds
+	$(call stage_done,$@)
 
 # The top's own views for hand-off, from its final database and extracted parasitics, one corner a session, with the
 # partitions' views of that corner
@@ -163,3 +183,44 @@ top-route-picture:
 .PHONY: top-clean
 top-clean:
 	rm -rf $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/results
+
+# Stage files for the stamps (Makefile): each stage reads the outputs of the stage before it, the top's settings,
+# constraints and partition views, and the Tcl scripts that the stage sources. The views and the top's synthesis
+# through placement, which ORFS and make judge by file dates, are cleaned before make all runs them again. The bump
+# map comes after the ECO only to keep its session out of the top's busier stages.
+top_views_files    = $(foreach level,zfb_tile zfb_blend,$(addprefix $(TOP_VIEWS)/$(level),.lef _ss.lib _tt.lib _ff.lib))
+top_settings       = flow/zfb_top/config.mk $(addprefix constraints/,zfb_top_flow.sdc zfb_top.sdc zfb_environment.sdc) \
+	$(top_views_files)
+top_files          = $(addprefix $(TOP_WORK)/results/asap7/zfb_top/$(1)/,$(2))
+top-abstracts_after    = tile-eco blend-eco
+top-abstracts_inputs   = $(TILE_VIEW_DB) $(call view_spef,$(TILE_VIEW_DB)) $(BLEND_VIEW_DB) $(call view_spef,$(BLEND_VIEW_DB)) \
+	$(addprefix constraints/,zfb_tile_flow.sdc zfb_tile.sdc zfb_blend_flow.sdc zfb_blend.sdc zfb_environment.sdc) \
+	flow/common/write_abstract.tcl flow/common/parasitics.tcl
+top-abstracts_outputs  = $(top_views_files)
+top-abstracts_fresh    = rm -f $(TOP_VIEWS)/zfb_tile.lef $(TOP_VIEWS)/zfb_blend.lef
+top-place_after        = top-abstracts
+top-place_inputs       = $(filter-out rtl/zfb_tile.sv rtl/zfb_blend.sv,$(wildcard rtl/*.sv)) \
+	$(addprefix flow/zfb_top/,floorplan.tcl outline.tcl pins.tcl partitions.tcl pdn.tcl) \
+	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(top_settings)
+top-place_settings     = $(TOP_DONT_USE)
+top-place_outputs      = $(call top_files,base,2_floorplan.odb 3_place.odb 3_place.sdc)
+top-place_fresh        = $(top_flow) clean_synth clean_floorplan clean_place
+top-cts_after          = top-place
+top-cts_inputs         = $(top-place_outputs) flow/zfb_top/htree.tcl flow/zfb_top/cts_finish.tcl \
+	flow/common/clock_latency.tcl $(top_settings)
+top-cts_outputs        = $(call top_files,base,4_cts.odb 4_cts.sdc)
+top-route_after        = top-cts
+top-route_inputs       = $(top-cts_outputs) flow/zfb_top/route_layers.tcl flow/zfb_top/grt_repair.tcl \
+	flow/common/clock_latency.tcl $(top_settings)
+top-route_outputs      = $(call top_files,base,5_route.odb 5_route.sdc)
+top-final_after        = top-route
+top-final_inputs       = $(top-route_outputs) flow/zfb_top/final_report_rc.tcl $(top_settings)
+top-final_outputs      = $(call top_files,base,6_final.odb 6_final.sdc 6_final.spef)
+top-eco_after          = top-final
+top-eco_inputs         = $(top-final_outputs) $(addprefix flow/common/,route_eco.tcl trim_wire.tcl vt_eco.tcl clock_latency.tcl) \
+	$(foreach level,zfb_tile zfb_blend,build/flow/$(level)/results/asap7/$(level)/eco/6_final.gds) $(top_settings)
+top-eco_settings       = $(TOP_ROUTE_ECO_ARGS) $(TOP_ECO_ARGS)
+top-eco_outputs        = $(call top_files,eco,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds)
+top-bumps_after        = top-eco
+top-bumps_inputs       = $(call top_files,base,2_floorplan.odb) flow/zfb_top/bumps.tcl
+top-bumps_outputs      = signoff/zfb_top.bumps.toml
