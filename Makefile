@@ -173,30 +173,7 @@ check-cases:
 
 # Stage order for make all and make signoff, from each stage's STAGE_after
 $(foreach stage,$(STAGES),$(eval stage-$(stage): $(addprefix stage-,$($(stage)_after))))
-
-# Hand-off views of every level under build/handoff/LEVEL: GDS, abstract LEF, Liberty at SS, TT and FF, netlist,
-# extracted parasitics, and the sign-off SDC of each mode under constraints/, which the SDCs source by that path from
-# the folder above it (they also source the sign-off tool's sdc.tcl for the mean clock arrival)
-HANDOFF = $(BUILD)/handoff
-handoff_final = $(BUILD)/flow/$(1)/results/asap7/$(1)/$(2)
-handoff:
-	rm -rf $(HANDOFF)
-	$(foreach level,zfb_tile zfb_blend,mkdir -p $(HANDOFF)/$(level) && \
-	  cp $(call handoff_final,$(level),eco)/6_final.gds $(call handoff_final,$(level),eco)/6_final.v \
-	    $(call handoff_final,$(level),eco)/6_final.spef $(HANDOFF)/$(level)/ && \
-	  cp $(TOP_VIEWS)/$(level).lef $(TOP_VIEWS)/$(level)_ss.lib $(TOP_VIEWS)/$(level)_tt.lib \
-	    $(TOP_VIEWS)/$(level)_ff.lib $(HANDOFF)/$(level)/ && \
-	  mkdir -p $(HANDOFF)/$(level)/constraints && cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc \
-	    constraints/$(level).sdc constraints/zfb_environment.sdc $(HANDOFF)/$(level)/constraints/ &&) true
-	$(MAKE) top-views
-	mkdir -p $(HANDOFF)/zfb_top
-	cp $(call handoff_final,zfb_top,eco)/6_final.gds $(call handoff_final,zfb_top,eco)/6_final.v \
-	  $(call handoff_final,zfb_top,eco)/6_final.spef $(TOP_VIEWS)/top/zfb_top.lef \
-	  $(TOP_VIEWS)/top/zfb_top_ss.lib $(TOP_VIEWS)/top/zfb_top_tt.lib $(TOP_VIEWS)/top/zfb_top_ff.lib $(HANDOFF)/zfb_top/
-	mkdir -p $(HANDOFF)/zfb_top/constraints
-	cp constraints/zfb_top_func.sdc constraints/zfb_top_shift.sdc constraints/zfb_top.sdc \
-	  constraints/zfb_environment.sdc $(HANDOFF)/zfb_top/constraints/
-	ls -l $(HANDOFF)/*
+-include flow/handoff.mk
 
 # Run the checks that CI runs
 test:
