@@ -9,13 +9,13 @@ is in :doc:`specification`, the ports in :doc:`interface`.
 Levels
 ------
 
-==================  ===========  =============================  ===================  ========================
-level               module       instances                      own cells, estimate  macros
-==================  ===========  =============================  ===================  ========================
-top                 ``zfb_top``  1                              12,000               none of its own
-search tile         ``zfb_tile`` ``u_tile0`` to ``u_tile3``     23,000               4 x ``fakeram_256x128``
-blend partition     ``zfb_blend`` ``u_blend``                   18,000               4 x ``fakeram7_64x21``
-==================  ===========  =============================  ===================  ========================
+==================  =============  =============================  ===================  ========================
+level               module         instances                      own cells, estimate  macros
+==================  =============  =============================  ===================  ========================
+top                 ``zfb_top``    1                              12,000               none of its own
+search tile         ``zfb_tile``   ``u_tile0`` to ``u_tile3``     23,000               4 x ``fakeram_256x128``
+blend partition     ``zfb_blend``  ``u_blend``                    18,000               4 x ``fakeram7_64x21``
+==================  =============  =============================  ===================  ========================
 
 The sizing parameter is ``SAD_LANES``, the number of SAD accumulators per
 tile. A block needs whole passes over the 80 offsets, so 80 / ``SAD_LANES``
@@ -118,9 +118,10 @@ release schedule assumes.
 Timing budgets between partitions
 ---------------------------------
 
-Every partition's clock tree and the top's own tree are built to one latency
-target at their port registers, 320 ps within 15 ps. The 1,000 ps period is
-then split as follows for a path from one partition to another:
+Every partition's clock tree and the top's own tree are built to the common
+latency target T of the clock budget below, with their port registers within
+15 ps of it. The 1,000 ps period is then split as follows for a path from one
+partition to another:
 
 ===========================================  ======
 part                                         ps
@@ -134,8 +135,14 @@ skew between levels and clock-path OCV       100
 A partition's inputs therefore carry a maximum input delay of 700 ps and its
 outputs a maximum output delay of 700 ps, both against the mean clock arrival
 at its registers. The longest boundary route is about 250 um of buffered M6,
-about 100 ps. Hold at FF on boundary paths is fixed in the sink's input stage,
-not by buffers in the top.
+about 100 ps.
+
+Hold at FF on a boundary path is fixed at the level that owns the capturing
+register: in the sink partition's input stage when a partition captures, and
+beside the register in the spine or the channels when one of the top's
+repeaters or output registers captures. A change of T moves every boundary
+hold window, so flat hold at FF is checked again on every boundary path, by
+pair of levels, after each change of the clock trees.
 
 Floorplan
 ---------
@@ -240,16 +247,91 @@ far taps up to that point. The taps are balanced at SS with clock wires
 estimated at 24 ohm/um and 0.22 fF/um, the figures that the routed H-tree's
 nets extracted at in run 015.
 
-===========================================  ========
-budget                                       ps
-===========================================  ========
-H-tree, port to partition tap                200
-partition tree, tap to register              350
-insertion delay, port to any register        600
-insertion delay behind the divider           715
-tap spread at SS                             20
-skew through the hierarchy                   100
-===========================================  ========
+Clock budget
+------------
+
+A clock sink is a register clock pin or an SRAM clock pin. Each sink hangs on
+the tree of its level (the top, ``u_tile0`` to ``u_tile3`` or ``u_blend``),
+and each level's tree hangs on one tap of the H-tree. The
+insertion delay of a clock is the arrival at its latest sink, and its skew
+through the hierarchy is the latest arrival less the earliest. Both are
+counted per clock, over every register and SRAM clock pin that the clock
+reaches at every level, from the ``clk`` port with its driving cell to the
+sink, as the late arrival of the sink's clock edge with the derates that
+sign-off uses. They are measured at SS and at FF. The limits of the
+specification apply at SS, and the FF figures are reported beside them.
+
+==========================================  ==================================================
+item                                        budget
+==========================================  ==================================================
+H-tree, ``clk`` port to every tap           at most 200 ps, taps within 20 ps at SS and at FF
+own tree of every level, tap to its sinks   balanced over all its sinks to the common target T
+common target T                             the slowest level's balanced mean latency, at most
+                                            360 ps
+port registers of every level               within 15 ps of T
+every sink of every level, after routing    within 40 ps of T
+insertion delay of ``clk``                  at most 200 + T + 40 ps, 600 ps at T = 360 ps
+skew of ``clk`` through the hierarchy       at most 20 + 2 x 40 = 100 ps
+``axil_clk`` registers                      at most 715 ps from the ``clk`` port
+==========================================  ==================================================
+
+Each level's tree is first balanced over all of its sinks, SRAM clock pins
+together with the registers. The largest of the levels' mean latencies from
+tap to sink is T, and every level is padded up to it. The top's own
+registers (splitter, repeaters, port registers and the divider) are held to
+the same window as the partitions' registers. The two limits of the
+specification then follow, because a sink arrives at most 200 + T + 40 ps
+after the port, and two sinks differ by at most the 20 ps spread of the taps
+and the 80 ps width of the window.
+
+The H-tree is routed on M6 and M7 alone, with wires wider than minimum and
+spaced, before the signal route, in fewer and longer stages. A near tap takes
+the same number of buffer stages as the far taps where it can, and only the
+remainder in wire, because buffer delay scales with the corner and ASAP7 wire
+delay does not. The spread is therefore held at FF as well as at SS, and the
+partitions' minimum input and output budgets assume the FF spread.
+
+The divider's registers are ``clk`` sinks in the same window as every other.
+The ``axil_clk`` registers arrive later by the divider's clock-to-output, the
+``axil_clk`` buffer and their own tree, and must do so within 715 ps of the
+port. With the divider at most 200 + T + 40 ps after the port, that offset may
+take at most 715 - 240 - T ps, which is 115 ps at T = 360 ps. The offset is
+part of the budget. Both directions of the crossings between ``clk`` and
+``axil_clk`` are timed and hold-fixed with it, and the divider is not clocked
+early to bring the ``axil_clk`` registers in line with the ``clk`` ones.
+
+This budget replaced one of 200 ps for the H-tree and 350 ps for each
+partition's tree, with the trees built to 320 ps at their port registers.
+With the trees built to it, every level signed off (the tiles and the top in run 020,
+the blend partition in run 019), and the clock-tree check of the assembly
+(``make check-clock-tree``) on those outputs still missed both limits at SS.
+
+==========================================  ===============  ===============
+figure, run 020                             SS               FF
+==========================================  ===============  ===============
+H-tree taps (first cells inside each tap)   319.32 to        210.66 to
+                                            329.55 ps        230.19 ps
+insertion delay of ``clk``                  727.43 ps        530.92 ps
+skew of ``clk``                             303.82 ps        239.88 ps
+sinks of ``u_tile2``                        604.89 to        425.36 to
+                                            727.43 ps        530.92 ps
+divider register ``toggle``                 423.61 ps        291.04 ps
+``axil_clk`` root, after ``toggle``         136.87 ps        68.87 ps
+latest ``axil_clk`` sink, after ``toggle``  233.88 ps        138.12 ps
+insertion delay of ``axil_clk``             657.49 ps        429.16 ps
+==========================================  ===============  ===============
+
+The check times a partition's tap at the first cells inside its ``clk`` pin.
+The tap report (``make top-taps``) read 302.9 to 310.3 ps at SS and 198.3 to
+216.9 ps at FF in run 020.
+
+A tile's own sinks spread over about 122 ps at SS, from the warp buffer's
+registers to the wide line window, and the latest of them lay about 398 ps
+behind its tap. The divider's register, clocked early at 423.61 ps so that
+the ``axil_clk`` registers would line up with the ``clk`` ones, was the
+earliest sink and alone accounts for about 157 ps of the skew. Its
+``axil_clk`` registers came up to 233.88 ps after it at SS, about twice the
+115 ps that the budget leaves for that offset.
 
 Power
 -----
