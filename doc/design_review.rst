@@ -262,3 +262,108 @@ Each names the run that showed it.
        and 0.34%. The partitions must be placed and routed again with it,
        and the top after them, which did not fit in run 016.
      - Static IR drop in the partitions' sign-off.
+
+Clock budget review
+-------------------
+
+Run 020 missed the insertion delay (727.43 ps at SS) and the skew through the
+hierarchy (303.82 ps), so the clock budget in :doc:`plan` was revised and read
+once more against the requirements and the plan alone, by reading and
+arithmetic. The plan carries every fix below. A figure that only the next run
+can give is marked as a figure from run 021.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - A tile's own sinks spread over about 122 ps after routing (580.98 to
+       703.52 ps in ``u_tile0`` at SS in run 020), wider than an 80 ps
+       window, and the SRAM clock pins were not among the sinks that the tree
+       was balanced over. A tree built to a target at its port registers
+       alone leaves its latest register far behind that target (398 ps
+       behind the tap of ``u_tile2`` in run 020), which breaks the insertion
+       limit and, against a port register on another tap, the skew limit.
+     - serious
+     - Every level's tree is balanced over all of its sinks, SRAM clock pins
+       with the registers. The common target T is the slowest level's
+       balanced mean latency, at most 360 ps, and every sink lies within
+       40 ps of T after routing.
+     - The clock-tree check (``make check-clock-tree``) at SS and FF, over
+       every register and SRAM clock pin of every level, with each level's
+       earliest and latest sinks and its window against T. Run 020: 727.43 ps
+       of insertion and 303.82 ps of skew at SS, both missed. Run 021:
+       insertion delay (figure from run 021) and skew (figure from run 021)
+       at SS.
+   * - C2
+     - The revised budget did not name the reference edge of the port
+       budgets. Counted from the ``clk`` port, a top output register clocked
+       at about 490 ps, plus its clock-to-output and the pin, misses the
+       520 ps that a 450 ps output delay leaves on every output, and a 0 ps
+       minimum input delay fails hold at the input registers.
+     - serious
+     - Port budgets at every level count from the mean clock arrival at that
+       level's port registers, as the project's constraints already do, and
+       :doc:`integration` gives the SoC that latency at SS and FF.
+     - Sign-off timing of the top at SS and FF with those constraints (run
+       020: setup +13.6 ps at SS, hold +5.0 ps at FF). The ``clk`` latency at
+       the port registers in :doc:`integration` (run 020: 595.8 ps at SS,
+       411.0 ps at FF), and for run 021 at SS (figure from run 021) and FF
+       (figure from run 021).
+   * - C3
+     - With fewer and faster H-tree stages, near taps padded with wire and
+       far taps fed through buffers drift apart at FF, where buffers speed up
+       and wire does not. Run 020's taps spread over 7.4 ps at SS and 18.6 ps
+       at FF. The partitions' minimum input budgets assume taps within about
+       5 ps, so a boundary hold path can pass at each level and fail flat.
+     - serious
+     - A near tap takes the same number of buffer stages as the far taps
+       where it can, and the remainder in wire. The spread is held within
+       20 ps at FF as well as at SS, and the partitions' minimum budgets are
+       derived from the FF spread.
+     - The tap report (``make top-taps``) at SS and FF (run 020: 7.4 ps and
+       18.6 ps). The partitions' minimum input delay, now -15 ps from the
+       mean arrival for a 20 ps spread at FF (the tile of run 020 and the
+       blend of run 019 were signed off with 0 ps), and partition hold at FF
+       with it (figure from run 021). Flat hold at FF by partition pair
+       (``make check-flat-timing``, run 020: worst +0.33 ps, from ``u_tile0``
+       into a warp repeater of the top).
+   * - C4
+     - Leaving the divider's register out of the ``clk`` skew would ease the
+       requirement. In run 020 it was clocked early so that the ``axil_clk``
+       registers would line up with the ``clk`` ones, at 423.61 ps at SS,
+       about 157 ps ahead of every other ``clk`` sink. The requirement
+       already allows the other arrangement, with the ``axil_clk`` registers
+       up to 715 ps.
+     - serious
+     - The divider's registers are ``clk`` sinks inside the common window.
+       The ``axil_clk`` registers arrive later, by the divider's
+       clock-to-output, its buffer and their own tree, within 715 ps. That
+       offset is budgeted, and both directions of the ``clk`` and
+       ``axil_clk`` crossings are timed and hold-fixed with it.
+     - The clock-tree check, with the divider's registers among the ``clk``
+       sinks and ``axil_clk`` judged at 715 ps (run 020: the divider's
+       ``toggle`` register the earliest ``clk`` sink at 423.61 ps, ``axil_clk``
+       at 657.49 ps at SS and its latest register 233.88 ps behind the
+       divider, where the budget leaves 115 ps). Sign-off timing of the
+       crossings at SS and FF in the top's sign-off. Run 021: ``axil_clk``
+       insertion delay (figure from run 021).
+   * - C5
+     - Fixing hold in the sink partition's input stage and never by buffers
+       in the top leaves no place to fix the paths that end in the top: tile
+       flow words into the spine's repeaters, the blend's fused and
+       flow-and-weight words into the output registers, and status words
+       into the top.
+     - minor
+     - Hold is fixed at the level that owns the capturing register, the top
+       included, beside the register in the spine or the channels.
+     - Flat hold at FF by partition pair (``make check-flat-timing``, run
+       020: ``u_tile0`` to the top +0.33 ps, ``u_blend`` to the top +7.17 ps)
+       and the top's hold-buffer share (``make check-hold-buffers``, run 020:
+       7.96% against 10%). Run 021: flat hold at FF (figure from run 021) and
+       the top's share (figure from run 021).
