@@ -31,9 +31,10 @@ proc clock_leaf {pin} {
 proc leaf_arrivals {pins corner} {
   set sums {}
   set cells {}
-  foreach pin $pins arrival [clock_arrivals $pins $corner] {
+  foreach pin $pins {
+    set arrival [clock_arrivals [list $pin] $corner]
     set leaf [clock_leaf $pin]
-    if {![llength $leaf]} continue
+    if {![llength $arrival] || ![llength $leaf]} continue
     set name [[lindex $leaf 0] getName]
     dict lappend sums $name $arrival
     dict set cells $name $leaf
@@ -52,7 +53,12 @@ set balance_units [$balance_block getDbUnitsPerMicron]
 set balance_corner [lindex $::env(CORNERS) 0]
 set balance_window $::env(CLOCK_BALANCE_WINDOW)
 set balance_cell $::env(CLOCK_BALANCE_BUFFER)
-set balance_pins [concat [register_clock_pins] [macro_clock_pins]]
+# Only clk's sinks count, since a register on a generated clock has no clk arrival. A level's partitions are not
+# its sinks (CLOCK_BALANCE_MACROS = 0 at the top), because the H-tree clocks them.
+set balance_pins [register_clock_pins]
+if {![info exists ::env(CLOCK_BALANCE_MACROS)] || $::env(CLOCK_BALANCE_MACROS)} {
+  set balance_pins [concat $balance_pins [macro_clock_pins]]
+}
 set balance_added 0
 estimate_parasitics -placement
 

@@ -76,8 +76,13 @@ export LAYER_PARASITICS_FILE = $(ZFB_ROOT)/flow/common/parasitics.tcl
 # latest register 417 ps after the tap.
 export PRE_CTS_TCL            = $(ZFB_ROOT)/flow/common/cts_prepare.tcl
 export POST_CTS_TCL           = $(ZFB_ROOT)/flow/common/cts_finish.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx24_ASAP7_75t_SL \
-                                -root_buf BUFx24_ASAP7_75t_SL
+# The clock gates take a tree of their own, whose sinks the builder clusters by up to four within 168 um unless told
+# otherwise. One of its nets then spanned 86 x 56 um from a single BUFx24, and its gates came 116 ps later on the
+# global route than on the placement's estimate (run 021's first tree). Pairs within 25 um and a buffer every 60 um
+# of trunk kept the registers' spread at 44 ps on the global route, against 95 ps as before.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 2 \
+                                -macro_clustering_max_diameter 25 -distance_between_buffers 60 \
+                                -buf_list BUFx24_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 export CLOCK_GATE_CELL        = ICGx3_ASAP7_75t_SL
 export CLOCK_GATE_MAX_SINKS   = 64
 export CLOCK_GATE_MAX_SPAN    = 30
