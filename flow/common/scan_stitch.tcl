@@ -4,6 +4,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
 
 # Put chain n on scan_in and scan_out bit n + SCAN_PORT_OFFSET, as the top's chains on bits 10 and 11 need
 set port_offset 0
@@ -169,8 +171,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last_net [odb::dbNet_create $block "scan_link_${chain}_end"]
     [$last findITerm QN] connect $last_net
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $last_net
+  # Gate scan_out with scan_en where SCAN_OUT_GATED is set. A chain on the divided clock ends on a flop that its
+  # clock, standing still in reset, never resets, and scan_out stayed unknown through reset (run 020).
+  if {[info exists ::env(SCAN_OUT_GATED)] && $::env(SCAN_OUT_GATED)} {
+    set buffer [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$buffer findITerm A] connect $last_net
+    [$buffer findITerm B] connect $scan_enable_net
+  } else {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $last_net
+  }
   [$buffer findITerm Y] connect $port_net
   set box [$last getBBox]
   $buffer setLocation [$box xMin] [$box yMin]

@@ -73,6 +73,9 @@ export SCAN_CHAIN_CLOCKS     = clk axil_clk
 export SCAN_PORT_OFFSET      = 10
 export SCAN_CHAIN_END_RESET  = 1
 export SCAN_IN_BUFFERED      = 1
+# Gate each scan_out with scan_en, so that it is low in the functional mode. The axil_clk chain's last flop has a
+# synchronous reset on a clock that stands still in reset, and scan_out[11] stayed unknown through reset (run 020).
+export SCAN_OUT_GATED        = 1
 RESET_SYNCHRONIZERS = u_core_reset_sync u_input_port_reset_sync u_output_port_reset_sync u_axil_run_sync \
                       u_axil_reset_sync
 export SCAN_EXCLUDE = $(foreach sync,$(RESET_SYNCHRONIZERS),$(sync).stage$$_DFF_PN0_ $(sync).sync_rst_n$$_DFF_PN0_) \
@@ -84,15 +87,30 @@ export SCAN_EXCLUDE = $(foreach sync,$(RESET_SYNCHRONIZERS),$(sync).stage$$_DFF_
 # the partitions' latency at the port registers, balances its tap with wire and repairs timing.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/htree.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_finish.tcl
-export HTREE_BUFFER           = BUFx12f_ASAP7_75t_SL
+# The tree's nets are 0.16 um wide on M6 and M7, a fifth of the resistance of the minimum width, so that a BUFx24
+# drives 130 um in about 35 ps at SS; the far taps then take five stages in place of run 020's nine.
+export HTREE_BUFFER           = BUFx24_ASAP7_75t_SL
 export HTREE_TAP_BUFFER       = BUFx12f_ASAP7_75t_SL
-export HTREE_REPEATER_SPACING = 60
+export HTREE_REPEATER_SPACING = 130
+export HTREE_NDR_WIDTH        = 0.16
+export HTREE_NDR_SPACING      = 0.072
+# Estimates for every clock net, as the minimum width extracted in run 015. The top's own tree routes at that width,
+# and the estimates make the wide H-tree nets look slower than they route.
 export HTREE_WIRE_RES         = 0.024
 export HTREE_WIRE_CAP         = 0.22
 export CTS_ARGS               = -clk_nets {clk_tap_top axil_clk} -sink_clustering_enable -dont_use_dummy_load \
                                 -buf_list BUFx24_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
-export CLOCK_LATENCY_TARGET   = 320
+
+# The own registers on clk are balanced as the partitions' are, and the own port registers padded to the common
+# target, the tile's balanced mean at its port registers (300.9 ps at SS on the tree's estimates, run 021). The
+# divider's register is one of them, and its clock cells stand at the middle of the axil_clk registers on SLVT.
+export CLOCK_LATENCY_TARGET   = 301
+export CLOCK_BALANCE_WINDOW   = 20
+export CLOCK_BALANCE_BUFFER   = BUFx2_ASAP7_75t_SL
+export CLOCK_BALANCE_ROUNDS   = 6
+export CLOCK_BALANCE_MACROS   = 0
+export DIVIDER_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair hold with 15 ps to spare: with none (run 016) the routed top missed hold at FF by up to 11.4 ps at the

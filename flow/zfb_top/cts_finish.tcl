@@ -71,6 +71,9 @@ detailed_placement
 estimate_parasitics -placement
 puts "htree: moved $moved branching buffers of the own trees to the mean of their loads"
 
+# Balance the own registers on clk, the divider's among them
+source [file join [file dirname [info script]] .. common clock_balance.tcl]
+
 # Return the own tap, the single load of the own tap net
 proc own_tap {net} {
   set loads [net_loads $net]
@@ -165,33 +168,11 @@ foreach inst $stage {
 }
 detailed_placement
 
-# Clock the divider from the pad buffer that brings the registers on the divided clock closest to the own port
-# registers at the slow corner. Behind the divider's clock-to-output and a tree of its own they came about 300 ps
-# after them, and the paths between the two clocks would have had to make that up in hold buffers.
-set divider_pin [sta::sta_to_db_pin [get_pins -of_objects [get_cells [$divider getName]] -filter "is_register_clock == 1"]]
+# Report how much later the divided clock's registers come than the own port registers
 set divided_pins [all_registers -clock_pins -clock axil_clk]
-set candidates [list [$divider_pin getNet]]
-set pad [[own_tap $own_net] getInst]
-while {[string match clkbuf_top_root_* [$pad getName]]} {
-  set net [[$pad findITerm Y] getNet]
-  lappend candidates $net
-  set pad [[own_tap $net] getInst]
-}
-set best ""
-foreach net $candidates {
-  $divider_pin disconnect
-  $divider_pin connect $net
-  set offset [expr {[late_mean $divided_pins axil_clk $slow] - [late_mean $port_pins clk $slow]}]
-  puts [format "htree: divider on %s, divided clock registers %+.1f ps from the own port registers" [$net getName] \
-    $offset]
-  if {$best eq "" || abs($offset) < abs($best_offset)} {
-    set best $net
-    set best_offset $offset
-  }
-}
-$divider_pin disconnect
-$divider_pin connect $best
-puts "htree: [$divider getName] clocked from [$best getName]"
+set offset [expr {[late_mean $divided_pins axil_clk $slow] - [late_mean $port_pins clk $slow]}]
+puts [format "htree: %s on its own tree's leaf, divided clock registers %+.1f ps from the own port registers at %s" \
+  [$divider getName] $offset $slow]
 
 # Pad the own tap with wire on its arm
 set own_tap [own_tap $own_net]

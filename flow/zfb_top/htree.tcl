@@ -307,3 +307,59 @@ foreach corner $::env(CORNERS) {
   puts [format "htree: partition taps at %s from %.1f to %.1f ps, spread %.1f ps" $corner $low $high \
     [expr {$high - $low}]]
 }
+
+# Route the tree's nets wide on M6 and M7
+# At the minimum width, run 020's H-tree nets extracted at about 24 ohm/um. M6 and M7 take only the widths of their
+# width table (0.032, 0.16 um and up), so the tree uses the next one, with the wide-metal spacing.
+set width $::env(HTREE_NDR_WIDTH)
+set spacing $::env(HTREE_NDR_SPACING)
+create_ndr -name htree -width [list M6 $width M7 $width] -spacing [list M6 $spacing M7 $spacing]
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^clk_(htree|tap)_} [$net getName]]} {
+    assign_ndr -ndr htree -net [$net getName]
+    incr ndr_nets
+  }
+}
+puts "htree: $ndr_nets tree nets routed $width um wide on M6 and M7, $spacing um apart"
+
+# Stand the divider and its clock buffers at the middle of the axil_clk registers, on SLVT cells
+# The divider's register is a clk sink in the common window, so the axil_clk registers come later by its
+# clock-to-output, the buffers and their own tree, and the whole must stay within the 715 ps that the divided clock
+# is given. In run 021's first tree the divider stood 233 ps before its registers at SS.
+set divided_source [sta::sta_to_db_pin [lindex [get_property [get_clocks axil_clk] sources] 0]]
+set divider [$divided_source getInst]
+set divider_cells {}
+while {![[$divider getMaster] isSequential]} {
+  lappend divider_cells $divider
+  set divider [[[[$divider findITerm A] getNet] getFirstOutput] getInst]
+}
+lappend divider_cells $divider
+set x 0
+set y 0
+set divided_registers [all_registers -clock axil_clk -cells]
+foreach register $divided_registers {
+  lassign [[sta::sta_to_db_inst $register] getLocation] register_x register_y
+  set x [expr {$x + $register_x}]
+  set y [expr {$y + $register_y}]
+}
+set x [expr {$x / [llength $divided_registers]}]
+set y [expr {$y / [llength $divided_registers]}]
+foreach inst $divider_cells {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    set twin $::env(DIVIDER_CLOCK_BUFFER)
+  } else {
+    set twin [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+  }
+  if {$twin ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+detailed_placement
+puts [format "htree: divider %s and its %d clock cells moved to the middle of %d axil_clk registers at (%.1f, %.1f) um" \
+  [$divider getName] [expr {[llength $divider_cells] - 1}] [llength $divided_registers] \
+  [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
