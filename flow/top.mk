@@ -82,6 +82,8 @@ top-timing:
 top-cts: top-abstracts
 	$(call stage_start,$@)
 	$(top_flow) do-cts
+	$(top_flow) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/zfb_top/axil_hold.tcl RUN_LOG_NAME_STEM=4_2_axil_hold
+	grep -q "^axil_hold: written" $(TOP_WORK)/logs/asap7/zfb_top/base/4_2_axil_hold.log
 	$(call stage_done,$@)
 
 # Routing, then the final database
@@ -207,7 +209,7 @@ top-place_outputs      = $(call top_files,base,2_floorplan.odb 3_place.odb 3_pla
 top-place_fresh        = $(top_flow) clean_synth clean_floorplan clean_place
 top-cts_after          = top-place
 top-cts_inputs         = $(top-place_outputs) flow/zfb_top/htree.tcl flow/zfb_top/cts_finish.tcl \
-	flow/common/clock_latency.tcl $(top_settings)
+	flow/zfb_top/axil_hold.tcl flow/common/clock_balance.tcl flow/common/clock_latency.tcl $(top_settings)
 top-cts_outputs        = $(call top_files,base,4_cts.odb 4_cts.sdc)
 top-route_after        = top-cts
 top-route_inputs       = $(top-cts_outputs) flow/zfb_top/route_layers.tcl flow/zfb_top/grt_repair.tcl \
