@@ -107,15 +107,36 @@ blend core 94.2 um square.
 
 The test command is `make test`, which CI calls through `.ci/run`. It checks the model, runs `signoff` on the lock,
 the design file, the bench, coverage and the mutants, places the tile through global placement, holds the placed
-tile to the floorplan and scan targets, and runs `signoff run --early` on every level.
+tile to the floorplan and scan targets, and runs `signoff run --early` on every level. The steps run in three lanes
+side by side, each on a fixed share of `THREADS` (8 unless CI sets it): the function checks take what the other two
+lanes leave, the tile's placement, floorplan check and early run take a quarter, and the model with the blend's and
+the top's synthesis and early runs takes one thread. Each step writes its output to `build/ci/STEP.log` and prints
+a PASS or FAIL line with its seconds, and the last line gives the count of passed and failed steps.
 
 `make` builds every level from a clean checkout to its GDS: each partition through placement, its clock tree,
 routing, the final report, the routed ECO where the level names it (`flow/common/route_eco.tcl`, the tile) and the
-threshold-swap ECO (`flow/common/vt_eco.tcl`), then its views at SS, TT and FF, then the top from synthesis through
-the H-tree, routing and its two ECOs, and last the hand-off views under
-`build/handoff/LEVEL` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the sign-off SDC). `make
-signoff` does that and then runs `signoff` on every level and the project's own checks (`make checks`). A clean
-build takes about eight hours on 8 threads by this session's stage times, most of it in the detailed routes.
+threshold-swap ECO (`flow/common/vt_eco.tcl`), then the partitions' views at SS, TT and FF, then the top from
+synthesis through the H-tree, routing and its two ECOs, and the top's bump map. The tile (8 threads) and the blend
+(4 threads) build side by side, and the top (8 threads) starts when both partitions have their ECO'd final layouts.
+Each stage writes its output to `build/logs/STAGE.log` and prints one line when it starts and one when it ends.
+
+`make signoff` runs the same build, and starts each partition's `signoff run` (the tile on 4 threads, the blend on
+3) as soon as that partition is built, beside the top's build. The top's `signoff run` (12 threads) starts when the
+top is built and both partitions' runs have ended, because its levels check reads them. Then the project's own
+checks (`make checks`) run, and last the hand-off views are written under `build/handoff/LEVEL`. The run never asks
+for more than the machine's 15 cores. The thread counts are set in the Makefile (`TILE_THREADS`, `BLEND_THREADS`,
+`TOP_THREADS` and `TILE_SIGNOFF_THREADS`, `BLEND_SIGNOFF_THREADS`, `TOP_SIGNOFF_THREADS`). Every level runs to its
+verdict, and the target fails if a stage fails, a level ends in SIGNOFF FAIL or ERROR, or a check or the hand-off
+fails. Each sign-off run writes its output to `build/logs/signoff-LEVEL.log`.
+
+Each stage (`tile-place` to `tile-eco`, the same for the blend, and `top-abstracts` to `top-bumps`) leaves a stamp
+in `build/stamps` with a SHA-256 over its inputs and one over its outputs. The inputs are the RTL, constraints,
+`config.mk` and Tcl scripts that the stage reads, and the outputs of the stage before it. `make` and `make signoff`
+run a stage again only when either hash has changed, and file dates are not read, so a fresh checkout beside a
+kept build folder redoes only what changed. `make stages` lists every stage's state without running anything. A
+stage that you call directly (`make tile-cts`) always runs and renews its stamp. Each stage and each sign-off run
+adds a line with its start, end and seconds to `build/stamps/times.txt`. Run one stage after another on 8 threads,
+a clean build took about eight hours, most of it in the detailed routes; the parallel build has not yet been timed.
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS at every level, with
 the project's own checks passing, signs the design off. It also needs OpenROAD, OpenROAD-flow-scripts
