@@ -109,13 +109,13 @@ stages:
 # level runs to its verdict. The target fails if a stage fails, a level's verdict is FAIL or ERROR, an own check
 # fails or the hand-off fails. Each run's output goes to build/logs, its times to build/stamps/times.txt.
 SIGNOFF_LEVELS = zfb_tile zfb_blend zfb_top
-
-# make -n runs the lines below that call make, so they skip their own writes in a dry run
-DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 zfb_tile_signoff_threads  = $(TILE_SIGNOFF_THREADS)
 zfb_blend_signoff_threads = $(BLEND_SIGNOFF_THREADS)
 zfb_top_signoff_threads   = $(TOP_SIGNOFF_THREADS)
 SIGNOFF_RUNS = $(addprefix signoff-,$(SIGNOFF_LEVELS)) checks handoff
+
+# make -n runs the lines below that call make, so they skip their own writes in a dry run
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 .PHONY: signoff signoff-checks signoff-handoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff:
 	@mkdir -p $(STAMPS) && rm -f $(foreach run,$(SIGNOFF_RUNS),$(STAMPS)/$(run).status)
