@@ -170,10 +170,10 @@ check-cases:
 -include flow/top.mk
 -include scripts/checks.mk
 -include scripts/ci.mk
+-include flow/handoff.mk
 
 # Stage order for make all and make signoff, from each stage's STAGE_after
 $(foreach stage,$(STAGES),$(eval stage-$(stage): $(addprefix stage-,$($(stage)_after))))
--include flow/handoff.mk
 
 # Run the checks that CI runs
 test:
