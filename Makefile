@@ -168,6 +168,7 @@ check-cases:
 
 -include flow/partitions.mk
 -include flow/top.mk
+-include flow/picture.mk
 -include scripts/checks.mk
 -include scripts/ci.mk
 -include flow/handoff.mk
