@@ -10,7 +10,7 @@ load_design 4_cts.odb 4_cts.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -resistance $::env(HTREE_WIRE_RES) -capacitance $::env(HTREE_WIRE_CAP)
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 estimate_parasitics -placement
 
 # Leave clk's own paths out

@@ -88,16 +88,21 @@ export SCAN_EXCLUDE = $(foreach sync,$(RESET_SYNCHRONIZERS),$(sync).stage$$_DFF_
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/htree.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_finish.tcl
 # The tree's nets are 0.16 um wide on M6 and M7, a fifth of the resistance of the minimum width, so that a BUFx24
-# drives 130 um in about 35 ps at SS; the far taps then take five stages in place of run 020's nine.
+# drives a 170 um arm with its taps in about 35 ps at SS: every tap then takes four stages (root, trunk repeater,
+# branch and tap buffer) in place of run 020's nine, and the taps' wire lengths differ little. At 130 um the arms
+# took a repeater each and the taps came at 216 ps at SS on the estimates; at 170 um, 199 ps (run 021).
 export HTREE_BUFFER           = BUFx24_ASAP7_75t_SL
 export HTREE_TAP_BUFFER       = BUFx12f_ASAP7_75t_SL
-export HTREE_REPEATER_SPACING = 130
+export HTREE_REPEATER_SPACING = 170
 export HTREE_NDR_WIDTH        = 0.16
 export HTREE_NDR_SPACING      = 0.072
-# Estimates for every clock net, as the minimum width extracted in run 015. The top's own tree routes at that width,
-# and the estimates make the wide H-tree nets look slower than they route.
-export HTREE_WIRE_RES         = 0.024
-export HTREE_WIRE_CAP         = 0.22
+# Estimates of the clock wires: the minimum width as it extracted in run 015 for the own trees, a fifth of its
+# resistance for the H-tree's wide nets. Timed at the minimum width's figure, the near taps on run 021's first tree
+# took 128 and 168 um of padding wire that routes at a fifth of the delay.
+export CLOCK_WIRE_RES         = 0.024
+export CLOCK_WIRE_CAP         = 0.22
+export HTREE_WIRE_RES         = 0.005
+export HTREE_WIRE_CAP         = 0.30
 export CTS_ARGS               = -clk_nets {clk_tap_top axil_clk} -sink_clustering_enable -dont_use_dummy_load \
                                 -buf_list BUFx24_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL

@@ -105,6 +105,12 @@ proc routed_arrival {pin} {
   return $arrival
 }
 
+# Time M6 and M7 at the H-tree's wide-wire figures while the taps are balanced, since a tap's arrival rests on the
+# tree's nets alone; the platform's figures come back after the balance
+foreach layer {M6 M7} {
+  set_layer_rc -layer $layer -resistance $::env(HTREE_WIRE_RES) -capacitance $::env(HTREE_WIRE_CAP)
+}
+
 # Swap in two rounds, since each round's new route moves the latest tap a little
 global_route -start_incremental
 for {set round 1} {$round <= 2} {incr round} {
@@ -147,3 +153,5 @@ estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   tap_report $taps $corner
 }
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -global_routing

@@ -5,9 +5,11 @@ set block [ord::get_db_block]
 set slow [lindex $::env(CORNERS) 0]
 
 # Estimate clock wires as they extract on M6 and M7
-# The routed H-tree nets of run 015 extracted at about 24 ohm/um and 0.23 fF/um, twice the resistance of the
-# platform's M6 figure, and taps balanced on the platform's figures came 32 ps apart after routing.
-set_wire_rc -clock -resistance $::env(HTREE_WIRE_RES) -capacitance $::env(HTREE_WIRE_CAP)
+# The routed minimum-width clock nets of run 015 extracted at about 24 ohm/um and 0.23 fF/um, twice the resistance of
+# the platform's M6 figure, and taps balanced on the platform's figures came 32 ps apart after routing. The H-tree's
+# own nets are five times as wide, so the taps are timed with HTREE_WIRE_RES and HTREE_WIRE_CAP, and every other
+# clock net, the own trees among them, with CLOCK_WIRE_RES and CLOCK_WIRE_CAP.
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 set_propagated_clock [all_clocks]
 
 # Drop the spine reserves that kept room for the buffers
@@ -173,8 +175,12 @@ proc place_tap {buffer side x} {
 
 # Return the midway clock arrivals at instance pins at a corner, in ps
 proc tap_arrivals {iterms corner} {
+  set_wire_rc -clock -resistance $::env(HTREE_WIRE_RES) -capacitance $::env(HTREE_WIRE_CAP)
   estimate_parasitics -placement
-  return [clock_arrivals [lmap iterm $iterms {sta::find_pin [$iterm getName]}] $corner]
+  set arrivals [clock_arrivals [lmap iterm $iterms {sta::find_pin [$iterm getName]}] $corner]
+  set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+  estimate_parasitics -placement
+  return $arrivals
 }
 
 # Return how much later a tap arrives than the mean of the far taps at a corner, in ps
