@@ -101,14 +101,15 @@ top-final:
 
 # Timing ECO on the routed top with the partitions' final views (flow/common/vt_eco.tcl): the H-tree's taps
 # balanced and setup mended by threshold swaps of the same footprint, so that the routing stands; then the final
-# report and the GDS, with the partitions' GDS merged in, in the ECO variant's folder. axil_clk's hold is left out of
-# the two-corner session, because the divider's generated clock reads false hold misses there.
+# report and the GDS, with the partitions' GDS merged in, in the ECO variant's folder. Both ECO sessions load the two
+# corners and give axil_clk each corner's own latency (flow/common/corner_timing.tcl), without which its paths read
+# up to 174 ps of false setup misses at SS and 233 ps of false hold misses at FF (run 020's top).
 # The routed ECO (flow/common/route_eco.tcl) comes first, in the variant fix: a register clock pin over the sign-off
 # clock pin slew limit (60 ps) moves to a nearer leaf buffer, and hold misses at FF get buffers to 5 ps of slack,
 # which the threshold swaps cannot give an input path; the wires of the changed nets are routed again.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/eco
-TOP_ROUTE_ECO_ARGS = ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_HOLD_MARGIN=5 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
-TOP_ECO_ARGS       = ECO_BASE=../fix ECO_BALANCE_TAPS=1 ECO_HOLD_EXCLUDE_CLOCKS=axil_clk
+TOP_ROUTE_ECO_ARGS = ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_HOLD_MARGIN=5 ECO_CORNER_TIMING=1
+TOP_ECO_ARGS       = ECO_BASE=../fix ECO_BALANCE_TAPS=1 ECO_CORNER_TIMING=1
 top_variant_dirs = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/zfb_top/$(1))
 .PHONY: top-eco top-route-eco
 top-route-eco: top-abstracts
@@ -209,7 +210,7 @@ top-place_outputs      = $(call top_files,base,2_floorplan.odb 3_place.odb 3_pla
 top-place_fresh        = $(top_flow) clean_synth clean_floorplan clean_place
 top-cts_after          = top-place
 top-cts_inputs         = $(top-place_outputs) flow/zfb_top/htree.tcl flow/zfb_top/cts_finish.tcl \
-	flow/zfb_top/axil_hold.tcl flow/common/clock_balance.tcl flow/common/clock_latency.tcl $(top_settings)
+	flow/zfb_top/axil_hold.tcl flow/common/clock_balance.tcl flow/common/corner_timing.tcl flow/common/clock_latency.tcl $(top_settings)
 top-cts_outputs        = $(call top_files,base,4_cts.odb 4_cts.sdc)
 top-route_after        = top-cts
 top-route_inputs       = $(top-cts_outputs) flow/zfb_top/route_layers.tcl flow/zfb_top/grt_repair.tcl \
@@ -219,7 +220,7 @@ top-final_after        = top-route
 top-final_inputs       = $(top-route_outputs) flow/zfb_top/final_report_rc.tcl $(top_settings)
 top-final_outputs      = $(call top_files,base,6_final.odb 6_final.sdc 6_final.spef)
 top-eco_after          = top-final
-top-eco_inputs         = $(top-final_outputs) $(addprefix flow/common/,route_eco.tcl trim_wire.tcl vt_eco.tcl clock_latency.tcl) \
+top-eco_inputs         = $(top-final_outputs) $(addprefix flow/common/,route_eco.tcl trim_wire.tcl vt_eco.tcl clock_latency.tcl corner_timing.tcl) \
 	$(foreach level,zfb_tile zfb_blend,build/flow/$(level)/results/asap7/$(level)/eco/6_final.gds) $(top_settings)
 top-eco_settings       = $(TOP_ROUTE_ECO_ARGS) $(TOP_ECO_ARGS)
 top-eco_outputs        = $(call top_files,eco,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds)

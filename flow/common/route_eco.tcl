@@ -29,11 +29,17 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set corners $::env(CORNERS)
 set slow [lindex $corners 0]
+foreach corner $corners {
+  read_spef -corner $corner $base/6_final.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $base/6_final.spef
+
+# Give a divided clock each corner's own latency where ECO_CORNER_TIMING is set (flow/common/corner_timing.tcl)
+set corner_timing [expr {[info exists ::env(ECO_CORNER_TIMING)] && $::env(ECO_CORNER_TIMING)}]
+if {$corner_timing} {
+  source [file join [file dirname [info script]] corner_timing.tcl]
 }
 if {[info exists ::env(ECO_HOLD_EXCLUDE_CLOCKS)] && $::env(ECO_HOLD_EXCLUDE_CLOCKS) ne ""} {
   # A generated clock reads false hold misses with both corners loaded; sign-off times it one corner at a time
@@ -197,6 +203,9 @@ file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
 # 3. Hold repair with buffers
 global_route -start_incremental
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  if {$corner_timing} {
+    set_corner_timing
+  }
   if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN) * 1e-12} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
     slack_line "after hold repair"

@@ -17,11 +17,20 @@ set base $::env(ECO_BASE)
 load_design $base/6_final.odb $base/6_final.sdc
 set base [file join $::env(RESULTS_DIR) $base]
 set corners $::env(CORNERS)
+foreach corner $corners {
+  read_spef -corner $corner $base/6_final.spef
+}
+
+# Read the constraints once the wires are extracted, so that the port delays count from the same registers' mean
+# arrival as sign-off's
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $base/6_final.spef
+
+# Give a divided clock each corner's own latency where ECO_CORNER_TIMING is set (flow/common/corner_timing.tcl)
+set corner_timing [expr {[info exists ::env(ECO_CORNER_TIMING)] && $::env(ECO_CORNER_TIMING)}]
+if {$corner_timing} {
+  source [file join [file dirname [info script]] corner_timing.tcl]
 }
 if {[info exists ::env(ECO_HOLD_EXCLUDE_CLOCKS)] && $::env(ECO_HOLD_EXCLUDE_CLOCKS) ne ""} {
   # A generated clock reads false hold misses with both corners loaded; sign-off times it one corner at a time
@@ -146,6 +155,9 @@ if {[info exists ::env(ECO_BALANCE_TAPS)] && $::env(ECO_BALANCE_TAPS)} {
       set_dont_touch $cell
     }
     if {!$accepted} break
+  }
+  if {$corner_timing} {
+    set_corner_timing
   }
   slack_line "after the tap balance"
 }

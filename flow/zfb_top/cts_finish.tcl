@@ -168,11 +168,36 @@ foreach inst $stage {
 }
 detailed_placement
 
-# Report how much later the divided clock's registers come than the own port registers
+# Clock the divider from the net of its own tree's branch that brings it nearest DIVIDER_CLOCK_LEAD before the own
+# port registers at the slow corner, and no earlier. The window of clk sinks reaches 40 ps before the common target,
+# and each picosecond that the divider leads by comes off the axil_clk registers' insertion: on its leaf they came
+# about 200 ps after the own port registers, against at most 715 ps from the port for them.
+set divider_pin [sta::sta_to_db_pin [get_pins -of_objects [get_cells [$divider getName]] -filter "is_register_clock == 1"]]
+set candidates {}
+set net [$divider_pin getNet]
+while {$net ne "NULL" && $net ne $own_net} {
+  lappend candidates $net
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+set port_mean [late_mean $port_pins clk $slow]
+set best [lindex $candidates 0]
+foreach net $candidates {
+  $divider_pin disconnect
+  $divider_pin connect $net
+  set lead [expr {$port_mean - [late_mean [list [sta::find_pin [$divider_pin getName]]] clk $slow]}]
+  puts [format "htree: divider on %s, %.1f ps before the own port registers at %s" [$net getName] $lead $slow]
+  if {$lead <= $::env(DIVIDER_CLOCK_LEAD)} {
+    set best $net
+  }
+}
+$divider_pin disconnect
+$divider_pin connect $best
 set divided_pins [all_registers -clock_pins -clock axil_clk]
-set offset [expr {[late_mean $divided_pins axil_clk $slow] - [late_mean $port_pins clk $slow]}]
-puts [format "htree: %s on its own tree's leaf, divided clock registers %+.1f ps from the own port registers at %s" \
-  [$divider getName] $offset $slow]
+set offset [expr {[late_mean $divided_pins axil_clk $slow] - $port_mean}]
+puts [format "htree: %s clocked from %s, divided clock registers %+.1f ps from the own port registers at %s" \
+  [$divider getName] [$best getName] $offset $slow]
 
 # Pad the own tap with wire on its arm
 set own_tap [own_tap $own_net]
@@ -202,16 +227,14 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup at SS and hold at both corners, axil_clk's hold left out
-# With both corners loaded the divided clock's early arrival at FF takes the slow corner's delay up to the
-# divider, so its paths read false hold misses of up to 176 ps. The repair spent itself on them and left a real
-# 77 ps miss from the divider's toggle register to its phase register (run 016); one corner a session, axil_clk's
-# hold paths met at SS and FF.
-set_false_path -hold -from [get_clocks axil_clk]
-set_false_path -hold -to [get_clocks axil_clk]
+# Give axil_clk each corner's own latency and the common-path credit, which a two-corner session mixes and drops
+# (flow/common/corner_timing.tcl); without it the divided clock's paths read false hold misses of up to 176 ps at FF
+# and the repair spent itself on them (run 016)
+source [file join [file dirname [info script]] .. common corner_timing.tcl]
+
+# Repair setup at SS and hold at both corners
 repair_timing_helper
-unset_path_exceptions -hold -from [get_clocks axil_clk]
-unset_path_exceptions -hold -to [get_clocks axil_clk]
+set_corner_timing
 
 # Pad the divider's toggle-to-phase path with delay cells until its hold has DIVIDER_HOLD_MARGIN to spare at both
 # corners. The toggle register is clocked from a pad buffer at the own tree's root, about 300 ps before the phase
@@ -250,3 +273,6 @@ foreach corner $::env(CORNERS) {
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
+
+# Drop the divided clock's correction before the stage writes its constraints
+clear_corner_timing
