@@ -108,12 +108,13 @@ export CTS_ARGS               = -clk_nets {clk_tap_top axil_clk} -sink_clusterin
 export CLOCK_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
 
 # The own registers on clk are balanced as the partitions' are, and the own port registers padded to the common
-# target, the tile's balanced mean at its port registers (300.9 ps at SS on the tree's estimates, run 021). The
+# target, the tile's balanced mean at its port registers (300.9 ps at SS on the tree's estimates and 315.8 ps on its
+# global route, run 021). The
 # divider's register is one of them, and its clock cells stand at the middle of the axil_clk registers on SLVT. The
 # divider takes its clock from the branch of its own tree that leads the own port registers by at most 35 ps at SS,
 # inside the 40 ps window before the target: on its leaf the axil_clk registers came 200.8 ps after the own port
 # registers on the estimates, one branch up 30.7 ps less (run 021).
-export CLOCK_LATENCY_TARGET   = 301
+export CLOCK_LATENCY_TARGET   = 316
 export CLOCK_BALANCE_WINDOW   = 20
 export CLOCK_BALANCE_BUFFER   = BUFx2_ASAP7_75t_SL
 export CLOCK_BALANCE_ROUNDS   = 6

@@ -1,0 +1,140 @@
+Run 021: every level's clock tree rebuilt to the clock budget
+=============================================================
+
+Run 020 signed off every level and missed two clock targets at SS: 727.43 ps of
+insertion at u_tile2's latest register against 600, and 303.82 ps of skew
+through the hierarchy against 100. This run rebuilds the clock trees of the
+three levels from their placed databases to the budget of the plan (doc/plan.rst,
+"Clock budget"), fixes the four-state miss on ``scan_out[11]``, and makes the
+flow's two-corner sessions time the divided clock as sign-off does. The
+partitions start again from clock tree synthesis on their run 020 placements,
+the top from placement (its scan stitching changed).
+
+Partition trees
+---------------
+
+Cause. The tile's registers behind clock gates whose subtree had no buffer came
+up to 70 ps after those whose subtree had two (tile alone, run 020 database,
+own scratch session at SS): 287.3 to 357.9 ps on the clock tree's estimate and
+274.4 to 388.4 ps routed. Two BUFx24 at the root put its port registers at
+the 320 ps target, so the latest register came 417 ps after its tap.
+
+Fix. ``flow/common/clock_balance.tcl``, sourced by ``cts_finish.tcl`` after the
+macros are hung on the register tree, delays every early leaf (a leaf buffer, a
+clock gate or a macro's buffer) by a BUFx2 SLVT ahead of its clock input, round
+by round, until every leaf lies within ``CLOCK_BALANCE_WINDOW`` (20 ps) of the
+latest at SS. The tile's root is no longer padded: it is the slowest level and
+sets the common target. The blend is padded to it (``CLOCK_LATENCY_TARGET =
+301``).
+
+The first balanced tile tree met 22.2 ps at SS on the placement's estimate
+(295.8 to 317.9 ps), but its global route read hold at -128.1 ps on 1,853 scan
+links, and the route was stopped. One net of the clock gates' own tree,
+``clknet_2_3_0_clk``, ran from one BUFx24 to nine loads over 86 x 56 um (the
+same net broke the slew limit in runs 019 and 020)::
+
+    placement estimate:  66.2   180.6 ^ clkbuf_leaf_33_clk/Y (BUFx24_ASAP7_75t_SL)
+    global route:       182.0   299.3 ^ clkbuf_leaf_33_clk/Y (BUFx24_ASAP7_75t_SL)
+
+The tree builder clusters clock gates by up to four within 168 um unless told
+otherwise. Three settings were tried in a scratch session (registers only, from
+the clk port at SS):
+
+======================================================  ===================  ===================
+clock gate clustering                                   placement estimate   global route
+======================================================  ===================  ===================
+as before                                               191.7-237.6 (45.9)   199.6-294.7 (95.1)
+groups of 4 within 40 um                                56.4 spread          84.1 spread
+pairs within 25 um, a buffer every 60 um of trunk       175.6-223.6 (48.1)   192.6-237.1 (44.4)
+======================================================  ===================  ===================
+
+The last is in the tile's ``CTS_ARGS``. With it and the balance (1,500 buffers):
+
+FIGURES_PARTITION_CTS
+
+Port budgets. The partitions' minimum input delay rested on taps within about
+5 ps, but run 020's taps spread 18.6 ps at FF. With the budget's 20 ps of tap
+spread at SS and FF and 15 ps port windows, a source register clocks at most
+35 ps before a partition's mean arrival, and with at least 20 ps of
+clock-to-output (23 ps for the fastest SDFH at FF) an input changes no earlier
+than 15 ps before it: the minimum input delay is now -15 ps at both partitions.
+
+Top: H-tree, own tree and divider
+---------------------------------
+
+Cause. The H-tree reached its taps through nine BUFx12f stages about 50 um
+apart on minimum-width M6 (the routed nets extract at about 24 ohm/um), which
+took 300 ps of the 200 ps budget. M6 and M7 accept only the widths of their
+width table (0.032, 0.16 um and up).
+
+Fix. The tree's nets now carry a non-default rule of 0.16 um on M6 and M7 with
+0.072 um spacing, BUFx24 SLVT repeaters stand every 170 um, and every tap
+takes four stages (root, trunk repeater, branch and tap buffer). The taps are
+timed at the wide wire's figures (5 ohm/um, 0.30 fF/um) and the own trees at
+the minimum width's. On the run 020 views at CTS:
+
+=======================================  ==================  ==================
+H-tree                                   taps at SS          taps at FF
+=======================================  ==================  ==================
+repeaters every 130 um, all clock nets   295.5-301.2         n/a
+timed at 24 ohm/um (tile2 and blend
+padded with 168 and 129 um of wire)
+every 130 um, taps at the wide figure    204.0-221.3 (17.3)  140.2-146.8 (6.6)
+every 170 um, taps at the wide figure    198.1-199.7 (1.7)   132.2-134.5 (2.2)
+=======================================  ==================  ==================
+
+The own registers on ``clk`` are balanced as the partitions' are and padded to
+the common target. The divider's register is now a ``clk`` sink inside the
+window: its clock cells are SLVT and stand at the middle of the 64 ``axil_clk``
+registers, and it takes its clock from the branch of its own tree that leads
+the own port registers by at most 35 ps (30.7 ps one branch above its leaf, on
+the estimates). On its leaf the ``axil_clk`` registers came 200.8 ps after the
+own port registers.
+
+Hold of the divided clock. With the divider in the window, the crossings into
+``axil_clk`` need about 100 ps of data delay at FF. ``flow/zfb_top/axil_hold.tcl``
+repairs them after the tree with the fast corner alone loaded; on the run 020
+views it gave 35 endpoints 95 hold buffers, from -89.2 ps to +15.0 ps, and the
+AXI4-Lite reset synchronizer's removal went from -67.0 to +44.5 ps.
+
+Flow timing against sign-off
+----------------------------
+
+Cause (traced on run 020's top, runs/reports/flow_vs_signoff.txt). With both
+corners loaded, OpenSTA times ``axil_clk`` with the fast corner's source latency
+on every early path and the slow corner's on every late one, and drops the
+common-path credit between ``clk`` and ``axil_clk`` (48.7 ps at SS, 32.6 ps at
+FF). The flow's worst setup path at SS, ``s_axil_awvalid`` to
+``s_axil_awready``, took a capture latency of 316.9 ps in place of 490.9 ps.
+The SPEF was not the cause: the flow's is byte-identical to sign-off's but for
+its date line.
+
+Fix. ``flow/common/corner_timing.tcl`` sets each corner's own latency on
+``axil_clk`` and gives the credit back as inter-clock uncertainty. The top's
+tree stage and both ECO sessions source it; the ECO sessions also read the
+constraints after the parasitics, as sign-off does.
+
+=========================================  ========  ========  ========  ========
+session, run 020 top                       SS setup  SS hold   FF setup  FF hold
+=========================================  ========  ========  ========  ========
+sign-off                                   +13.6     +29.1     +204.2    +5.0
+threshold ECO as run in run 020            -86.2     +33.7     +3.6      +5.0
+two corners, no correction                 -86.2     -145.2    +3.6      -196.0
+two corners, corrected (the ECO's reading  +13.3     +29.1     +177.6    +5.0
+in this run's flow)
+=========================================  ========  ========  ========  ========
+
+The tree stage on the run 020 views read slow setup -131.2 ps and fast hold
+-351.4 ps after its repair before the correction, and +1.0 ps and -14.0 ps
+(one endpoint) with it.
+
+Four-state netlist run
+----------------------
+
+Cause: the top's ``axil_clk`` chain ends on a flop with a synchronous reset,
+whose divided clock stands still in reset, so ``scan_out[11]`` stayed unknown
+through reset. Fix: each of the top's ``scan_out`` bits is now driven by an
+AND2 of its chain's last flop and ``scan_en`` (``SCAN_OUT_GATED``), so it is low in
+the functional mode.
+
+FIGURES_REST
