@@ -95,7 +95,6 @@ export HTREE_BUFFER           = BUFx24_ASAP7_75t_SL
 export HTREE_TAP_BUFFER       = BUFx12f_ASAP7_75t_SL
 export HTREE_REPEATER_SPACING = 170
 export HTREE_NDR_WIDTH        = 0.16
-export HTREE_NDR_SPACING      = 0.072
 # Estimates of the clock wires: the minimum width as it extracted in run 015 for the own trees, a fifth of its
 # resistance for the H-tree's wide nets. Timed at the minimum width's figure, the near taps on run 021's first tree
 # took 128 and 168 um of padding wire that routes at a fifth of the delay.

@@ -316,18 +316,19 @@ foreach corner $::env(CORNERS) {
 
 # Route the tree's nets wide on M6 and M7
 # At the minimum width, run 020's H-tree nets extracted at about 24 ohm/um. M6 and M7 take only the widths of their
-# width table (0.032, 0.16 um and up), so the tree uses the next one, with the wide-metal spacing.
+# width table (0.032, 0.16 um and up), so the tree uses the next one. The rule gives no spacing: the router keeps the
+# technology's wide-metal spacing anyway, and with a spacing in the rule the global router stopped with GRT-0228 on
+# an edge whose usage had wrapped round (65437 against 3300, run 021).
 set width $::env(HTREE_NDR_WIDTH)
-set spacing $::env(HTREE_NDR_SPACING)
-create_ndr -name htree -width [list M6 $width M7 $width] -spacing [list M6 $spacing M7 $spacing]
+create_ndr -name htree_wide -width [list M6 $width M7 $width]
 set ndr_nets 0
 foreach net [$block getNets] {
   if {[regexp {^clk_(htree|tap)_} [$net getName]]} {
-    assign_ndr -ndr htree -net [$net getName]
+    assign_ndr -ndr htree_wide -net [$net getName]
     incr ndr_nets
   }
 }
-puts "htree: $ndr_nets tree nets routed $width um wide on M6 and M7, $spacing um apart"
+puts "htree: $ndr_nets tree nets routed $width um wide on M6 and M7"
 
 # Stand the divider and its clock buffers at the middle of the axil_clk registers, on SLVT cells
 # The divider's register is a clk sink in the common window, so the axil_clk registers come later by its
