@@ -180,6 +180,25 @@ the core reset has cleared the shadow set. An AXI4-Lite reset clears a pending
 commit and returns the registers to their defaults, but the core goes on with
 the shadow set that it has.
 
+The splitter takes the wide start of frame at the edge after the one at which
+the beat transfers on ``s_wide_*``, or at a later edge while tile 0 cannot
+accept the beat. Tile 0 accepts it at once when the tiles hold nothing of the
+stream, as after a core reset or once the previous frame's last fused beat has
+left. The commit stops being pending at the first AXI4-Lite edge after the edge
+that follows the take.
+
+Core reset at a start of frame
+  A core reset drops a start of frame that the splitter has not taken. If
+  ``rst_n`` is low at the edge that would take the wide start of frame, that
+  start of frame takes no commit: a pending commit stays pending, COMMIT reads
+  1 through the reset, and the first frame taken after the reset takes it. If
+  ``rst_n`` falls after that edge, the start of frame has taken the commit
+  although its frame is dropped, so COMMIT reads 0. In both cases the first
+  frame after the reset loads the registers. For example, with the wide start
+  of frame transferred at edge ``n`` to idle tiles, a reset that falls between
+  edges ``n`` and ``n + 1`` leaves COMMIT at 1, and one that falls between
+  edges ``n + 1`` and ``n + 2`` leaves it at 0.
+
 Frames overlap in the pipeline: the next frame's first rows arrive while the
 SAD array still works on the last band of the previous frame. Each stage of
 the tiles and of the blend partition therefore keeps its own copy of the
@@ -201,6 +220,11 @@ takes the wide start of frame                        COMMIT write taken at a lat
                                                      the one that takes the start of frame
 register write after the commit, before the start    that write applies to the frame too, because
 of frame                                             the copy is made at the start of frame
+core reset and the wide start of frame, with a       ``rst_n`` low at the edge that takes the start
+commit pending                                       of frame: the commit stays pending for the
+                                                     first frame after the reset. ``rst_n`` falling
+                                                     after that edge: the commit is taken, and the
+                                                     frame is dropped
 tele or wide cache write and a read of one bank in   the read goes first; the write waits in its
 one cycle                                            four-word buffer for a cycle in which no read
                                                      uses that bank

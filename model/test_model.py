@@ -211,6 +211,22 @@ def test_settings_registers():
     assert settings == {"bands": 2, "occ_step": 127, "conf_offset": 255, "conf_gain": 0, "frame_number": 2}
 
 
+def test_commit_across_core_reset():
+    # Idle tiles take the start of frame at the edge after its transfer at edge 100.
+    take = zfb.wide_start_take_edge(100)
+    assert take == 101
+    assert zfb.commit_after_core_reset(take, 99) == 1
+    assert zfb.commit_after_core_reset(take, 100) == 1
+    assert zfb.commit_after_core_reset(take, 101) == 0
+    assert zfb.commit_after_core_reset(take, 140) == 0
+
+    # A tile 0 that accepts the beat only at edge 105 moves the take, and the commit with it.
+    take = zfb.wide_start_take_edge(100, 105)
+    assert take == 105
+    assert zfb.commit_after_core_reset(take, 104) == 1
+    assert zfb.commit_after_core_reset(take, 105) == 0
+
+
 # Feathering
 
 def test_feather_continuous_across_blocks_and_seams():

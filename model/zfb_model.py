@@ -27,6 +27,21 @@ def load_settings(frame_bands, occ_step, conf_offset, conf_gain, frame_number=0)
     }
 
 
+def wide_start_take_edge(transfer_edge, accept_edge=None):
+    # The splitter takes the wide start of frame at the edge after its port transfer, or at the first later edge at
+    # which tile 0 accepts the beat.
+    take_edge = transfer_edge + 1
+    if accept_edge is not None:
+        take_edge = max(take_edge, accept_edge)
+    return take_edge
+
+
+def commit_after_core_reset(take_edge, last_edge_before_reset):
+    # Give COMMIT after a core reset that meets a wide start of frame with a commit pending. The start of frame takes
+    # the commit only if rst_n is still high at the edge that takes it.
+    return 1 if last_edge_before_reset < take_edge else 0
+
+
 def offset_index(dx, dy):
     return 16 * (dy + 2) + (dx + 8)
 

@@ -1270,7 +1270,7 @@ module zfb_tb;
   endtask
 
   task automatic run_core_reset();
-    watchdog_limit = 60000;
+    watchdog_limit = 120000;
     if (frames != 3) begin
       stop_now($sformatf("case pairing has %0d frames, expected 3", frames));
     end
@@ -1322,6 +1322,94 @@ module zfb_tb;
     wait_outputs_done();
     check_frame_count(1);
     axil_expect(ADDRESS_STATUS, 32'h0, "STATUS pairing bit after the pair was taken", 32'h0001_0000);
+    check_commits_across_resets();
+  endtask
+
+  // Give COMMIT as a core reset leaves it when a commit was pending at a wide start of frame. The splitter takes the
+  // start of frame at the edge after the one that transfers it at the port, when tile 0 has room, and takes the
+  // pending commit with it only if the core is out of reset at that edge.
+  function automatic logic [31:0] commit_after_reset(input int transfer_edge, input int last_edge_before_reset);
+    return (last_edge_before_reset < transfer_edge + 1) ? 32'h1 : 32'h0;
+  endfunction
+
+  // Assert rst_n 0.3 cycles after the edge that transfers the wide start of frame, or after a later edge
+  task automatic reset_after_wide_start(input int edges_after, output int transfer_edge, output int reset_edge);
+    wait (wide_start_edge != 0 || stopping);
+    transfer_edge = wide_start_edge;
+    if (edges_after > 0) begin
+      wait_edges(edges_after);
+    end
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_edge = cycle;
+    $display("%s: cycle %0d: rst_n asserted %0d edges after the edge that transferred the wide start of frame (cycle %0d)",
+             test_name, cycle, reset_edge - transfer_edge, transfer_edge);
+    if (reset_edge - transfer_edge != edges_after) begin
+      stop_now($sformatf("rst_n asserted %0d edges after the wide start of frame, expected %0d", reset_edge - transfer_edge,
+                         edges_after));
+    end
+  endtask
+
+  // Reset the core around a wide start of frame with a commit pending, first so that rst_n is low at the edge that
+  // would take it, then so that rst_n falls just after that edge. The run starts with every frame of the case sent.
+  task automatic check_commits_across_resets();
+    int transfer_edge;
+    int reset_edge;
+    logic [31:0] expected;
+
+    // Restart both sources at frame 0 during a core reset, and commit the registers as they are
+    axil_write(ADDRESS_COMMIT, 32'h1);
+    axil_expect(ADDRESS_COMMIT, 32'h1, "COMMIT pending before the resets around a start of frame");
+    assert_core_reset();
+    source_jump_position[WIDE] = frame_start[0];
+    source_jump_position[TELE] = frame_start[0];
+    source_jump[WIDE] = 1'b1;
+    source_jump[TELE] = 1'b1;
+    source_stop[WIDE] = frame_start[2];
+    source_stop[TELE] = frame_start[2];
+    restart_expectation();
+    wait_edges(20);
+    wide_start_edge = 0;
+    release_core_reset();
+
+    // Reset the core in the cycle after frame 0's wide start of frame transfers, so that it is dropped untaken
+    reset_after_wide_start(0, transfer_edge, reset_edge);
+    expected = commit_after_reset(transfer_edge, reset_edge);
+    restart_expectation();
+    expect_frame(1);
+    wait_edges(8);
+    axil_expect(ADDRESS_COMMIT, expected, "COMMIT during a core reset that falls before the splitter takes the start of frame");
+    wait_edges(12);
+    release_core_reset();
+    wait_commit_taken("frame 1, the first after the core reset");
+    wait_outputs_done();
+    check_frame_count(1);
+
+    // Commit again and offer frame 2 to idle tiles, then reset the core one edge later than before
+    axil_write(ADDRESS_COMMIT, 32'h1);
+    axil_expect(ADDRESS_COMMIT, 32'h1, "COMMIT pending before frame 2");
+    wide_start_edge = 0;
+    source_stop[WIDE] = total_beats;
+    source_stop[TELE] = total_beats;
+    reset_after_wide_start(1, transfer_edge, reset_edge);
+    source_stop[WIDE] = frame_start[1];
+    source_stop[TELE] = frame_start[1];
+    expected = commit_after_reset(transfer_edge, reset_edge);
+    restart_expectation();
+    expect_frame(0);
+    source_jump_position[WIDE] = frame_start[0];
+    source_jump_position[TELE] = frame_start[0];
+    source_jump[WIDE] = 1'b1;
+    source_jump[TELE] = 1'b1;
+    wait_edges(8);
+    axil_expect(ADDRESS_COMMIT, expected, "COMMIT during a core reset that falls after the splitter takes the start of frame");
+    wait_edges(12);
+    release_core_reset();
+
+    // Let frame 0 run on the registers, which the first frame after a core reset loads
+    wait_outputs_done();
+    check_frame_count(1);
+    axil_expect(ADDRESS_COMMIT, 32'h0, "COMMIT after the frame that follows the resets");
   endtask
 
   // Wait until both sources have offered every beat up to a position
