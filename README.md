@@ -13,16 +13,17 @@ The feather nodes sit on each block's last pixel (row 7, column 7), half a block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
 The weight is causal and continuous across block and stripe edges.
 
-**The design is not signed off.** Every level is routed with a GDS, and in run 020 (runs/020_route_eco.rst) every
-level ends in SIGNOFF PASS: the tile (27 passed) and the top (29 passed) in run 020, the blend (27 passed) in run
-019. A routed ECO stage (`flow/common/route_eco.tcl`) now comes between the final report and the threshold ECO of the
-tile and the top: on the tile it took the tree builder's dummy load off the clock net that broke the slew limit and trimmed the
-net's wire without routing it again (its worst slew went from 346.7 ps to 247.5 ps at FF against 320 on the flow's extraction; sign-off's worst slew at FF is now a data pin at 302.4 ps), and on the top it moved
-one clock pin to a nearer leaf buffer and buffered the one input path that missed hold. The design stays open on
-the project's own checks: the clock tree check misses the insertion delay (727.43 ps against 600) and the skew
-through the hierarchy (303.82 ps against 100), and the four-state netlist run finds `scan_out[11]` unknown for four
-cycles after reset (run 020). Every other own check passes (run 020). LVS traces the layout's metal and vias to the cells'
-pins, since the kit has no LVS deck.
+**The design is not signed off.** Run 021 (runs/021_clock_budget.rst) rebuilds every level's clock tree to the
+plan's clock budget (doc/plan.rst, "Clock budget") and is not finished: the blend partition has SIGNOFF PASS in run
+021 (28 passed), and the tile and the top were still routing when this was written, so their last sign-off is run
+020's (SIGNOFF PASS, 27 and 29 passed), built on the earlier trees. The partitions' trees are now balanced over every
+sink (`flow/common/clock_balance.tcl`) with no root padding at the tile, the H-tree runs on 0.16 um wide M6 and M7
+nets in four stages, the divider's register sits inside the common window, and the top's `scan_out` bits are gated
+with `scan_en` for the four-state miss. The flow's two-corner sessions now time the divided clock as sign-off does
+(`flow/common/corner_timing.tcl`). On run 020's outputs the project's own checks miss the insertion delay (727.43 ps
+against 600), the skew through the hierarchy (303.82 ps against 100) and the four-state netlist run; run 021's
+figures for them need the tile's and the top's routed databases. LVS traces the layout's metal and vias to the
+cells' pins, since the kit has no LVS deck.
 
 Sign-off's mutants left five survivors at the partitions in run 015 (one of 30 in the tile, two of 20 in control at
 each partition) and three at the top in run 016 (build/signoff/LEVEL/mutants/mutants.csv). A trace of every top and
@@ -53,8 +54,8 @@ the run that each row names.
 | sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, run 015 |
 | setup, every corner and mode, `zfb_tile` | closed | +29.5 ps (runs 017 to 020) | run 020 |
 | hold, every corner and mode, `zfb_tile` | closed | +5.6 ps (runs 017 to 019: +5.5 ps) | run 020 |
-| setup, `zfb_blend` | closed | +3.4 ps, an output path of lane 0 (run 018: +8.3 ps) | run 019 |
-| hold, `zfb_blend` | closed | +5.8 ps (run 018: +2.1 ps) | run 019 |
+| setup, `zfb_blend` | closed | +9.1 ps, `warp0_tdata[12]` into lane 0 (run 019: +3.4 ps) | run 021 |
+| hold, `zfb_blend` | closed | +4.0 ps at FF, `cfg_bands[7]` (run 019: +5.8 ps) | run 021 |
 | setup and hold, `zfb_top` (partition views) | closed | setup +13.6 ps at SS, hold +5.0 ps at FF (run 019: +87.9 ps and -4.6 ps; the worst setup path now starts at `m_flow_tready`, behind the new hold buffers) | run 020 |
 | setup and hold closed at SS and FF, flat, with OCV | closed | setup +22.93 ps at SS, +204.20 ps at FF; hold +26.58 ps at SS, +0.33 ps at FF, u_tile0 to a warp repeater (met; run 018: setup +29.5 ps, hold +2.1 ps at FF) | run 020, `make check-flat-timing` |
 | H-tree tap spread at SS | at most 20 ps | 7.4 ps, taps at 302.9 to 310.3 ps (met; run 019: 7.3 ps); at FF 18.6 ps, 198.3 to 216.9 ps | run 020, `make top-taps` |
