@@ -25,24 +25,34 @@ against 600), the skew through the hierarchy (303.82 ps against 100) and the fou
 figures for them need the tile's and the top's routed databases. LVS traces the layout's metal and vias to the
 cells' pins, since the kit has no LVS deck.
 
-Sign-off's mutants left five survivors at the partitions in run 015 (one of 30 in the tile, two of 20 in control at
-each partition) and three at the top in run 016 (build/signoff/LEVEL/mutants/mutants.csv). A trace of every top and
-partition port over all bench runs was identical with and without each of them (run 016), and none is answered by a
-test yet:
+Sign-off's mutant check left eight survivors: tile 15, 93 and 98 (run 020), blend 102 and 103 (run 019), and top 7,
+107 and 29 (run 020), each with its change in build/signoff/LEVEL/mutants/mutants.csv. The bench now kills one of
+them (run here on sign-off's mutated RTL), formal runs show five unable to change the ports of the module that holds
+them, and two stay open. Sign-off has not been run again on these changes, so the caught counts in the targets table
+are still those of runs 019 and 020.
 
-| level | mutant | why no bench run shows it |
-|---|---|---|
-| tile | 15, a stuck bit of the pass offset in the tele word count | it matters only at offsets 12 and 13, and a pass starts at offset 0, 4 or 8 |
-| tile | 93, the frame-first flag inverted | the flag then toggles every cycle and is read 63 cycles into a 64-cycle pass, an odd number of flips |
-| tile | 98, the SAD array's active flag not reset | a core reset in mid-pass leaves one extra pass that gives no flow word, and the next pass reloads every pointer that it moved; this rests on that argument and one experiment, not a proof |
-| blend | 102, the left-edge flag of the median lost | a frame's first block already stands in for three of its five median points, so the left point alone cannot move the median |
-| blend | 103, the left flow loaded one cycle early | it is read only at the next block, at least 128 cycles later |
-| top | 7, a record-queue entry clocked on the falling edge | the early load shows only on a push into a full queue with a pop on the same edge, which the lane's sizing rules out (argued, not proved) |
-| top | 107, a row-slot bit inverted | it toggles every cycle and is read after an odd number of flips |
-| top | 29, the core reset synchronizer's output not reset | the core reset acts one edge late; with a commit pending and the reset in the cycle after the wide start of frame, COMMIT then reads 0 instead of 1, but the interface does not say which edge takes the start of frame, so no test can state the right value until it does |
+| level | mutant | answer | run and result |
+|---|---|---|---|
+| top | 29, the core reset synchronizer's output not reset, so the core reset acts one edge late | killed: with a commit pending and `rst_n` falling in the cycle after the edge that transfers the wide start of frame, the splitter takes that start of frame and COMMIT reads 0 instead of 1 (interface, section "Configuration and commits") | `+test=core_reset` passes on the RTL and fails on the mutant ("COMMIT during a core reset that falls before the splitter takes the start of frame: expected 1, seen 0") |
+| tile | 15, bit 2 of the pass offset stuck at 0 in the incoming line's word count | proven: a pass offset is always 0, 4 or 8, so the count never changes | `zfb_tile_sad_control`, every port in every cycle: bmc 400 cycles PASS, pdr PASS (unbounded) |
+| tile | 93, the pass's frame flag register inverted | proven for the tile: the flag toggles every cycle and is right in the last pixel cycle of every pass | `zfb_tile_sad_control`, every port in every cycle except `pass_frame_first`, which is compared in the last pixel cycle of each pass, the only one whose flag the tile keeps (through two registers of `zfb_tile_sad_lanes` into the flow word's frame flag at `cost_valid` and `cost_last`): bmc 400 cycles PASS, pdr PASS |
+| top | 107, bit 4 of the incoming line's row slot inverted in every cycle | proven: the bit toggles every cycle and the slot is read only at a row step, after an odd number of flips | `zfb_tile_sad_control`, every port in every cycle: bmc 400 cycles PASS, pdr PASS |
+| blend | 102, the frame start lost from lane 2's left-edge flag | proven on the flow that a tile sends: a frame starts only on a band's first block, where the left-edge flag is already set | `zfb_blend_lane` (stripe 2), every port in every cycle, with flow words at least six cycles apart (a tile sends one per 128) and a frame start only on the stripe's first block of a band: bmc 40 cycles PASS, pdr PASS |
+| blend | 103, lane 0's left flow loaded in every cycle except its own load cycle | proven on the flow that a tile sends: the register differs only in the cycle when it should load, in which nothing reads it, except after a core reset that comes within three cycles of a flow word. The first block after that reset then writes a different stale flow to row-store column 31, which band 0 reads only for up points that are the block itself, and band 1 writes again before it reads it | `zfb_blend_lane` (stripe 0), as for 102: bmc 40 cycles PASS, pdr PASS (6,466 s) |
+| top | 7, entry 3 of lane 0's record queue clocked on the falling edge | open: the queue's ports match unless a record is pushed into a full queue with a pop at the same edge, which the lane's sizing rules out by argument (a seventh record needs a tile's tag, which frees only after the oldest block has opened here) | `zfb_blend_fifo`: with no push into a full queue, pdr PASS; with such a push allowed, bmc finds the difference within 40 half-cycle steps; the sizing argument itself is not proven |
+| tile | 98, the SAD array's active flag not reset | open: a core reset in mid-pass leaves the array running one more pass after the reset. That pass reads eight tele words, which can hold back a row-cache write for a cycle, and leaves pointers that the next pass start reloads | no port difference seen: with the reset in mid-pass at four points and both streams restarting at once, every top, tile 0 and blend port matched the RTL's cycle by cycle (a run outside the bench, which may not look inside the design). The tile's own ports cannot be proven equal here, since a proof would need its row caches over the 700 cycles before the next pass |
 
-Of the two survivors examined earlier, one inverted a row-slot bit that is only read after an even number of flips,
-and one clocked a blend queue entry on the falling edge, which a zero-delay simulation cannot see.
+The formal runs are in `tests/formal`; `tests/formal/run.sh [NAME...]` runs them (output under `build/formal`, or
+`FORMAL_OUT`). It writes each mutant as a patched copy of its module from `tests/formal/mutants`, and sby compares the
+original and the mutant on shared inputs from reset. The reset is low in the first cycle and free afterwards, so
+resets in mid-traffic are covered, and registers start at zero, as in sign-off's own proofs. A bounded task is `abc
+bmc3` to the stated depth, an unbounded one `abc pdr`, both after a signal-correspondence pass. The blend lane's
+clock gates are turned into flop enables (`clock_gates.py`), and its two row-store macros are cut out and read from
+the same free data, except in the bits of a word that the two lanes wrote differently. The record queue keeps its
+clock gates, with both clock edges modelled (one step each). Every task prints PASS or FAIL, and the script fails on
+a failed, undecided or timed-out task (1,800 s each, 7,200 s for the pdr of mutant 103). Each harness was also seen
+to fail on an observable mutation (`tests/formal/controls`, run by the script, which expects those to fail). The
+results in the table are from one run of the script, and mutant 103's pdr from a separate run of that task.
 
 ## Targets and results
 
@@ -181,5 +191,3 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
   clock stands still while the core reset is low, so it is unknown until four cycles after the release. Ending the
   chain elsewhere cannot help, since no scan flop has an asynchronous reset; gating the scan outputs with `scan_en`
   would, and is a netlist change at the top not yet made.
-- The top's mutant 29 shows that doc/interface.rst does not say which edge takes the wide start of frame when the
-  core reset follows it with a commit pending; the interface must say so before a test can.
