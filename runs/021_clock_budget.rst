@@ -50,7 +50,20 @@ pairs within 25 um, a buffer every 60 um of trunk       175.6-223.6 (48.1)   192
 
 The last is in the tile's ``CTS_ARGS``. With it and the balance (1,500 buffers):
 
-FIGURES_PARTITION_CTS
+==========================  =========================  ===================
+tile, flow estimate at SS   port registers             every register
+==========================  =========================  ===================
+run 020, padded root        315.9 (307.8-325.4)        287.3-357.9 (70.7)
+run 021, tree stage         303.6 (296.9-306.5)        290.9-311.9 (21.0)
+run 021, global route       315.8 (mean)               not measured
+==========================  =========================  ===================
+
+At FF the run 021 tile tree spans 190.6 to 220.0 ps (29.4 ps). The tree stage's
+repair gave 7,643 hold buffers and 738 input hold cells, 7.92% of cell area on
+that database (own check), and ended at setup +25.9 ps (SS) and hold +8.8 ps
+(FF). The blend's tree (141 balance buffers) spans 303.5 to 323.6 ps at SS,
+port registers at 309.4 ps; its global route took one root buffer out to bring
+the port registers from 319.8 ps back to the 301 ps target.
 
 Port budgets. The partitions' minimum input delay rested on taps within about
 5 ps, but run 020's taps spread 18.6 ps at FF. With the budget's 20 ps of tap
@@ -137,4 +150,41 @@ through reset. Fix: each of the top's ``scan_out`` bits is now driven by an
 AND2 of its chain's last flop and ``scan_en`` (``SCAN_OUT_GATED``), so it is low in
 the functional mode.
 
-FIGURES_REST
+Results so far
+--------------
+
+Blend. ``signoff run signoff/zfb_blend.toml -j 3 --record`` (33 minutes)::
+
+    PASS  slack        36 of 36 items passed, 508 s
+    PASS  drc          3 of 3 items passed, 1922 s
+    PASS  mutants      2 of 2 items passed, 1991 s
+    SIGNOFF PASS zfb_blend: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +9.1 ps at SS (``warp0_tdata[12]`` into lane 0), hold +4.0 ps at FF
+(``cfg_bands[7]``), sign-off's clock arrival 284.0 ps at SS with 23.1 ps of
+skew and 12.9 ps of port skew, drop 0.355%, DRC 0, coverage 99.43% of lines and
+99.40% of branches, mutants 30 of 30 and 18 of 20, cell area 5,356.4 um2.
+
+Tile. The detailed route ran on 10 threads from the global route above: 16,791
+violations after the first pass (70 minutes), 2,477, 1,560, then 13 and 2 in
+the last pass read; it had not ended when this record was written, so the
+tile's final database, ECO and sign-off of this run do not exist yet.
+
+Top. Built on the tile's views written from its global-route database (wires
+estimated from the placement) and the blend's final views, since the tile's
+route was still running: the tree stage read the taps at 200.0 to 204.2 ps at
+SS (4.3 ps) and 133.5 to 138.1 ps at FF on the estimates, setup +5.8 ps at SS
+and hold -9.6 ps at FF (one endpoint) after its repair; the fast-corner session
+for the divided clock mended 1 endpoint (-8.6 to +15.0 ps). The first global
+route stopped with GRT-0228 (see the H-tree rule above); the second routed
+without overflow, read the taps at 198.1 to 217.4 ps at SS and balanced them to
+212.8 to 216.3 ps (3.5 ps; 10.8 ps at FF). The two padded tap nets (u_tile2 and
+u_blend) routed below M6 at minimum width, which made them the latest. The
+detailed route ended with 0 violations. The top's final report, ECO, sign-off
+and the own checks of this run were not run.
+
+Not run, and so unknown for run 021: the tile's and the top's sign-off, the
+clock-tree check (insertion delay and skew), flat timing, the four-state
+netlist run, scan shift, the SLVT and hold-buffer shares and utilization of the
+assembly, and the tap report. ``make signoff`` from a clean clone was not run.
+A CI rehearsal at 588fb7e (clean clone, empty HOME, THREADS=3) passed 7 of 7.

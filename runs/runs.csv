@@ -39,3 +39,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 020,2026-12-23,zfb_tile,sign-off (dummy clock load off),29.5,,5.6,0,0,7675.2,,a01c06a
 020,2026-12-23,zfb_top,routed ECO (clock pin and 4 hold buffers),-86.2,-169.9,5.0,0,0,,,a01c06a
 020,2026-12-23,zfb_top,sign-off (route ECO),13.6,,5.0,0,0,1411.5,,a01c06a
+021,2026-12-23,zfb_tile,clock tree (balanced; port registers 303.6 ps at SS),25.9,,8.8,,,,,18f64e1
+021,2026-12-23,zfb_tile,global route,-8.4,-13.9,9.6,0,,,,09c0626
+021,2026-12-23,zfb_blend,threshold ECO,10.2,0.0,4.2,0,,,,1440397
+021,2026-12-23,zfb_blend,sign-off,9.1,,4.0,0,0,5356.4,,1440397
+021,2026-12-23,zfb_top,clock tree (tile views from its global route),5.8,,-9.6,,,,,5740e09
