@@ -177,17 +177,15 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
   after its tap (run 020; plan: 350). Meeting 600 ps needs both the H-tree (longer stages on M6 and M7, or fewer,
   stronger buffers) and a partition tree whose latest register stays within 350 ps of its tap; the skew needs the
   top's own registers, from the divider's flop at its earliest, moved with them.
-- The top's flow ECO reads setup -86.2 ps at SS where sign-off reads +13.6 ps (run 020; run 018: -78.2 and +90.0).
-  The ECO loads the slow and fast corners in one session, where a generated clock's latency mixes the corners (the
-  `axil_clk` divider); this is the likely cause and has not been traced. Because of it the routed ECO's hold repair
-  at the top could not weigh setup: after its four buffers on `m_fused_tready` and `m_flow_tready`, the worst setup
-  path at SS starts at `m_flow_tready`, +13.6 ps (run 020), where run 019's worst path had +87.9 ps and its
-  `m_fused_tready` paths +119 ps. Setup is met, with little to spare.
-- The top of run 020 keeps run 019's placement, tree and routes, built on the tile's views from before the tile's
-  ECO; its routed ECO ran on those views too. The views were written again after the tile's ECO, and the threshold
-  ECO's reading on them was the same (hold +5.0 ps at FF, setup -86.2 ps at SS). A clean `make` builds the top on
-  the new views, so it will not repeat this top exactly.
-- The four-state netlist run: `scan_out[11]` ends the `axil_clk` chain on a flop with a synchronous reset, and its
-  clock stands still while the core reset is low, so it is unknown until four cycles after the release. Ending the
-  chain elsewhere cannot help, since no scan flop has an asynchronous reset; gating the scan outputs with `scan_en`
-  would, and is a netlist change at the top not yet made.
+- The flow's two-corner sessions read setup -86.2 ps at SS where sign-off read +13.6 ps (run 020). Traced in run
+  021: OpenSTA gives the divided clock one corner's latency for early paths and the other's for late ones, and drops
+  the common-path credit between `clk` and `axil_clk`. `flow/common/corner_timing.tcl` corrects it in the top's tree
+  stage and both ECO sessions; on run 020's top the threshold ECO then reads +13.3 ps at SS and +5.0 ps at FF
+  (runs/reports/flow_vs_signoff.txt). The correction is a little pessimistic: `axil_clk` paths to output ports read
+  26.6 ps low at FF, and the crossings 16.1 ps low at SS.
+- Run 021 is not finished: the tile's detailed route was still running, and the top was built on tile views written
+  from the tile's global-route database. Its insertion delay, skew, four-state netlist run and the other own checks
+  have no run 021 figure yet, and the top must take the tile's final views (`make top-abstracts`, then `make
+  top-eco`) before its sign-off.
+- The four-state netlist run: the top's `scan_out` bits are now gated with `scan_en` (run 021, a netlist change at
+  the top after the freeze, for run 020's miss on `scan_out[11]`); the check has not yet run on a run 021 netlist.
