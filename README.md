@@ -25,7 +25,7 @@ against 600), the skew through the hierarchy (303.82 ps against 100) and the fou
 figures for them need the tile's and the top's routed databases. LVS traces the layout's metal and vias to the
 cells' pins, since the kit has no LVS deck.
 
-Sign-off's mutant check left eight survivors: tile 15, 93 and 98 (run 020), blend 102 and 103 (run 019), and top 7,
+Sign-off's mutant check left eight survivors: tile 15, 93 and 98 (run 020), blend 102 and 103 (runs 019, 021), and top 7,
 107 and 29 (run 020), each with its change in build/signoff/LEVEL/mutants/mutants.csv. The bench now kills one of
 them (run here on sign-off's mutated RTL), formal runs show five unable to change the ports of the module that holds
 them, and two stay open. Sign-off has not been run again on these changes, so the caught counts in the targets table
