@@ -1,7 +1,7 @@
 # Routed ECO on a level's final database, for misses that threshold swaps cannot mend
 #
 # Reads the base variant's final database and its extracted parasitics at every corner and makes three kinds of
-# edit, each only where the base misses:
+# edit, each only where the base misses, and passes a base that misses nothing on unchanged:
 #   1. A clock tree net whose pins break their slew limit loses the tree builder's dummy loads (the clkload*
 #      inverters, whose outputs drive nothing), which only add capacitance to the net. The net keeps its wire, less
 #      the branch that led to the removed pin (trim_wire.tcl), so that it is not routed again.
@@ -186,8 +186,9 @@ slack_line "after the clock edits, on the old wires"
 # A trim alone needs no routing: the rows are filled again and the result written
 remove_fillers
 if {[dict size $touched] == 0 && (![info exists ::env(ECO_HOLD_MARGIN)] || $::env(ECO_HOLD_MARGIN) eq "")} {
+  # A base with nothing to mend is passed on as it stands, so that the threshold ECO after it still runs
   if {[dict size $trims] == 0} {
-    error "route_eco: nothing to change; this stage runs only on a base that misses"
+    puts "route_eco: nothing to change; the base is written again unchanged"
   }
   filler_placement $::env(FILL_CELLS)
   check_placement
@@ -247,7 +248,15 @@ foreach inst [$block getInsts] {
 }
 puts "route_eco: $changed cells new, resized or moved; [dict size $touched] nets to route again"
 if {[dict size $touched] == 0} {
-  error "route_eco: nothing to change; this stage runs only on a base that misses"
+  puts "route_eco: nothing to change; the base is written again unchanged"
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+  puts "route_eco: written $::env(RESULTS_DIR)/6_1_fill.odb"
+  exit
 }
 
 # Take the wires off the touched nets, update the global route and route them among the wires that stayed
