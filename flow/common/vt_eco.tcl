@@ -162,47 +162,114 @@ if {[info exists ::env(ECO_BALANCE_TAPS)] && $::env(ECO_BALANCE_TAPS)} {
   slack_line "after the tap balance"
 }
 
-# Mend slew violations by swapping each violating pin's driver to a faster threshold, whose stronger drive gives a
-# sharper edge, keeping a swap only where the pin's slew falls
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set report [sta::redirect_string_end]
-set mended 0
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-  set pin [get_pins -quiet $pin_name]
-  if {![llength $pin]} continue
-  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set cell [get_cells [[$driver getInst] getName]]
-  set master [get_property $cell ref_name]
-  set twin [faster_twin $master]
-  if {$twin eq ""} {
-    puts "eco: slew at $pin_name: its driver [get_full_name $cell] ($master) has no faster twin"
-    continue
-  }
-  set before [get_property $pin slew_max]
-  if {[catch {replace_cell $cell [lindex [get_lib_cells */$twin] 0]} error]} {
-    puts "eco: slew at $pin_name: [get_full_name $cell] kept: $error"
-    continue
-  }
-  set after [get_property $pin slew_max]
-  if {$after < $before} {
-    puts [format "eco: slew at %s %.1f to %.1f ps, %s %s to %s" $pin_name $before $after [get_full_name $cell] \
-      $master $twin]
-    incr mended
-  } else {
-    replace_cell $cell [lindex [get_lib_cells */$master] 0]
-  }
-}
-puts "eco: $mended slew violations mended, [sta::max_slew_violation_count] left"
-
 # The setup margin of the swaps: ECO_SETUP_MARGIN where the level's configuration gives one, else the flow's
 set margin $::env(SETUP_SLACK_MARGIN)
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   set margin $::env(ECO_SETUP_MARGIN)
 }
 puts "eco: setup margin $margin ps"
+
+# Try a cell on its twin and keep it only where the check below holds, else put the master back
+proc try_twin {cell twin check} {
+  set master [get_property $cell ref_name]
+  if {[catch {replace_cell $cell [lindex [get_lib_cells */$twin] 0]}]} {
+    return 0
+  }
+  if {[uplevel 1 [list expr $check]]} {
+    return 1
+  }
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  return 0
+}
+
+# A cell that drives a clock net, so that its threshold stays as the tree was balanced with
+proc drives_clock {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Mend slew violations at each violating pin, step by step until it meets its limit: its driver to a faster
+# threshold, whose stronger drive gives a sharper edge; then the cells that drive that driver's inputs, for a sharper
+# edge into it; then the net's other loads to a slower threshold, whose input pins load the net less (SDFHx1's SE is
+# 1.023 fF at RVT against 1.053 at LVT and 1.083 at SLVT). A load swap is kept only where the worst setup slack stays
+# at or above the smaller of the margin and its value before. Run 021's tile missed by 0.9 ps at two clock gates' SE
+# pins on a scan enable net of 80 loads, whose BUFx5 SLVT driver has no faster twin.
+# The session's limit is 2 ps under the platform's 320 ps, because sign-off reads its own extraction to a tenth of a
+# picosecond; the written constraints keep the platform's
+set_max_transition 318 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set mended 0
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} continue
+  set start [get_property $pin slew_max]
+  if {$start <= $limit} {
+    puts [format "eco: slew at %s met by an earlier swap" $pin_name]
+    incr mended
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  set steps {}
+
+  # Driver
+  set cell [get_cells [$driver_inst getName]]
+  set twin [faster_twin [get_property $cell ref_name]]
+  set before [get_property $pin slew_max]
+  if {$twin ne "" && [try_twin $cell $twin {[get_property $pin slew_max] < $before}]} {
+    lappend steps "driver [get_full_name $cell] to $twin"
+  }
+
+  # Cells that drive the driver's inputs
+  foreach term [$driver_inst getITerms] {
+    if {[get_property $pin slew_max] <= $limit} break
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+    set upstream [[$term getNet] getFirstOutput]
+    if {$upstream eq "NULL"} continue
+    set cell [get_cells [[$upstream getInst] getName]]
+    set twin [faster_twin [get_property $cell ref_name]]
+    set before [get_property $pin slew_max]
+    if {$twin ne "" && [try_twin $cell $twin {[get_property $pin slew_max] < $before}]} {
+      lappend steps "upstream [get_full_name $cell] to $twin"
+    }
+  }
+
+  # The net's loads that drive no clock
+  set loads 0
+  set setup_floor [expr {min([sta::worst_slack -max], $margin)}]
+  foreach term [$net getITerms] {
+    if {[get_property $pin slew_max] <= $limit} break
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[drives_clock $inst]} continue
+    set cell [get_cells [$inst getName]]
+    set twin [slower_twin [get_property $cell ref_name]]
+    set before [get_property $pin slew_max]
+    if {$twin ne "" && [try_twin $cell $twin \
+        {[get_property $pin slew_max] < $before && [sta::worst_slack -max] >= $setup_floor}]} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    lappend steps "$loads loads to a slower threshold"
+  }
+  set after [get_property $pin slew_max]
+  puts [format "eco: slew at %s %.1f to %.1f ps (limit %.1f): %s" $pin_name $start $after $limit [expr {[llength $steps] ? [join $steps ", "] : "no swap helped"}]]
+  if {$after <= $limit} {
+    incr mended
+  }
+}
+puts "eco: $mended slew violations mended, [sta::max_slew_violation_count] left"
+
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set swapped 0
 set undone 0
