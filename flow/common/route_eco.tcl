@@ -207,7 +207,8 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   if {$corner_timing} {
     set_corner_timing
   }
-  if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN) * 1e-12} {
+  # worst_slack reads in the constraints' unit (ps)
+  if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
     slack_line "after hold repair"
   } else {
