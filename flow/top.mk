@@ -105,10 +105,12 @@ top-final:
 # corners and give axil_clk each corner's own latency (flow/common/corner_timing.tcl), without which its paths read
 # up to 174 ps of false setup misses at SS and 233 ps of false hold misses at FF (run 020's top).
 # The routed ECO (flow/common/route_eco.tcl) comes first, in the variant fix: a register clock pin over the sign-off
-# clock pin slew limit (60 ps) moves to a nearer leaf buffer, and hold misses at FF get buffers to 5 ps of slack,
-# which the threshold swaps cannot give an input path; the wires of the changed nets are routed again.
+# clock pin slew limit (60 ps) moves to a nearer leaf buffer, a slew miss on a net that a partition drives gets a
+# BUFx4f halfway along it, and hold misses at FF get buffers to 5 ps of slack, which the threshold swaps cannot give
+# an input path; the wires of the changed nets are routed again.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/eco
-TOP_ROUTE_ECO_ARGS = ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_HOLD_MARGIN=5 ECO_CORNER_TIMING=1
+TOP_ROUTE_ECO_ARGS = ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_SL ECO_HOLD_MARGIN=5 \
+	ECO_CORNER_TIMING=1
 TOP_ECO_ARGS       = ECO_BASE=../fix ECO_BALANCE_TAPS=1 ECO_CORNER_TIMING=1
 top_variant_dirs = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/zfb_top/$(1))
 .PHONY: top-eco top-route-eco

@@ -1,15 +1,17 @@
 # Routed ECO on a level's final database, for misses that threshold swaps cannot mend
 #
-# Reads the base variant's final database and its extracted parasitics at every corner and makes three kinds of
+# Reads the base variant's final database and its extracted parasitics at every corner and makes four kinds of
 # edit, each only where the base misses, and passes a base that misses nothing on unchanged:
 #   1. A clock tree net whose pins break their slew limit loses the tree builder's dummy loads (the clkload*
 #      inverters, whose outputs drive nothing), which only add capacitance to the net. The net keeps its wire, less
 #      the branch that led to the removed pin (trim_wire.tcl), so that it is not routed again.
 #   2. A register clock pin whose slew exceeds ECO_CLOCK_PIN_SLEW (ps, at the slow corner) is moved to the nearest
 #      leaf buffer of the same tree, when that buffer stands at most half as far from it as its own.
-#   3. With ECO_HOLD_MARGIN set (ps), hold is repaired to that margin by buffers (repair_timing -hold), never at
+#   3. With ECO_SLEW_BUFFER set (a cell), a pin over its slew limit on a net driven by a partition or a macro gets
+#      that buffer halfway along the net.
+#   4. With ECO_HOLD_MARGIN set (ps), hold is repaired to that margin by buffers (repair_timing -hold), never at
 #      the cost of setup.
-# After edits of the second and third kind, new cells are legalized with every other cell locked, the wires of every
+# After edits of the second to fourth kind, new cells are legalized with every other cell locked, the wires of every
 # net whose pins changed are taken off, the global route is updated incrementally and the detailed router runs again.
 # Its passes cover the whole level and take as long as a first route (run 020: the tile's first pass 33 minutes,
 # against 32 in its first route, with the same total wire length within 2 um), so such an ECO costs a detailed route.
@@ -183,6 +185,37 @@ if {[info exists ::env(ECO_CLOCK_PIN_SLEW)] && $::env(ECO_CLOCK_PIN_SLEW) ne ""}
 }
 slack_line "after the clock edits, on the old wires"
 
+# 3. A pin over its slew limit on a net that a partition's or a macro's pin drives, which no threshold swap can
+# strengthen, gets a buffer of ECO_SLEW_BUFFER halfway along the net in front of it. Run 021's top read 321.4 ps at
+# the stripe-2 ready repeater, 150 um from u_tile2's wide_tready.
+if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER) ne ""} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set inserted 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {($driver_x + $load_x) / 2.0 / $units}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $units}]
+    # Name the buffer and its net, because insert_buffer crashed here making names of its own
+    set buffer [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_slew_$inserted -net_name eco_slew_net_$inserted]
+    dict set touched [$net getName] 1
+    puts [format "route_eco: slew at %s %.1f ps, driven by %s; %s inserted at (%.1f, %.1f)" $pin_name $slew \
+      [[$driver getInst] getName] [get_full_name $buffer] $x $y]
+    incr inserted
+  }
+  puts "route_eco: $inserted buffers in front of slew misses on nets that a block drives"
+}
+
 # A trim alone needs no routing: the rows are filled again and the result written
 remove_fillers
 if {[dict size $touched] == 0 && (![info exists ::env(ECO_HOLD_MARGIN)] || $::env(ECO_HOLD_MARGIN) eq "")} {
@@ -201,7 +234,7 @@ file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
   exit
 }
 
-# 3. Hold repair with buffers
+# 4. Hold repair with buffers
 global_route -start_incremental
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   if {$corner_timing} {
