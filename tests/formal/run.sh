@@ -14,9 +14,20 @@ SAD_CONTROL="rtl/zfb_tile_sad_control.sv rtl/zfb_tile_row_address.sv $HERE/sad_c
 BLEND_LANE="rtl/zfb_blend_lane.sv rtl/zfb_blend_median.sv rtl/zfb_blend_fifo.sv rtl/zfb_clock_gate.sv
   rtl/zfb_sram_64x21.sv tb/models/fakeram7_64x21.v $HERE/icg_blackbox.v $HERE/blend_lane_miter.sv"
 BLEND_FIFO="rtl/zfb_blend_fifo.sv rtl/zfb_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v $HERE/blend_fifo_miter.sv"
+TILE="rtl/zfb_tile.sv rtl/zfb_tile_sad_control.sv rtl/zfb_tile_row_address.sv rtl/zfb_tile_row_cache.sv
+  rtl/zfb_tile_line_window.sv rtl/zfb_tile_sad_lanes.sv rtl/zfb_tile_flow_estimator.sv rtl/zfb_tile_flow_min_tree.sv
+  rtl/zfb_tile_warp_control.sv rtl/zfb_tile_warp_buffer.sv rtl/zfb_skid_buffer.sv rtl/zfb_clock_gate.sv
+  rtl/zfb_sram_256x128.sv tb/models/fakeram_256x128.v $HERE/icg_blackbox.v $HERE/tile_miter.sv"
+SIZING="rtl/zfb_tile.sv rtl/zfb_tile_sad_control.sv rtl/zfb_tile_row_address.sv rtl/zfb_tile_row_cache.sv
+  rtl/zfb_tile_line_window.sv rtl/zfb_tile_sad_lanes.sv rtl/zfb_tile_flow_estimator.sv rtl/zfb_tile_flow_min_tree.sv
+  rtl/zfb_tile_warp_control.sv rtl/zfb_tile_warp_buffer.sv rtl/zfb_blend.sv rtl/zfb_blend_lane.sv
+  rtl/zfb_blend_median.sv rtl/zfb_blend_fifo.sv rtl/zfb_blend_order.sv rtl/zfb_blend_feather.sv rtl/zfb_skid_buffer.sv
+  rtl/zfb_clock_gate.sv rtl/zfb_sram_256x128.sv rtl/zfb_sram_64x21.sv tb/models/fakeram_256x128.v
+  tb/models/fakeram7_64x21.v $HERE/icg_blackbox.v $HERE/tile_sizing.sv $HERE/blend_sizing.sv"
 
-# Runs: name, sby file, task, expected verdict, patch, mutated file, sources. The prove task of blend103 takes about
-# two hours, so its time limit is 7,200 s where every other task has 1,800 s.
+# Runs: name, sby file, task, expected verdict, patch, mutated file, sources. A run without a mutant gives - for the
+# patch and the mutated file. The prove task of blend103 takes about two hours, so its time limit is 7,200 s where
+# every other task has 1,800 s.
 RUNS=(
   "tile15 tile15 bmc PASS mutants/tile15.patch rtl/zfb_tile_sad_control.sv SAD_CONTROL"
   "tile15 tile15 prove PASS mutants/tile15.patch rtl/zfb_tile_sad_control.sv SAD_CONTROL"
@@ -30,10 +41,17 @@ RUNS=(
   "blend103 blend103 prove PASS mutants/blend103.patch rtl/zfb_blend_lane.sv BLEND_LANE"
   "top7 top7 prove PASS mutants/top7.patch rtl/zfb_blend_fifo.sv BLEND_FIFO"
   "top7 top7 full_push FAIL mutants/top7.patch rtl/zfb_blend_fifo.sv BLEND_FIFO"
+  "top7_sizing top7_sizing tile_array PASS - - SIZING"
+  "top7_sizing top7_sizing tile_warp PASS - - SIZING"
+  "top7_sizing top7_sizing blend PASS - - SIZING"
+  "tile98 tile98 bmc PASS mutants/tile98.patch rtl/zfb_tile_sad_control.sv TILE"
   "control_sad_control tile15 bmc FAIL controls/sad_control.patch rtl/zfb_tile_sad_control.sv SAD_CONTROL"
   "control_frame_flag tile93 bmc FAIL controls/frame_flag.patch rtl/zfb_tile_sad_control.sv SAD_CONTROL"
   "control_blend_lane blend102 bmc FAIL controls/blend_lane.patch rtl/zfb_blend_lane.sv BLEND_LANE"
   "control_blend_fifo top7 control FAIL controls/blend_fifo.patch rtl/zfb_blend_fifo.sv BLEND_FIFO"
+  "control_tile_sizing top7_sizing tile_control FAIL - - SIZING"
+  "control_blend_sizing top7_sizing blend_control FAIL - - SIZING"
+  "control_tile_reset tile98 bmc FAIL controls/tile_reset.patch rtl/zfb_tile_sad_control.sv TILE"
 )
 
 # Pick the runs named on the command line, or all
@@ -70,12 +88,14 @@ for run in "${RUNS[@]}"; do
   for file in ${!sources}; do
     cp "$file" "$work/src/"
   done
-  base=$(basename "$mutated" .sv)
-  if ! patch --quiet -F 0 --no-backup-if-mismatch -r "$work/src/$base.rej" -o "$work/src/${base}_mutant.sv" \
-       "$mutated" "$HERE/$patch_file"; then
-    echo "formal: $name $task: FAIL, $patch_file does not apply to $mutated"
-    failed=$((failed + 1))
-    continue
+  if [ "$patch_file" != - ]; then
+    base=$(basename "$mutated" .sv)
+    if ! patch --quiet -F 0 --no-backup-if-mismatch -r "$work/src/$base.rej" -o "$work/src/${base}_mutant.sv" \
+         "$mutated" "$HERE/$patch_file"; then
+      echo "formal: $name $task: FAIL, $patch_file does not apply to $mutated"
+      failed=$((failed + 1))
+      continue
+    fi
   fi
   cp "$HERE/$sby.sby" "$work/$sby.sby"
 
@@ -98,7 +118,7 @@ for run in "${RUNS[@]}"; do
   steps=$(grep -E "^\s*${task}: depth" "$work/$sby.sby" | awk '{print $3}')
   detail=""
   [ -n "$steps" ] && detail=" (bound $steps steps)"
-  [ "$task" = prove ] && detail=" (unbounded)"
+  grep -qE "^\s*${task}: mode prove" "$work/$sby.sby" && detail=" (unbounded)"
   if [ "$verdict" = "$expected" ]; then
     echo "formal: $name $task: PASS, sby $verdict as expected$detail"
   else
