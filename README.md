@@ -39,8 +39,8 @@ are still those of runs 019 and 020.
 | top | 107, bit 4 of the incoming line's row slot inverted in every cycle | proven: the bit toggles every cycle and the slot is read only at a row step, after an odd number of flips | `zfb_tile_sad_control`, every port in every cycle: bmc 400 cycles PASS, pdr PASS |
 | blend | 102, the frame start lost from lane 2's left-edge flag | proven on the flow that a tile sends: a frame starts only on a band's first block, where the left-edge flag is already set | `zfb_blend_lane` (stripe 2), every port in every cycle, with flow words at least six cycles apart (a tile sends one per 128) and a frame start only on the stripe's first block of a band: bmc 40 cycles PASS, pdr PASS |
 | blend | 103, lane 0's left flow loaded in every cycle except its own load cycle | proven on the flow that a tile sends: the register differs only in the cycle when it should load, in which nothing reads it, except after a core reset that comes within three cycles of a flow word. The first block after that reset then writes a different stale flow to row-store column 31, which band 0 reads only for up points that are the block itself, and band 1 writes again before it reads it | `zfb_blend_lane` (stripe 0), as for 102: bmc 40 cycles PASS, pdr PASS (6,466 s) |
-| top | 7, entry 3 of lane 0's record queue clocked on the falling edge | open: the queue's ports match unless a record is pushed into a full queue with a pop at the same edge, which the lane's sizing rules out by argument (a seventh record needs a tile's tag, which frees only after the oldest block has opened here) | `zfb_blend_fifo`: with no push into a full queue, pdr PASS; with such a push allowed, bmc finds the difference within 40 half-cycle steps; the sizing argument itself is not proven |
-| tile | 98, the SAD array's active flag not reset | open: a core reset in mid-pass leaves the array running one more pass after the reset. That pass reads eight tele words, which can hold back a row-cache write for a cycle, and leaves pointers that the next pass start reloads | no port difference seen: with the reset in mid-pass at four points and both streams restarting at once, every top, tile 0 and blend port matched the RTL's cycle by cycle (a run outside the bench, which may not look inside the design). The tile's own ports cannot be proven equal here, since a proof would need its row caches over the 700 cycles before the next pass |
+| top | 7, entry 3 of lane 0's record queue clocked on the falling edge | open, narrowed: the queue's ports match unless a record is pushed into a full queue, and the blend partition is proven never to do that while tile 0 keeps its flow words at least six cycles apart, at most six blocks ahead of the last beats of its warped blocks and never behind them, and its warp beats within the ready latency. Of that tile behaviour, the beat framing, the ready rule, the tag count (at most 4), one block in the warp at a time and no block taken before its regularized flow are proven. Two terms of the sum are not: no flow word before its block has started (F - S at most 0) and at most one finished block not yet sent (D - B at most 1), so the sizing argument still rests on them | `zfb_blend` with lane 0's traffic so constrained and the other three stripes free (`tests/formal/top7_sizing.sby`, task `blend`): pdr PASS (unbounded, 641 s); its control, seven blocks ahead, bmc FAIL at step 44 on the full push. `zfb_tile` with rows complete at any edge (`tile_warp`, `tile_array`): the terms above proven by pdr output by output, the two open terms undecided when the runs were stopped after 13 and 14 minutes, so both tasks count as failed; `tile_control`, asking for an empty tag queue, fails at step 26. The queue proof with no push into a full queue assumed stays as before |
+| tile | 98, the SAD array's active flag not reset | open, bounded only: a core reset in mid-pass leaves the array running one more pass of 64 cycles after the reset. That pass reads eight tele words, two at a time, and each pair holds a row-cache write back by at most two cycles, which the four-word writer buffer absorbs at the full input rate (one word every three beats), so no tready falls. The pass makes no flow word, and the next pass start reloads the pointers that it leaves. No legal stimulus showing a port difference was found: with the reset in mid-frame and both streams restarting at the earliest time, every top and tile 0 port matched the RTL's cycle by cycle, with two writes held back two cycles each (a scratch run of the bench, not a bench test) | `zfb_tile` against the mutant (`tests/formal/tile98.sby`), both starting from the state a mid-pass core reset leaves (the mutant's active flag set, every other register at zero), the row-cache macros, the flow word and the warped rows read from free data, legal tile streams (tready seen three edges late, lines of 68 and 64 beats), the reset free after the first cycle, every port in every cycle: bmc 100 cycles PASS (607 s). Bounded: nothing beyond cycle 100 is shown. Its control, the stale pass reading three words a row, fails at step 55 on `tele_tready` |
 
 The formal runs are in `tests/formal`; `tests/formal/run.sh [NAME...]` runs them (output under `build/formal`, or
 `FORMAL_OUT`). It writes each mutant as a patched copy of its module from `tests/formal/mutants`, and sby compares the
