@@ -165,10 +165,45 @@ Setup +9.1 ps at SS (``warp0_tdata[12]`` into lane 0), hold +4.0 ps at FF
 skew and 12.9 ps of port skew, drop 0.355%, DRC 0, coverage 99.43% of lines and
 99.40% of branches, mutants 30 of 30 and 18 of 20, cell area 5,356.4 um2.
 
-Tile. The detailed route ran on 10 threads from the global route above: 16,791
-violations after the first pass (70 minutes), 2,477, 1,560, then 13 and 2 in
-the last pass read; it had not ended when this record was written, so the
-tile's final database, ECO and sign-off of this run do not exist yet.
+Tile. The detailed route ran on 10 threads from the global route above and
+took 5 h 44 min, about an hour a pass: 16,791 violations after the first
+pass, 2,477, 1,560, 76, 13, then 0. The routed ECO had nothing to change (no
+clock net over its slew limit, no pin to move) and stopped with an error, so
+it now passes such a base on unchanged. The threshold ECO then left two clock
+gates' SE pins at 320.9 ps against sign-off's 320 ps limit, on a scan enable
+net of 80 loads whose BUFx5 SLVT driver has no faster twin::
+
+    fail slew/func/SS: 2 pins over; worst u_line_window.g_loaded[4].g_group[1].u_gate.u_icg/SE
+         0.3209 ns (at most 0.32)
+
+Fix. The ECO now takes such a pin further: the driver's own driver to a
+faster threshold (BUFx5 LVT to SLVT, 160.7 to 143.4 ps at its input, which
+alone gave only 0.4 ps), then the net's loads that drive no clock to a slower
+threshold, whose SE pins load the net less, each kept only where the worst
+setup slack stays above the margin. It aims 2 ps inside the limit. 42 of the
+80 loads moved, and the pin read 318.0 ps. Sign-off
+(``signoff run signoff/zfb_tile.toml -j 4 --record``, 45 minutes)::
+
+    PASS  electrical   13 of 13 items passed, 1110 s
+    PASS  slack        36 of 36 items passed, 1112 s
+    PASS  ir           2 of 2 items passed, 1518 s
+    PASS  drc          3 of 3 items passed, 2349 s
+    SIGNOFF PASS zfb_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===============================  ====================  ====================
+tile, sign-off                   run 020               run 021
+===============================  ====================  ====================
+setup (SS)                       +29.5 ps              +12.6 ps
+hold (FF)                        +5.6 ps               +1.8 ps
+clock arrival at port registers  n/a                   289.1 ps (SS), 195.1 ps (FF)
+port skew                        n/a                   9.3 ps (SS), 10.7 ps (FF)
+clock skew (sign-off's)          n/a                   53.8 ps
+IR drop                          0.426% VDD            0.279% VDD, 0.330% VSS
+DRC                              0 on 52 windows       0 on 52 windows
+cell area                        7,675.2 um2           7,881.0 um2
+power at TT                      52.6 mW               54.6 mW
+mutants                          29 of 30, 18 of 20    29 of 30, 18 of 20
+===============================  ====================  ====================
 
 Top. Built on the tile's views written from its global-route database (wires
 estimated from the placement) and the blend's final views, since the tile's

@@ -44,3 +44,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 021,2026-12-23,zfb_blend,threshold ECO,10.2,0.0,4.2,0,,,,1440397
 021,2026-12-23,zfb_blend,sign-off,9.1,,4.0,0,0,5356.4,,1440397
 021,2026-12-23,zfb_top,clock tree (tile views from its global route),5.8,,-9.6,,,,,5740e09
+021,2026-12-23,zfb_tile,detailed route and final report,9.6,0.0,-1.0,0,0,,,09c0626
+021,2026-12-23,zfb_tile,threshold ECO (slew through driver and loads),12.5,0.0,1.8,0,0,,,508684c
+021,2026-12-23,zfb_tile,sign-off,12.6,,1.8,0,0,7881.0,,508684c
