@@ -132,6 +132,10 @@ dict for {name boxes} $trims {
 # This session keeps the base's parasitics for the trimmed nets, so their new slew is read only after the final
 # report has extracted the result
 
+# The global router tracks the nets that change from here on, so every edit that needs a new route comes after this.
+# Run 021's top, with its slew buffer inserted before it, routed without violations and left nets unrouted.
+global_route -start_incremental
+
 # 2. Register clock pins over ECO_CLOCK_PIN_SLEW, moved to the nearest leaf buffer of their tree. The tree builder
 # names a leaf net clknet_leaf_N_ROOT after the root net of its tree, so leaves of one tree share the suffix.
 if {[info exists ::env(ECO_CLOCK_PIN_SLEW)] && $::env(ECO_CLOCK_PIN_SLEW) ne ""} {
@@ -235,7 +239,6 @@ file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
 }
 
 # 4. Hold repair with buffers
-global_route -start_incremental
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   if {$corner_timing} {
     set_corner_timing
@@ -315,6 +318,7 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route {*}$arguments
 if {![design_is_routed]} {
+  design_is_routed -verbose
   error "route_eco: the design has unrouted nets after the ECO's detailed route"
 }
 set violations [detailed_route_num_drvs]
