@@ -7,7 +7,7 @@ grid and blends the two images with a feathered per-pixel weight. It is built in
 hierarchy: four hardened search tiles (`zfb_tile`), one hardened blend partition (`zfb_blend`) and a top
 (`zfb_top`) on an L-shaped outline around the noise-reduction block's notch.
 
-![Routed top level, M4 to M7](runs/pictures/zfb_top_routed.png)
+![The routed top of run 021: partition outlines, SRAM macros, the notch, the H-tree and the top's own cells](runs/pictures/zfb_top_overview.png)
 
 The feather nodes sit on each block's last pixel (row 7, column 7), half a block down and right of the block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
@@ -155,7 +155,7 @@ the project's own checks passing, signs the design off. It also needs OpenROAD, 
 
 ## RTL freeze
 
-The RTL is frozen as of commit 7f6eca0 (doc/plan.rst, section "RTL freeze"). Three changes came after it, each
+The RTL is frozen as of commit 7f6eca0 (doc/plan.rst, section "RTL freeze"). Four changes came after it, each
 with its reason:
 
 | commit | change | reason |
@@ -163,6 +163,7 @@ with its reason:
 | 643d6ec | the RTL assertions wait for the reset to be seen before they check | sign-off's gate-level runs start the other levels' RTL from random and all-ones states, where the checks fired at the first clock edge; outside synthesis |
 | dd6d846 | the last check of `zfb_blend_order` that did not wait for the reset now does | it fired in the tile's gate-level runs from seed 1; outside synthesis |
 | dd6d846 | the top's flow-and-weight repeater leaves out bits 31:29, and the top ties them to 0 | the blend partition drives them 0 (specification, section Outputs), so the three repeater registers had no timed input and the top's sign-off failed `constrained`; the top's netlist changes, the partitions' do not |
+| 2caf006 | the top's scan stitching drives each `scan_out` bit through an AND2 with `scan_en` (`SCAN_OUT_GATED` in the top's configuration); the RTL does not change | the four-state netlist run of run 020 saw `scan_out[11]` unknown in cycles 12 to 23, four cycles past the release of both resets: the `axil_clk` chain ends on a flop with a synchronous reset on the divided clock, which stands still in reset; the top's netlist changes, the partitions' do not |
 
 ## Open items
 
