@@ -150,8 +150,8 @@ through reset. Fix: each of the top's ``scan_out`` bits is now driven by an
 AND2 of its chain's last flop and ``scan_en`` (``SCAN_OUT_GATED``), so it is low in
 the functional mode.
 
-Results so far
---------------
+Results
+-------
 
 Blend. ``signoff run signoff/zfb_blend.toml -j 3 --record`` (33 minutes)::
 
@@ -215,11 +215,83 @@ route stopped with GRT-0228 (see the H-tree rule above); the second routed
 without overflow, read the taps at 198.1 to 217.4 ps at SS and balanced them to
 212.8 to 216.3 ps (3.5 ps; 10.8 ps at FF). The two padded tap nets (u_tile2 and
 u_blend) routed below M6 at minimum width, which made them the latest. The
-detailed route ended with 0 violations. The top's final report, ECO, sign-off
-and the own checks of this run were not run.
+detailed route ended with 0 violations. 
 
-Not run, and so unknown for run 021: the tile's and the top's sign-off, the
-clock-tree check (insertion delay and skew), flat timing, the four-state
-netlist run, scan shift, the SLVT and hold-buffer shares and utilization of the
-assembly, and the tap report. ``make signoff`` from a clean clone was not run.
+Top, final views. The tile's views were written again from its ECO'd final
+database (``make top-abstracts``), and the top's final report and ECOs ran on
+them. The routed base read hold -16.2 ps at FF (221.1 ps TNS) and one slew
+miss that no swap at the top can mend, 321.4 ps at the stripe-2 ready
+repeater, 150 um from ``u_tile2``'s ``wide_tready``. The routed ECO now puts a
+BUFx4f halfway along such a net (``ECO_SLEW_BUFFER``), then repairs hold with
+buffers (51 cells, 102 nets routed again). Its first run left the slew
+buffer's nets unrouted, because they changed before the global router's
+incremental tracking began; the tracking now starts before the first edit.
+The second took 36 minutes on 10 threads. The threshold ECO then balanced the
+taps (``clkbuf_tap_u_tile2`` SLVT to RVT, ``clkbuf_tap_u_tile1`` SLVT to
+LVT)::
+
+    eco: tap spread 20.0 ps at slow, 22.3 ps at fast
+    eco: tap spread 7.7 ps at slow, 15.4 ps at fast
+    eco: hold round 0, 0 swaps: slow setup 10.0/0.0 hold 26.2/0.0, fast setup 159.8/0.0 hold 3.1/0.0 (WNS/TNS ps)
+
+Top sign-off (``signoff run signoff/zfb_top.toml -j 12 --record``) fails on
+four checks, each with a cause that this run cannot mend without placing the
+top again:
+
+- ``routing`` and ``lvs``: 15 shorts and 24 spacing markers on M6, each
+  between an H-tree net (``clk_htree_trunk_1``, ``clk_htree_west``,
+  ``clk_tap_top``, ``clk_tap_u_blend``) and a net that the routed ECO routed
+  again, all but two of them its hold buffers' nets and the slew buffer's.
+  The ECO's detailed route read 0 violations, so it did not see the H-tree's
+  0.16 um wires, which the flow's first route drew under their non-default
+  rule. The two other nets (``_04988_``, ``stat_frames[6]``) were not routed
+  again, and whether the base route had them was not checked.
+- ``electrical``: ``port_buffers`` finds ``scan_out[11]`` driven by its AND2
+  gate with no buffer between it and the port. The gate is inserted by the
+  scan stitching after the ports were buffered.
+- ``macros``: the blend partition's LEF in the top's views gives its
+  threshold-implant obstructions up to x = 95.927 um, while its GDS of run 021
+  ends them at 95.789 um.
+
+Own checks (``make checks`` on the sign-off outputs of the tile and the
+blend and on the top's ECO'd final database with the flow's SPEF, since the
+top's sign-off had not ended; CHECK_THREADS=3):
+
+=======================================  =====================  =====================
+check, run 021                           SS                     FF
+=======================================  =====================  =====================
+H-tree taps                              229.7 to 240.5 ps      163.0 to 179.5 ps
+                                         (10.86 ps)             (16.47 ps)
+insertion delay of ``clk``               563.83 ps (met)        409.78 ps
+skew of ``clk``                          76.38 ps (met)         66.30 ps
+divider ``toggle`` to ``axil_clk`` root  114.56 ps              n/a
+insertion delay of ``axil_clk``          690.28 ps (met)        477.49 ps
+flat setup                               +12.59 ps              +185.13 ps
+flat hold                                +11.40 ps              -8.05 ps, 54 endpoints
+SLVT share, assembly                     12.63%
+hold buffers, assembly                   9.17% (tile 9.79%, top 9.53%)
+four-state netlist run                   PASS
+scan shift                               0 bits wrong on all 12 chains; the
+                                         trace broke at the gated scan_out of
+                                         chains 10 and 11 (the check is
+                                         corrected, see below)
+=======================================  =====================  =====================
+
+The flat hold miss at FF is on ``u_tile0`` and ``u_tile1`` into the top's
+warp repeaters (-5.1 and -4.4 ps per pair, 53 of the 54 endpoints). The
+top's hold repair times the partitions by their views and read +3.1 ps on
+these paths, about 8 ps above the flat figure; before the ECO the flat figure
+was -23.5 ps. The scan-shift trace did not pass the AND2 that gates
+``scan_out``; it now follows an AND2 whose other input is ``scan_en``
+through buffers, reaches ``scan_out[11]``, and on a copy of the netlist with
+that input tied to a data net it stops at chain 11 as before.
+
+
+
+Not run in run 021: the own checks on the top's sign-off outputs, the tap
+report (``make top-taps``) and ``make signoff`` from a clean clone, which
+needs more than a session here (the tile's detailed route alone took 5 h 44
+min and 45 CPU hours, against 55 minutes on 8 threads in run 018; the cause
+is not traced, and the tile shared the machine with the blend's and the top's
+runs for part of it).
 A CI rehearsal at 588fb7e (clean clone, empty HOME, THREADS=3) passed 7 of 7.

@@ -20,6 +20,7 @@ BUFFER = re.compile(r"^(BUFx\w+|HB\d+xp67)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
+AND2 = re.compile(r"^AND2x\w+_ASAP7_75t_\w+$")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 LIBERTY_PARTS = ["AO_{vt}_TT_nldm_211120.lib.gz", "INVBUF_{vt}_TT_nldm_220122.lib.gz", "OA_{vt}_TT_nldm_211120.lib.gz",
                  "SEQ_{vt}_TT_nldm_220123.lib", "SIMPLE_{vt}_TT_nldm_211120.lib.gz"]
@@ -42,6 +43,7 @@ class Design:
         self.alias = {}
         self.loads = {}
         self.port_of = {}
+        self.buffer_source = {}
         for module in modules.values():
             self.alias[module.name] = self._aliases(module)
             loads = {}
@@ -80,6 +82,28 @@ class Design:
     def canonical(self, module, bit):
         return self.alias[module].get(bit, bit)
 
+    def gated_by_scan_en(self, module, instance, pin):
+        """True when the gate's other input is the level's scan_en, through buffers."""
+        other = instance.pins.get("B" if pin == "A" else "A", [])
+        if len(other) != 1:
+            return False
+        if module.name not in self.buffer_source:
+            sources = {}
+            for one in module.instances:
+                if BUFFER.match(one.cell) and len(one.pins.get("A", [])) == 1 and len(one.pins.get("Y", [])) == 1:
+                    sources[self.canonical(module.name, one.pins["Y"][0])] = self.canonical(module.name, one.pins["A"][0])
+            self.buffer_source[module.name] = sources
+        sources = self.buffer_source[module.name]
+        scan_en = self.canonical(module.name, "scan_en")
+        net = self.canonical(module.name, other[0])
+        for _ in range(64):
+            if net == scan_en:
+                return True
+            if net not in sources:
+                return False
+            net = sources[net]
+        return False
+
     def next_stages(self, context, bit, parity):
         """Scan inputs and scan outputs reached from a net through buffers, inverters, latches and the hierarchy."""
         found = []
@@ -101,6 +125,10 @@ class Design:
                     flip = 1 if INVERTER.match(instance.cell) else 0
                     for output in instance.pins.get("Y", []):
                         queue.append((context, output, parity ^ flip, depth + 1))
+                elif AND2.match(instance.cell) and pin in ("A", "B") and self.gated_by_scan_en(module, instance, pin):
+                    # A scan_out gated with scan_en passes the chain in the shift mode
+                    for output in instance.pins.get("Y", []):
+                        queue.append((context, output, parity, depth + 1))
                 elif LATCH.match(instance.cell) and pin == "D":
                     for output in instance.pins.get("Q", []):
                         queue.append((context, output, parity, depth + 1))

@@ -13,17 +13,22 @@ The feather nodes sit on each block's last pixel (row 7, column 7), half a block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
 The weight is causal and continuous across block and stripe edges.
 
-**The design is not signed off.** Run 021 (runs/021_clock_budget.rst) rebuilds every level's clock tree to the
-plan's clock budget (doc/plan.rst, "Clock budget") and is not finished: the blend partition has SIGNOFF PASS in run
-021 (28 passed), and the tile and the top were still routing when this was written, so their last sign-off is run
-020's (SIGNOFF PASS, 27 and 29 passed), built on the earlier trees. The partitions' trees are now balanced over every
-sink (`flow/common/clock_balance.tcl`) with no root padding at the tile, the H-tree runs on 0.16 um wide M6 and M7
-nets in four stages, the divider's register sits inside the common window, and the top's `scan_out` bits are gated
-with `scan_en` for the four-state miss. The flow's two-corner sessions now time the divided clock as sign-off does
-(`flow/common/corner_timing.tcl`). On run 020's outputs the project's own checks miss the insertion delay (727.43 ps
-against 600), the skew through the hierarchy (303.82 ps against 100) and the four-state netlist run; run 021's
-figures for them need the tile's and the top's routed databases. LVS traces the layout's metal and vias to the
-cells' pins, since the kit has no LVS deck.
+**The design is not signed off.** In run 021 (runs/021_clock_budget.rst) every level's clock tree was rebuilt to
+the plan's clock budget (doc/plan.rst, "Clock budget"). The tile and the blend partition end in SIGNOFF PASS (28
+passed each). The top's sign-off fails on four checks: 15 shorts and 24 spacing markers on M6 between the H-tree and
+nets that the routed ECO routed again (`routing`, and `lvs` through the same shorts), `scan_out[11]` driven by its
+scan-enable gate with no port buffer (`electrical`), and the blend partition's LEF in the top's views, whose
+threshold-implant obstructions reach 0.14 um further than its run 021 GDS (`macros`). Each needs the top placed
+and routed again, which this run did not reach. On run 021's outputs the project's own checks now meet the clock
+targets at SS that run 020 missed: insertion delay 563.83 ps against 600 (run 020: 727.43), skew 76.38 ps against
+100 (303.82), tap spread 10.86 ps, and `axil_clk` 690.28 ps against 715. The four-state netlist run passes, with the
+top's `scan_out` gated by `scan_en`. Flat hold at FF misses by 8.05 ps on 54 endpoints from `u_tile0` and
+`u_tile1` into the top's warp repeaters, which the top's hold repair, timing the partitions by their views, read at
++3.1 ps. The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
+at the tile, the H-tree runs on 0.16 um wide M6 and M7 nets in four stages, the divider's register sits inside the
+common window, and the flow's two-corner sessions time the divided clock as sign-off does
+(`flow/common/corner_timing.tcl`). LVS traces the layout's metal and vias to the cells' pins, since the kit has no
+LVS deck.
 
 Sign-off's mutant check left eight survivors: tile 15, 93 and 98 (run 020), blend 102 and 103 (runs 019, 021), and top 7,
 107 and 29 (run 020), each with its change in build/signoff/LEVEL/mutants/mutants.csv. The bench now kills one of
