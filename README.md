@@ -62,29 +62,31 @@ results in the table are from one run of the script, and mutant 103's pdr from a
 ## Targets and results
 
 Figures from sign-off are from the full runs (`signoff run signoff/LEVEL.toml --record`, every mode and corner) of
-the run that each row names.
+the run that each row names. Run 021's own checks (`make checks`) read the tile's and the blend's sign-off outputs
+and, because the top's sign-off had not ended, the top's ECO'd final database and netlist with the flow's own SPEF,
+which sign-off extracts again.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, run 015 |
-| setup, every corner and mode, `zfb_tile` | closed | +29.5 ps (runs 017 to 020) | run 020 |
-| hold, every corner and mode, `zfb_tile` | closed | +5.6 ps (runs 017 to 019: +5.5 ps) | run 020 |
+| setup, every corner and mode, `zfb_tile` | closed | +12.6 ps (run 020: +29.5 ps) | run 021 |
+| hold, every corner and mode, `zfb_tile` | closed | +1.8 ps at FF (run 020: +5.6 ps) | run 021 |
 | setup, `zfb_blend` | closed | +9.1 ps, `warp0_tdata[12]` into lane 0 (run 019: +3.4 ps) | run 021 |
 | hold, `zfb_blend` | closed | +4.0 ps at FF, `cfg_bands[7]` (run 019: +5.8 ps) | run 021 |
-| setup and hold, `zfb_top` (partition views) | closed | setup +13.6 ps at SS, hold +5.0 ps at FF (run 019: +87.9 ps and -4.6 ps; the worst setup path now starts at `m_flow_tready`, behind the new hold buffers) | run 020 |
-| setup and hold closed at SS and FF, flat, with OCV | closed | setup +22.93 ps at SS, +204.20 ps at FF; hold +26.58 ps at SS, +0.33 ps at FF, u_tile0 to a warp repeater (met; run 018: setup +29.5 ps, hold +2.1 ps at FF) | run 020, `make check-flat-timing` |
-| H-tree tap spread at SS | at most 20 ps | 7.4 ps, taps at 302.9 to 310.3 ps (met; run 019: 7.3 ps); at FF 18.6 ps, 198.3 to 216.9 ps | run 020, `make top-taps` |
-| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 727.43 ps at SS on `clk`, at u_tile2's latest register (missed; run 018: 754.97 ps); 657.49 ps on `axil_clk` (met); the taps arrive at 302.9 to 310.3 ps | run 020, `make check-clock-tree` |
-| skew through the hierarchy | at most 100 ps | 303.82 ps at SS, from the divider's flop to u_tile2's latest register (missed; run 018: 333.51 ps); 239.88 ps at FF | run 020, `make check-clock-tree` |
-| SLVT share of cells | at most 35% | tile 9.66%, blend 10.73%, top 15.79%, assembly 10.04% | run 020, `make check-slvt` |
-| hold buffers | at most 10% of cell area | tile 9.07%, blend 4.48%, top 7.96%, assembly 8.38% | run 020, `make check-hold-buffers` |
-| utilization | tile 52%, blend 55% at least | tile 55.31%, blend 62.93%, top 65.98% of its bounding box, the L 45.36% | run 020, `make check-utilization` |
+| setup and hold, `zfb_top` (partition views) | closed | setup +10.0 ps at SS, hold +5.0 ps at FF (run 020: +13.6 and +5.0 ps); the top's sign-off fails on other checks (routing, lvs, electrical, macros; see above) | run 021 |
+| setup and hold closed at SS and FF, flat, with OCV | closed | setup +12.59 ps at SS, +185.13 ps at FF; hold +11.40 ps at SS, -8.05 ps at FF on 54 endpoints, `u_tile0` and `u_tile1` into the top's warp repeaters (missed; run 020: hold +0.33 ps at FF) | run 021, `make check-flat-timing`, top from the flow's SPEF |
+| H-tree tap spread at SS | at most 20 ps | 10.86 ps, taps at 229.68 to 240.54 ps (met; run 020: 7.4 ps at 302.9 to 310.3 ps); at FF 16.47 ps, 163.00 to 179.46 ps (run 020: 18.6 ps) | run 021, `make check-clock-tree` |
+| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 563.83 ps at SS on `clk`, at a register of the top's fused output buffer (met; run 020: 727.43 ps); 690.28 ps on `axil_clk` (met; run 020: 657.49 ps) | run 021, `make check-clock-tree` |
+| skew through the hierarchy | at most 100 ps | 76.38 ps at SS, from the divider's `toggle` register to the top's latest register (met; run 020: 303.82 ps); 66.30 ps at FF | run 021, `make check-clock-tree` |
+| SLVT share of cells | at most 35% | tile 12.47%, blend 12.33%, top 17.37%, assembly 12.63% | run 021, `make check-slvt` |
+| hold buffers | at most 10% of cell area | tile 9.79%, blend 5.39%, top 9.53%, assembly 9.17% | run 021, `make check-hold-buffers` |
+| utilization | tile 52%, blend 55% at least | tile 56.16%, blend 63.61%, top 65.99% of its bounding box, the L 46.04% | run 021, `make check-utilization` |
 | static IR drop per rail | 2.5% top, 0.5% each partition | tile 0.426% VDD, 0.351% VSS (run 020); blend 0.355% VDD, 0.331% VSS (run 019); top 1.84% VDD, 1.91% VSS, 13.4 mV (run 020); all met | runs 019, 020 |
 | DRC and LVS | clean | tile: DRC 0 judged markers on 52 of 256 windows, LVS traced clean (run 020); blend: 0 on 36 of 100 windows, LVS traced clean (run 019); top: DRC 0 judged markers on 340 of 1,700 windows, LVS traced clean (run 020) | runs 019, 020 |
 | RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches (run 020); blend 99.43%, 99.41% (run 019); top 99.87%, 99.43% (run 020) | runs 019, 020 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20 (run 020); blend 30 of 30, 18 of 20 (run 019); top 28 of 30, 19 of 20 (run 020) | runs 019, 020 |
-| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 020, `make check-scan` |
-| no control output unknown after reset, four-state | none | RTL: 0 of 25, and the AXI4-Lite handshakes low during their reset; netlists: 1 of 25, scan_out[11] X in cycles 12 to 23, four cycles past the release (the `axil_clk` chain ends on a flop with a synchronous reset on the divided clock, which stands still in reset; pending) | run 020, `make check-four-state` |
+| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 021, `make check-scan` (the top's chains 10 and 11 traced after the check's correction for the gated `scan_out`) |
+| no control output unknown after reset, four-state | none | RTL and netlists: 0 of 25 (run 020: `scan_out[11]` unknown in cycles 12 to 23 on the netlists) | run 021, `make check-four-state` |
 | die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
 
 ## Levels and size
