@@ -247,8 +247,8 @@ top again:
   rule. The two other nets (``_04988_``, ``stat_frames[6]``) were not routed
   again, and whether the base route had them was not checked.
 - ``electrical``: ``port_buffers`` finds ``scan_out[11]`` driven by its AND2
-  gate with no buffer between it and the port. The gate is inserted by the
-  scan stitching after the ports were buffered.
+  gate with no buffer between it and the port (``scan_out[10]``'s gate
+  drives a BUFx24). The gate is this run's fix for the four-state miss.
 - ``macros``: the blend partition's LEF in the top's views gives its
   threshold-implant obstructions up to x = 95.927 um, while its GDS of run 021
   ends them at 95.789 um.
