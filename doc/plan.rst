@@ -333,6 +333,36 @@ earliest sink and alone accounts for about 157 ps of the skew. Its
 ``axil_clk`` registers came up to 233.88 ps after it at SS, about twice the
 115 ps that the budget leaves for that offset.
 
+Run 021 rebuilt every level's tree to this budget. The clock-tree check on
+its outputs (the top's ECO'd database with the flow's SPEF) meets both limits
+at SS:
+
+==========================================  ===============  ===============
+figure, run 021                             SS               FF
+==========================================  ===============  ===============
+H-tree taps (first cells inside each tap)   229.68 to        163.00 to
+                                            240.54 ps        179.46 ps
+tap spread                                  10.86 ps         16.47 ps
+common target T (the top's mean tree)       305.21 ps        215.67 ps
+insertion delay of ``clk``                  563.83 ps        409.78 ps
+skew of ``clk``                             76.38 ps         66.30 ps
+``axil_clk`` root, after ``toggle``         114.56 ps        n/a
+latest ``axil_clk`` sink, after ``toggle``  202.84 ps        n/a
+insertion delay of ``axil_clk``             690.28 ps        477.49 ps
+==========================================  ===============  ===============
+
+The taps arrive 30 to 41 ps later than the 200 ps that the budget gives the
+H-tree, and the top's own tree, at 305.21 ps the slowest, sets T. The
+partitions' sinks lie from 50.58 ps below T to 8.04 ps above it, and the top's
+registers from 47.45 ps below to 28.94 ps above. All sinks span 79.5 ps, inside
+the window's 80 ps width, but the earliest lie up to 10.6 ps outside the 40 ps
+that the budget allows below T (the check prints that window and does not
+judge it). The
+``axil_clk`` registers lie up to 202.84 ps behind the divider, more than the
+115 ps that the offset is budgeted, but their insertion delay of 690.28 ps
+stays inside the 715 ps limit, because the rest of the tree came in under its
+budget.
+
 Power
 -----
 
