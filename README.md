@@ -15,11 +15,13 @@ The weight is causal and continuous across block and stripe edges.
 
 **The design is not signed off.** In run 021 (runs/021_clock_budget.rst) every level's clock tree was rebuilt to
 the plan's clock budget (doc/plan.rst, "Clock budget"). The tile and the blend partition end in SIGNOFF PASS (28
-passed each). The top's sign-off fails on four checks: 15 shorts and 24 spacing markers on M6 between the H-tree and
-nets that the routed ECO routed again (`routing`, and `lvs` through the same shorts), `scan_out[11]` driven by its
+passed each). The top's sign-off fails on five checks (24 passed): 15 shorts and 24 spacing markers on M6 between the H-tree and
+nets that the routed ECO routed again (`routing`, `lvs` through the same shorts, and two `M6 may not bend` markers
+in `drc` beside them), `scan_out[11]` driven by its
 scan-enable gate with no port buffer (`electrical`), and the blend partition's LEF in the top's views, whose
-threshold-implant obstructions reach 0.14 um further than its run 021 GDS (`macros`). Each needs the top placed
-and routed again, which this run did not reach. On run 021's outputs the project's own checks now meet the clock
+threshold-implant obstructions reach 0.14 um further than its run 021 GDS (`macros`). The shorts need a routed ECO that
+sees the H-tree's wide wires, and the LEF needs the top placed again on the partition's run 021 views; neither was
+reached in this run. On run 021's outputs the project's own checks now meet the clock
 targets at SS that run 020 missed: insertion delay 563.83 ps against 600 (run 020: 727.43), skew 76.38 ps against
 100 (303.82), tap spread 10.86 ps, and `axil_clk` 690.28 ps against 715. The four-state netlist run passes, with the
 top's `scan_out` gated by `scan_en`. Flat hold at FF misses by 8.05 ps on 54 endpoints from `u_tile0` and
@@ -30,11 +32,11 @@ common window, and the flow's two-corner sessions time the divided clock as sign
 (`flow/common/corner_timing.tcl`). LVS traces the layout's metal and vias to the cells' pins, since the kit has no
 LVS deck.
 
-Sign-off's mutant check left eight survivors: tile 15, 93 and 98 (run 020), blend 102 and 103 (runs 019, 021), and top 7,
-107 and 29 (run 020), each with its change in build/signoff/LEVEL/mutants/mutants.csv. The bench now kills one of
-them (run here on sign-off's mutated RTL), formal runs show five unable to change the ports of the module that holds
-them, and two stay open. Sign-off has not been run again on these changes, so the caught counts in the targets table
-are still those of runs 019 and 020.
+Sign-off's mutant check left eight survivors in run 020: tile 15, 93 and 98, blend 102 and 103 (also runs 019 and
+021), and top 7, 107 and 29, each with its change in build/signoff/LEVEL/mutants/mutants.csv. The bench now kills
+top 29, and run 021's sign-off of the top no longer lists it (survivors 7 and 107). Formal runs show five unable to
+change the ports of the module that holds them, and two stay open. The caught counts in the targets table are run
+021's.
 
 | level | mutant | answer | run and result |
 |---|---|---|---|
@@ -81,10 +83,10 @@ which sign-off extracts again.
 | SLVT share of cells | at most 35% | tile 12.47%, blend 12.33%, top 17.37%, assembly 12.63% | run 021, `make check-slvt` |
 | hold buffers | at most 10% of cell area | tile 9.79%, blend 5.39%, top 9.53%, assembly 9.17% | run 021, `make check-hold-buffers` |
 | utilization | tile 52%, blend 55% at least | tile 56.16%, blend 63.61%, top 65.99% of its bounding box, the L 46.04% | run 021, `make check-utilization` |
-| static IR drop per rail | 2.5% top, 0.5% each partition | tile 0.426% VDD, 0.351% VSS (run 020); blend 0.355% VDD, 0.331% VSS (run 019); top 1.84% VDD, 1.91% VSS, 13.4 mV (run 020); all met | runs 019, 020 |
-| DRC and LVS | clean | tile: DRC 0 judged markers on 52 of 256 windows, LVS traced clean (run 020); blend: 0 on 36 of 100 windows, LVS traced clean (run 019); top: DRC 0 judged markers on 340 of 1,700 windows, LVS traced clean (run 020) | runs 019, 020 |
-| RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches (run 020); blend 99.43%, 99.41% (run 019); top 99.87%, 99.43% (run 020) | runs 019, 020 |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20 (run 020); blend 30 of 30, 18 of 20 (run 019); top 28 of 30, 19 of 20 (run 020) | runs 019, 020 |
+| static IR drop per rail | 2.5% top, 0.5% each partition | tile 0.279% VDD, 0.330% VSS; blend 0.355% VDD, 0.331% VSS; top 1.91% VDD, 1.98% VSS, 13.9 mV; all met | run 021 |
+| DRC and LVS | clean | tile: DRC 0 judged markers on 52 of 256 windows, LVS traced clean; blend: DRC 0, LVS traced clean; top: 2 markers of M6.AUX.3 on 340 of 1,700 windows and 3 shorts in LVS, both beside the H-tree where the routed ECO routed nets again (missed) | run 021 |
+| RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41%; top 99.87%, 99.43% | run 021 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | run 021 |
 | scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 021, `make check-scan` (the top's chains 10 and 11 traced after the check's correction for the gated `scan_out`) |
 | no control output unknown after reset, four-state | none | RTL and netlists: 0 of 25 (run 020: `scan_out[11]` unknown in cycles 12 to 23 on the netlists) | run 021, `make check-four-state` |
 | die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
