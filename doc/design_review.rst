@@ -270,7 +270,7 @@ Run 020 missed the insertion delay (727.43 ps at SS) and the skew through the
 hierarchy (303.82 ps), so the clock budget in :doc:`plan` was revised and read
 once more against the requirements and the plan alone, by reading and
 arithmetic. The plan carries every fix below. A figure that only the next run
-can give is marked as a figure from run 021.
+can give was taken from run 021.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +298,8 @@ can give is marked as a figure from run 021.
        every register and SRAM clock pin of every level, with each level's
        earliest and latest sinks and its window against T. Run 020: 727.43 ps
        of insertion and 303.82 ps of skew at SS, both missed. Run 021:
-       insertion delay (figure from run 021) and skew (figure from run 021)
-       at SS.
+       insertion delay 563.83 ps and skew 76.38 ps at SS, both met (the top's
+       database with the flow's SPEF).
    * - C2
      - The revised budget did not name the reference edge of the port
        budgets. Counted from the ``clk`` port, a top output register clocked
@@ -313,8 +313,8 @@ can give is marked as a figure from run 021.
      - Sign-off timing of the top at SS and FF with those constraints (run
        020: setup +13.6 ps at SS, hold +5.0 ps at FF). The ``clk`` latency at
        the port registers in :doc:`integration` (run 020: 595.8 ps at SS,
-       411.0 ps at FF), and for run 021 at SS (figure from run 021) and FF
-       (figure from run 021).
+       411.0 ps at FF), and for run 021 501.3 ps at SS and 358.4 ps at FF
+       (the top's sign-off).
    * - C3
      - With fewer and faster H-tree stages, near taps padded with wire and
        far taps fed through buffers drift apart at FF, where buffers speed up
@@ -327,12 +327,13 @@ can give is marked as a figure from run 021.
        20 ps at FF as well as at SS, and the partitions' minimum budgets are
        derived from the FF spread.
      - The tap report (``make top-taps``) at SS and FF (run 020: 7.4 ps and
-       18.6 ps). The partitions' minimum input delay, now -15 ps from the
+       18.6 ps; run 021, clock-tree check: 10.86 ps and 16.47 ps). The partitions' minimum input delay, now -15 ps from the
        mean arrival for a 20 ps spread at FF (the tile of run 020 and the
        blend of run 019 were signed off with 0 ps), and partition hold at FF
-       with it (figure from run 021). Flat hold at FF by partition pair
+       with it (run 021: the tile +1.8 ps, the blend +4.0 ps). Flat hold at FF by partition pair
        (``make check-flat-timing``, run 020: worst +0.33 ps, from ``u_tile0``
-       into a warp repeater of the top).
+       into a warp repeater of the top; run 021: -5.13 ps from ``u_tile0`` and
+       -4.41 ps from ``u_tile1`` into the warp repeaters, missed).
    * - C4
      - Leaving the divider's register out of the ``clk`` skew would ease the
        requirement. In run 020 it was clocked early so that the ``axil_clk``
@@ -352,7 +353,8 @@ can give is marked as a figure from run 021.
        at 657.49 ps at SS and its latest register 233.88 ps behind the
        divider, where the budget leaves 115 ps). Sign-off timing of the
        crossings at SS and FF in the top's sign-off. Run 021: ``axil_clk``
-       insertion delay (figure from run 021).
+       insertion delay 690.28 ps at SS, met, with its registers up to 202.84 ps
+       behind the divider.
    * - C5
      - Fixing hold in the sink partition's input stage and never by buffers
        in the top leaves no place to fix the paths that end in the top: tile
@@ -365,5 +367,6 @@ can give is marked as a figure from run 021.
      - Flat hold at FF by partition pair (``make check-flat-timing``, run
        020: ``u_tile0`` to the top +0.33 ps, ``u_blend`` to the top +7.17 ps)
        and the top's hold-buffer share (``make check-hold-buffers``, run 020:
-       7.96% against 10%). Run 021: flat hold at FF (figure from run 021) and
-       the top's share (figure from run 021).
+       7.96% against 10%). Run 021: flat hold at FF -8.05 ps on 54 endpoints,
+       all from the tiles into the top, where the top's repair times the
+       partitions by their views (missed), and the top's share 9.53%.
