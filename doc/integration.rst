@@ -11,13 +11,14 @@ and buses on M6 and M7 and its power mesh on M8 and M9. This guide tells you
 what you receive and what the SoC must provide around the block. Every port
 and register is specified in :doc:`interface`.
 
-The released views come from run 020. In that run every level ends in
-SIGNOFF PASS, the tile and the top in run 020 and the blend partition in run
-019, whose layout run 020 carries unchanged. The block is still not signed
-off, because the project's clock-tree check misses the insertion delay
-(727.43 ps at SS against 600 ps) and the skew through the hierarchy (303.82 ps
-against 100 ps), and the four-state netlist run finds ``scan_out[11]``
-unknown for four cycles after reset (run 020).
+The views are built from run 021. In that run the tile and the blend
+partition end in SIGNOFF PASS, and the top ends in SIGNOFF FAIL on shorts
+between its H-tree and nets that its routed ECO routed again, on one
+unbuffered scan output and on the blend partition's implant obstructions in
+its LEF. The project's clock-tree check meets the insertion delay (563.83 ps
+at SS against 600 ps) and the skew through the hierarchy (76.38 ps against
+100 ps), and flat hold at FF misses by 8.05 ps from the tiles into the top
+(run 021). The block is therefore not signed off, and no view is released.
 
 Views
 -----
@@ -137,8 +138,9 @@ and 10 ps of hold uncertainty on every clock, so jitter and skew of your clock
 beyond that are not covered.
 
 The H-tree carries ``clk`` along the spine to the taps of the five partitions
-and of the top's own tree. The taps see it 302.9 to 310.3 ps after the clock
-edge at SS and 198.3 to 216.9 ps at FF (``make top-taps``, run 020).
+and of the top's own tree, in four stages of BUFx24 SLVT on 0.16 um wide M6
+and M7. The taps see it 217.7 to 225.4 ps after the clock edge at SS and
+152.9 to 168.3 ps at FF (``make top-taps``, run 021).
 ``axil_clk`` is ``clk`` divided by two inside the block, and there is no
 ``axil_clk`` pin.
 
@@ -149,15 +151,16 @@ and sample the block's ports with that latency:
 ==============  =======================================  ========  ========  ========
 clock           ports                                    SS        TT        FF
 ==============  =======================================  ========  ========  ========
-``clk``         streams, ``axil_phase``, scan chains     595.8 ps  473.8 ps  411.0 ps
+``clk``         streams, ``axil_phase``, scan chains     501.3 ps  406.9 ps  358.4 ps
                 0 to 10
-``axil_clk``    ``s_axil_*``, scan chain 11              602.9 ps  465.2 ps  391.2 ps
+``axil_clk``    ``s_axil_*``, scan chain 11              638.0 ps  508.1 ps  441.3 ps
 ==============  =======================================  ========  ========  ========
 
-These are run 020's figures from its sign-off. They count from the clock edge
-at the input of the driver that the SDC puts at ``clk``, so they include that
-driver. The top's port registers lie within 13.7 ps of the mean for ``clk``
-and 13.8 ps for ``axil_clk`` at SS. Every picosecond by which your flops clock
+These are run 021's figures from the top's sign-off (run 020: 595.8 and
+602.9 ps at SS). They count from the clock edge at the input of the driver
+that the SDC puts at ``clk``, so they include that driver. The top's port
+registers lie within 19.0 ps of the mean for ``clk`` at SS (sign-off's port
+skew). Every picosecond by which your flops clock
 earlier than these figures is taken from the hold margin of the block's
 inputs and from the setup margin of its outputs. Every picosecond later is
 taken from the setup margin of the inputs and the hold margin of the outputs.
@@ -566,15 +569,15 @@ every clock gate is open. Hold ``scan_en`` at 0 in functional operation. The
 five reset synchronizers and the divider's three registers are not on a
 chain, because shifting through them would reset a domain or stop
 ``axil_clk``. Every chain was shifted end to end through the final netlists
-with 0 bits wrong (``make check-scan``, run 020). The capture cycle is timed
+with 0 bits wrong (``make check-scan``, run 021). The capture cycle is timed
 by the functional mode. No test patterns or fault coverage figures are
 delivered.
 
-``scan_out[11]`` is unknown for four cycles after both resets are released in
-the four-state netlist run (cycles 12 to 23, run 020), because its last flop
-has a synchronous reset on ``axil_clk``, which stands still while the core
-reset is low. Read ``scan_out[11]`` no earlier than the fifth cycle after
-both resets are released.
+Each ``scan_out`` bit is gated with ``scan_en``, so it is 0 in functional
+operation, and none is unknown after reset in the four-state netlist run (run
+021). Before the gate, ``scan_out[11]`` was unknown for four cycles after both
+resets were released (run 020), because its last flop has a synchronous reset
+on ``axil_clk``, which stands still while the core reset is low.
 
 Feather nodes
 -------------
@@ -594,9 +597,9 @@ Estimates
 The SRAMs' Liberty has only a typical view. Sign-off times the SRAMs from it
 at SS and FF with a 10% derate each way, so every figure of a path that starts
 or ends at an SRAM is an estimate, and so is a worst slack over paths that
-include them. In this guide that is the flat hold at FF of the assembly, +0.33
-ps (run 020). The tile's worst hold at FF, +5.6 ps (run 020), ends at an SRAM
-address pin and is an estimate too. The power and drop figures are estimates
+include them. In this guide that is the flat hold at FF of the assembly,
+-8.05 ps (run 021). The tile's worst hold at FF, +1.8 ps (run 021), is an
+estimate too where it ends at an SRAM pin. The power and drop figures are estimates
 for the reason given under Power. The clock latencies, the port budgets, the
 top's sign-off slack and the partitions' timing models do not rest on the SRAM
 model.
@@ -609,19 +612,20 @@ What was not checked
   was not placed in a chip floorplan.
 - The SPEF at SS and FF are one extraction, so no spread of the wires' RC
   between corners is modelled.
-- Sign-off's DRC judged 340 of the top's 1,700 windows, with 0 markers (run
-  020), and took the SRAMs as their LEF pins. LVS traced the GDS's metal and
+- Sign-off's DRC judged 340 of the top's 1,700 windows, with 2 markers of
+  M6.AUX.3 beside the H-tree (run 021; run 020: 0), and took the SRAMs as
+  their LEF pins. LVS traced the GDS's metal and
   vias to the cells' pins, because the kit has no LVS deck, and did not look
   inside the partitions at the top. The kit has no antenna rules.
 - ``make handoff`` compares the func and shift SDC with sign-off's record,
   but sign-off records no hash of the files that they source. The committed
-  partition SDC gives an input minimum of -15 ps, and the released
-  partitions were signed off with 0 ps (the tile in run 020, the blend
-  partition in run 019). To write the views of an earlier run, give the
-  constraints folder of its commit as ``HANDOFF_CONSTRAINTS``.
-- The insertion delay (727.43 ps at SS) and the skew through the hierarchy
-  (303.82 ps) miss their targets, and ``scan_out[11]`` is unknown after reset
-  (run 020).
-- The top of run 020 keeps run 019's placement, tree and routes, which were
-  built on the tile's views from before the tile's ECO. Its sign-off read
-  the tile's new views.
+  partition SDC gives an input minimum of -15 ps, with which both
+  partitions were signed off in run 021. To write the views of an earlier
+  run, give the constraints folder of its commit as ``HANDOFF_CONSTRAINTS``.
+- The top's sign-off fails (run 021): shorts on M6 between the H-tree and
+  nets of its routed ECO, ``scan_out[11]`` without a port buffer, and the
+  blend partition's LEF, whose implant obstructions differ from its GDS.
+  Flat hold at FF misses by 8.05 ps from the tiles into the top.
+- The top of run 021 was placed and its tree built on the partitions' views
+  from the tile's global route and the blend's final layout; its ECOs and
+  sign-off read the tile's final views.
