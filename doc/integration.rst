@@ -626,6 +626,6 @@ What was not checked
   nets of its routed ECO, ``scan_out[11]`` without a port buffer, and the
   blend partition's LEF, whose implant obstructions differ from its GDS.
   Flat hold at FF misses by 8.05 ps from the tiles into the top.
-- The top of run 021 was placed and its tree built on the partitions' views
-  from the tile's global route and the blend's final layout; its ECOs and
-  sign-off read the tile's final views.
+- The top of run 021 was placed and its tree built before the tile's route
+  had ended, on the tile's earlier views; its ECOs and sign-off read the
+  tile's final views.

@@ -234,9 +234,11 @@ LVT)::
     eco: tap spread 7.7 ps at slow, 15.4 ps at fast
     eco: hold round 0, 0 swaps: slow setup 10.0/0.0 hold 26.2/0.0, fast setup 159.8/0.0 hold 3.1/0.0 (WNS/TNS ps)
 
-Top sign-off (``signoff run signoff/zfb_top.toml -j 12 --record``) fails on
-four checks, each with a cause that this run cannot mend without placing the
-top again:
+Top sign-off (``signoff run signoff/zfb_top.toml -j 12 --record``, 70
+minutes, DRC 3,846 s) ends ``SIGNOFF FAIL zfb_top (not signed off): 24
+passed; failed: macros, routing, drc, lvs, electrical``, with setup +10.0 ps
+at SS, hold +5.0 ps at FF, drop 1.98%, coverage 99.87% and 99.43%, and
+mutants 29 of 30 and 19 of 20 (top 29 is now caught):
 
 - ``routing`` and ``lvs``: 15 shorts and 24 spacing markers on M6, each
   between an H-tree net (``clk_htree_trunk_1``, ``clk_htree_west``,
@@ -246,12 +248,15 @@ top again:
   0.16 um wires, which the flow's first route drew under their non-default
   rule. The two other nets (``_04988_``, ``stat_frames[6]``) were not routed
   again, and whether the base route had them was not checked.
+- ``drc``: two markers of M6.AUX.3 (M6 may not bend) at (169.68, 164.48)
+  and (185.57, 165.22) um, beside the H-tree trunk where the ECO's nets run.
 - ``electrical``: ``port_buffers`` finds ``scan_out[11]`` driven by its AND2
   gate with no buffer between it and the port (``scan_out[10]``'s gate
   drives a BUFx24). The gate is this run's fix for the four-state miss.
 - ``macros``: the blend partition's LEF in the top's views gives its
   threshold-implant obstructions up to x = 95.927 um, while its GDS of run 021
-  ends them at 95.789 um.
+  ends them at 95.789 um. The tile's LEF and GDS agree; why the blend's differ
+  was not traced.
 
 Own checks (``make checks`` on the sign-off outputs of the tile and the
 blend and on the top's ECO'd final database with the flow's SPEF, since the

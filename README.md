@@ -20,8 +20,7 @@ nets that the routed ECO routed again (`routing`, `lvs` through the same shorts,
 in `drc` beside them), `scan_out[11]` driven by its
 scan-enable gate with no port buffer (`electrical`), and the blend partition's LEF in the top's views, whose
 threshold-implant obstructions reach 0.14 um further than its run 021 GDS (`macros`). The shorts need a routed ECO that
-sees the H-tree's wide wires, and the LEF needs the top placed again on the partition's run 021 views; neither was
-reached in this run. On run 021's outputs the project's own checks now meet the clock
+sees the H-tree's wide wires; the LEF's difference is not traced. Neither was mended in this run. On run 021's outputs the project's own checks now meet the clock
 targets at SS that run 020 missed: insertion delay 563.83 ps against 600 (run 020: 727.43), skew 76.38 ps against
 100 (303.82), tap spread 10.86 ps, and `axil_clk` 690.28 ps against 715. The four-state netlist run passes, with the
 top's `scan_out` gated by `scan_en`. Flat hold at FF misses by 8.05 ps on 54 endpoints from `u_tile0` and
