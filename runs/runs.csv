@@ -47,3 +47,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 021,2026-12-23,zfb_tile,detailed route and final report,9.6,0.0,-1.0,0,0,,,09c0626
 021,2026-12-23,zfb_tile,threshold ECO (slew through driver and loads),12.5,0.0,1.8,0,0,,,508684c
 021,2026-12-23,zfb_tile,sign-off,12.6,,1.8,0,0,7881.0,,508684c
+021,2026-12-23,zfb_top,final report (tile's final views),46.9,0.0,-16.2,0,,,,5740e09
+021,2026-12-23,zfb_top,routed ECO (slew buffer and hold buffers),10.0,0.0,3.1,0,,,,7b299d9
+021,2026-12-23,zfb_top,threshold ECO (taps balanced to 7.7 ps),10.0,0.0,3.1,0,,,,7b299d9
+021,2026-12-23,zfb_top,sign-off (SIGNOFF FAIL: macros routing drc lvs electrical),10.0,,5.0,0,2,1435.8,,7b299d9
