@@ -177,24 +177,23 @@ with its reason:
 
 Every miss stands in `signoff/pending`, the project's own checks under keys without a colon. Beside them:
 
-- The routed ECO (`flow/common/route_eco.tcl`) trims a net's wire where it only removes a load, but any edit that
-  needs a new route (a moved clock pin, a hold buffer) costs a detailed route over the whole level: the router's
-  passes took as long as a first route (run 020), and on the tile one stopped with DRT-1231 on a pin that the ECO
-  had not touched.
-- Insertion delay and skew through the hierarchy: the H-tree reaches the taps at 302.9 to 310.3 ps at SS over nine
-  BUFx12f stages of about 33 ps each, against the plan's 200 ps, and u_tile2's latest register comes about 417 ps
-  after its tap (run 020; plan: 350). Meeting 600 ps needs both the H-tree (longer stages on M6 and M7, or fewer,
-  stronger buffers) and a partition tree whose latest register stays within 350 ps of its tap; the skew needs the
-  top's own registers, from the divider's flop at its earliest, moved with them.
-- The flow's two-corner sessions read setup -86.2 ps at SS where sign-off read +13.6 ps (run 020). Traced in run
-  021: OpenSTA gives the divided clock one corner's latency for early paths and the other's for late ones, and drops
-  the common-path credit between `clk` and `axil_clk`. `flow/common/corner_timing.tcl` corrects it in the top's tree
-  stage and both ECO sessions; on run 020's top the threshold ECO then reads +13.3 ps at SS and +5.0 ps at FF
-  (runs/reports/flow_vs_signoff.txt). The correction is a little pessimistic: `axil_clk` paths to output ports read
-  26.6 ps low at FF, and the crossings 16.1 ps low at SS.
-- Run 021 is not finished: the tile's detailed route was still running, and the top was built on tile views written
-  from the tile's global-route database. Its insertion delay, skew, four-state netlist run and the other own checks
-  have no run 021 figure yet, and the top must take the tile's final views (`make top-abstracts`, then `make
-  top-eco`) before its sign-off.
-- The four-state netlist run: the top's `scan_out` bits are now gated with `scan_en` (run 021, a netlist change at
-  the top after the freeze, for run 020's miss on `scan_out[11]`); the check has not yet run on a run 021 netlist.
+- The routed ECO (`flow/common/route_eco.tcl`) costs a detailed route over the whole level whenever an edit needs
+  a new route (36 minutes on 10 threads at the top in run 021), and its detailed route does not see the H-tree's
+  0.16 um non-default wires: it read 0 violations where sign-off found 15 shorts on M6 (run 021). Until that is
+  mended, an ECO at the top must keep its new routes off M6 and M7 or route the H-tree's neighbours again.
+- The top's hold repair times the partitions by their views, which read the tile-to-top paths at FF about 8 ps
+  more optimistic than the flat assembly (run 021: +3.1 ps in the flow, -8.05 ps flat). The repair needs a
+  margin that covers that gap, or the flat netlists.
+- The top's tap report session reads setup -17.8 ps at SS where sign-off reads +10.0 ps (run 021; run 020: +11.0
+  against +13.6). The cause is not traced.
+- The H-tree reaches the taps at 217.7 to 225.4 ps at SS (tap report, run 021), over the plan's 200 ps, and the
+  `axil_clk` registers lie 202.84 ps behind the divider against the 115 ps budgeted. Both limits of the
+  specification are met regardless (doc/plan.rst, "Clock budget").
+- The flow's two-corner sessions time the divided clock as sign-off does through `flow/common/corner_timing.tcl`
+  (runs/reports/flow_vs_signoff.txt). The correction is a little pessimistic: on run 020's top, `axil_clk` paths
+  to output ports read 26.6 ps low at FF, and the crossings 16.1 ps low at SS.
+- The tile's detailed route took 5 h 44 min and 45 CPU hours in run 021, against 55 minutes on 8 threads in run
+  018, with about an hour a pass. Part of it ran beside the blend's and the top's runs; the rest of the cause is
+  not traced. A clean `make signoff` therefore takes longer than a session here and has not been run; the stage
+  times of run 021 are in build/stamps/times.txt of its build.
+- The tile's hold at FF is +1.8 ps at sign-off (run 021), below the flow's 2 ps target for the threshold ECO.
