@@ -298,8 +298,7 @@ can give was taken from run 021.
        every register and SRAM clock pin of every level, with each level's
        earliest and latest sinks and its window against T. Run 020: 727.43 ps
        of insertion and 303.82 ps of skew at SS, both missed. Run 021:
-       insertion delay 563.83 ps and skew 76.38 ps at SS, both met (the top's
-       database with the flow's SPEF).
+       insertion delay 563.83 ps and skew 76.38 ps at SS, both met.
    * - C2
      - The revised budget did not name the reference edge of the port
        budgets. Counted from the ``clk`` port, a top output register clocked

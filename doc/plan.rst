@@ -334,8 +334,7 @@ earliest sink and alone accounts for about 157 ps of the skew. Its
 115 ps that the budget leaves for that offset.
 
 Run 021 rebuilt every level's tree to this budget. The clock-tree check on
-its outputs (the top's ECO'd database with the flow's SPEF) meets both limits
-at SS:
+its sign-off outputs meets both limits at SS:
 
 ==========================================  ===============  ===============
 figure, run 021                             SS               FF

@@ -258,9 +258,9 @@ mutants 29 of 30 and 19 of 20 (top 29 is now caught):
   ends them at 95.789 um. The tile's LEF and GDS agree; why the blend's differ
   was not traced.
 
-Own checks (``make checks`` on the sign-off outputs of the tile and the
-blend and on the top's ECO'd final database with the flow's SPEF, since the
-top's sign-off had not ended; CHECK_THREADS=3):
+Own checks (``make checks CHECK_THREADS=8`` on every level's sign-off
+outputs; a run before the top's sign-off ended, with the top's ECO'd final
+database and the flow's SPEF, gave the same figures):
 
 =======================================  =====================  =====================
 check, run 021                           SS                     FF
@@ -293,8 +293,12 @@ that input tied to a data net it stops at chain 11 as before.
 
 
 
-Not run in run 021: the own checks on the top's sign-off outputs, the tap
-report (``make top-taps``) and ``make signoff`` from a clean clone, which
+The tap report (``make top-taps``, runs/reports/htree_taps_SS.txt and
+htree_taps_FF.txt) gives the taps at 217.7 to 225.4 ps at SS (7.7 ps) and
+152.9 to 168.3 ps at FF (15.4 ps) at the tap buffers' loads; its own session
+reads setup -17.8 ps at SS where sign-off reads +10.0 ps, which is not traced.
+
+Not run in run 021: ``make handoff`` and ``make signoff`` from a clean clone, which
 needs more than a session here (the tile's detailed route alone took 5 h 44
 min and 45 CPU hours, against 55 minutes on 8 threads in run 018; the cause
 is not traced, and the tile shared the machine with the blend's and the top's

@@ -63,9 +63,8 @@ results in the table are from one run of the script, and mutant 103's pdr from a
 ## Targets and results
 
 Figures from sign-off are from the full runs (`signoff run signoff/LEVEL.toml --record`, every mode and corner) of
-the run that each row names. Run 021's own checks (`make checks`) read the tile's and the blend's sign-off outputs
-and, because the top's sign-off had not ended, the top's ECO'd final database and netlist with the flow's own SPEF,
-which sign-off extracts again.
+the run that each row names. Run 021's own checks are from `make checks CHECK_THREADS=8` on every level's sign-off
+outputs; an earlier run with the top's flow SPEF in place of sign-off's gave the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -75,7 +74,7 @@ which sign-off extracts again.
 | setup, `zfb_blend` | closed | +9.1 ps, `warp0_tdata[12]` into lane 0 (run 019: +3.4 ps) | run 021 |
 | hold, `zfb_blend` | closed | +4.0 ps at FF, `cfg_bands[7]` (run 019: +5.8 ps) | run 021 |
 | setup and hold, `zfb_top` (partition views) | closed | setup +10.0 ps at SS, hold +5.0 ps at FF (run 020: +13.6 and +5.0 ps); the top's sign-off fails on other checks (routing, lvs, electrical, macros; see above) | run 021 |
-| setup and hold closed at SS and FF, flat, with OCV | closed | setup +12.59 ps at SS, +185.13 ps at FF; hold +11.40 ps at SS, -8.05 ps at FF on 54 endpoints, `u_tile0` and `u_tile1` into the top's warp repeaters (missed; run 020: hold +0.33 ps at FF) | run 021, `make check-flat-timing`, top from the flow's SPEF |
+| setup and hold closed at SS and FF, flat, with OCV | closed | setup +12.59 ps at SS, +185.13 ps at FF; hold +11.40 ps at SS, -8.05 ps at FF on 54 endpoints, `u_tile0` and `u_tile1` into the top's warp repeaters (missed; run 020: hold +0.33 ps at FF) | run 021, `make check-flat-timing` |
 | H-tree tap spread at SS | at most 20 ps | 10.86 ps, taps at 229.68 to 240.54 ps (met; run 020: 7.4 ps at 302.9 to 310.3 ps); at FF 16.47 ps, 163.00 to 179.46 ps (run 020: 18.6 ps) | run 021, `make check-clock-tree` |
 | insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 563.83 ps at SS on `clk`, at a register of the top's fused output buffer (met; run 020: 727.43 ps); 690.28 ps on `axil_clk` (met; run 020: 657.49 ps) | run 021, `make check-clock-tree` |
 | skew through the hierarchy | at most 100 ps | 76.38 ps at SS, from the divider's `toggle` register to the top's latest register (met; run 020: 303.82 ps); 66.30 ps at FF | run 021, `make check-clock-tree` |
