@@ -298,7 +298,10 @@ htree_taps_FF.txt) gives the taps at 217.7 to 225.4 ps at SS (7.7 ps) and
 152.9 to 168.3 ps at FF (15.4 ps) at the tap buffers' loads; its own session
 reads setup -17.8 ps at SS where sign-off reads +10.0 ps, which is not traced.
 
-Not run in run 021: ``make handoff`` and ``make signoff`` from a clean clone, which
+``make handoff`` wrote every view from run 021's sign-off outputs in the kept
+build folder (14 minutes; the top's GDS 162.7 MB, each level's SPEF at SS and
+FF, Liberty at SS, TT and FF, LEF, netlist and SDC). It was not run from a
+clean clone. Not run in run 021: ``make signoff`` from a clean clone, which
 needs more than a session here (the tile's detailed route alone took 5 h 44
 min and 45 CPU hours, against 55 minutes on 8 threads in run 018; the cause
 is not traced, and the tile shared the machine with the blend's and the top's
