@@ -306,4 +306,6 @@ needs more than a session here (the tile's detailed route alone took 5 h 44
 min and 45 CPU hours, against 55 minutes on 8 threads in run 018; the cause
 is not traced, and the tile shared the machine with the blend's and the top's
 runs for part of it).
-A CI rehearsal at 588fb7e (clean clone, empty HOME, THREADS=3) passed 7 of 7.
+
+CI rehearsals (clean clone, empty HOME): 588fb7e with THREADS=3 passed 7 of 7,
+and a7ec507 with THREADS=4 passed 7 of 7 in 1,109 s.
