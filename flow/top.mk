@@ -106,11 +106,15 @@ top-final:
 # up to 174 ps of false setup misses at SS and 233 ps of false hold misses at FF (run 020's top).
 # The routed ECO (flow/common/route_eco.tcl) comes first, in the variant fix: a register clock pin over the sign-off
 # clock pin slew limit (60 ps) moves to a nearer leaf buffer, a slew miss on a net that a partition drives gets a
-# BUFx4f halfway along it, and hold misses at FF get buffers to 5 ps of slack, which the threshold swaps cannot give
-# an input path; the wires of the changed nets are routed again.
+# BUFx4f halfway along it, and hold misses at FF get buffers to 15 ps of slack, which the threshold swaps cannot give
+# an input path; the wires of the changed nets are routed again. The margin is the top's HOLD_SLACK_MARGIN: at 5 ps,
+# run 021's flow read +3.1 ps of hold at FF on the partitions' views, and the flat assembly -8.05 ps on 54 endpoints
+# from u_tile0 and u_tile1 into the top's warp repeaters. The H-tree's nets (ECO_REROUTE_NDR) are routed again with
+# the changed ones, because the router kept their 0.16 um wires in run 021 and routed the new nets into them (sign-off
+# found 15 shorts and 24 spacing markers on M6).
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/eco
-TOP_ROUTE_ECO_ARGS = ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_SL ECO_HOLD_MARGIN=5 \
-	ECO_CORNER_TIMING=1
+TOP_ROUTE_ECO_ARGS = ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_SL ECO_HOLD_MARGIN=15 \
+	ECO_CORNER_TIMING=1 ECO_REROUTE_NDR='^clk_(htree|tap)_'
 TOP_ECO_ARGS       = ECO_BASE=../fix ECO_BALANCE_TAPS=1 ECO_CORNER_TIMING=1
 top_variant_dirs = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/zfb_top/$(1))
 .PHONY: top-eco top-route-eco
@@ -205,7 +209,7 @@ top-abstracts_outputs  = $(top_views_files)
 top-abstracts_fresh    = rm -f $(TOP_VIEWS)/zfb_tile.lef $(TOP_VIEWS)/zfb_blend.lef
 top-place_after        = top-abstracts
 top-place_inputs       = $(filter-out rtl/zfb_tile.sv rtl/zfb_blend.sv,$(wildcard rtl/*.sv)) \
-	$(addprefix flow/zfb_top/,floorplan.tcl outline.tcl pins.tcl partitions.tcl pdn.tcl) \
+	$(addprefix flow/zfb_top/,floorplan.tcl outline.tcl pins.tcl partitions.tcl pdn.tcl scan_stitch.tcl) \
 	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(top_settings)
 top-place_settings     = $(TOP_DONT_USE)
 top-place_outputs      = $(call top_files,base,2_floorplan.odb 3_place.odb 3_place.sdc)

@@ -18,6 +18,13 @@
 # The rows are filled again and the result is written as this variant's 6_1_fill.odb, from which the flow's final
 # report extracts and times it. Every step prints its progress under "route_eco:", and the script stops with an error
 # when the router leaves unrouted nets or violations.
+#
+# With ECO_REROUTE_NDR set (a pattern of net names), the nets with a non-default rule whose names match it are routed
+# again with the touched ones. The router's checker runs on the whole level before and after: the base's markers
+# that name one of them send their signal nets to the router too, and those left after the route are printed. Run
+# 021's top kept its H-tree's 0.16 um wires while the ECO routed hold buffers' nets beside them; the ECO's detailed
+# route read 0 violations, and sign-off's checker found 15 shorts and 24 spacing markers on M6 between them. Routed
+# afresh, a net's rule is known to the router; the checker shows whether that held.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_latency.tcl]
@@ -74,6 +81,64 @@ set trims {}
 
 proc micron {dbu} {
   return [expr {$dbu / double($::units)}]
+}
+
+# The nets with a non-default rule that ECO_REROUTE_NDR names, by name
+proc ndr_nets {} {
+  set names {}
+  if {![info exists ::env(ECO_REROUTE_NDR)] || $::env(ECO_REROUTE_NDR) eq ""} {
+    return $names
+  }
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [regexp -- $::env(ECO_REROUTE_NDR) [$net getName]]} {
+      lappend names [$net getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    error "route_eco: ECO_REROUTE_NDR matches no net with a non-default rule"
+  }
+  return $names
+}
+
+# The router's checker on the whole level: returns the markers that name one of the nets NAMES, each as a list of
+# its type, its layer and its sources, and prints them. A report line that it cannot read stops the script.
+proc ndr_markers {names label} {
+  set file $::env(REPORTS_DIR)/route_eco_check_${label}.rpt
+  file delete $file
+  drt::check_drc -output_file $file
+  if {![file exists $file]} {
+    error "route_eco: the router's checker wrote no report $file"
+  }
+  set markers {}
+  set all 0
+  set type ""
+  set sources {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      incr all
+      set sources {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> list]} {
+      set sources [regexp -all -inline {net:\S+} $list]
+    } elseif {[regexp {^\s*bbox = .* on Layer (\S+)$} $line -> layer]} {
+      foreach source $sources {
+        if {[lsearch -exact $names [string range $source 4 end]] >= 0} {
+          lappend markers [list $type $layer $sources $line]
+          break
+        }
+      }
+    } elseif {[string trim $line] ne ""} {
+      close $channel
+      error "route_eco: unread line in $file: $line"
+    }
+  }
+  close $channel
+  foreach marker $markers {
+    puts "route_eco: $label: [lindex $marker 0] on [lindex $marker 1] between [lindex $marker 2]"
+  }
+  puts "route_eco: $label: the router's checker gives $all markers, [llength $markers] of them on the\
+    [llength $names] nets with a non-default rule"
+  return $markers
 }
 
 # 1. Dummy loads on clock tree nets that break a slew limit
@@ -284,6 +349,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "route_eco: $changed cells new, resized or moved; [dict size $touched] nets to route again"
+# The base's markers on non-default-rule nets send them and the signal nets beside them in the markers to the
+# router too
+set ndr_names [ndr_nets]
+if {[llength $ndr_names] > 0} {
+  foreach marker [ndr_markers $ndr_names base] {
+    foreach source [lindex $marker 2] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
 if {[dict size $touched] == 0} {
   puts "route_eco: nothing to change; the base is written again unchanged"
   filler_placement $::env(FILL_CELLS)
@@ -297,6 +375,9 @@ if {[dict size $touched] == 0} {
 }
 
 # Take the wires off the touched nets, update the global route and route them among the wires that stayed
+foreach name $ndr_names {
+  dict set touched $name 1
+}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -325,6 +406,15 @@ set violations [detailed_route_num_drvs]
 puts "route_eco: $violations routing violations after the ECO"
 if {$violations > 0} {
   error "route_eco: the ECO's detailed route left $violations violations"
+}
+# The checker also gives markers on a clean route, which sign-off's routing check leaves out (a plain route of the
+# flow's gcd read 0 violations in the router and 5 markers in the checker), so the markers that remain are printed for
+# sign-off to judge, and do not stop the script
+if {[llength $ndr_names] > 0} {
+  set left [llength [ndr_markers $ndr_names routed]]
+  if {$left > 0} {
+    utl::warn FLW 959 "route_eco: the router's checker gives $left markers on nets with a non-default rule after the ECO"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -67,7 +67,7 @@ export GPL_TIMING_DRIVEN  = 0
 # divider, which must keep running to shift the axil_clk chain. All of them clear asynchronously, which no ASAP7
 # scan flop can. The names are synthesis's, and the swap stops on any asynchronous flop that they miss.
 export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS           = 2
 export SCAN_CHAIN_CLOCKS     = clk axil_clk
 export SCAN_PORT_OFFSET      = 10
@@ -75,6 +75,7 @@ export SCAN_CHAIN_END_RESET  = 1
 export SCAN_IN_BUFFERED      = 1
 # Gate each scan_out with scan_en, so that it is low in the functional mode. The axil_clk chain's last flop has a
 # synchronous reset on a clock that stands still in reset, and scan_out[11] stayed unknown through reset (run 020).
+# flow/zfb_top/scan_stitch.tcl puts a port buffer behind each gate (run 021 failed port_buffers on scan_out[11]).
 export SCAN_OUT_GATED        = 1
 RESET_SYNCHRONIZERS = u_core_reset_sync u_input_port_reset_sync u_output_port_reset_sync u_axil_run_sync \
                       u_axil_reset_sync
