@@ -16,16 +16,19 @@ export TMPDIR ?= /tmp
 all:
 	@$(MAKE) --no-print-directory -k -j 2 stage-top-bumps
 
-# Threads of each level in make all and make signoff. The partitions build side by side (8 + 4), the top builds
-# beside the partitions' sign-off runs (8 + 4 + 3), and the top's sign-off runs alone (12), so that no part of the
-# run asks for more than the machine's 15 cores.
+# Threads of each level in make all and make signoff. The partitions build side by side (8 + 4), the top's first
+# stages run beside the partitions' sign-off runs (8 + 4 + 3), its route and ECO, which start after those have ended
+# (they took 33 and 45 minutes in run 021, the top's abstracts, placement and tree about an hour), on 12, and the
+# top's sign-off runs alone (12), so that no part of the run asks for more than the machine's 15 cores.
 TILE_THREADS          = 8
 BLEND_THREADS         = 4
 TOP_THREADS           = 8
+TOP_ROUTE_THREADS     = 12
 TILE_SIGNOFF_THREADS  = 4
 BLEND_SIGNOFF_THREADS = 3
 TOP_SIGNOFF_THREADS   = 12
-stage_threads = $(if $(filter tile-%,$(1)),$(TILE_THREADS),$(if $(filter blend-%,$(1)),$(BLEND_THREADS),$(TOP_THREADS)))
+stage_threads = $(if $(filter tile-%,$(1)),$(TILE_THREADS),$(if $(filter blend-%,$(1)),$(BLEND_THREADS),$(if \
+	$(filter top-route top-eco,$(1)),$(TOP_ROUTE_THREADS),$(TOP_THREADS))))
 
 # Stage stamps
 # A stage's stamp, build/stamps/STAGE.stamp, holds a hash over its input files and its settings in the make files,
