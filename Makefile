@@ -18,10 +18,10 @@ all:
 	@$(MAKE) --no-print-directory -k -j 3 stage-top-bumps
 
 # Threads of each level in make all and make signoff. The partitions build side by side (8 + 4). The top's place,
-# tree and route run beside the tile's route (8) and the blend's build or sign-off (4 or 3) on 4. The tile's route
-# is the longest stage (about 2 h 40 min here), so the top's route on 4 still ends before the tile's views. The top's
-# final report and ECOs run beside the tile's sign-off (4) on 11, and the top's sign-off runs alone (12), so that no
-# part of the run asks for more than the machine's 15 cores.
+# tree and route run on 4 beside the tile's route (8) and the blend's build or sign-off (4 or 3): the tile's route
+# is the longest stage (its detailed route's first pass alone took 30 minutes on 8 threads in run 022), and the top's
+# first stages are meant to end within it. The top's final report and ECOs run on 11 beside the tile's sign-off (4),
+# and the top's sign-off runs alone (12), so that no part of the run asks for more than the machine's 15 cores.
 TILE_THREADS          = 8
 BLEND_THREADS         = 4
 TOP_THREADS           = 4
