@@ -10,27 +10,25 @@ export TMPDIR ?= /tmp
 
 .PHONY: all test cases check-cases handoff
 
-# Build every level to GDS: the tile and the blend side by side, each to its routed, ECO'd GDS; the top, from the
-# partitions' early views, through its route beside them, and then from their final views to its GDS and the bump
-# map. A stage whose inputs and outputs are as its last complete run left them is not run again (stage stamps,
-# below).
+# Build every level to GDS: the tile and the blend side by side, each to its routed, ECO'd GDS, then the top from its
+# views of both partitions to its GDS and the bump map. A stage whose inputs and outputs are as its last complete run
+# left them is not run again (stage stamps, below).
 all:
-	@$(MAKE) --no-print-directory -k -j 3 stage-top-bumps
+	@$(MAKE) --no-print-directory -k -j 2 stage-top-bumps
 
-# Threads of each level in make all and make signoff. The partitions build side by side (8 + 4). The top's place,
-# tree and route run on 4 beside the tile's route (8) and the blend's build or sign-off (4 or 3): the tile's route
-# is the longest stage (its detailed route's first pass alone took 30 minutes on 8 threads in run 022), and the top's
-# first stages are meant to end within it. The top's final report and ECOs run on 11 beside the tile's sign-off (4),
-# and the top's sign-off runs alone (12), so that no part of the run asks for more than the machine's 15 cores.
+# Threads of each level in make all and make signoff. The partitions build side by side (8 + 4), the top's first
+# stages run beside the partitions' sign-off runs (8 + 4 + 3), its route and ECO, which start after those have ended
+# (they took 33 and 45 minutes in run 021, the top's abstracts, placement and tree about an hour), on 12, and the
+# top's sign-off runs alone (12), so that no part of the run asks for more than the machine's 15 cores.
 TILE_THREADS          = 8
 BLEND_THREADS         = 4
-TOP_THREADS           = 4
-TOP_ECO_THREADS       = 11
+TOP_THREADS           = 8
+TOP_ROUTE_THREADS     = 12
 TILE_SIGNOFF_THREADS  = 4
 BLEND_SIGNOFF_THREADS = 3
 TOP_SIGNOFF_THREADS   = 12
 stage_threads = $(if $(filter tile-%,$(1)),$(TILE_THREADS),$(if $(filter blend-%,$(1)),$(BLEND_THREADS),$(if \
-	$(filter top-final top-eco,$(1)),$(TOP_ECO_THREADS),$(TOP_THREADS))))
+	$(filter top-route top-eco,$(1)),$(TOP_ROUTE_THREADS),$(TOP_THREADS))))
 
 # Stage stamps
 # A stage's stamp, build/stamps/STAGE.stamp, holds a hash over its input files and its settings in the make files,
@@ -40,7 +38,7 @@ stage_threads = $(if $(filter tile-%,$(1)),$(TILE_THREADS),$(if $(filter blend-%
 # build folder redoes only what changed. flow/partitions.mk and flow/top.mk list each stage's files; the tools and
 # the platform are not hashed.
 STAGES = tile-place tile-cts tile-route tile-final tile-eco blend-place blend-cts blend-route blend-final blend-eco \
-	top-early top-abstracts top-place top-cts top-route top-final top-eco top-bumps
+	top-abstracts top-place top-cts top-route top-final top-eco top-bumps
 STAMPS     = $(BUILD)/stamps
 STAGE_LOGS = $(BUILD)/logs
 stage_files = $(sort $(patsubst $(ROOT)/%,%,$(1)))
@@ -76,7 +74,7 @@ stage_state = if ! inputs=$$( { $(call stage_hash,$(1)); } 2>/dev/null); then st
 # serially, as the flow's targets must, and stops at its first error. A stage that ORFS would judge by file dates is
 # cleaned first (STAGE_fresh). The top's stages take the partitions' views as they stand, because make all has
 # brought those up to date by their stamps.
-stage_make = $(MAKE) -j1 -S --no-print-directory $(if $(filter top-abstracts top-early,$(1)),,-o top-abstracts -o top-early) $(1) \
+stage_make = $(MAKE) -j1 -S --no-print-directory $(if $(filter top-abstracts,$(1)),,-o top-abstracts) $(1) \
 	THREADS=$(call stage_threads,$(1))
 .PHONY: $(addprefix stage-,$(STAGES))
 $(addprefix stage-,$(STAGES)): stage-%:

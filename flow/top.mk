@@ -11,27 +11,18 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_WORK    = $(CURDIR)/build/flow/zfb_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/base
 TOP_VIEWS   = $(TOP_WORK)/views
-# The top is synthesized, placed, given its clock tree and routed on the partitions' early views, written from their
-# clock-tree databases, while the partitions route; its final report and ECOs, and sign-off, take the final views.
-# The partitions' outlines and pins are fixed at their floorplans, so only the views' timing differs.
-TOP_EARLY_VIEWS = $(TOP_WORK)/views_early
-top_flow_on = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/zfb_top/config.mk WORK_HOME=$(TOP_WORK) PARTITION_VIEWS=$(1) \
+top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/zfb_top/config.mk WORK_HOME=$(TOP_WORK) PARTITION_VIEWS=$(TOP_VIEWS) \
 	NUM_CORES=$(if $(THREADS),$(THREADS),4) DONT_USE_CELLS='$(TOP_DONT_USE)'
-top_flow = $(call top_flow_on,$(TOP_VIEWS))
-top_flow_early = $(call top_flow_on,$(TOP_EARLY_VIEWS))
 
 # Partition views
 # Each corner's Liberty is written in a session of its own, because with both corners loaded the fast view gets the
 # slow clock-to-output. The views come from the partition's flow SDC, whose scan_en is free, so that they keep the
 # shift arcs as well. Every threshold's cells are read, whichever the partition used.
 # Each partition's views come from its ECO'd final database and extracted parasitics unless TILE_VIEW_DB or
-# BLEND_VIEW_DB names another stage's database, whose wires are then estimated from the placement. The early views
-# come from the clock-tree databases (TILE_EARLY_DB, BLEND_EARLY_DB), with estimated wires.
+# BLEND_VIEW_DB names another stage's database, whose wires are then estimated from the placement.
 TILE_VIEW_DB  ?= $(CURDIR)/build/flow/zfb_tile/results/asap7/zfb_tile/eco/6_final.odb
 BLEND_VIEW_DB ?= $(CURDIR)/build/flow/zfb_blend/results/asap7/zfb_blend/eco/6_final.odb
-TILE_EARLY_DB  ?= $(CURDIR)/build/flow/zfb_tile/results/asap7/zfb_tile/base/4_cts.odb
-BLEND_EARLY_DB ?= $(CURDIR)/build/flow/zfb_blend/results/asap7/zfb_blend/base/4_cts.odb
 cell_libs = $(foreach vt,L R SL,$(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
 	$(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -40,40 +31,30 @@ cell_libs = $(foreach vt,L R SL,$(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_
 macro_libs = $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram7_64x21.lib
 view_spef = $(if $(filter 6_final.odb,$(notdir $(1))),$(1:.odb=.spef))
 write_abstract = ABSTRACT_DB=$(2) ABSTRACT_SPEF=$(call view_spef,$(2)) ABSTRACT_SDC=constraints/$(1)_flow.sdc \
-	ABSTRACT_CORNER=$(3) ABSTRACT_LIBS="$(call cell_libs,$(4)) $(macro_libs)" ABSTRACT_DIR=$(5) \
+	ABSTRACT_CORNER=$(3) ABSTRACT_LIBS="$(call cell_libs,$(4)) $(macro_libs)" ABSTRACT_DIR=$(TOP_VIEWS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 4 flow/common/write_abstract.tcl
-write_views = $(call write_abstract,$(1),$(2),ss,SS,$(3)) && $(call write_abstract,$(1),$(2),tt,TT,$(3)) && \
-	$(call write_abstract,$(1),$(2),ff,FF,$(3))
+write_views = $(call write_abstract,$(1),$(2),ss,SS) && $(call write_abstract,$(1),$(2),tt,TT) && \
+	$(call write_abstract,$(1),$(2),ff,FF)
 
 $(TOP_VIEWS)/zfb_tile.lef: $(TILE_VIEW_DB) constraints/zfb_tile_flow.sdc flow/common/write_abstract.tcl
-	$(call write_views,zfb_tile,$(TILE_VIEW_DB),$(TOP_VIEWS))
+	$(call write_views,zfb_tile,$(TILE_VIEW_DB))
 
 $(TOP_VIEWS)/zfb_blend.lef: $(BLEND_VIEW_DB) constraints/zfb_blend_flow.sdc flow/common/write_abstract.tcl
-	$(call write_views,zfb_blend,$(BLEND_VIEW_DB),$(TOP_VIEWS))
+	$(call write_views,zfb_blend,$(BLEND_VIEW_DB))
 
-$(TOP_EARLY_VIEWS)/zfb_tile.lef: $(TILE_EARLY_DB) constraints/zfb_tile_flow.sdc flow/common/write_abstract.tcl
-	$(call write_views,zfb_tile,$(TILE_EARLY_DB),$(TOP_EARLY_VIEWS))
-
-$(TOP_EARLY_VIEWS)/zfb_blend.lef: $(BLEND_EARLY_DB) constraints/zfb_blend_flow.sdc flow/common/write_abstract.tcl
-	$(call write_views,zfb_blend,$(BLEND_EARLY_DB),$(TOP_EARLY_VIEWS))
-
-.PHONY: top-abstracts top-early
+.PHONY: top-abstracts
 top-abstracts:
 	$(call stage_start,$@)
 	$(MAKE) --no-print-directory $(TOP_VIEWS)/zfb_tile.lef $(TOP_VIEWS)/zfb_blend.lef
 	$(call stage_done,$@)
-top-early:
-	$(call stage_start,$@)
-	$(MAKE) --no-print-directory $(TOP_EARLY_VIEWS)/zfb_tile.lef $(TOP_EARLY_VIEWS)/zfb_blend.lef
-	$(call stage_done,$@)
 
 # Stages, each saving its database under the top's results
 .PHONY: top-synth top-floorplan top-place
-top-synth top-floorplan: top-%: top-early
-	$(top_flow_early) $*
-top-place: top-early
+top-synth top-floorplan: top-%: top-abstracts
+	$(top_flow) $*
+top-place: top-abstracts
 	$(call stage_start,$@)
-	$(top_flow_early) place
+	$(top_flow) place
 	$(call stage_done,$@)
 
 # Bump map for the power sources of sign-off, committed as signoff/zfb_top.bumps.toml, which the top's sign-off
@@ -98,10 +79,10 @@ top-timing:
 # Clock tree on the placed top: the H-tree, the own trees and timing repair, on views that carry the partitions'
 # clock latency
 .PHONY: top-cts
-top-cts: top-early
+top-cts: top-abstracts
 	$(call stage_start,$@)
-	$(top_flow_early) do-cts
-	$(top_flow_early) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/zfb_top/axil_hold.tcl RUN_LOG_NAME_STEM=4_2_axil_hold
+	$(top_flow) do-cts
+	$(top_flow) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/zfb_top/axil_hold.tcl RUN_LOG_NAME_STEM=4_2_axil_hold
 	grep -q "^axil_hold: written" $(TOP_WORK)/logs/asap7/zfb_top/base/4_2_axil_hold.log
 	$(call stage_done,$@)
 
@@ -109,8 +90,8 @@ top-cts: top-early
 .PHONY: top-route top-final
 top-route:
 	$(call stage_start,$@)
-	$(top_flow_early) do-5_1_grt
-	$(top_flow_early) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(top_flow) do-5_1_grt
+	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_done,$@)
 top-final:
 	$(call stage_start,$@)
@@ -216,18 +197,9 @@ top-clean:
 # constraints and partition views, and the Tcl scripts that the stage sources. The views and the top's synthesis
 # through placement, which ORFS and make judge by file dates, are cleaned before make all runs them again. The bump
 # map comes after the ECO only to keep its session out of the top's busier stages.
-views_files        = $(foreach level,zfb_tile zfb_blend,$(addprefix $(1)/$(level),.lef _ss.lib _tt.lib _ff.lib))
-top_views_files    = $(call views_files,$(TOP_VIEWS))
-top_early_files    = $(call views_files,$(TOP_EARLY_VIEWS))
-top_settings_on    = flow/zfb_top/config.mk $(addprefix constraints/,zfb_top_flow.sdc zfb_top.sdc zfb_environment.sdc) $(1)
-top_settings       = $(call top_settings_on,$(top_views_files))
-top_early_settings = $(call top_settings_on,$(top_early_files))
-top-early_after        = tile-cts blend-cts
-top-early_inputs       = $(TILE_EARLY_DB) $(BLEND_EARLY_DB) \
-	$(addprefix constraints/,zfb_tile_flow.sdc zfb_tile.sdc zfb_blend_flow.sdc zfb_blend.sdc zfb_environment.sdc) \
-	flow/common/write_abstract.tcl flow/common/parasitics.tcl
-top-early_outputs      = $(top_early_files)
-top-early_fresh        = rm -f $(TOP_EARLY_VIEWS)/zfb_tile.lef $(TOP_EARLY_VIEWS)/zfb_blend.lef
+top_views_files    = $(foreach level,zfb_tile zfb_blend,$(addprefix $(TOP_VIEWS)/$(level),.lef _ss.lib _tt.lib _ff.lib))
+top_settings       = flow/zfb_top/config.mk $(addprefix constraints/,zfb_top_flow.sdc zfb_top.sdc zfb_environment.sdc) \
+	$(top_views_files)
 top_files          = $(addprefix $(TOP_WORK)/results/asap7/zfb_top/$(1)/,$(2))
 top-abstracts_after    = tile-eco blend-eco
 top-abstracts_inputs   = $(TILE_VIEW_DB) $(call view_spef,$(TILE_VIEW_DB)) $(BLEND_VIEW_DB) $(call view_spef,$(BLEND_VIEW_DB)) \
@@ -235,23 +207,22 @@ top-abstracts_inputs   = $(TILE_VIEW_DB) $(call view_spef,$(TILE_VIEW_DB)) $(BLE
 	flow/common/write_abstract.tcl flow/common/parasitics.tcl
 top-abstracts_outputs  = $(top_views_files)
 top-abstracts_fresh    = rm -f $(TOP_VIEWS)/zfb_tile.lef $(TOP_VIEWS)/zfb_blend.lef
-top-place_after        = top-early
+top-place_after        = top-abstracts
 top-place_inputs       = $(filter-out rtl/zfb_tile.sv rtl/zfb_blend.sv,$(wildcard rtl/*.sv)) \
 	$(addprefix flow/zfb_top/,floorplan.tcl outline.tcl pins.tcl partitions.tcl pdn.tcl scan_stitch.tcl) \
-	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(top_early_settings)
+	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(top_settings)
 top-place_settings     = $(TOP_DONT_USE)
 top-place_outputs      = $(call top_files,base,2_floorplan.odb 3_place.odb 3_place.sdc)
-top-place_fresh        = $(top_flow_early) clean_synth clean_floorplan clean_place
+top-place_fresh        = $(top_flow) clean_synth clean_floorplan clean_place
 top-cts_after          = top-place
 top-cts_inputs         = $(top-place_outputs) flow/zfb_top/htree.tcl flow/zfb_top/cts_finish.tcl \
-	flow/zfb_top/axil_hold.tcl flow/common/clock_balance.tcl flow/common/corner_timing.tcl flow/common/clock_latency.tcl \
-	$(top_early_settings)
+	flow/zfb_top/axil_hold.tcl flow/common/clock_balance.tcl flow/common/corner_timing.tcl flow/common/clock_latency.tcl $(top_settings)
 top-cts_outputs        = $(call top_files,base,4_cts.odb 4_cts.sdc)
 top-route_after        = top-cts
 top-route_inputs       = $(top-cts_outputs) flow/zfb_top/route_layers.tcl flow/zfb_top/grt_repair.tcl \
-	flow/common/clock_latency.tcl $(top_early_settings)
+	flow/common/clock_latency.tcl $(top_settings)
 top-route_outputs      = $(call top_files,base,5_route.odb 5_route.sdc)
-top-final_after        = top-route top-abstracts
+top-final_after        = top-route
 top-final_inputs       = $(top-route_outputs) flow/zfb_top/final_report_rc.tcl $(top_settings)
 top-final_outputs      = $(call top_files,base,6_final.odb 6_final.sdc 6_final.spef)
 top-eco_after          = top-final
