@@ -1,0 +1,116 @@
+Run 022: every level rebuilt from the committed files, and the top's fixes for run 021's misses
+==============================================================================================
+
+This session started on a new machine with an empty build folder, so every level was built again from the
+committed files: the partitions through ``make`` (``make -k -j 2 stage-tile-eco stage-blend-eco`` at 1a2ecf9, the
+stages' own thread counts, tile 8 and blend 4), each partition's sign-off once its build had ended, and the top by
+hand, stage by stage, as below. It is not a clean ``make signoff``: that does not fit a session here (see "Stage
+times").
+
+Top fixes for run 021's sign-off misses
+---------------------------------------
+
+``electrical`` (port_buffers). ``flow/zfb_top/scan_stitch.tcl`` sources the common stitching and then puts a
+BUFx2 behind each ``scan_out`` gate, so that a buffer drives each scan port. The top's placement log::
+
+    scan: scan_out_gate_0 drives scan_out_buffer_0, which drives scan_out[10]
+    scan: scan_out_gate_1 drives scan_out_buffer_1, which drives scan_out[11]
+
+``routing`` and ``lvs`` (shorts between the H-tree and the routed ECO's nets). With ``ECO_REROUTE_NDR`` (the top
+sets ``^clk_(htree|tap)_``), ``flow/common/route_eco.tcl`` routes the H-tree's ten non-default-rule nets again with
+the nets that the ECO changes, so that the router knows their 0.16 um rule, and runs the router's checker
+(``drt::check_drc``) on the whole top before and after; a base marker on one of those nets sends the signal nets
+in it to the router too. The ECO of this run's top::
+
+    route_eco: 579 cells new, resized or moved; 1162 nets to route again
+    route_eco: base: the router's checker gives 85 markers, 0 of them on the 10 nets with a non-default rule
+    route_eco: 0 routing violations after the ECO
+    route_eco: routed: the router's checker gives 90 markers, 0 of them on the 10 nets with a non-default rule
+
+Sign-off's ``routing`` check found nothing (its only failed item asks to remove the pending row).
+
+Flat hold at FF. The top's routed ECO repairs hold to 15 ps, the top's ``HOLD_SLACK_MARGIN``, in place of 5 ps:
+run 021's flow read +3.1 ps at FF on the views where the flat assembly read -8.05 ps.
+
+``macros`` (the blend's LEF). The abstract writer's ``-bloat_occupied_layers`` gives every layer one obstruction
+over the box of all the block's shapes. On this build's blend that box runs from x = 0.355 to 95.927 um, with the
+M2 wires to the pins, while the GDS draws LVT only over 1.08 to 95.31 um and SLVT over 1.188 to 95.202 um
+(KLayout, layers 98/0 and 97/0). ``flow/common/write_abstract.tcl`` now gives each implant layer the outline of
+the cells that draw it, which matches those extents. Sign-off read this check differently than run 021's note
+said, see "Top sign-off".
+
+Partitions
+----------
+
+Both partitions repeated run 021 to the picosecond (the same commits of their inputs, the same thread counts).
+
+``signoff run signoff/zfb_blend.toml -j 3 --record`` (1,299 s)::
+
+    SIGNOFF PASS zfb_blend: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+setup +9.1 ps, hold +4.0 ps, drop 0.355%, cell area 5,356.4 um2, 31.46 mW, coverage 99.43% and 99.40%, mutants
+30 of 30 and 18 of 20 in control (90%).
+
+``signoff run signoff/zfb_tile.toml -j 4 --record`` (1,691 s)::
+
+    SIGNOFF PASS zfb_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+setup +12.6 ps, hold +1.8 ps, drop 0.330%, DRC 0, cell area 7,881.0 um2, 54.62 mW, coverage 100% and 99.76%,
+mutants 29 of 30 and 18 of 20 in control.
+
+The tile's detailed route took 2 h 56 min on 8 threads (20 CPU hours), in seven passes::
+
+    pass   violations after   elapsed
+    0      16,791             30 min
+    1       2,477             47 min
+    2       1,560             34 min
+    3          76             20 min
+    4-6    13, 13, 0          45 min together
+
+The last markers were metal spacing and shorts on M2 and M3 between the clock balance buffers' nets
+(``clk_balance_*``) and signal or supply wires. The route of run 018 took 55 minutes on another machine.
+
+The top, built on early views
+-----------------------------
+
+To let the top run beside the tile's route, its placement, tree and route were run on views written from both
+partitions' global-route databases (wires estimated), and its final report and ECOs on the final views, as a
+trial (committed as a make path in 9e5dda8 and taken out again in this run's last flow commit):
+
+=======================  ==============  ====================================================
+stage                    time            reading
+=======================  ==============  ====================================================
+placement                322 s
+clock tree               335 s           taps 200.0 to 204.2 ps at SS, as in run 021
+route, 6 threads         6,063 s         taps 203.5 to 206.4 ps at SS on the global route;
+                                         detailed route 51 passes to 0 violations
+final report             180 s
+routed ECO and threshold 2,187 s         base on the final views: setup -66.1 ps at SS,
+ECO, 11 threads                          hold -44.9 ps at FF (TNS -6,866 ps), 579 hold cells;
+                                         after the threshold ECO setup -37.3 ps, hold -7.7 ps,
+                                         taps 59.9 ps apart at SS, 35.3 ps after its balance
+=======================  ==============  ====================================================
+
+On the final views the taps, which the tree had balanced on the early ones, came 59.9 ps apart, and hold at the
+boundaries missed by up to 44.9 ps. The early-view path is therefore not kept: the top builds on the final
+views only, as before.
+
+Top sign-off
+------------
+
+(to follow)
+
+Stage times
+-----------
+
+From ``build/stamps/times.txt`` (start, seconds)::
+
+    tile-place     21:39  380      blend-place   21:39  294
+    tile-cts       21:46  371      blend-cts     21:44  214
+    tile-route     21:52  11,659   blend-route   21:48  4,483
+    tile-final     01:06  149      blend-final   23:02  132
+    tile-eco       01:09  423      blend-eco     23:05  149
+    signoff tile   01:16  1,691    signoff blend 23:08  1,299
+
+A clean ``make signoff`` serializes the tile's route (3 h 14 min), the top's build on the final views (run 021: about
+3 h 40 min), the top's sign-off (70 minutes) and the checks (41 minutes): about 9 hours here, more than a session.
