@@ -98,7 +98,51 @@ views only, as before.
 Top sign-off
 ------------
 
-(to follow)
+``signoff run signoff/zfb_top.toml -j 12 --record`` on that top (1:58 to 3:00)::
+
+    FAIL  slack        41 of 42 items passed
+            fail output_setup/func/SS: -0.037286 ns (at least 0), s_axil_awvalid to s_axil_wready; 2 of 111
+            endpoints miss, by 0.05641 ns in all
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst _10578_/A 0.337 ns (at most 0.32), _10584_/A 0.3203 ns
+    OPEN  macros       9 of 11 items passed
+            fail lef/zfb_tile: 11 differences from the LEF that the layout was made with: the obstructions on
+            LVTN, the obstructions on LVTP, ... (the same for lef/zfb_blend)
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: _01824_ to g_stripe[0].u_rflow_repeater.in_data[2]
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row zfb_top:routing: remove the row
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row zfb_top:drc: remove the row
+    SIGNOFF FAIL zfb_top (not signed off): 23 passed; failed: routing, drc, slack; open: macros, lvs, electrical
+
+What changed against run 021:
+
+- The H-tree shorts are gone: ``routing`` and ``drc`` (340 of 1,700 windows) find nothing, and failed only
+  on their stale pending rows, which are now removed.
+- ``port_buffers`` passes; ``electrical`` now fails on two slew pins of this route.
+- ``macros`` compares each partition's LEF in the views with the LEF in the top's database, the one the top was
+  built with. Here those were the early views', so every obstruction layer differs. This is also the likely
+  reading of run 021's blend failure, whose top was built on an earlier LEF of the blend than sign-off was
+  given; the implant change above is kept, since it makes the implant obstructions match the GDS.
+- The LVS short lies in the GDS and not in the database, which the router's checker and sign-off's routing
+  check read clean; it is probably a partition's own wire near its pins that the early obstructions left open
+  to the top's router (not traced).
+- ``slack``: s_axil_awvalid to s_axil_wready misses by 37.3 ps at SS. The path runs through ``hold3366``, an
+  HB4xp67 of 128 ps at SS that the clock-tree stage's AXI4-Lite hold repair put on the input's stem for its
+  path to a register at FF; in run 021 the same top tree read +10.0 ps.
+- Hold +6.7 ps at FF, drop 1.98%, coverage 99.87% and 99.43%, mutants 29 of 30 and 19 of 20, cell area
+  1,584.0 um2 (run 021: 1,435.8; the 579 hold cells of the routed ECO).
+
+The layout picture of this top is runs/pictures/zfb_top_overview_022.png.
+
+The top on the final views
+--------------------------
+
+After the trial, the top was placed and given its tree again on the final views (``make top-place``,
+``make top-cts``, 4 threads): the tree stage read the partition taps at 198.0 to 199.7 ps at SS (1.7 ps) and
+132.2 to 134.5 ps at FF, setup +2.0 ps at SS and hold -4.6 ps at FF after its repair. Its route and ECOs were
+still to run when this record was written.
 
 Stage times
 -----------

@@ -51,3 +51,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 021,2026-12-23,zfb_top,routed ECO (slew buffer and hold buffers),10.0,0.0,3.1,0,,,,7b299d9
 021,2026-12-23,zfb_top,threshold ECO (taps balanced to 7.7 ps),10.0,0.0,3.1,0,,,,7b299d9
 021,2026-12-23,zfb_top,sign-off (SIGNOFF FAIL: macros routing drc lvs electrical),10.0,,5.0,0,2,1435.8,,7b299d9
+022,2026-12-23,zfb_blend,sign-off (clean rebuild),9.1,,4.0,0,0,5356.4,,05621fa
+022,2026-12-24,zfb_tile,sign-off (clean rebuild),12.6,,1.8,0,0,7881.0,,d37af41
+022,2026-12-24,zfb_top,routed ECO on early-view top (579 hold cells; H-tree routed again),-66.1,-114.1,-4.6,0,0,,,d37af41
+022,2026-12-24,zfb_top,threshold ECO (taps 35.3 ps apart),-37.3,-56.4,-7.7,0,,,,d37af41
+022,2026-12-24,zfb_top,sign-off (SIGNOFF FAIL: routing drc slack; open macros lvs electrical),-37.3,,6.7,0,0,1584.0,,d37af41

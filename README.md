@@ -13,19 +13,19 @@ The feather nodes sit on each block's last pixel (row 7, column 7), half a block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
 The weight is causal and continuous across block and stripe edges.
 
-**The design is not signed off.** In run 021 (runs/021_clock_budget.rst) every level's clock tree was rebuilt to
-the plan's clock budget (doc/plan.rst, "Clock budget"). The tile and the blend partition end in SIGNOFF PASS (28
-passed each). The top's sign-off fails on five checks (24 passed): 15 shorts and 24 spacing markers on M6 between the H-tree and
-nets that the routed ECO routed again (`routing`, `lvs` through the same shorts, and two `M6 may not bend` markers
-in `drc` beside them), `scan_out[11]` driven by its
-scan-enable gate with no port buffer (`electrical`), and the blend partition's LEF in the top's views, whose
-threshold-implant obstructions reach 0.14 um further than its run 021 GDS (`macros`). The shorts need a routed ECO that
-sees the H-tree's wide wires; the LEF's difference is not traced. Neither was mended in this run. On run 021's outputs the project's own checks now meet the clock
-targets at SS that run 020 missed: insertion delay 563.83 ps against 600 (run 020: 727.43), skew 76.38 ps against
-100 (303.82), tap spread 10.86 ps, and `axil_clk` 690.28 ps against 715. The four-state netlist run passes, with the
-top's `scan_out` gated by `scan_en`. Flat hold at FF misses by 8.05 ps on 54 endpoints from `u_tile0` and
-`u_tile1` into the top's warp repeaters, which the top's hold repair, timing the partitions by their views, read at
-+3.1 ps. The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
+**The design is not signed off.** Run 022 (runs/022_clean_rebuild.rst) rebuilt every level from the committed
+files on a new machine. The tile and the blend partition end in SIGNOFF PASS again (28 passed each, the same
+figures as run 021). The top, built by hand as a trial on early views of the partitions so that it could run
+beside the tile's three-hour route, ends in SIGNOFF FAIL (23 passed). Its H-tree shorts of run 021 are gone
+(`routing` and `drc` fail only on their stale pending rows, since removed) and the `scan_out` port buffers pass.
+It fails `slack` (-37.3 ps at SS from `s_axil_awvalid` to `s_axil_wready`, through a 128 ps hold cell on the
+input's stem), and three checks are open: `macros` (the top's database keeps the early views' LEFs), `lvs` (one
+short in the GDS that the database does not show) and `electrical` (two slew pins at 337.0 and 320.3 ps). On the
+final views the early-view top's taps came 59.9 ps apart and its hold missed by 44.9 ps before the ECOs, so the
+flow keeps building the top on the final views only; that build did not fit in this session after the tile's
+route. The own checks' figures below are run 021's (insertion delay 563.83 ps against 600, skew 76.38 ps against
+100, tap spread 10.86 ps, `axil_clk` 690.28 ps against 715, flat hold -8.05 ps at FF), unless a row names run
+022. The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
 at the tile, the H-tree runs on 0.16 um wide M6 and M7 nets in four stages, the divider's register sits inside the
 common window, and the flow's two-corner sessions time the divided clock as sign-off does
 (`flow/common/corner_timing.tcl`). LVS traces the layout's metal and vias to the cells' pins, since the kit has no
@@ -69,11 +69,11 @@ outputs; an earlier run with the top's flow SPEF in place of sign-off's gave the
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, run 015 |
-| setup, every corner and mode, `zfb_tile` | closed | +12.6 ps (run 020: +29.5 ps) | run 021 |
-| hold, every corner and mode, `zfb_tile` | closed | +1.8 ps at FF (run 020: +5.6 ps) | run 021 |
-| setup, `zfb_blend` | closed | +9.1 ps, `warp0_tdata[12]` into lane 0 (run 019: +3.4 ps) | run 021 |
-| hold, `zfb_blend` | closed | +4.0 ps at FF, `cfg_bands[7]` (run 019: +5.8 ps) | run 021 |
-| setup and hold, `zfb_top` (partition views) | closed | setup +10.0 ps at SS, hold +5.0 ps at FF (run 020: +13.6 and +5.0 ps); the top's sign-off fails on other checks (routing, lvs, electrical, macros; see above) | run 021 |
+| setup, every corner and mode, `zfb_tile` | closed | +12.6 ps (run 020: +29.5 ps) | runs 021 and 022 |
+| hold, every corner and mode, `zfb_tile` | closed | +1.8 ps at FF (run 020: +5.6 ps) | runs 021 and 022 |
+| setup, `zfb_blend` | closed | +9.1 ps, `warp0_tdata[12]` into lane 0 (run 019: +3.4 ps) | runs 021 and 022 |
+| hold, `zfb_blend` | closed | +4.0 ps at FF, `cfg_bands[7]` (run 019: +5.8 ps) | runs 021 and 022 |
+| setup and hold, `zfb_top` (partition views) | closed | setup -37.3 ps at SS, `s_axil_awvalid` to `s_axil_wready` (missed; run 021: +10.0 ps), hold +6.7 ps at FF, on the early-view trial top; the top's sign-off also leaves macros, lvs and electrical open (see above) | run 022 |
 | setup and hold closed at SS and FF, flat, with OCV | closed | setup +12.59 ps at SS, +185.13 ps at FF; hold +11.40 ps at SS, -8.05 ps at FF on 54 endpoints, `u_tile0` and `u_tile1` into the top's warp repeaters (missed; run 020: hold +0.33 ps at FF) | run 021, `make check-flat-timing` |
 | H-tree tap spread at SS | at most 20 ps | 10.86 ps, taps at 229.68 to 240.54 ps (met; run 020: 7.4 ps at 302.9 to 310.3 ps); at FF 16.47 ps, 163.00 to 179.46 ps (run 020: 18.6 ps) | run 021, `make check-clock-tree` |
 | insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 563.83 ps at SS on `clk`, at a register of the top's fused output buffer (met; run 020: 727.43 ps); 690.28 ps on `axil_clk` (met; run 020: 657.49 ps) | run 021, `make check-clock-tree` |
@@ -82,7 +82,7 @@ outputs; an earlier run with the top's flow SPEF in place of sign-off's gave the
 | hold buffers | at most 10% of cell area | tile 9.79%, blend 5.39%, top 9.53%, assembly 9.17% | run 021, `make check-hold-buffers` |
 | utilization | tile 52%, blend 55% at least | tile 56.16%, blend 63.61%, top 65.99% of its bounding box, the L 46.04% | run 021, `make check-utilization` |
 | static IR drop per rail | 2.5% top, 0.5% each partition | tile 0.279% VDD, 0.330% VSS; blend 0.355% VDD, 0.331% VSS; top 1.91% VDD, 1.98% VSS, 13.9 mV; all met | run 021 |
-| DRC and LVS | clean | tile: DRC 0 judged markers on 52 of 256 windows, LVS traced clean; blend: DRC 0, LVS traced clean; top: 2 markers of M6.AUX.3 on 340 of 1,700 windows and 3 shorts in LVS, both beside the H-tree where the routed ECO routed nets again (missed) | run 021 |
+| DRC and LVS | clean | tile: DRC 0 judged markers on 52 of 256 windows, LVS traced clean; blend: DRC 0, LVS traced clean; top: DRC 0 judged markers on 340 of 1,700 windows (run 021: 2), LVS 1 short, `_01824_` to `g_stripe[0].u_rflow_repeater.in_data[2]` (missed; run 021: 3 shorts at the H-tree) | run 022 |
 | RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41%; top 99.87%, 99.43% | run 021 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | run 021 |
 | scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 021, `make check-scan` (the top's chains 10 and 11 traced after the check's correction for the gated `scan_out`) |
@@ -135,7 +135,8 @@ a PASS or FAIL line with its seconds, and the last line gives the count of passe
 routing, the final report, the routed ECO where the level names it (`flow/common/route_eco.tcl`, the tile) and the
 threshold-swap ECO (`flow/common/vt_eco.tcl`), then the partitions' views at SS, TT and FF, then the top from
 synthesis through the H-tree, routing and its two ECOs, and the top's bump map. The tile (8 threads) and the blend
-(4 threads) build side by side, and the top (8 threads) starts when both partitions have their ECO'd final layouts.
+(4 threads) build side by side, and the top (8 threads, its route and ECOs 12) starts when both partitions have
+their ECO'd final layouts.
 Each stage writes its output to `build/logs/STAGE.log` and prints one line when it starts and one when it ends.
 
 `make signoff` runs the same build, and starts each partition's `signoff run` (the tile on 4 threads, the blend on
@@ -143,7 +144,7 @@ Each stage writes its output to `build/logs/STAGE.log` and prints one line when 
 top is built and both partitions' runs have ended, because its levels check reads them. Then the project's own
 checks (`make checks`) run, and last the hand-off views are written under `build/handoff/LEVEL`. The run never asks
 for more than the machine's 15 cores. The thread counts are set in the Makefile (`TILE_THREADS`, `BLEND_THREADS`,
-`TOP_THREADS` and `TILE_SIGNOFF_THREADS`, `BLEND_SIGNOFF_THREADS`, `TOP_SIGNOFF_THREADS`). Every level runs to its
+`TOP_THREADS`, `TOP_ROUTE_THREADS` and `TILE_SIGNOFF_THREADS`, `BLEND_SIGNOFF_THREADS`, `TOP_SIGNOFF_THREADS`). Every level runs to its
 verdict, and the target fails if a stage fails, a level ends in SIGNOFF FAIL or ERROR, or a check or the hand-off
 fails. Each sign-off run writes its output to `build/logs/signoff-LEVEL.log`.
 
@@ -153,8 +154,9 @@ in `build/stamps` with a SHA-256 over its inputs and one over its outputs. The i
 run a stage again only when either hash has changed, and file dates are not read, so a fresh checkout beside a
 kept build folder redoes only what changed. `make stages` lists every stage's state without running anything. A
 stage that you call directly (`make tile-cts`) always runs and renews its stamp. Each stage and each sign-off run
-adds a line with its start, end and seconds to `build/stamps/times.txt`. Run one stage after another on 8 threads,
-a clean build took about eight hours, most of it in the detailed routes; the parallel build has not yet been timed.
+adds a line with its start, end and seconds to `build/stamps/times.txt`. In run 022 the partitions took 3 h 37 min
+side by side (the tile's route 3 h 14 min of it); the top's build on the final views took about 3 h 40 min in run
+021, so the whole of `make signoff` has not yet been timed in one piece.
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS at every level, with
 the project's own checks passing, signs the design off. It also needs OpenROAD, OpenROAD-flow-scripts
@@ -177,12 +179,18 @@ with its reason:
 Every miss stands in `signoff/pending`, the project's own checks under keys without a colon. Beside them:
 
 - The routed ECO (`flow/common/route_eco.tcl`) costs a detailed route over the whole level whenever an edit needs
-  a new route (36 minutes on 10 threads at the top in run 021), and its detailed route does not see the H-tree's
-  0.16 um non-default wires: it read 0 violations where sign-off found 15 shorts on M6 (run 021). Until that is
-  mended, an ECO at the top must keep its new routes off M6 and M7 or route the H-tree's neighbours again.
+  a new route (36 minutes on 11 threads at the top in run 022). At the top it now routes the H-tree's wide nets
+  again with the changed ones and runs the router's checker before and after (`ECO_REROUTE_NDR`); run 022's top
+  had no marker on them and no short in sign-off's routing check, where run 021 had 15 shorts.
 - The top's hold repair times the partitions by their views, which read the tile-to-top paths at FF about 8 ps
-  more optimistic than the flat assembly (run 021: +3.1 ps in the flow, -8.05 ps flat). The repair needs a
-  margin that covers that gap, or the flat netlists.
+  more optimistic than the flat assembly (run 021: +3.1 ps in the flow, -8.05 ps flat). The routed ECO now
+  repairs hold to 15 ps at the top; flat hold at FF has not been measured on a top built that way.
+- Sign-off's `macros` check holds each partition's LEF in the views to the LEF that the top's database was built
+  with. The top must therefore be built on the final views (run 022's trial on early views failed it on every
+  obstruction layer), and so must the H-tree's balance (its taps came 59.9 ps apart on the final views).
+- The top's AXI4-Lite hold repair at the clock tree (`flow/zfb_top/axil_hold.tcl`) puts its delay on an input's
+  stem, which its combinational path to an output shares: `s_axil_awvalid` to `s_axil_wready` missed setup by
+  37.3 ps at SS in run 022 through a 128 ps HB4xp67, where run 021 met +10.0 ps.
 - The top's tap report session reads setup -17.8 ps at SS where sign-off reads +10.0 ps (run 021; run 020: +11.0
   against +13.6). The cause is not traced.
 - The H-tree reaches the taps at 217.7 to 225.4 ps at SS (tap report, run 021), over the plan's 200 ps, and the
@@ -191,8 +199,9 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
 - The flow's two-corner sessions time the divided clock as sign-off does through `flow/common/corner_timing.tcl`
   (runs/reports/flow_vs_signoff.txt). The correction is a little pessimistic: on run 020's top, `axil_clk` paths
   to output ports read 26.6 ps low at FF, and the crossings 16.1 ps low at SS.
-- The tile's detailed route took 5 h 44 min and 45 CPU hours in run 021, against 55 minutes on 8 threads in run
-  018, with about an hour a pass. Part of it ran beside the blend's and the top's runs; the rest of the cause is
-  not traced. A clean `make signoff` therefore takes longer than a session here and has not been run; the stage
-  times of run 021 are in build/stamps/times.txt of its build.
+- The tile's detailed route took 2 h 56 min and 20 CPU hours on 8 threads in run 022 (seven passes: 30, 47,
+  34 and 20 minutes, then 45 together), 5 h 44 min in run 021, and 55 minutes in run 018 on another machine. The
+  last markers lie between the clock balance buffers' nets and signal or supply wires on M2 and M3. With the
+  tile's route at 3 h 14 min and the top built after it, a clean `make signoff` takes about nine hours here,
+  longer than a session, and has not been run; run 022's stage times are in its record.
 - The tile's hold at FF is +1.8 ps at sign-off (run 021), below the flow's 2 ps target for the threshold ECO.
