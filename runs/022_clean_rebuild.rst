@@ -142,7 +142,24 @@ The top on the final views
 After the trial, the top was placed and given its tree again on the final views (``make top-place``,
 ``make top-cts``, 4 threads): the tree stage read the partition taps at 198.0 to 199.7 ps at SS (1.7 ps) and
 132.2 to 134.5 ps at FF, setup +2.0 ps at SS and hold -4.6 ps at FF after its repair. Its route and ECOs were
-still to run when this record was written.
+running when this record was written. Its global route read the taps 197.8 to 252.2 ps at SS (54.4 ps) and
+224.3 to 252.1 ps (27.7 ps) after the tap balance, with the H-tree's west arm on 69.5 um of M6 and M7 for a
+168.5 um span and the trunk on 220.6 um for 123.7 um (grt_repair.tcl's report): the global router took part of
+the arms off the clock layers, which the early-view route of the same tree had not done (185.2 and 181.8 um).
+
+Own checks
+----------
+
+``make checks CHECK_THREADS=8`` on the sign-off outputs of this run (the top being the early-view trial):
+
+- SLVT: tile 12.47%, blend 12.33%, top 14.63%, assembly 12.54% (PASS).
+- Hold buffers: tile 9.79%, blend 5.39%, top 14.74%, assembly 9.38% (FAIL at the top: 579 HB4xp67 of the
+  routed ECO).
+- Utilization: tile 56.16%, blend 63.61%, top 66.08%, the L 46.15% (PASS).
+- Scan shift: all twelve chains, 0 bits wrong, through the top's new port buffers (PASS).
+- Flat timing: setup -37.29 ps at SS (4 endpoints), hold +11.63 ps at SS and -46.67 ps at FF on 185 endpoints;
+  every partition-to-top pair meets hold at FF (worst +0.23 ps, u_tile0 into a warp repeater; run 021:
+  -8.05 ps), so the misses lie elsewhere; the worst path was not traced (FAIL).
 
 Stage times
 -----------

@@ -24,8 +24,7 @@ short in the GDS that the database does not show) and `electrical` (two slew pin
 final views the early-view top's taps came 59.9 ps apart and its hold missed by 44.9 ps before the ECOs, so the
 flow keeps building the top on the final views only; that build did not fit in this session after the tile's
 route. The own checks' figures below are run 021's (insertion delay 563.83 ps against 600, skew 76.38 ps against
-100, tap spread 10.86 ps, `axil_clk` 690.28 ps against 715, flat hold -8.05 ps at FF), unless a row names run
-022. The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
+100, tap spread 10.86 ps, `axil_clk` 690.28 ps against 715), unless a row names run 022. The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
 at the tile, the H-tree runs on 0.16 um wide M6 and M7 nets in four stages, the divider's register sits inside the
 common window, and the flow's two-corner sessions time the divided clock as sign-off does
 (`flow/common/corner_timing.tcl`). LVS traces the layout's metal and vias to the cells' pins, since the kit has no
@@ -74,18 +73,18 @@ outputs; an earlier run with the top's flow SPEF in place of sign-off's gave the
 | setup, `zfb_blend` | closed | +9.1 ps, `warp0_tdata[12]` into lane 0 (run 019: +3.4 ps) | runs 021 and 022 |
 | hold, `zfb_blend` | closed | +4.0 ps at FF, `cfg_bands[7]` (run 019: +5.8 ps) | runs 021 and 022 |
 | setup and hold, `zfb_top` (partition views) | closed | setup -37.3 ps at SS, `s_axil_awvalid` to `s_axil_wready` (missed; run 021: +10.0 ps), hold +6.7 ps at FF, on the early-view trial top; the top's sign-off also leaves macros, lvs and electrical open (see above) | run 022 |
-| setup and hold closed at SS and FF, flat, with OCV | closed | setup +12.59 ps at SS, +185.13 ps at FF; hold +11.40 ps at SS, -8.05 ps at FF on 54 endpoints, `u_tile0` and `u_tile1` into the top's warp repeaters (missed; run 020: hold +0.33 ps at FF) | run 021, `make check-flat-timing` |
+| setup and hold closed at SS and FF, flat, with OCV | closed | run 022's trial top: setup -37.29 ps at SS (4 endpoints, the AXI4-Lite path above); hold +11.63 ps at SS, -46.67 ps at FF on 185 endpoints, none of them on a partition boundary (every partition-to-top pair meets hold at FF, worst +0.23 ps from `u_tile0`; run 021: -8.05 ps on 54 boundary endpoints); the worst path inside was not traced (missed) | run 022, `make check-flat-timing` |
 | H-tree tap spread at SS | at most 20 ps | 10.86 ps, taps at 229.68 to 240.54 ps (met; run 020: 7.4 ps at 302.9 to 310.3 ps); at FF 16.47 ps, 163.00 to 179.46 ps (run 020: 18.6 ps) | run 021, `make check-clock-tree` |
 | insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 563.83 ps at SS on `clk`, at a register of the top's fused output buffer (met; run 020: 727.43 ps); 690.28 ps on `axil_clk` (met; run 020: 657.49 ps) | run 021, `make check-clock-tree` |
 | skew through the hierarchy | at most 100 ps | 76.38 ps at SS, from the divider's `toggle` register to the top's latest register (met; run 020: 303.82 ps); 66.30 ps at FF | run 021, `make check-clock-tree` |
-| SLVT share of cells | at most 35% | tile 12.47%, blend 12.33%, top 17.37%, assembly 12.63% | run 021, `make check-slvt` |
-| hold buffers | at most 10% of cell area | tile 9.79%, blend 5.39%, top 9.53%, assembly 9.17% | run 021, `make check-hold-buffers` |
-| utilization | tile 52%, blend 55% at least | tile 56.16%, blend 63.61%, top 65.99% of its bounding box, the L 46.04% | run 021, `make check-utilization` |
+| SLVT share of cells | at most 35% | tile 12.47%, blend 12.33%, top 14.63%, assembly 12.54% | run 022, `make check-slvt` |
+| hold buffers | at most 10% of cell area | tile 9.79%, blend 5.39%, top 14.74% (missed: the 579 HB4xp67 of the early-view trial's routed ECO; run 021: 9.53%), assembly 9.38% | run 022, `make check-hold-buffers` |
+| utilization | tile 52%, blend 55% at least | tile 56.16%, blend 63.61%, top 66.08% of its bounding box, the L 46.15% | run 022, `make check-utilization` |
 | static IR drop per rail | 2.5% top, 0.5% each partition | tile 0.279% VDD, 0.330% VSS; blend 0.355% VDD, 0.331% VSS; top 1.91% VDD, 1.98% VSS, 13.9 mV; all met | run 021 |
 | DRC and LVS | clean | tile: DRC 0 judged markers on 52 of 256 windows, LVS traced clean; blend: DRC 0, LVS traced clean; top: DRC 0 judged markers on 340 of 1,700 windows (run 021: 2), LVS 1 short, `_01824_` to `g_stripe[0].u_rflow_repeater.in_data[2]` (missed; run 021: 3 shorts at the H-tree) | run 022 |
 | RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41%; top 99.87%, 99.43% | run 021 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | run 021 |
-| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong | run 021, `make check-scan` (the top's chains 10 and 11 traced after the check's correction for the gated `scan_out`) |
+| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong, through the top's new `scan_out` port buffers | run 022, `make check-scan` |
 | no control output unknown after reset, four-state | none | RTL and netlists: 0 of 25 (run 020: `scan_out[11]` unknown in cycles 12 to 23 on the netlists) | run 021, `make check-four-state` |
 | die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
 
@@ -184,7 +183,13 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
   had no marker on them and no short in sign-off's routing check, where run 021 had 15 shorts.
 - The top's hold repair times the partitions by their views, which read the tile-to-top paths at FF about 8 ps
   more optimistic than the flat assembly (run 021: +3.1 ps in the flow, -8.05 ps flat). The routed ECO now
-  repairs hold to 15 ps at the top; flat hold at FF has not been measured on a top built that way.
+  repairs hold to 15 ps at the top; on run 022's trial top every partition-to-top pair met hold at FF in the
+  flat assembly (worst +0.23 ps), but 185 endpoints elsewhere missed by up to 46.67 ps (not traced).
+- The H-tree's arms are not held to M6 and M7 by the global router. On the final-view rebuild of run 022's top
+  (placement and tree, then route, 4 and 6 threads) the west arm took 69.5 um of M6 and M7 for a 168.5 um span,
+  and the trunk 220.6 um for 123.7: the global route read the taps 54.4 ps apart at SS (27.7 ps after its
+  balance), where the tree had them 4.0 ps apart. Routing the tree's nets before the signals, on those layers
+  alone, is the next step.
 - Sign-off's `macros` check holds each partition's LEF in the views to the LEF that the top's database was built
   with. The top must therefore be built on the final views (run 022's trial on early views failed it on every
   obstruction layer), and so must the H-tree's balance (its taps came 59.9 ps apart on the final views).
