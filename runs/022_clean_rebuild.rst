@@ -160,6 +160,10 @@ Own checks
 - Flat timing: setup -37.29 ps at SS (4 endpoints), hold +11.63 ps at SS and -46.67 ps at FF on 185 endpoints;
   every partition-to-top pair meets hold at FF (worst +0.23 ps, u_tile0 into a warp repeater; run 021:
   -8.05 ps), so the misses lie elsewhere; the worst path was not traced (FAIL).
+- Clock tree (FAIL): taps 31.00 ps apart at SS and 42.59 ps at FF, ``clk`` insertion 653.88 ps and skew
+  142.26 ps at SS, ``axil_clk`` insertion 805.86 ps, all over their limits; the trial's H-tree was balanced on
+  the early views.
+- Four-state reset run on the RTL and the netlists: 0 of 25 outputs unknown (PASS).
 
 Stage times
 -----------

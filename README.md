@@ -74,9 +74,9 @@ outputs; an earlier run with the top's flow SPEF in place of sign-off's gave the
 | hold, `zfb_blend` | closed | +4.0 ps at FF, `cfg_bands[7]` (run 019: +5.8 ps) | runs 021 and 022 |
 | setup and hold, `zfb_top` (partition views) | closed | setup -37.3 ps at SS, `s_axil_awvalid` to `s_axil_wready` (missed; run 021: +10.0 ps), hold +6.7 ps at FF, on the early-view trial top; the top's sign-off also leaves macros, lvs and electrical open (see above) | run 022 |
 | setup and hold closed at SS and FF, flat, with OCV | closed | run 022's trial top: setup -37.29 ps at SS (4 endpoints, the AXI4-Lite path above); hold +11.63 ps at SS, -46.67 ps at FF on 185 endpoints, none of them on a partition boundary (every partition-to-top pair meets hold at FF, worst +0.23 ps from `u_tile0`; run 021: -8.05 ps on 54 boundary endpoints); the worst path inside was not traced (missed) | run 022, `make check-flat-timing` |
-| H-tree tap spread at SS | at most 20 ps | 10.86 ps, taps at 229.68 to 240.54 ps (met; run 020: 7.4 ps at 302.9 to 310.3 ps); at FF 16.47 ps, 163.00 to 179.46 ps (run 020: 18.6 ps) | run 021, `make check-clock-tree` |
-| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 563.83 ps at SS on `clk`, at a register of the top's fused output buffer (met; run 020: 727.43 ps); 690.28 ps on `axil_clk` (met; run 020: 657.49 ps) | run 021, `make check-clock-tree` |
-| skew through the hierarchy | at most 100 ps | 76.38 ps at SS, from the divider's `toggle` register to the top's latest register (met; run 020: 303.82 ps); 66.30 ps at FF | run 021, `make check-clock-tree` |
+| H-tree tap spread at SS | at most 20 ps | 10.86 ps, taps at 229.68 to 240.54 ps (met; run 020: 7.4 ps at 302.9 to 310.3 ps); at FF 16.47 ps, 163.00 to 179.46 ps (run 020: 18.6 ps); run 022's early-view trial top: 31.00 ps at SS, 42.59 ps at FF (missed) | run 021, `make check-clock-tree`; run 022 |
+| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 563.83 ps at SS on `clk`, at a register of the top's fused output buffer (met; run 020: 727.43 ps); 690.28 ps on `axil_clk` (met; run 020: 657.49 ps); run 022's trial top: 653.88 ps on `clk` and 805.86 ps on `axil_clk` at SS (missed) | run 021, `make check-clock-tree`; run 022 |
+| skew through the hierarchy | at most 100 ps | 76.38 ps at SS, from the divider's `toggle` register to the top's latest register (met; run 020: 303.82 ps); 66.30 ps at FF; run 022's trial top: 142.26 ps at SS (missed) | run 021, `make check-clock-tree`; run 022 |
 | SLVT share of cells | at most 35% | tile 12.47%, blend 12.33%, top 14.63%, assembly 12.54% | run 022, `make check-slvt` |
 | hold buffers | at most 10% of cell area | tile 9.79%, blend 5.39%, top 14.74% (missed: the 579 HB4xp67 of the early-view trial's routed ECO; run 021: 9.53%), assembly 9.38% | run 022, `make check-hold-buffers` |
 | utilization | tile 52%, blend 55% at least | tile 56.16%, blend 63.61%, top 66.08% of its bounding box, the L 46.15% | run 022, `make check-utilization` |
@@ -85,7 +85,7 @@ outputs; an earlier run with the top's flow SPEF in place of sign-off's gave the
 | RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41%; top 99.87%, 99.43% | run 021 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | run 021 |
 | scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong, through the top's new `scan_out` port buffers | run 022, `make check-scan` |
-| no control output unknown after reset, four-state | none | RTL and netlists: 0 of 25 (run 020: `scan_out[11]` unknown in cycles 12 to 23 on the netlists) | run 021, `make check-four-state` |
+| no control output unknown after reset, four-state | none | RTL and netlists: 0 of 25 (run 020: `scan_out[11]` unknown in cycles 12 to 23 on the netlists); run 022: 0 of 25 again | run 021, `make check-four-state`; run 022 |
 | die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
 
 ## Levels and size
