@@ -23,8 +23,9 @@ input's stem), and three checks are open: `macros` (the top's database keeps the
 short in the GDS that the database does not show) and `electrical` (two slew pins at 337.0 and 320.3 ps). On the
 final views the early-view top's taps came 59.9 ps apart and its hold missed by 44.9 ps before the ECOs, so the
 flow keeps building the top on the final views only; that build did not fit in this session after the tile's
-route. The own checks' figures below are run 021's (insertion delay 563.83 ps against 600, skew 76.38 ps against
-100, tap spread 10.86 ps, `axil_clk` 690.28 ps against 715), unless a row names run 022. The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
+route. Run 021's top met the clock targets in the own checks (insertion delay 563.83 ps against 600, skew 76.38 ps
+against 100, tap spread 10.86 ps, `axil_clk` 690.28 ps against 715); run 022's trial top misses all four, and its
+figures stand beside run 021's in the table. The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
 at the tile, the H-tree runs on 0.16 um wide M6 and M7 nets in four stages, the divider's register sits inside the
 common window, and the flow's two-corner sessions time the divided clock as sign-off does
 (`flow/common/corner_timing.tcl`). LVS traces the layout's metal and vias to the cells' pins, since the kit has no
