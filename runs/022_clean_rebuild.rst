@@ -147,6 +147,20 @@ running when this record was written. Its global route read the taps 197.8 to 25
 168.5 um span and the trunk on 220.6 um for 123.7 um (grt_repair.tcl's report): the global router took part of
 the arms off the clock layers, which the early-view route of the same tree had not done (185.2 and 181.8 um).
 
+Its detailed route ended with 0 violations (2 h 2 min on 6 threads), and its final report took 3 minutes. The
+routed ECO's first readings on this base (the final views throughout)::
+
+    route_eco: routed base: slow setup 13.0/0.0 hold 12.4/0.0, fast setup 136.3/0.0 hold -56.9/-8386.8 (WNS/TNS ps),
+      28 slew violations
+    route_eco: after hold repair: slow setup 13.0/0.0 hold 36.6/0.0, fast setup 136.3/0.0 hold -7.2/-7.2 (WNS/TNS ps),
+      27 slew violations
+    route_eco: 757 cells new, resized or moved; 1511 nets to route again
+    route_eco: base: the router's checker gives 2307 markers, 0 of them on the 10 nets with a non-default rule
+
+Setup met at SS here (the AXI4-Lite path of the trial was not the worst), but hold at FF missed by 56.9 ps
+before repair, worse than the trial, with the taps 27.7 ps apart after the global route's balance. The ECO's
+detailed route was still running at the session's end; this top was not signed off.
+
 Own checks
 ----------
 

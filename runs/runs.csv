@@ -56,3 +56,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 022,2026-12-24,zfb_top,routed ECO on early-view top (579 hold cells; H-tree routed again),-66.1,-114.1,-4.6,0,0,,,d37af41
 022,2026-12-24,zfb_top,threshold ECO (taps 35.3 ps apart),-37.3,-56.4,-7.7,0,,,,d37af41
 022,2026-12-24,zfb_top,sign-off (SIGNOFF FAIL: routing drc slack; open macros lvs electrical),-37.3,,6.7,0,0,1584.0,,d37af41
+022,2026-12-24,zfb_top,routed base on the final views (before the routed ECO; not signed off),13.0,0.0,-56.9,0,,,,f3d828b
