@@ -147,7 +147,7 @@ running when this record was written. Its global route read the taps 197.8 to 25
 168.5 um span and the trunk on 220.6 um for 123.7 um (grt_repair.tcl's report): the global router took part of
 the arms off the clock layers, which the early-view route of the same tree had not done (185.2 and 181.8 um).
 
-Its detailed route ended with 0 violations (2 h 2 min on 6 threads), and its final report took 3 minutes. The
+Its route stage ended with 0 violations after 5,679 s on 6 threads, and its final report took 215 s. The
 routed ECO's first readings on this base (the final views throughout)::
 
     route_eco: routed base: slow setup 13.0/0.0 hold 12.4/0.0, fast setup 136.3/0.0 hold -56.9/-8386.8 (WNS/TNS ps),
