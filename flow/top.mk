@@ -77,13 +77,15 @@ top-timing:
 		PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads 4 flow/zfb_top/timing.tcl
 
 # Clock tree on the placed top: the H-tree, the own trees and timing repair, on views that carry the partitions'
-# clock latency
+# clock latency; then the H-tree's own route on M6 and M7 (flow/zfb_top/htree_route.tcl), ahead of the signal route
 .PHONY: top-cts
 top-cts: top-abstracts
 	$(call stage_start,$@)
 	$(top_flow) do-cts
 	$(top_flow) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/zfb_top/axil_hold.tcl RUN_LOG_NAME_STEM=4_2_axil_hold
 	grep -q "^axil_hold: written" $(TOP_WORK)/logs/asap7/zfb_top/base/4_2_axil_hold.log
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/zfb_top/htree_route.tcl RUN_LOG_NAME_STEM=4_3_htree_route
+	grep -q "^htree_route: written" $(TOP_WORK)/logs/asap7/zfb_top/base/4_3_htree_route.log
 	$(call stage_done,$@)
 
 # Routing, then the final database
@@ -109,12 +111,14 @@ top-final:
 # BUFx4f halfway along it, and hold misses at FF get buffers to 15 ps of slack, which the threshold swaps cannot give
 # an input path; the wires of the changed nets are routed again. The margin is the top's HOLD_SLACK_MARGIN: at 5 ps,
 # run 021's flow read +3.1 ps of hold at FF on the partitions' views, and the flat assembly -8.05 ps on 54 endpoints
-# from u_tile0 and u_tile1 into the top's warp repeaters. The H-tree's nets (ECO_REROUTE_NDR) are routed again with
-# the changed ones, because the router kept their 0.16 um wires in run 021 and routed the new nets into them (sign-off
-# found 15 shorts and 24 spacing markers on M6).
+# from u_tile0 and u_tile1 into the top's warp repeaters. The H-tree's nets keep the wires of their own route
+# (flow/zfb_top/htree_route.tcl) and are not routed again: routed among all the other nets, as ECO_REROUTE_NDR did in
+# run 022, they leave M6 round the crowd of the spine. In run 021 the router routed new nets into the kept 0.16 um
+# wires (sign-off found 15 shorts and 24 spacing markers on M6); in run 023's scratch trial, 3,713 nets routed
+# round the tree's kept wires gave the checker no marker on a tree net. Sign-off's routing and DRC checks judge it.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/eco
 TOP_ROUTE_ECO_ARGS = ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_SL ECO_HOLD_MARGIN=15 \
-	ECO_CORNER_TIMING=1 ECO_REROUTE_NDR='^clk_(htree|tap)_'
+	ECO_CORNER_TIMING=1
 TOP_ECO_ARGS       = ECO_BASE=../fix ECO_BALANCE_TAPS=1 ECO_CORNER_TIMING=1
 top_variant_dirs = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/zfb_top/$(1))
 .PHONY: top-eco top-route-eco
@@ -216,10 +220,10 @@ top-place_outputs      = $(call top_files,base,2_floorplan.odb 3_place.odb 3_pla
 top-place_fresh        = $(top_flow) clean_synth clean_floorplan clean_place
 top-cts_after          = top-place
 top-cts_inputs         = $(top-place_outputs) flow/zfb_top/htree.tcl flow/zfb_top/cts_finish.tcl \
-	flow/zfb_top/axil_hold.tcl flow/common/clock_balance.tcl flow/common/corner_timing.tcl flow/common/clock_latency.tcl $(top_settings)
+	flow/zfb_top/axil_hold.tcl flow/zfb_top/htree_route.tcl flow/zfb_top/htree_wires.tcl flow/common/clock_balance.tcl flow/common/corner_timing.tcl flow/common/clock_latency.tcl $(top_settings)
 top-cts_outputs        = $(call top_files,base,4_cts.odb 4_cts.sdc)
 top-route_after        = top-cts
-top-route_inputs       = $(top-cts_outputs) flow/zfb_top/route_layers.tcl flow/zfb_top/grt_repair.tcl \
+top-route_inputs       = $(top-cts_outputs) flow/zfb_top/route_layers.tcl flow/zfb_top/htree_wires.tcl flow/zfb_top/grt_repair.tcl \
 	flow/common/clock_latency.tcl $(top_settings)
 top-route_outputs      = $(call top_files,base,5_route.odb 5_route.sdc)
 top-final_after        = top-route

@@ -12,146 +12,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 puts "route: design repaired on the global route; timing repair is left to the routed ECO"
 
-# Report the H-tree's routes against the spans of their pins
-# A detour round a crowded stretch of the spine delays one arm and no other, which the placement estimate that
-# balanced the tree in htree.tcl does not see. In run 016 the west arm's middle segment was routed 133 um for a
-# 57 um span, and the west taps came 24 ps after the east ones once extracted. Detailed routing keeps to the guides.
+# The H-tree was routed and its taps balanced before the signal route (htree_route.tcl): report that its wires
+# stand unchanged after the global route and the repair
+source [file join [file dirname [info script]] htree_wires.tcl]
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_htree_* [$inst getName]] && ![string match clkbuf_tap_* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  set length 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if {[[$guide getLayer] getRoutingLevel] >= 6} {
-      set length [expr {$length + max([$box dx], [$box dy])}]
-    }
-  }
-  set box [$net getTermBBox]
-  puts [format "route: %-20s %6.1f um on M6 and M7 for a %6.1f um span" [$net getName] [ord::dbu_to_microns $length] \
-    [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]]
-}
-
-# Balance the taps on the global route
-# Each tap that arrives more than HTREE_ROUTE_TOLERANCE before the latest one at the slow corner gets the weaker
-# or slower buffer, no wider than its own, that brings it closest to the latest without passing it, as long as its
-# pin sees no more than HTREE_TAP_MAX_SLEW; then the same for the repeater before it, where that drives the tap
-# buffer alone. A narrower master needs no new placement, and the incremental route takes its pins.
-source [file join [file dirname [info script]] .. common clock_latency.tcl]
-set slow [lindex $::env(CORNERS) 0]
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_tap_* [$inst getName]]} continue
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend taps [list $inst [sta::find_pin [$iterm getName]]]
-    }
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^clk_(htree|tap)_} [$net getName]]} {
+    lappend tree_nets $net
   }
 }
-
-# Report the taps' arrivals at a corner and return them
-proc tap_report {taps corner} {
-  set arrivals [clock_arrivals [lmap tap $taps {lindex $tap 1}] $corner]
-  foreach tap $taps arrival $arrivals {
-    puts [format "route: at %s %-22s %-24s %6.1f ps" $corner [get_full_name [lindex $tap 1]] \
-      [[[lindex $tap 0] getMaster] getName] $arrival]
-  }
-  lassign [arrival_summary $arrivals] mean low high
-  puts [format "route: at %s the six taps arrive from %.1f to %.1f ps, spread %.1f ps" $corner $low $high \
-    [expr {$high - $low}]]
-  return $arrivals
-}
-
-# Collect the buffers that a tap may take
-set candidates {}
-foreach size {12f 10 8 6f 4f 3 2} {
-  foreach threshold {SL L R} {
-    set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$threshold]
-    if {$master ne "NULL"} {
-      lappend candidates $master
-    }
-  }
-}
-
-# Return the buffers that set a tap's arrival alone: its tap buffer and, where the tap buffer's driver drives
-# nothing else, that repeater too
-proc tap_knobs {inst} {
-  set knobs [list $inst]
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL"} {
-    set repeater [$driver getInst]
-    set loads 0
-    foreach iterm [[$driver getNet] getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        incr loads
-      }
-    }
-    if {$loads == 1 && [string match clkbuf_htree_* [$repeater getName]]} {
-      lappend knobs $repeater
-    }
-  }
-  return $knobs
-}
-
-# Return a tap's arrival at the slow corner on a route that takes in the buffers swapped since the last call
-# A swapped instance's nets have no parasitics on the global route until they are routed again.
-proc routed_arrival {pin} {
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  set arrival [lindex [clock_arrivals [list $pin] [lindex $::env(CORNERS) 0]] 0]
-  global_route -start_incremental
-  return $arrival
-}
-
-# Time M6 and M7 at the H-tree's wide-wire figures while the taps are balanced, since a tap's arrival rests on the
-# tree's nets alone; the platform's figures come back after the balance
-foreach layer {M6 M7} {
-  set_layer_rc -layer $layer -resistance $::env(HTREE_WIRE_RES) -capacitance $::env(HTREE_WIRE_CAP)
-}
-
-# Swap in two rounds, since each round's new route moves the latest tap a little
-global_route -start_incremental
-for {set round 1} {$round <= 2} {incr round} {
-  set arrivals [lmap tap $taps {routed_arrival [lindex $tap 1]}]
-  tap_report $taps $slow
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set swapped 0
-  foreach tap $taps arrival $arrivals {
-    lassign $tap inst pin
-    if {$latest - $arrival <= $::env(HTREE_ROUTE_TOLERANCE)} continue
-    set best_arrival $arrival
-    foreach knob [tap_knobs $inst] {
-      set own [$knob getMaster]
-      $knob setDoNotTouch 0
-      set best $own
-      foreach master $candidates {
-        if {[$master getWidth] > [$own getWidth] || $master eq $own} continue
-        $knob swapMaster $master
-        set trial [routed_arrival $pin]
-        set slew [get_property $pin slew_max]
-        if {$trial <= $latest && $trial > $best_arrival && $slew <= $::env(HTREE_TAP_MAX_SLEW)} {
-          set best $master
-          set best_arrival $trial
-        }
-      }
-      $knob swapMaster $best
-      $knob setDoNotTouch 1
-      if {$best ne $own} {
-        puts [format "route: round %d, %s %s to %s, %s at %.1f ps" $round [$knob getName] [$own getName] \
-          [$best getName] [get_full_name $pin] $best_arrival]
-        incr swapped
-      }
-      if {$latest - $best_arrival <= $::env(HTREE_ROUTE_TOLERANCE)} break
-    }
-  }
-  if {!$swapped} break
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_tap_balance.rpt
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  tap_report $taps $corner
-}
+set below [report_tree_wires $tree_nets "after the global route"]
+puts [format "route: the tree's nets have %.1f um of wire below M6 after the global route" $below]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -global_routing
