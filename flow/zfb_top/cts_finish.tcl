@@ -181,14 +181,29 @@ while {$net ne "NULL" && $net ne $own_net} {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
   set net [[[$driver getInst] findITerm A] getNet]
 }
+# Only a leaf net, one whose other loads are all registers, qualifies: on the branch net clknet_3_3_0_clk_tap_top,
+# which ran 92 um to 14 loads, the divider's clock pin came at 64.6 ps of slew at SS on the routed top and at 60.7 ps
+# at TT in sign-off, over the 60 ps limit for clock pins (run 023), where its leaf costs the axil_clk registers about
+# 33 ps of the 715 ps that they may take (622.9 ps at SS in run 023).
+proc leaf_net {net pin} {
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $pin || [$iterm getIoType] ne "INPUT"} continue
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      return 0
+    }
+  }
+  return 1
+}
 set port_mean [late_mean $port_pins clk $slow]
 set best [lindex $candidates 0]
 foreach net $candidates {
   $divider_pin disconnect
   $divider_pin connect $net
   set lead [expr {$port_mean - [late_mean [list [sta::find_pin [$divider_pin getName]]] clk $slow]}]
-  puts [format "htree: divider on %s, %.1f ps before the own port registers at %s" [$net getName] $lead $slow]
-  if {$lead <= $::env(DIVIDER_CLOCK_LEAD)} {
+  set leaf [leaf_net $net $divider_pin]
+  puts [format "htree: divider on %s, %.1f ps before the own port registers at %s%s" [$net getName] $lead $slow \
+    [expr {$leaf ? ", a leaf" : ""}]]
+  if {$lead <= $::env(DIVIDER_CLOCK_LEAD) && $leaf} {
     set best $net
   }
 }
