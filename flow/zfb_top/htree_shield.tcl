@@ -134,7 +134,15 @@ proc htree_shield::off {} {
     [dict get $saved [$net getName]] attach $net
     incr nets
   }
-  puts "htree_shield: $nets tree nets regular again, with their own wires"
+  # The router's pin access leaves access points on the special nets' pins; run 023c's signal route, at 0 violations,
+  # then crashed while writing them (odb::operator<< for _dbAccessPoint, signal 11). Every access point is dropped
+  # here: the next detailed route computes its own again.
+  set points 0
+  foreach point [[ord::get_db_block] getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr points
+  }
+  puts "htree_shield: $nets tree nets regular again, with their own wires; $points access points dropped"
 }
 
 # Wrap detailed_route once
