@@ -13,19 +13,17 @@ The feather nodes sit on each block's last pixel (row 7, column 7), half a block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
 The weight is causal and continuous across block and stripe edges.
 
-**The design is not signed off.** Run 022 (runs/022_clean_rebuild.rst) rebuilt every level from the committed
-files on a new machine. The tile and the blend partition end in SIGNOFF PASS again (28 passed each, the same
-figures as run 021). The top, built by hand as a trial on early views of the partitions so that it could run
-beside the tile's three-hour route, ends in SIGNOFF FAIL (23 passed). Its H-tree shorts of run 021 are gone
-(`routing` and `drc` fail only on their stale pending rows, since removed) and the `scan_out` port buffers pass.
-It fails `slack` (-37.3 ps at SS from `s_axil_awvalid` to `s_axil_wready`, through a 128 ps hold cell on the
-input's stem), and three checks are open: `macros` (the top's database keeps the early views' LEFs), `lvs` (one
-short in the GDS that the database does not show) and `electrical` (two slew pins at 337.0 and 320.3 ps). On the
-final views the early-view top's taps came 59.9 ps apart and its hold missed by 44.9 ps before the ECOs, so the
-flow keeps building the top on the final views only; that build did not fit in this session after the tile's
-route. Run 021's top met the clock targets in the own checks (insertion delay 563.83 ps against 600, skew 76.38 ps
-against 100, tap spread 10.86 ps, `axil_clk` 690.28 ps against 715); run 022's trial top misses all four, and its
-figures stand beside run 021's in the table. The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
+**The design is not signed off.** The tile and the blend partition end in SIGNOFF PASS (28 passed each, run
+022, unchanged since). The top is not signed off. Run 023 (runs/023_htree_route.rst) found why the top built on the
+final views missed hold by 56.9 ps at FF: the detailed router had taken the H-tree's west arm off M6 in jogs down to
+M2 round the spine's crowd. The H-tree is now routed alone on M6 and M7 at the end of the clock-tree stage
+(`flow/zfb_top/htree_route.tcl`), which brought the routed base to setup +39.4 ps at SS and hold -9.5 ps at FF
+before the ECO (50 hold buffers in place of 756), and the divider takes a leaf net, which clears run 023a's
+clock-pin slew miss (60.7 ps at TT against 60). The router reads kept wide wires at the default width, so run
+023b's signal route shorted into the tree (101 shorts on M6); the top's detailed routes now see the tree as special
+shapes at their true width (`flow/zfb_top/htree_shield.tcl`). Run 023c, the build with both fixes, and its sign-off
+are described in the run record with what they reached.
+The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
 at the tile, the H-tree runs on 0.16 um wide M6 and M7 nets in four stages, the divider's register sits inside the
 common window, and the flow's two-corner sessions time the divided clock as sign-off does
 (`flow/common/corner_timing.tcl`). LVS traces the layout's metal and vias to the cells' pins, since the kit has no
@@ -179,24 +177,29 @@ with its reason:
 Every miss stands in `signoff/pending`, the project's own checks under keys without a colon. Beside them:
 
 - The routed ECO (`flow/common/route_eco.tcl`) costs a detailed route over the whole level whenever an edit needs
-  a new route (36 minutes on 11 threads at the top in run 022). At the top it now routes the H-tree's wide nets
-  again with the changed ones and runs the router's checker before and after (`ECO_REROUTE_NDR`); run 022's top
-  had no marker on them and no short in sign-off's routing check, where run 021 had 15 shorts.
+  a new route (33 minutes on 8 threads at the top in run 023b). At the top it keeps the H-tree's wires and sees
+  them through `flow/zfb_top/htree_shield.tcl`; `ECO_REROUTE_NDR`, which routed the tree again with the changed
+  nets, is no longer set for the top, because routed among all the other nets the tree leaves M6 (run 023).
+- The router's own checker does not see shorts into a kept wide wire (run 021's ECO, run 023b's signal route:
+  101 shorts that only sign-off's routing check found). The shield is the answer; it has not yet been through a
+  sign-off (see run 023's record).
 - The top's hold repair times the partitions by their views, which read the tile-to-top paths at FF about 8 ps
   more optimistic than the flat assembly (run 021: +3.1 ps in the flow, -8.05 ps flat). The routed ECO now
   repairs hold to 15 ps at the top; on run 022's trial top every partition-to-top pair met hold at FF in the
   flat assembly (worst +0.23 ps), but 185 endpoints elsewhere missed by up to 46.67 ps (not traced).
-- The H-tree's arms are not held to M6 and M7 by the global router. On the final-view rebuild of run 022's top
-  (placement and tree, then route, 4 and 6 threads) the west arm took 69.5 um of M6 and M7 for a 168.5 um span,
-  and the trunk 220.6 um for 123.7: the global route read the taps 54.4 ps apart at SS (27.7 ps after its
-  balance), where the tree had them 4.0 ps apart. Routing the tree's nets before the signals, on those layers
-  alone, is the next step.
+- The H-tree's taps are balanced on its own global route, with M2 to M5 given no capacity, where the estimator
+  does not reach the pins (EST-0350): the figures (177.0 to 180.7 ps at SS, 111.3 to 113.1 ps at FF, run 023) leave
+  out the pins' stubs. The routed ECO balances the taps again on the extracted wires.
 - Sign-off's `macros` check holds each partition's LEF in the views to the LEF that the top's database was built
   with. The top must therefore be built on the final views (run 022's trial on early views failed it on every
-  obstruction layer), and so must the H-tree's balance (its taps came 59.9 ps apart on the final views).
-- The top's AXI4-Lite hold repair at the clock tree (`flow/zfb_top/axil_hold.tcl`) puts its delay on an input's
-  stem, which its combinational path to an output shares: `s_axil_awvalid` to `s_axil_wready` missed setup by
-  37.3 ps at SS in run 022 through a 128 ps HB4xp67, where run 021 met +10.0 ps.
+  obstruction layer; the final-view builds of run 023 pass it).
+- The top's AXI4-Lite hold repair at the clock tree (`flow/zfb_top/axil_hold.tcl`) can put its delay on an
+  input's stem, which its combinational path to an output shares: `s_axil_awvalid` to `s_axil_wready` missed setup
+  by 37.3 ps at SS on run 022's early-view trial through a 128 ps HB4xp67. On the final views it inserted one
+  buffer (run 023), and setup met.
+- Input ports count their delay from the register nearest the mean clock arrival, and the top's own tree spreads
+  about 47 ps at FF (run 023b: 353.2 ps at that register, 400.7 ps at `u_fw_output.skid_valid`): the hold repair on
+  the flow's extraction left `m_flow_tready` to `skid_valid` 0.24 ps short at sign-off.
 - The top's tap report session reads setup -17.8 ps at SS where sign-off reads +10.0 ps (run 021; run 020: +11.0
   against +13.6). The cause is not traced.
 - The H-tree reaches the taps at 217.7 to 225.4 ps at SS (tap report, run 021), over the plan's 200 ps, and the
