@@ -83,7 +83,7 @@ Run 023b's sign-off: the router read the kept tree wires at the default width
 ------------------------------------------------------------------------------
 
 Run 023b's sign-off (in a copy of the checkout with 023b's ECO'd top, ``-j 7``, stopped after its routing check,
-since that had failed) passed ``macros``, ``lvs`` was not reached, and ``slack`` read setup +10.4 ps at SS and hold
+since that had failed) passed ``macros``, ``lvs`` was not reached, and ``slack`` read setup +39.1 ps at SS and hold
 -0.24 ps at FF on one endpoint (``m_flow_tready`` to ``u_fw_output.skid_valid``, see below). Its routing check::
 
     fail rules/Short/M6: 101 in build/signoff/zfb_top/routing/violations.txt: _00233_ and clk_htree_west at

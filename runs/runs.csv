@@ -57,3 +57,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 022,2026-12-24,zfb_top,threshold ECO (taps 35.3 ps apart),-37.3,-56.4,-7.7,0,,,,d37af41
 022,2026-12-24,zfb_top,sign-off (SIGNOFF FAIL: routing drc slack; open macros lvs electrical),-37.3,,6.7,0,0,1584.0,,d37af41
 022,2026-12-24,zfb_top,routed base on the final views (before the routed ECO; not signed off),13.0,0.0,-56.9,0,,,,f3d828b
+023,2026-12-24,zfb_top,sign-off of run 022's final-view route after the routed ECO (023a; SIGNOFF FAIL: clocks on the divider's clock pin; electrical open on the west taps' slew),10.4,,4.2,0,,1525.8,,97e760a
+023,2026-12-24,zfb_top,routed base with the H-tree routed alone (023b; before the routed ECO),39.4,0.0,-9.5,0,,,,7a8ca24
+023,2026-12-24,zfb_top,sign-off of 023b stopped after its routing check (101 shorts on M6 into the kept tree wires),39.1,,-0.2,0,,,,7a8ca24
