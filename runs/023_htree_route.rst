@@ -29,6 +29,15 @@ registers came over 100 ps after the partitions' port registers, and hold at FF 
 (TNS -8,386.8 ps); the routed ECO put in 756 hold buffers. Run 023a's sign-off found the west taps' input slew at
 406.8 ps (``clkbuf_tap_u_tile1/A``, SS; limit 320) on the same jogs.
 
+Run 023a's sign-off (``signoff run signoff/zfb_top.toml -j 6``, into a scratch folder, not recorded)::
+
+    SIGNOFF FAIL zfb_top (not signed off): 24 passed; failed: macros, lvs, slack, clocks, record; open: electrical
+
+``macros``, ``lvs`` and ``slack`` failed only on their stale pending rows of run 022 (setup +10.4 ps at SS, hold
++4.2 ps at FF, the final-view LEFs, no short). ``clocks``: ``u_clock_divider.toggle$_DFF_PN0_/CLK`` at 60.672 ps
+of slew at TT against 60, on the branch net ``clknet_3_3_0_clk_tap_top``. ``electrical``: ``clkbuf_tap_u_tile1/A``
+at 406.8 ps and ``clkbuf_tap_u_tile0/A`` at 406.6 ps of slew at SS, at the end of the jogging west arm.
+
 Fix: ``flow/zfb_top/htree_route.tcl``
 -------------------------------------
 
