@@ -116,3 +116,18 @@ net's wire gives back the same wire, operation for operation.
 
 Run 023c's signal route was run by hand from the stage's global route (``do-5_2_route`` with the shield, then the
 fill cells; the global route of the same stage had completed), so the stage ``top-route`` has no stamp from this run.
+
+The divider on a leaf net (commit d0a6e7f)
+-------------------------------------------
+
+Run 023a's ``clocks`` miss sits on the branch net ``clknet_3_3_0_clk_tap_top``: one BUFx24 at (56.7, 164.8) um
+drives twelve leaf BUFx24, two balance buffers and the divider's register at (101.2, 162.9) um, 92 um end to end;
+the routed ECO read 64.6 ps at SS there and left it (``which is no leaf net``). ``flow/zfb_top/cts_finish.tcl`` now
+lets the divider take only a leaf net. Run 023c's clock-tree log::
+
+    htree: divider on clknet_leaf_21_clk_tap_top, -1.1 ps before the own port registers at slow, a leaf
+    htree: divider on clknet_3_3_0_clk_tap_top, 32.2 ps before the own port registers at slow
+    htree: u_clock_divider.toggle$_DFF_PN0_ clocked from clknet_leaf_21_clk_tap_top, divided clock registers +199.3 ps from the own port registers at slow
+
+The ``axil_clk`` registers then come about 33 ps later than on the branch (run 023b's routed base: 622.9 ps of
+latency at SS, against 715 behind the divider).
