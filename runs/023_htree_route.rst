@@ -131,3 +131,24 @@ lets the divider take only a leaf net. Run 023c's clock-tree log::
 
 The ``axil_clk`` registers then come about 33 ps later than on the branch (run 023b's routed base: 622.9 ps of
 latency at SS, against 715 behind the divider).
+
+Run 023c: the shielded signal route crashes after it ends
+----------------------------------------------------------
+
+Run 023c's signal route with the shield (14 threads) reached 0 violations in both attempts, the same passes
+each time (9,598, 1,920, 1,366, 76, then 10 to 5 to 0), in about 34 minutes. The session then died:
+
+- first attempt: ``htree_shield: 10 tree nets regular again, with their own wires``, then ``write_db`` of
+  5_2_route.odb stopped with signal 11 in ``odb::operator<<(odb::dbOStream&, odb::_dbAccessPoint const&)``;
+- second attempt, with the shield dropping every access point before the write: signal 11 in
+  ``odb::dbAccessPoint::destroy``.
+
+A scratch session that made the tree special, detached its wires and undid it all without the router in between
+wrote the database without trouble, so the bad access points come from the router's pin access on the special tree
+nets. Not traced further in this run. The flow does not use the shield (``flow/top.mk``), so ``make`` builds the
+top as run 023b did, with the H-tree routed first and the shorts of its routing check open
+(``signoff/pending``). The top was not signed off in this run, and the own checks were not run on it.
+
+Stage times of this run (``build/stamps/times.txt`` and the logs): top-cts 551 s and 695 s (with the tree's own
+route), top-route 2,508 s (run 023b, 8 threads), top-final 187 s, top-eco 1,970 s (run 023b, 8 threads) and
+4,948 s (run 023a, 8 threads).

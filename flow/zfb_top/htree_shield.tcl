@@ -7,7 +7,9 @@
 # special net whose special wires draw its routed wires at their true width, with its vias; the router then routes
 # every other net round those shapes, as round the power grid, and leaves the tree alone. The special wires are taken
 # off and the nets made regular again after each detailed route, so that timing, extraction and the written views
-# see them as the ordinary nets that they are. Sourcing this file wraps the command detailed_route so.
+# see them as the ordinary nets that they are. Sourcing this file wraps the command detailed_route so. The flow does
+# not use it yet: in run 023c the signal route reached 0 violations with it, and the session then crashed on the
+# router's access points (signal 11 in odb::dbAccessPoint), once writing the database and once destroying them.
 
 namespace eval htree_shield {
   variable pattern {^clk_(htree|tap)_}

@@ -21,8 +21,9 @@ M2 round the spine's crowd. The H-tree is now routed alone on M6 and M7 at the e
 before the ECO (50 hold buffers in place of 756), and the divider takes a leaf net, which clears run 023a's
 clock-pin slew miss (60.7 ps at TT against 60). The router reads kept wide wires at the default width, so run
 023b's signal route shorted into the tree (101 shorts on M6); the top's detailed routes now see the tree as special
-shapes at their true width (`flow/zfb_top/htree_shield.tcl`). Run 023c, the build with both fixes, and its sign-off
-are described in the run record with what they reached.
+shapes at their true width (`flow/zfb_top/htree_shield.tcl`), but that route reached 0 violations and then
+crashed twice on the router's access points (run 023c), so the flow does not use it yet and the top's routing and
+LVS stay open. The top was not signed off in this run.
 The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
 at the tile, the H-tree runs on 0.16 um wide M6 and M7 nets in four stages, the divider's register sits inside the
 common window, and the flow's two-corner sessions time the divided clock as sign-off does
@@ -181,8 +182,10 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
   them through `flow/zfb_top/htree_shield.tcl`; `ECO_REROUTE_NDR`, which routed the tree again with the changed
   nets, is no longer set for the top, because routed among all the other nets the tree leaves M6 (run 023).
 - The router's own checker does not see shorts into a kept wide wire (run 021's ECO, run 023b's signal route:
-  101 shorts that only sign-off's routing check found). The shield is the answer; it has not yet been through a
-  sign-off (see run 023's record).
+  101 shorts that only sign-off's routing check found). The shield (`flow/zfb_top/htree_shield.tcl`) let the
+  signal route reach 0 violations, but the session crashed afterwards in odb on the router's access points (signal
+  11, twice: writing the database, then destroying them). Finding that crash, or another way to show the router the
+  tree's true width, is the next step for the top.
 - The top's hold repair times the partitions by their views, which read the tile-to-top paths at FF about 8 ps
   more optimistic than the flat assembly (run 021: +3.1 ps in the flow, -8.05 ps flat). The routed ECO now
   repairs hold to 15 ps at the top; on run 022's trial top every partition-to-top pair met hold at FF in the
