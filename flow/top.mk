@@ -93,7 +93,9 @@ top-cts: top-abstracts
 top-route:
 	$(call stage_start,$@)
 	$(top_flow) do-5_1_grt
-	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(top_flow) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/zfb_top/htree_shield.tcl do-5_2_route
+	grep -q "^htree_shield: .* tree nets back with their pins and wires" $(TOP_WORK)/logs/asap7/zfb_top/base/5_2_route.log
+	$(top_flow) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_done,$@)
 top-final:
 	$(call stage_start,$@)
@@ -115,10 +117,9 @@ top-final:
 # (flow/zfb_top/htree_route.tcl) and are not routed again: routed among all the other nets, as ECO_REROUTE_NDR did in
 # run 022, they leave M6 round the crowd of the spine. In run 021 the router routed new nets into the kept 0.16 um
 # wires (sign-off found 15 shorts and 24 spacing markers on M6), and so did run 023b's signal route, because the
-# router reads a kept wire at the layer's default width; its own checker saw none of them. The shield that shows the
-# router the tree's wires as special shapes at their true width (flow/zfb_top/htree_shield.tcl, with
-# flow/zfb_top/route_eco.tcl for the ECO) is not used: in run 023c the signal route reached 0 violations with it
-# and then crashed twice on the router's access points (signal 11 in odb, writing them and then destroying them).
+# router reads a kept wire at the layer's default width; its own checker saw none of them. So both the signal route
+# (top-route) and the routed ECO (flow/zfb_top/route_eco.tcl) shield the tree (flow/zfb_top/htree_shield.tcl): while
+# the router runs, the tree's nets are taken off and their wires stand as blockages at their true width.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/eco
 TOP_ROUTE_ECO_ARGS = ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_SL ECO_HOLD_MARGIN=15 \
 	ECO_CORNER_TIMING=1
@@ -128,7 +129,7 @@ top_variant_dirs = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kin
 top-route-eco: top-abstracts
 	rm -rf $(call top_variant_dirs,fix)
 	mkdir -p $(TOP_WORK)/results/asap7/zfb_top/fix
-	$(top_flow) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_route_eco \
+	$(top_flow) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/zfb_top/route_eco.tcl RUN_LOG_NAME_STEM=6_route_eco \
 		$(TOP_ROUTE_ECO_ARGS)
 	grep -q "^route_eco: written" $(TOP_WORK)/logs/asap7/zfb_top/fix/6_route_eco.log
 	$(top_flow) FLOW_VARIANT=fix do-6_report
@@ -227,6 +228,7 @@ top-cts_inputs         = $(top-place_outputs) flow/zfb_top/htree.tcl flow/zfb_to
 top-cts_outputs        = $(call top_files,base,4_cts.odb 4_cts.sdc)
 top-route_after        = top-cts
 top-route_inputs       = $(top-cts_outputs) flow/zfb_top/route_layers.tcl flow/zfb_top/htree_wires.tcl flow/zfb_top/grt_repair.tcl \
+	flow/zfb_top/htree_shield.tcl \
 	flow/common/clock_latency.tcl $(top_settings)
 top-route_outputs      = $(call top_files,base,5_route.odb 5_route.sdc)
 top-final_after        = top-route
@@ -234,6 +236,7 @@ top-final_inputs       = $(top-route_outputs) flow/zfb_top/final_report_rc.tcl $
 top-final_outputs      = $(call top_files,base,6_final.odb 6_final.sdc 6_final.spef)
 top-eco_after          = top-final
 top-eco_inputs         = $(top-final_outputs) $(addprefix flow/common/,route_eco.tcl trim_wire.tcl vt_eco.tcl clock_latency.tcl corner_timing.tcl) \
+	flow/zfb_top/route_eco.tcl flow/zfb_top/htree_shield.tcl \
 	$(foreach level,zfb_tile zfb_blend,build/flow/$(level)/results/asap7/$(level)/eco/6_final.gds) $(top_settings)
 top-eco_settings       = $(TOP_ROUTE_ECO_ARGS) $(TOP_ECO_ARGS)
 top-eco_outputs        = $(call top_files,eco,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds)

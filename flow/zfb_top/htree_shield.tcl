@@ -3,13 +3,17 @@
 # The H-tree is routed alone before the signal route (htree_route.tcl), on 0.16 um wires of a non-default rule. The
 # detailed router keeps a net's existing wires, but it reads them at the layer's default width: run 023b's signal
 # route and routed ECO ran 101 shorts and 96 spacing markers on M6 into the tree's wires, which sign-off found and
-# the router's own checker did not (run 021's ECO did the same). So while the router runs, each tree net is made a
-# special net whose special wires draw its routed wires at their true width, with its vias; the router then routes
-# every other net round those shapes, as round the power grid, and leaves the tree alone. The special wires are taken
-# off and the nets made regular again after each detailed route, so that timing, extraction and the written views
-# see them as the ordinary nets that they are. Sourcing this file wraps the command detailed_route so. The flow does
-# not use it yet: in run 023c the signal route reached 0 violations with it, and the session then crashed on the
-# router's access points (signal 11 in odb::dbAccessPoint), once writing the database and once destroying them.
+# the router's own checker did not (run 021's ECO did the same).
+#
+# So while the router runs, the tree is taken out of its sight and drawn back as routing blockages: each tree net's
+# wire is detached and its pins disconnected, so that the router has nothing of it to route, and every wire segment
+# and via of it becomes a blockage on its layer at the true width, which the router keeps its spacing from, as from
+# any blockage. After the route the blockages go, and the nets get their pins and their own wires back, so timing,
+# extraction and the written views see them as they were. Sourcing this file wraps the command detailed_route so.
+#
+# Run 023c's first shield made the tree's nets special and drew their wires as special wires; the route reached
+# 0 violations, and the session then crashed twice in odb on the router's access points (signal 11, once writing
+# the database and once destroying them). The nets are kept regular here.
 
 namespace eval htree_shield {
   variable pattern {^clk_(htree|tap)_}
@@ -39,16 +43,44 @@ proc htree_shield::wire_width {net layer} {
   return [$layer getWidth]
 }
 
-# Draw a net's routed wires and vias as special wires, and return the number of shapes
-proc htree_shield::draw {net} {
+# Make a blockage and keep it
+proc htree_shield::obstruct {layer x1 y1 x2 y2} {
+  variable blockages
+  lappend blockages [odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2]
+}
+
+# Block one via's shapes at a point, and return the number of blockages
+proc htree_shield::block_via {via x y} {
+  set count 0
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} continue
+    obstruct $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+    incr count
+  }
+  return $count
+}
+
+# Block a net's routed wire segments and vias at their true size, and return the number of blockages
+proc htree_shield::block {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     utl::error FLW 963 "htree_shield: the tree net [$net getName] has no wire to shield"
   }
-  set swire [odb::dbSWire_create $net ROUTED]
+  # The decoder does not give a patch rectangle's offsets from its point (getRect takes output arguments, which the
+  # Tcl interface cannot pass), so they are read from the wire's encoding: a patch is the opcode 14 (RECT) and its
+  # offsets are its own and the next three entries' data, in the order in which the decoder meets the patches.
+  set patches {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set shapes 0
+  set count 0
   set layer NULL
   set previous {}
   while {1} {
@@ -64,15 +96,13 @@ proc htree_shield::draw {net} {
     } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       set point [lrange [$decoder getPoint] 0 1]
       if {$previous ne {} && $point ne $previous} {
+        # A segment with the default end extension of half its width at each end
         set half [expr {[wire_width $net $layer] / 2}]
         lassign $previous x1 y1
         lassign $point x2 y2
-        set left [expr {min($x1, $x2) - $half}]
-        set right [expr {max($x1, $x2) + $half}]
-        set bottom [expr {min($y1, $y2) - $half}]
-        set top [expr {max($y1, $y2) + $half}]
-        odb::dbSBox_create $swire $layer $left $bottom $right $top NONE
-        incr shapes
+        obstruct $layer [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+          [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]
+        incr count
       }
       set previous $point
     } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
@@ -81,70 +111,96 @@ proc htree_shield::draw {net} {
       }
       lassign $previous x y
       if {$op == $odb::dbWireDecoder_TECH_VIA} {
-        odb::dbSBox_create $swire [$decoder getTechVia] $x $y NONE
+        incr count [block_via [$decoder getTechVia] $x $y]
       } else {
-        odb::dbSBox_create $swire [$decoder getVia] $x $y NONE
+        incr count [block_via [$decoder getVia] $x $y]
       }
-      incr shapes
       set layer [$decoder getLayer]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      if {$previous eq {} || [llength $patches] == 0} {
+        utl::error FLW 966 "htree_shield: a patch of [$net getName] without a point or offsets"
+      }
+      lassign $previous x y
+      lassign [lindex $patches 0] dx1 dy1 dx2 dy2
+      set patches [lrange $patches 1 end]
+      obstruct [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]
+      incr count
     }
   }
-  return $shapes
+  if {[llength $patches] != 0} {
+    utl::error FLW 969 "htree_shield: [llength $patches] patches of [$net getName] not decoded"
+  }
+  return $count
 }
 
-# Make the tree's nets special, with their wires drawn as special wires, their own wires detached and without
-# global-route guides
+# Take the tree's nets out of the router's sight and block their shapes
 proc htree_shield::on {} {
   variable saved
-  set saved [dict create]
+  variable blockages
+  set block [ord::get_db_block]
+  set saved {}
+  set blockages {}
   set nets 0
   set shapes 0
   foreach net [tree_nets] {
-    if {[$net isSpecial]} continue
-    incr shapes [draw $net]
-    # The router writes no wire back for a special net: run 023c's first signal route with the shield left the
-    # tree's nets without wires (FLW-0965). So each net's wire is detached from it while the router runs, and
-    # attached again after.
+    incr shapes [block $net]
     set wire [$net getWire]
     $wire detach
-    dict set saved [$net getName] $wire
-    # The router reads the global route's guides of every net, and stops on a special net's (DRT-0218)
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    if {[llength [$net getBTerms]] != 0} {
+      utl::error FLW 967 "htree_shield: the tree net [$net getName] has a port, which the shield does not take off"
+    }
+    # The global route's guides of a net that the router has nothing to route
     $net clearGuides
-    $net setSpecial
+    lappend saved [list [$net getName] $wire $pins]
     incr nets
   }
-  puts "htree_shield: $nets tree nets shielded from the detailed router by $shapes special shapes"
-}
-
-# Take the special wires off, make the tree's nets regular again and attach their own wires again
-proc htree_shield::off {} {
-  variable saved
-  set nets 0
-  foreach net [tree_nets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {![dict exists $saved [$net getName]]} {
-      utl::error FLW 965 "htree_shield: the tree net [$net getName] was special without a saved wire"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    [dict get $saved [$net getName]] attach $net
-    incr nets
+  if {[llength $blockages] != $shapes} {
+    utl::error FLW 968 "htree_shield: [llength $blockages] new blockages for $shapes shapes"
   }
-  # The router's pin access leaves access points on the special nets' pins; run 023c's signal route, at 0 violations,
-  # then crashed while writing them (odb::operator<< for _dbAccessPoint, signal 11). Every access point is dropped
-  # here: the next detailed route computes its own again.
+  # The router computes its pin access again and writes its access points over those in the database; where a pin
+  # that it does not route (here the tree's) still had one, its writer crashed (signal 11 in
+  # dbITerm::setAccessPoint, seen on a small design routed with some nets set aside). So the old ones go first.
   set points 0
-  foreach point [[ord::get_db_block] getAccessPoints] {
+  foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
     incr points
   }
-  puts "htree_shield: $nets tree nets regular again, with their own wires; $points access points dropped"
+  puts "htree_shield: $nets tree nets taken off and shielded from the detailed router by $shapes blockages;\
+    $points old access points dropped"
+}
+
+# Take the blockages off and give the tree's nets their pins and own wires back
+proc htree_shield::off {} {
+  variable saved
+  variable blockages
+  set block [ord::get_db_block]
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  set nets 0
+  foreach entry $saved {
+    lassign $entry name wire pins
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 965 "htree_shield: the router gave the shielded tree net $name a wire"
+    }
+    foreach pin $pins {
+      lassign $pin inst_name term_name
+      [[$block findInst $inst_name] findITerm $term_name] connect $net
+    }
+    $wire attach $net
+    incr nets
+  }
+  puts "htree_shield: $nets tree nets back with their pins and wires, [llength $blockages] blockages taken off"
+  set saved {}
+  set blockages {}
 }
 
 # Wrap detailed_route once
