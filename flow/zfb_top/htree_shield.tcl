@@ -137,18 +137,29 @@ proc htree_shield::block {net} {
 proc htree_shield::on {} {
   variable saved
   variable blockages
+  variable marks
   set block [ord::get_db_block]
   set saved {}
   set blockages {}
+  set marks [dict create]
   set nets 0
   set shapes 0
   foreach net [tree_nets] {
     incr shapes [block $net]
+    set net_dont_touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
     set wire [$net getWire]
     $wire detach
+    # The tree's buffers and nets are dont_touch, which forbids taking their pins off; the mark is lifted for that
+    # and set again with the pins (off below)
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
+      if {![dict exists $marks [$inst getName]]} {
+        dict set marks [$inst getName] [$inst isDoNotTouch]
+      }
+      $inst setDoNotTouch 0
     }
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -158,7 +169,7 @@ proc htree_shield::on {} {
     }
     # The global route's guides of a net that the router has nothing to route
     $net clearGuides
-    lappend saved [list [$net getName] $wire $pins]
+    lappend saved [list [$net getName] $wire $pins $net_dont_touch]
     incr nets
   }
   if {[llength $blockages] != $shapes} {
@@ -180,13 +191,14 @@ proc htree_shield::on {} {
 proc htree_shield::off {} {
   variable saved
   variable blockages
+  variable marks
   set block [ord::get_db_block]
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
   set nets 0
   foreach entry $saved {
-    lassign $entry name wire pins
+    lassign $entry name wire pins net_dont_touch
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       utl::error FLW 965 "htree_shield: the router gave the shielded tree net $name a wire"
@@ -195,12 +207,19 @@ proc htree_shield::off {} {
       lassign $pin inst_name term_name
       [[$block findInst $inst_name] findITerm $term_name] connect $net
     }
+    $net setDoNotTouch $net_dont_touch
     $wire attach $net
     incr nets
   }
+  # A buffer sits on two tree nets, so the marks are set again once every pin is back
+  dict for {inst_name dont_touch} $marks {
+    [$block findInst $inst_name] setDoNotTouch $dont_touch
+  }
   puts "htree_shield: $nets tree nets back with their pins and wires, [llength $blockages] blockages taken off"
+  variable marks
   set saved {}
   set blockages {}
+  set marks [dict create]
 }
 
 # Wrap detailed_route once
