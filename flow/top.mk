@@ -236,7 +236,7 @@ top-final_inputs       = $(top-route_outputs) flow/zfb_top/final_report_rc.tcl $
 top-final_outputs      = $(call top_files,base,6_final.odb 6_final.sdc 6_final.spef)
 top-eco_after          = top-final
 top-eco_inputs         = $(top-final_outputs) $(addprefix flow/common/,route_eco.tcl trim_wire.tcl vt_eco.tcl clock_latency.tcl corner_timing.tcl) \
-	flow/zfb_top/route_eco.tcl flow/zfb_top/htree_shield.tcl \
+	flow/zfb_top/route_eco.tcl flow/zfb_top/htree_shield.tcl flow/zfb_top/hold_trim.tcl \
 	$(foreach level,zfb_tile zfb_blend,build/flow/$(level)/results/asap7/$(level)/eco/6_final.gds) $(top_settings)
 top-eco_settings       = $(TOP_ROUTE_ECO_ARGS) $(TOP_ECO_ARGS)
 top-eco_outputs        = $(call top_files,eco,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds)
