@@ -17,6 +17,7 @@
 
 namespace eval htree_shield {
   variable pattern {^clk_(htree|tap)_}
+  variable drop_access_points 1
 }
 
 # Return the tree's nets
@@ -175,13 +176,17 @@ proc htree_shield::on {} {
   if {[llength $blockages] != $shapes} {
     utl::error FLW 968 "htree_shield: [llength $blockages] new blockages for $shapes shapes"
   }
-  # The router computes its pin access again and writes its access points over those in the database; where a pin
-  # that it does not route (here the tree's) still had one, its writer crashed (signal 11 in
-  # dbITerm::setAccessPoint, seen on a small design routed with some nets set aside). So the old ones go first.
+  # A full detailed route computes its pin access again and writes its access points over those in the database;
+  # where a pin on a net that it did not route (a special net) still had one, its writer crashed (signal 11 in
+  # dbITerm::setAccessPoint, seen on a small design routed with its other nets set aside), so for the signal route
+  # the old ones go first. The routed ECO keeps them (drop_access_points 0): its router computes pin access only for
+  # the cells that the ECO changed, and stopped with DRT-1231 (a pin without an access point) on the others.
   set points 0
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-    incr points
+  if {$htree_shield::drop_access_points} {
+    foreach point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $point
+      incr points
+    }
   }
   puts "htree_shield: $nets tree nets taken off and shielded from the detailed router by $shapes blockages;\
     $points old access points dropped"
