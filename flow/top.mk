@@ -119,7 +119,10 @@ top-final:
 # wires (sign-off found 15 shorts and 24 spacing markers on M6), and so did run 023b's signal route, because the
 # router reads a kept wire at the layer's default width; its own checker saw none of them. So both the signal route
 # (top-route) and the routed ECO (flow/zfb_top/route_eco.tcl) shield the tree (flow/zfb_top/htree_shield.tcl): while
-# the router runs, the tree's nets are taken off and their wires stand as blockages at their true width.
+# the router runs, the tree's nets are taken off and their wires stand as blockages at their true width. Before its
+# hold repair, the routed ECO makes every hold buffer on a path that misses setup at SS the smallest buffer of its
+# threshold (flow/zfb_top/hold_trim.tcl): run 024's clock-tree stage had put 134.5 ps of HB4xp67 at SS on
+# s_axil_awvalid, where the AXI4-Lite port-to-port paths start.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/eco
 TOP_ROUTE_ECO_ARGS = ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_SL ECO_HOLD_MARGIN=15 \
 	ECO_CORNER_TIMING=1

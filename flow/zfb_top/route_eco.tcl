@@ -1,7 +1,8 @@
-# The routed ECO of the top (flow/common/route_eco.tcl), with the H-tree's wires shielded from its detailed route
-# (htree_shield.tcl) and the hold buffers that make a setup miss made smaller before its hold repair (hold_trim.tcl)
-source [file join [file dirname [info script]] htree_shield.tcl]
-set htree_shield::drop_access_points 0
+# The routed ECO of the top (flow/common/route_eco.tcl), with the hold buffers that make a setup miss made smaller
+# before its hold repair (hold_trim.tcl). The H-tree's shield (htree_shield.tcl) is not used here: with it, run 024's
+# ECO router stopped twice with DRT-1231 (no access point on the SE pin of an unchanged warp-repeater register),
+# with the access points of the routed base kept and with them dropped; the signal route, which routes every net,
+# uses it. The ECO routes only the nets of the cells that it changed.
 source [file join [file dirname [info script]] hold_trim.tcl]
 if {[info commands ::hold_trim::repair_timing] eq ""} {
   rename ::repair_timing ::hold_trim::repair_timing
