@@ -117,16 +117,22 @@ top-final:
 # (flow/zfb_top/htree_route.tcl) and are not routed again: routed among all the other nets, as ECO_REROUTE_NDR did in
 # run 022, they leave M6 round the crowd of the spine. In run 021 the router routed new nets into the kept 0.16 um
 # wires (sign-off found 15 shorts and 24 spacing markers on M6), and so did run 023b's signal route, because the
-# router reads a kept wire at the layer's default width; its own checker saw none of them. So both the signal route
-# (top-route) and the routed ECO (flow/zfb_top/route_eco.tcl) shield the tree (flow/zfb_top/htree_shield.tcl): while
-# the router runs, the tree's nets are taken off and their wires stand as blockages at their true width. Before its
+# router reads a kept wire at the layer's default width; its own checker saw none of them. So the signal route
+# (top-route) shields the tree (flow/zfb_top/htree_shield.tcl): while the router runs, the tree's nets are taken off
+# and their wires stand as blockages at their true width. The routed ECO (flow/zfb_top/route_eco.tcl) does not: with
+# the shield its router stopped with DRT-1231 on an unchanged register's pin (run 024). Before its
 # hold repair, the routed ECO makes every hold buffer on a path that misses setup at SS the smallest buffer of its
 # threshold (flow/zfb_top/hold_trim.tcl): run 024's clock-tree stage had put 134.5 ps of HB4xp67 at SS on
 # s_axil_awvalid, where the AXI4-Lite port-to-port paths start.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/zfb_top/eco
 TOP_ROUTE_ECO_ARGS = ECO_BASE=../base ECO_CLOCK_PIN_SLEW=60 ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_SL ECO_HOLD_MARGIN=15 \
 	ECO_CORNER_TIMING=1
-TOP_ECO_ARGS       = ECO_BASE=../fix ECO_BALANCE_TAPS=1 ECO_CORNER_TIMING=1
+# The routed ECO is off for now (TOP_ROUTED_ECO = 0): on run 024's routed base its router stops with DRT-1231 (no
+# access point on the SE pin of an unchanged warp-repeater register) with the shield and without it, with the access
+# points kept, dropped or computed again with the wires set aside, and also when only one net is routed again
+# (scratch sessions). The threshold ECO then starts from the routed base.
+TOP_ROUTED_ECO    ?= 0
+TOP_ECO_ARGS       = ECO_BASE=$(if $(filter 1,$(TOP_ROUTED_ECO)),../fix,../base) ECO_BALANCE_TAPS=1 ECO_CORNER_TIMING=1
 top_variant_dirs = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/zfb_top/$(1))
 .PHONY: top-eco top-route-eco
 top-route-eco: top-abstracts
@@ -139,7 +145,7 @@ top-route-eco: top-abstracts
 	test -s $(TOP_WORK)/results/asap7/zfb_top/fix/6_final.spef
 top-eco: top-abstracts
 	$(call stage_start,$@)
-	$(MAKE) --no-print-directory -o top-abstracts top-route-eco
+	$(if $(filter 1,$(TOP_ROUTED_ECO)),$(MAKE) --no-print-directory -o top-abstracts top-route-eco)
 	rm -rf $(call top_variant_dirs,eco)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(top_flow) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco \
@@ -241,7 +247,7 @@ top-eco_after          = top-final
 top-eco_inputs         = $(top-final_outputs) $(addprefix flow/common/,route_eco.tcl trim_wire.tcl vt_eco.tcl clock_latency.tcl corner_timing.tcl) \
 	flow/zfb_top/route_eco.tcl flow/zfb_top/htree_shield.tcl flow/zfb_top/hold_trim.tcl \
 	$(foreach level,zfb_tile zfb_blend,build/flow/$(level)/results/asap7/$(level)/eco/6_final.gds) $(top_settings)
-top-eco_settings       = $(TOP_ROUTE_ECO_ARGS) $(TOP_ECO_ARGS)
+top-eco_settings       = $(if $(filter 1,$(TOP_ROUTED_ECO)),$(TOP_ROUTE_ECO_ARGS)) $(TOP_ECO_ARGS)
 top-eco_outputs        = $(call top_files,eco,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds)
 top-bumps_after        = top-eco
 top-bumps_inputs       = $(call top_files,base,2_floorplan.odb) flow/zfb_top/bumps.tcl
