@@ -143,3 +143,26 @@ top-overview-picture top-route-picture``, from this run's ECO'd top).
 Stage times (``build/stamps/times.txt``, 14 threads): top-route 1,628 s and 1,673 s (the second after a change to
 the shield; its database hashed the same, so top-final was not run again), top-final 185 s, top-eco 235 s
 (threshold ECO only), top sign-off 2,325 s.
+
+Own checks
+----------
+
+``make checks CHECK_THREADS=12`` on the partitions' run 022 sign-off outputs and this run's top (``checks: failed:
+check-hold-buffers check-flat-timing check-clock-tree``)::
+
+    slvt_share: PASS          tile 12.47%, blend 12.33%, top 16.76%, assembly 12.61%
+    utilization: PASS         tile 56.16%, blend 63.61%, top 66.00%, the L 46.05%
+    scan_shift: PASS
+    four_state_reset: PASS
+    hold_buffer_share: FAIL   zfb_top 10.47% (2,070 buffers: 2,036 BUFx2_R of the clock-tree stage, 33 HB4xp67_R,
+                              1 HB4xp67_SL); tile 9.79%, blend 5.39%, assembly 9.20%
+    flat_timing: FAIL         SS: setup -15.83 ps (the AXI4-Lite path), hold +24.25 ps
+                              FF: setup +148.67 ps, hold -15.56 ps on 7 endpoints (TNS -25.05 ps); every
+                              partition-to-top pair meets, worst +1.83 ps (u_tile0 to a warp repeater)
+    clock_tree: FAIL          SS: clk insertion 544.19 ps, skew 65.08 ps; axil_clk insertion 721.67 ps at
+                              u_axil_slave.bvalid (limit 715), skew 17.73 ps; H-tree taps 220.65 to 232.82 ps,
+                              spread 12.17 ps; at FF the taps spread 23.02 ps (not judged)
+
+The seven flat hold misses at FF lie inside the top and were not traced. The ``axil_clk`` insertion miss comes with
+the divider on a leaf (run 023c), which put the ``axil_clk`` registers about 33 ps later. The pending rows of the
+four missed checks carry these figures.

@@ -60,3 +60,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 023,2026-12-24,zfb_top,sign-off of run 022's final-view route after the routed ECO (023a; SIGNOFF FAIL: clocks on the divider's clock pin; electrical open on the west taps' slew),10.4,,4.2,0,,1525.8,,97e760a
 023,2026-12-24,zfb_top,routed base with the H-tree routed alone (023b; before the routed ECO),39.4,0.0,-9.5,0,,,,7a8ca24
 023,2026-12-24,zfb_top,sign-off of 023b stopped after its routing check (101 shorts on M6 into the kept tree wires),39.1,,-0.2,0,,,,7a8ca24
+024,2026-12-24,zfb_top,routed base with the H-tree shield (before the ECO; flow's two-corner session),-81.0,-148.9,-1.1,0,0,,,d6a23f9
+024,2026-12-24,zfb_top,sign-off after the threshold ECO alone (SIGNOFF FAIL: routing and lvs on stale pending rows only; slack open),-15.8,-25.2,-1.1,0,0,1451.1,,be68ba8

@@ -179,8 +179,8 @@ proc htree_shield::on {} {
   # A full detailed route computes its pin access again and writes its access points over those in the database;
   # where a pin on a net that it did not route (a special net) still had one, its writer crashed (signal 11 in
   # dbITerm::setAccessPoint, seen on a small design routed with its other nets set aside), so for the signal route
-  # the old ones go first. The routed ECO keeps them (drop_access_points 0): its router computes pin access only for
-  # the cells that the ECO changed, and stopped with DRT-1231 (a pin without an access point) on the others.
+  # the old ones go first. A caller that routes only some nets again can keep them (drop_access_points 0); the top's
+  # routed ECO, which tried both, does not use the shield (route_eco.tcl).
   set points 0
   if {$htree_shield::drop_access_points} {
     foreach point [$block getAccessPoints] {

@@ -7,23 +7,23 @@ grid and blends the two images with a feathered per-pixel weight. It is built in
 hierarchy: four hardened search tiles (`zfb_tile`), one hardened blend partition (`zfb_blend`) and a top
 (`zfb_top`) on an L-shaped outline around the noise-reduction block's notch.
 
-![The routed top of run 021: partition outlines, SRAM macros, the notch, the H-tree and the top's own cells](runs/pictures/zfb_top_overview.png)
+![The routed top of run 024: partition outlines, SRAM macros, the notch, the H-tree and the top's own cells](runs/pictures/zfb_top_overview.png)
 
 The feather nodes sit on each block's last pixel (row 7, column 7), half a block down and right of the block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
 The weight is causal and continuous across block and stripe edges.
 
 **The design is not signed off.** The tile and the blend partition end in SIGNOFF PASS (28 passed each, run
-022, unchanged since). The top is not signed off. Run 023 (runs/023_htree_route.rst) found why the top built on the
-final views missed hold by 56.9 ps at FF: the detailed router had taken the H-tree's west arm off M6 in jogs down to
-M2 round the spine's crowd. The H-tree is now routed alone on M6 and M7 at the end of the clock-tree stage
-(`flow/zfb_top/htree_route.tcl`), which brought the routed base to setup +39.4 ps at SS and hold -9.5 ps at FF
-before the ECO (50 hold buffers in place of 756), and the divider takes a leaf net, which clears run 023a's
-clock-pin slew miss (60.7 ps at TT against 60). The router reads kept wide wires at the default width, so run
-023b's signal route shorted into the tree (101 shorts on M6); the top's detailed routes now see the tree as special
-shapes at their true width (`flow/zfb_top/htree_shield.tcl`), but that route reached 0 violations and then
-crashed twice on the router's access points (run 023c), so the flow does not use it yet and the top's routing and
-LVS stay open. The top was not signed off in this run.
+022, unchanged since). The top is not signed off: in run 024 (runs/024_tree_shield.rst) it passes every routing
+rule, the traced LVS, DRC, electrical, clocks, macros and IR drop, and misses slack by 15.8 ps of setup at SS on the
+AXI4-Lite port-to-port path `s_axil_awvalid` to `s_axil_wready` and 1.1 ps of hold at FF on four scan shift paths.
+The H-tree is routed alone on M6 and M7 at the end of the clock-tree stage (`flow/zfb_top/htree_route.tcl`, run
+023), and the signal route now sees its wires at their true width: while the router runs, the tree's nets are
+taken off and their wires stand as routing blockages (`flow/zfb_top/htree_shield.tcl`), which cleared run 023b's
+101 shorts into the tree. The routed ECO, which would make the clock-tree stage's HB4xp67 on `s_axil_awvalid` a
+BUFx2 (`flow/zfb_top/hold_trim.tcl`) and add the last hold buffers, stops on run 024's routed base with DRT-1231
+(a register's SE pin without an access point) in every configuration tried, so it is off (`TOP_ROUTED_ECO = 0`)
+and the top ends with the threshold ECO alone.
 The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
 at the tile, the H-tree runs on 0.16 um wide M6 and M7 nets in four stages, the divider's register sits inside the
 common window, and the flow's two-corner sessions time the divided clock as sign-off does
@@ -62,8 +62,8 @@ results in the table are from one run of the script, and mutant 103's pdr from a
 ## Targets and results
 
 Figures from sign-off are from the full runs (`signoff run signoff/LEVEL.toml --record`, every mode and corner) of
-the run that each row names. Run 021's own checks are from `make checks CHECK_THREADS=8` on every level's sign-off
-outputs; an earlier run with the top's flow SPEF in place of sign-off's gave the same figures.
+the run that each row names. Run 024's own checks are from `make checks CHECK_THREADS=12` on the partitions' run 022
+sign-off outputs and the top's run 024 sign-off outputs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,20 +72,20 @@ outputs; an earlier run with the top's flow SPEF in place of sign-off's gave the
 | hold, every corner and mode, `zfb_tile` | closed | +1.8 ps at FF (run 020: +5.6 ps) | runs 021 and 022 |
 | setup, `zfb_blend` | closed | +9.1 ps, `warp0_tdata[12]` into lane 0 (run 019: +3.4 ps) | runs 021 and 022 |
 | hold, `zfb_blend` | closed | +4.0 ps at FF, `cfg_bands[7]` (run 019: +5.8 ps) | runs 021 and 022 |
-| setup and hold, `zfb_top` (partition views) | closed | setup -37.3 ps at SS, `s_axil_awvalid` to `s_axil_wready` (missed; run 021: +10.0 ps), hold +6.7 ps at FF, on the early-view trial top; the top's sign-off also leaves macros, lvs and electrical open (see above) | run 022 |
-| setup and hold closed at SS and FF, flat, with OCV | closed | run 022's trial top: setup -37.29 ps at SS (4 endpoints, the AXI4-Lite path above); hold +11.63 ps at SS, -46.67 ps at FF on 185 endpoints, none of them on a partition boundary (every partition-to-top pair meets hold at FF, worst +0.23 ps from `u_tile0`; run 021: -8.05 ps on 54 boundary endpoints); the worst path inside was not traced (missed) | run 022, `make check-flat-timing` |
-| H-tree tap spread at SS | at most 20 ps | 10.86 ps, taps at 229.68 to 240.54 ps (met; run 020: 7.4 ps at 302.9 to 310.3 ps); at FF 16.47 ps, 163.00 to 179.46 ps (run 020: 18.6 ps); run 022's early-view trial top: 31.00 ps at SS, 42.59 ps at FF (missed) | run 021, `make check-clock-tree`; run 022 |
-| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 563.83 ps at SS on `clk`, at a register of the top's fused output buffer (met; run 020: 727.43 ps); 690.28 ps on `axil_clk` (met; run 020: 657.49 ps); run 022's trial top: 653.88 ps on `clk` and 805.86 ps on `axil_clk` at SS (missed) | run 021, `make check-clock-tree`; run 022 |
-| skew through the hierarchy | at most 100 ps | 76.38 ps at SS, from the divider's `toggle` register to the top's latest register (met; run 020: 303.82 ps); 66.30 ps at FF; run 022's trial top: 142.26 ps at SS (missed) | run 021, `make check-clock-tree`; run 022 |
-| SLVT share of cells | at most 35% | tile 12.47%, blend 12.33%, top 14.63%, assembly 12.54% | run 022, `make check-slvt` |
-| hold buffers | at most 10% of cell area | tile 9.79%, blend 5.39%, top 14.74% (missed: the 579 HB4xp67 of the early-view trial's routed ECO; run 021: 9.53%), assembly 9.38% | run 022, `make check-hold-buffers` |
-| utilization | tile 52%, blend 55% at least | tile 56.16%, blend 63.61%, top 66.08% of its bounding box, the L 46.15% | run 022, `make check-utilization` |
-| static IR drop per rail | 2.5% top, 0.5% each partition | tile 0.279% VDD, 0.330% VSS; blend 0.355% VDD, 0.331% VSS; top 1.91% VDD, 1.98% VSS, 13.9 mV; all met | run 021 |
-| DRC and LVS | clean | tile: DRC 0 judged markers on 52 of 256 windows, LVS traced clean; blend: DRC 0, LVS traced clean; top: DRC 0 judged markers on 340 of 1,700 windows (run 021: 2), LVS 1 short, `_01824_` to `g_stripe[0].u_rflow_repeater.in_data[2]` (missed; run 021: 3 shorts at the H-tree) | run 022 |
+| setup and hold, `zfb_top` (partition views) | closed | setup -15.8 ps at SS, `s_axil_awvalid` to `s_axil_wready` (missed; the routed ECO that would shrink its hold buffer is off), hold -1.1 ps at FF on four scan shift paths in the fused-output buffer (missed); every other sign-off check of the top passes | run 024 |
+| setup and hold closed at SS and FF, flat, with OCV | closed | setup -15.83 ps at SS (the AXI4-Lite path above), hold -15.56 ps at FF on 7 endpoints inside the top, not traced (missed); every partition-to-top pair meets hold at FF (worst +1.83 ps from `u_tile0`) | run 024, `make checks` |
+| H-tree tap spread at SS | at most 20 ps | 12.17 ps, taps at 220.65 to 232.82 ps (met); 23.02 ps at FF (not judged) | run 024, `make checks` |
+| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 544.19 ps at SS on `clk` (met); 721.67 ps on `axil_clk` at `u_axil_slave.bvalid` (missed by 6.67 ps) | run 024, `make checks` |
+| skew through the hierarchy | at most 100 ps | 65.08 ps at SS on `clk` (met), 17.73 ps on `axil_clk` | run 024, `make checks` |
+| SLVT share of cells | at most 35% | tile 12.47%, blend 12.33%, top 16.76%, assembly 12.61% | run 024, `make checks` |
+| hold buffers | at most 10% of cell area | tile 9.79%, blend 5.39%, top 10.47% (missed: 2,036 BUFx2 of the clock-tree stage's hold repair), assembly 9.20% | run 024, `make checks` |
+| utilization | tile 52%, blend 55% at least | tile 56.16%, blend 63.61%, top 66.00% of its bounding box, the L 46.05% | run 024, `make checks` |
+| static IR drop per rail | 2.5% top, 0.5% each partition | tile 0.279% VDD, 0.330% VSS; blend 0.355% VDD, 0.331% VSS (run 021); top 1.91% VDD, 13.4 mV (run 024); all met | runs 021 and 024 |
+| DRC and LVS | clean | tile: DRC 0 judged markers on 52 of 256 windows, LVS traced clean; blend: DRC 0, LVS traced clean (run 022); top: every routing rule, DRC 0 judged markers on 340 of 1,700 windows, LVS traced clean (run 024; run 023b: 101 shorts into the H-tree) | runs 022 and 024 |
 | RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41%; top 99.87%, 99.43% | run 021 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | run 021 |
-| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong, through the top's new `scan_out` port buffers | run 022, `make check-scan` |
-| no control output unknown after reset, four-state | none | RTL and netlists: 0 of 25 (run 020: `scan_out[11]` unknown in cycles 12 to 23 on the netlists); run 022: 0 of 25 again | run 021, `make check-four-state`; run 022 |
+| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong, through the top's new `scan_out` port buffers; run 024: pass again | runs 022 and 024, `make check-scan` |
+| no control output unknown after reset, four-state | none | RTL and netlists: 0 of 25 (run 020: `scan_out[11]` unknown in cycles 12 to 23 on the netlists); runs 022 and 024: 0 of 25 again | run 021, `make check-four-state`; runs 022 and 024 |
 | die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
 
 ## Levels and size
@@ -178,14 +178,20 @@ with its reason:
 Every miss stands in `signoff/pending`, the project's own checks under keys without a colon. Beside them:
 
 - The routed ECO (`flow/common/route_eco.tcl`) costs a detailed route over the whole level whenever an edit needs
-  a new route (33 minutes on 8 threads at the top in run 023b). At the top it keeps the H-tree's wires and sees
-  them through `flow/zfb_top/htree_shield.tcl`; `ECO_REROUTE_NDR`, which routed the tree again with the changed
-  nets, is no longer set for the top, because routed among all the other nets the tree leaves M6 (run 023).
+  a new route (33 minutes on 8 threads at the top in run 023b). On run 024's top its router stops in its first pass
+  with DRT-1231 on the SE pin of an unchanged warp-repeater register: with and without the H-tree's shield, with
+  the base's access points kept, dropped or computed again with every wire set aside (`pin_access`, then
+  `-no_pin_access`), and in a scratch session that routed only one net again. The same scratch test passed the
+  first pass on run 023b's base, which was routed without the shield. The cause is not found, and the top's routed
+  ECO is off (`TOP_ROUTED_ECO = 0` in `flow/top.mk`); this leaves `zfb_top:slack` open.
 - The router's own checker does not see shorts into a kept wide wire (run 021's ECO, run 023b's signal route:
-  101 shorts that only sign-off's routing check found). The shield (`flow/zfb_top/htree_shield.tcl`) let the
-  signal route reach 0 violations, but the session crashed afterwards in odb on the router's access points (signal
-  11, twice: writing the database, then destroying them). Finding that crash, or another way to show the router the
-  tree's true width, is the next step for the top.
+  101 shorts that only sign-off's routing check found). The signal route therefore shields the tree
+  (`flow/zfb_top/htree_shield.tcl`): run 024's routing and traced LVS pass. A check with the tree drawn as
+  blockages (the router's checker after the shield's first step, scratch) found 260 markers against the tree on
+  run 023b's base and none on run 024's. An ECO that routes again without the shield could route into the tree.
+- The top's global route puts long broadcast nets on M2 (`g_stripe[0].u_wide_repeater.out_data[30]`: 339.9 um of
+  its route, run 024; 338.6 um in run 023b), where the flow's threshold ECO reads slews up to 1,324 ps at SS
+  (`u_tile3/tele_tdata[38]`) and leaves 193 misses. Sign-off's `electrical` passes on the same top; the two readings were not compared.
 - The top's hold repair times the partitions by their views, which read the tile-to-top paths at FF about 8 ps
   more optimistic than the flat assembly (run 021: +3.1 ps in the flow, -8.05 ps flat). The routed ECO now
   repairs hold to 15 ps at the top; on run 022's trial top every partition-to-top pair met hold at FF in the
@@ -196,13 +202,15 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
 - Sign-off's `macros` check holds each partition's LEF in the views to the LEF that the top's database was built
   with. The top must therefore be built on the final views (run 022's trial on early views failed it on every
   obstruction layer; the final-view builds of run 023 pass it).
-- The top's AXI4-Lite hold repair at the clock tree (`flow/zfb_top/axil_hold.tcl`) can put its delay on an
-  input's stem, which its combinational path to an output shares: `s_axil_awvalid` to `s_axil_wready` missed setup
-  by 37.3 ps at SS on run 022's early-view trial through a 128 ps HB4xp67. On the final views it inserted one
-  buffer (run 023), and setup met.
+- The top's hold repair at the clock tree can put its delay on an input's stem, which its combinational path to an
+  output shares: `s_axil_awvalid` to `s_axil_wready` missed setup by 37.3 ps at SS on run 022's early-view trial
+  through a 128 ps HB4xp67, and in run 024 by 81.0 ps on the routed base (15.8 ps after the threshold ECO) through
+  `hold2893`, which run 023c's clock-tree stage put there. `flow/zfb_top/hold_trim.tcl` makes such buffers a
+  BUFx2 in the routed ECO, which is off (above).
 - Input ports count their delay from the register nearest the mean clock arrival, and the top's own tree spreads
   about 47 ps at FF (run 023b: 353.2 ps at that register, 400.7 ps at `u_fw_output.skid_valid`): the hold repair on
-  the flow's extraction left `m_flow_tready` to `skid_valid` 0.24 ps short at sign-off.
+  the flow's extraction left `m_flow_tready` to `skid_valid` 0.24 ps short at sign-off in run 023b. Run 024's
+  sign-off does not list it among its four hold misses.
 - The top's tap report session reads setup -17.8 ps at SS where sign-off reads +10.0 ps (run 021; run 020: +11.0
   against +13.6). The cause is not traced.
 - The H-tree reaches the taps at 217.7 to 225.4 ps at SS (tap report, run 021), over the plan's 200 ps, and the
