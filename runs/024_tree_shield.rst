@@ -164,5 +164,6 @@ check-hold-buffers check-flat-timing check-clock-tree``)::
                               spread 12.17 ps; at FF the taps spread 23.02 ps (not judged)
 
 The seven flat hold misses at FF lie inside the top and were not traced. The ``axil_clk`` insertion miss comes with
-the divider on a leaf (run 023c), which put the ``axil_clk`` registers about 33 ps later. The pending rows of the
+the divider on a leaf (run 023c), which put the ``axil_clk`` registers about 33 ps later (run 023), probably; it
+was not traced on this top. The pending rows of the
 four missed checks carry these figures.
