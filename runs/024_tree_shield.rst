@@ -90,6 +90,11 @@ just before ``detailed_route``); the 170 pins without one are those of the ECO's
 scratch test on run 023b's routed base (routed without the shield) went through the router's first pass. The cause
 is not found. The difference between the two bases is the shield: during run 024's signal route the tree's pins
 were disconnected, which may change the router's pin-access patterns of the rows that hold the tree's buffers.
+A last scratch trial routed the same global route again with the shield keeping the global route's access points
+(no drop; 0 violations, database written, no crash): the one-net test on that base stopped with the same DRT-1231
+(``out_data[80]`` of stripe 3), so dropping the access points is not the cause either. Left to test: a signal route
+without the shield on this placement (run 023b's base also had run 023b's clock tree, before the divider moved to a
+leaf).
 
 The top is therefore built without the routed ECO in this run (``TOP_ROUTED_ECO = 0`` in ``flow/top.mk``): the
 threshold ECO starts from the routed base. Its log (``6_vt_eco.log``)::

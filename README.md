@@ -182,7 +182,8 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
   with DRT-1231 on the SE pin of an unchanged warp-repeater register: with and without the H-tree's shield, with
   the base's access points kept, dropped or computed again with every wire set aside (`pin_access`, then
   `-no_pin_access`), and in a scratch session that routed only one net again. The same scratch test passed the
-  first pass on run 023b's base, which was routed without the shield. The cause is not found, and the top's routed
+  first pass on run 023b's base, which was routed without the shield, and failed on a scratch signal route that kept
+  the access points. The cause is not found, and the top's routed
   ECO is off (`TOP_ROUTED_ECO = 0` in `flow/top.mk`); this leaves `zfb_top:slack` open.
 - The router's own checker does not see shorts into a kept wide wire (run 021's ECO, run 023b's signal route:
   101 shorts that only sign-off's routing check found). The signal route therefore shields the tree
