@@ -16,11 +16,11 @@ export TMPDIR ?= /tmp
 all:
 	@$(MAKE) --no-print-directory -k -j 2 stage-top-bumps
 
-# Threads of each level in make all and make signoff. The partitions build side by side (8 + 4), the top's first
+# Threads of each level in make all and make signoff. The partitions build side by side (10 + 4), the top's first
 # stages run beside the partitions' sign-off runs (8 + 4 + 3), its route and ECO, which start after those have ended
 # (they took 33 and 45 minutes in run 021, the top's abstracts, placement and tree about an hour), on 12, and the
 # top's sign-off runs alone (12), so that no part of the run asks for more than the machine's 15 cores.
-TILE_THREADS          = 8
+TILE_THREADS          = 10
 BLEND_THREADS         = 4
 TOP_THREADS           = 8
 TOP_ROUTE_THREADS     = 12

@@ -15,13 +15,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every input comes from a register of the top or of another partition. Such a register clocks at most 35 ps before
+# Every input comes from a register of the top or of another partition. Such a register clocks at most 40 ps before
 # this partition's mean arrival: the port registers of every level lie within 15 ps of the common target, and the
-# H-tree's taps within 20 ps of each other at SS and at FF, where run 020's taps spread by 18.6 ps at FF. Its
-# clock-to-output at FF is at least 20 ps (23 ps for the fastest SDFH), so an input changes no earlier than 15 ps
-# before the mean arrival. The input stage here repairs that hold, and an output holds only until the mean arrival.
-# With the taps assumed within 5 ps this was 0 until run 020.
-set input_hold -15
+# H-tree's taps within 25 ps of each other at FF (the clock-tree check holds the built tree to that; the
+# specification's 20 ps applies at SS). Its clock-to-output at FF is at least 20 ps (23 ps for the fastest SDFH), so
+# an input changes no earlier than 20 ps before the mean arrival. The input stage here repairs that hold, and an
+# output holds only until the mean arrival.
+set input_hold -20
 set output_hold 0
 
 # Stripe streams from the splitter, and their readies

@@ -4,7 +4,8 @@
     "rtl/zfb_tile*.sv",
     "rtl/zfb_sram_256x128.sv",
     "rtl/zfb_clock_gate.sv",
-    "rtl/zfb_skid_buffer.sv"
+    "rtl/zfb_skid_buffer.sv",
+    "rtl/zfb_frame_settings.sv"
   ],
   "inc": [],
   "clocks": [

@@ -160,8 +160,8 @@ tile-eco blend-eco: %-eco:
 # Stage files for the stamps (Makefile): each stage reads the outputs of the stage before it, the partition's
 # settings and constraints, and the Tcl scripts that the stage sources. The stages that ORFS judges by file dates
 # are cleaned before make all runs them again.
-zfb_tile_rtl        = $(wildcard rtl/zfb_tile*.sv) rtl/zfb_skid_buffer.sv rtl/zfb_sram_256x128.sv rtl/zfb_clock_gate.sv
-zfb_blend_rtl       = $(wildcard rtl/zfb_blend*.sv) rtl/zfb_skid_buffer.sv rtl/zfb_sram_64x21.sv rtl/zfb_clock_gate.sv
+zfb_tile_rtl        = $(wildcard rtl/zfb_tile*.sv) rtl/zfb_skid_buffer.sv rtl/zfb_frame_settings.sv rtl/zfb_sram_256x128.sv rtl/zfb_clock_gate.sv
+zfb_blend_rtl       = $(wildcard rtl/zfb_blend*.sv) rtl/zfb_skid_buffer.sv rtl/zfb_frame_settings.sv rtl/zfb_sram_64x21.sv rtl/zfb_clock_gate.sv
 partition_settings  = flow/$(1)/config.mk $(addprefix constraints/,$(1)_flow.sdc $(1).sdc zfb_environment.sdc)
 partition_files     = $(addprefix build/flow/$(1)/results/asap7/$(1)/$(2)/,$(3))
 partition_place_tcl = flow/$(1)/pins.tcl flow/$(1)/macros.tcl \

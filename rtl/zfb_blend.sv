@@ -62,6 +62,7 @@ module zfb_blend (
   input  logic [6:0]  cfg_occ_step,
   input  logic [7:0]  cfg_conf_offset,
   input  logic [7:0]  cfg_conf_gain,
+  input  logic        cfg_take,
 
   output logic [15:0] stat_frames,
 
@@ -76,6 +77,10 @@ module zfb_blend (
   logic [6:0]       occ_step_q;
   logic [7:0]       conf_offset_q;
   logic [7:0]       conf_gain_q;
+  logic             take_q;
+  logic [3:0]       lane_frame_first;
+  logic [4:0]       frame_advance;
+  logic [4:0][31:0] frame_settings;
   logic             fused_ready_q;
   logic             fw_ready_q;
 
@@ -142,6 +147,28 @@ module zfb_blend (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      take_q <= 1'b0;
+      lane_frame_first <= 4'b0000;
+    end else begin
+      take_q <= cfg_take;
+      lane_frame_first <= flow_tvalid & flow_tuser;
+    end
+  end
+
+  // Keep each taken frame's settings until every lane and the block order have started that frame
+  assign frame_advance = {record_pop[3] && warp_first[3], lane_frame_first};
+
+  zfb_frame_settings #(.WIDTH(32), .READERS(5)) u_frame_settings (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .take     (take_q),
+    .settings ({bands_q, occ_step_q, conf_offset_q, conf_gain_q}),
+    .advance  (frame_advance),
+    .current  (frame_settings)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       fused_ready_q <= 1'b0;
       fw_ready_q <= 1'b0;
     end else begin
@@ -182,9 +209,9 @@ module zfb_blend (
       .flow_tuser   (flow_tuser[k]),
       .rflow_tdata  (rflow_tdata[k]),
       .rflow_tvalid (rflow_tvalid[k]),
-      .occ_step     (occ_step_q),
-      .conf_offset  (conf_offset_q),
-      .conf_gain    (conf_gain_q),
+      .occ_step     (frame_settings[k][22:16]),
+      .conf_offset  (frame_settings[k][15:8]),
+      .conf_gain    (frame_settings[k][7:0]),
       .next_up_flow (next_up_flow[k]),
       .next_rdx     (next_rdx[k]),
       .next_parity  (next_parity[k]),
@@ -226,7 +253,7 @@ module zfb_blend (
     .warp_last      (warp_last),
     .warp_pop       (warp_pop),
     .stripe         (stripe),
-    .bands          (bands_q),
+    .bands          (frame_settings[4][31:23]),
     .advance        (advance),
     .word_space     (word_space),
     .word_push      (word_push),

@@ -32,6 +32,7 @@ module zfb_tile #(
   input  logic        warp_tready,
 
   input  logic [8:0]  cfg_bands,
+  input  logic        cfg_take,
   output logic [8:0]  stat_band,
 
   input  logic        scan_en,
@@ -41,6 +42,8 @@ module zfb_tile #(
 
   logic        rst_n_q;
   logic [8:0]  cfg_bands_q;
+  logic        cfg_take_q;
+  logic [8:0]  frame_bands;
   logic        rflow_valid_q;
   logic [12:0] rflow_data_q;
   logic        warp_ready_q;
@@ -127,6 +130,24 @@ module zfb_tile #(
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
+      cfg_take_q <= 1'b0;
+    end else begin
+      cfg_take_q <= cfg_take;
+    end
+  end
+
+  // Keep each taken frame's band count until the SAD array starts that frame
+  zfb_frame_settings #(.WIDTH(9), .READERS(1)) u_frame_settings (
+    .clk      (clk),
+    .rst_n    (rst_n_q),
+    .take     (cfg_take_q),
+    .settings (cfg_bands_q),
+    .advance  (block_start && block_frame_first),
+    .current  (frame_bands)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
       rflow_valid_q <= 1'b0;
       warp_ready_q <= 1'b0;
     end else begin
@@ -199,7 +220,7 @@ module zfb_tile #(
   zfb_tile_sad_control #(.SAD_LANES(SAD_LANES)) u_sad_control (
     .clk                 (clk),
     .rst_n               (rst_n_q),
-    .cfg_bands           (cfg_bands_q),
+    .cfg_bands           (frame_bands),
     .tele_row_done       (tele_row_done),
     .wide_row_done       (wide_row_done),
     .tele_request        (tele_request[1:0]),

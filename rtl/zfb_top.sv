@@ -74,6 +74,7 @@ module zfb_top (
   logic [6:0]      cfg_occ_step;
   logic [7:0]      cfg_conf_offset;
   logic [7:0]      cfg_conf_gain;
+  logic            cfg_take;
   logic [15:0]     stat_frames;
   logic [3:0][8:0] stat_band;
   logic            status_pairing;
@@ -238,6 +239,7 @@ module zfb_top (
     .cfg_occ_step    (cfg_occ_step),
     .cfg_conf_offset (cfg_conf_offset),
     .cfg_conf_gain   (cfg_conf_gain),
+    .cfg_take        (cfg_take),
     .pairing         (pairing),
     .stat_frames     (stat_frames),
     .stat_band       (stat_band),
@@ -412,6 +414,7 @@ module zfb_top (
     .warp_tlast  (tile_warp_last[0]),
     .warp_tready (tile_warp_ready[0]),
     .cfg_bands   (cfg_bands),
+    .cfg_take    (cfg_take),
     .stat_band   (stat_band[0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[1:0]),
@@ -442,6 +445,7 @@ module zfb_top (
     .warp_tlast  (tile_warp_last[1]),
     .warp_tready (tile_warp_ready[1]),
     .cfg_bands   (cfg_bands),
+    .cfg_take    (cfg_take),
     .stat_band   (stat_band[1]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[3:2]),
@@ -472,6 +476,7 @@ module zfb_top (
     .warp_tlast  (tile_warp_last[2]),
     .warp_tready (tile_warp_ready[2]),
     .cfg_bands   (cfg_bands),
+    .cfg_take    (cfg_take),
     .stat_band   (stat_band[2]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[5:4]),
@@ -502,6 +507,7 @@ module zfb_top (
     .warp_tlast  (tile_warp_last[3]),
     .warp_tready (tile_warp_ready[3]),
     .cfg_bands   (cfg_bands),
+    .cfg_take    (cfg_take),
     .stat_band   (stat_band[3]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[7:6]),
@@ -565,6 +571,7 @@ module zfb_top (
     .cfg_occ_step    (cfg_occ_step),
     .cfg_conf_offset (cfg_conf_offset),
     .cfg_conf_gain   (cfg_conf_gain),
+    .cfg_take        (cfg_take),
     .stat_frames     (stat_frames),
     .scan_en         (scan_en),
     .scan_in         (scan_in[9:8]),

@@ -20,6 +20,7 @@ module zfb_top_config (
   output logic [6:0]      cfg_occ_step,
   output logic [7:0]      cfg_conf_offset,
   output logic [7:0]      cfg_conf_gain,
+  output logic            cfg_take,
 
   input  logic            pairing,
   input  logic [15:0]     stat_frames,
@@ -67,6 +68,15 @@ module zfb_top_config (
       cfg_occ_step <= occ_step;
       cfg_conf_offset <= conf_offset;
       cfg_conf_gain <= conf_gain;
+    end
+  end
+
+  // Mark the cycle in which the shadow set holds the new frame's settings, whether or not it took a commit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_take <= 1'b0;
+    end else begin
+      cfg_take <= frame_start;
     end
   end
 

@@ -12,7 +12,7 @@ $(CI_STUBS)/%.v: rtl/%.sv $(wildcard rtl/*.sv)
 	@mkdir -p $(CI_STUBS)
 	@yosys -q -l $(CI_STUBS)/$*.log -p "read_liberty -lib $(CI_MACRO_LIBS) \
 		$(CI_LIBERTY)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
-		read_slang $(wildcard rtl/$**.sv) rtl/zfb_skid_buffer.sv rtl/zfb_clock_gate.sv rtl/zfb_sram_*.sv --top $*; \
+		read_slang $(wildcard rtl/$**.sv) rtl/zfb_skid_buffer.sv rtl/zfb_frame_settings.sv rtl/zfb_clock_gate.sv rtl/zfb_sram_*.sv --top $*; \
 		hierarchy -top $*; blackbox $*; select =$*; write_verilog -blackboxes -selected $@" >/dev/null
 	@grep -q "^module $*(" $@ || { echo "ci: no ports written for $*" >&2; exit 1; }
 

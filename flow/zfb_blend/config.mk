@@ -10,7 +10,7 @@ export DESIGN_NICKNAME  = zfb_blend
 # names another copy
 ZFB_RTL ?= $(ZFB_ROOT)/rtl
 export VERILOG_FILES      = $(sort $(wildcard $(ZFB_RTL)/zfb_blend*.sv)) \
-                            $(ZFB_RTL)/zfb_skid_buffer.sv $(ZFB_RTL)/zfb_sram_64x21.sv $(ZFB_RTL)/zfb_clock_gate.sv
+                            $(ZFB_RTL)/zfb_skid_buffer.sv $(ZFB_RTL)/zfb_frame_settings.sv $(ZFB_RTL)/zfb_sram_64x21.sv $(ZFB_RTL)/zfb_clock_gate.sv
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(ZFB_ROOT)/constraints/zfb_blend_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
