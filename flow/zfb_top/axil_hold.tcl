@@ -19,7 +19,10 @@ puts [format "axil_hold: at %s before repair, hold WNS %.1f ps TNS %.1f ps, setu
   [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::worst_slack -max]]
 report_checks -path_delay min -group_path_count 3 -format end -digits 1
 
-# Repair with the flow's hold margin
+# Repair with the flow's hold margin and its dont-use list. Without the list this session took HB4xp67 (54.6 ps at
+# FF, 134.5 ps at SS) for a port-to-port AXI4-Lite path that needed about 20 ps at FF, and the path then missed setup
+# at SS (run 024).
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
 detailed_placement
 check_placement -verbose
