@@ -436,8 +436,10 @@ hold on it, so you may drive the resets from any clock or from none. Every
 other flop resets synchronously, so ``clk`` must run while a reset is low and
 after its release. The core leaves reset at the second rising edge of ``clk``
 after ``rst_n`` rises, or one edge later when the synchronizer resolves late.
-After ``axil_aresetn`` rises, the divider restarts and the AXI4-Lite domain
-stays in reset for two more ``axil_clk`` cycles.
+The first rising edge of ``axil_clk`` comes at the fourth rising edge of
+``clk`` after ``axil_aresetn`` rises, or one edge later when the synchronizer
+resolves late, and the first AXI4-Lite transfer can be taken at the third
+rising edge of ``axil_clk``.
 
 At power-up, start ``clk`` with both resets low. Release ``axil_aresetn``
 first and write the settings before the first start of frame, because the
@@ -449,7 +451,11 @@ A reset of one domain alone leaves the other running, as :doc:`interface`
 specifies. Keep the read clients running across a core reset. The block
 pairs the two streams again by their frame numbers, so each client must send
 the two-bit frame number with its start of frame, and both clients must give
-one scene the same number.
+one scene the same number. When the core leaves reset, the wide stream's next
+start of frame must be at most one frame ahead of the tele stream's, and the
+tele stream's at most two frames ahead of the wide stream's. Farther apart,
+the block pairs frames that are a multiple of four scenes apart and keeps that
+pairing until the next core reset.
 
 AXI4-Lite and ``axil_phase``
 ----------------------------
@@ -466,9 +472,9 @@ The budgets are 800 ps each way against the mean arrival of ``axil_clk``.
 
 ``axil_phase`` is registered on ``clk`` and sampled by your logic on every
 ``clk`` edge, with a 450 ps budget. It is 0 while ``axil_clk`` is stopped
-during ``axil_aresetn``. The divider restarts two or three core cycles after
-the release, depending on how its synchronizer resolves, so find the edges
-from ``axil_phase`` and never by counting cycles from a reset.
+during ``axil_aresetn``. The restart of ``axil_clk`` depends on how its
+synchronizer resolves (Resets, above), so find the edges from ``axil_phase``
+and never by counting cycles from a reset.
 
 ``s_axil_awready`` and ``s_axil_wready`` depend combinationally on
 ``s_axil_awvalid`` and ``s_axil_wvalid``, because a write is taken when both

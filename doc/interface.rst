@@ -43,10 +43,14 @@ AXI4-Lite reset alone
   While ``axil_aresetn`` is low, the divider is cleared, ``axil_clk`` stops low
   and ``axil_phase`` is 0. ``awready``, ``wready``, ``arready``, ``bvalid`` and
   ``rvalid`` are low from the cycle in which ``axil_aresetn`` falls. After
-  release the divider restarts, and the AXI4-Lite domain stays in reset for
-  two more ``axil_clk`` cycles, which returns every register to its default
-  and clears a pending commit. The core keeps running with the settings that
-  it has loaded, and frames go on without a break.
+  release the divider restarts. The first rising edge of ``axil_clk`` comes at
+  the fourth rising edge of ``clk`` after ``axil_aresetn`` rises, counted as
+  for ``rst_n``, and can be one edge later when the synchronizer resolves
+  late. The AXI4-Lite domain then stays in reset for two more ``axil_clk``
+  cycles, which returns every register to its default and clears a pending
+  commit. The first transfer can be taken at the third rising edge of
+  ``axil_clk`` after the release. The core keeps running with the settings
+  that it has loaded, and frames go on without a break.
 
 No port accepts a transfer while the logic behind it is in reset. An access
 that is presented in the first cycle after a reset ends is accepted as soon as
@@ -88,8 +92,12 @@ Frame pairing after a core reset
   both frames are taken. If the wide number is one ahead of the tele number
   (modulo 4), the tele stream discards its held beat and the rest of that
   frame, and the wide stream keeps holding. If the wide number is two or three
-  ahead, the wide stream discards its frame in the same way. Once a pair has
-  been taken, frames are taken in order and the numbers are not compared again
+  ahead, the wide stream discards its frame in the same way. This pairs the
+  frames of one scene while, at the end of the reset, the wide stream's next
+  start of frame is at most one frame ahead of the tele stream's, and the tele
+  stream's at most two frames ahead of the wide stream's. Farther apart, it
+  pairs frames that are a multiple of four scenes apart. Once a pair has been
+  taken, frames are taken in order and the numbers are not compared again
   until the next core reset. STATUS bit 16 shows that pairing is still in
   progress.
 
@@ -155,16 +163,27 @@ address    name         access  default    fields
 0x014      CONF_GAIN    RW      32         bits 7:0
 0x018      STATUS       RO      10000      bits 15:0: frames completed; bit 16:
                                            frame pairing in progress
-0x01C      TILE_BAND01  RO      0          bits 8:0: band of tile 0's SAD array;
-                                           bits 24:16: tile 1's
+0x01C      TILE_BAND01  RO      0          bits 8:0: band of tile 0's latest SAD
+                                           pass; bits 24:16: tile 1's
 0x020      TILE_BAND23  RO      0          bits 8:0: tile 2; bits 24:16: tile 3
 =========  ===========  ======  =========  =======================================
 
 Unused bits read 0. Writing 0 to COMMIT has no effect. The frame count in
 STATUS counts frames whose last fused beat has left the blend partition, wraps
-at 65,536 and is cleared by a core reset. STATUS bit 16 is 1 from a core reset
-until the first pair of frames is taken, so STATUS reads 0x0001_0000 after a
-core reset.
+at 65,536 and is cleared by a core reset. A read counts a frame when it is
+taken at an AXI4-Lite edge at most 2 cycles of ``clk`` before the frame's last
+fused beat transfers on ``m_fused_*``, or at any later edge, and the count can
+rise while up to 9 of the frame's last beats still wait in the top's output
+stage. STATUS bit 16 is 1 from a core reset until the first pair of
+frames is taken, so STATUS reads 0x0001_0000 after a core reset.
+
+Each TILE_BAND field shows the band of the pass that the tile's SAD array
+started last. While the tile waits for rows, and between frames, the field
+keeps that band, so it shows the frame's last band until the tile starts the
+next frame. A core reset sets every field to 0. The tiles work through the
+same blocks in the same order but not in the same cycle, so near a band or
+frame boundary two fields can differ by one band, or one can show band 0 of
+the next frame while another still shows the last band.
 
 Configuration and commits
 -------------------------
@@ -225,6 +244,12 @@ commit pending                                       of frame: the commit stays 
                                                      first frame after the reset. ``rst_n`` falling
                                                      after that edge: the commit is taken, and the
                                                      frame is dropped
+AXI4-Lite reset and the wide start of frame, with a  ``axil_aresetn`` low at the edge that takes
+commit pending                                       the start of frame: the frame takes no commit,
+                                                     as if none were pending. ``axil_aresetn``
+                                                     falling after that edge: the frame takes the
+                                                     committed settings. Either way COMMIT reads
+                                                     0 after the reset
 tele or wide cache write and a read of one bank in   the read goes first; the write waits in its
 one cycle                                            four-word buffer for a cycle in which no read
                                                      uses that bank
@@ -295,7 +320,9 @@ port                       direction  description
 ``warp_tlast``             out        last beat of a block
 ``warp_tready``            in         ready, with latency
 ``cfg_bands[8:0]``         in         FRAME_BANDS of the shadow set
-``stat_band[8:0]``         out        band of the SAD array
+``stat_band[8:0]``         out        band of the SAD array's latest pass, kept
+                                      while it waits for rows and between frames;
+                                      0 after a core reset
 ``scan_en``                in         shift enable
 ``scan_in[1:0]``           in         chain inputs
 ``scan_out[1:0]``          out        chain outputs

@@ -238,14 +238,16 @@ and the top's own tap sit near the branch point and are padded with wire
 rather than buffers, because buffer delay scales between corners and ASAP7
 wire delay does not.
 
-BUFx12f repeaters cut the trunk into five segments and each arm into three,
-none longer than 60 um. A single buffer driving the whole trunk left 462 ps of
-slew at the arm buffers and 335 ps of insertion at the taps (run 013). Every
-tap buffer takes its clock from the arm segment where it stands, so a near tap
-that is padded with wire out along its arm passes the same repeaters as the
-far taps up to that point. The taps are balanced at SS with clock wires
-estimated at 24 ohm/um and 0.22 fF/um, the figures that the routed H-tree's
-nets extracted at in run 015.
+A BUFx24 SLVT at the ``clk`` port drives the trunk. At the branch point one
+BUFx24 SLVT drives each arm, and BUFx24 SLVT repeaters cut the trunk and each
+arm into equal segments of at most 170 um. On the present die the trunk takes
+one repeater and the arms none, so the clock reaches every tap through the
+root, the trunk repeater, the arm buffer and the tap buffer, four stages in
+all. Each tap buffer is placed as a BUFx12f SLVT. The tree's nets are 0.16 um
+wide on M6 and M7 and are timed at 5 ohm/um and 0.30 fF/um, and every other
+clock net at the minimum width's 24 ohm/um and 0.22 fF/um. The taps are balanced at SS, and on the tree's own
+global route every tap that arrives more than 4 ps before the latest takes a
+weaker or slower buffer, with at most 100 ps of slew at its pin.
 
 Clock budget
 ------------

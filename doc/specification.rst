@@ -85,9 +85,10 @@ confidence of the block is kept as it is.
 A neighbor that is not available is replaced by C:
 
 - In band 0, UL, U and UR are not available.
-- In a stripe's column 0 (``j = 0``), L and UL are not available. The tiles run
-  in lockstep, so the left stripe's column 31 is not computed yet when column 0
-  is regularized, and every stripe's left edge is treated as an image edge.
+- In a stripe's column 0 (``j = 0``), L and UL are not available. The tiles
+  work through the same blocks in the same order, though not in the same
+  cycle, so the left stripe's column 31 is not computed yet when column 0 is
+  regularized, and every stripe's left edge is treated as an image edge.
 - In block column 127, UR is not available. In column 31 of stripes 0 to 2,
   UR is column 0 of the next stripe in the previous band, which the blend
   partition keeps in a register for that purpose.
