@@ -316,7 +316,7 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
      - repeater from ``u_blend``
      - 700, -15
      - 4000, -15
-   * - ``cfg_bands``
+   * - ``cfg_bands``, ``cfg_take``
      - in
      - configuration shadow set
      - 700, -15
@@ -390,7 +390,7 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
      - 700, -15
      - 4000, -15
    * - ``cfg_bands``, ``cfg_occ_step``, ``cfg_conf_offset``,
-       ``cfg_conf_gain``
+       ``cfg_conf_gain``, ``cfg_take``
      - in
      - configuration shadow set
      - 700, -15

@@ -218,11 +218,24 @@ Core reset at a start of frame
   edges ``n`` and ``n + 1`` leaves COMMIT at 1, and one that falls between
   edges ``n + 1`` and ``n + 2`` leaves it at 0.
 
-Frames overlap in the pipeline: the next frame's first rows arrive while the
-SAD array still works on the last band of the previous frame. Each stage of
-the tiles and of the blend partition therefore keeps its own copy of the
-settings and takes the shadow set at its own first block of a frame, so every
-block is processed with the settings of its own frame.
+Frames overlap in the pipeline: a tile's row cache holds 22 rows, so a whole
+frame of 16 rows can wait in it behind the previous frame. The top therefore
+raises ``cfg_take`` for one cycle after each wide start of frame that the
+splitter takes, in the first cycle in which the ``cfg_*`` ports hold that
+frame's settings, whether or not a commit was pending. Each partition
+registers ``cfg_*`` and ``cfg_take`` and, at each take, writes the settings
+into a frame queue of four entries. Each stage that uses settings reads the
+queue with a pointer of its own, takes the entry at its own first block of a
+frame and then steps to the next entry. The tile's SAD array takes FRAME_BANDS
+at the first pass of a frame. Each blend lane takes OCC_STEP, CONF_OFFSET and
+CONF_GAIN at its stripe's first flow word of a frame. The blend partition's
+block order reads the height for stripes 0 to 3 from one entry and steps at
+stripe 3's first block of a frame, and its frame count follows from that
+height. Four entries suffice, because a frame is at least 16 rows, a tile's
+row cache holds 22 and the tiles run at most a few blocks ahead of the block
+order, so while the slowest stage still works toward frame ``f``, at most
+frames ``f + 1`` and ``f + 2`` have been taken. A take into a full queue fails
+an assertion in simulation.
 
 Write and read collisions
 -------------------------
@@ -320,6 +333,8 @@ port                       direction  description
 ``warp_tlast``             out        last beat of a block
 ``warp_tready``            in         ready, with latency
 ``cfg_bands[8:0]``         in         FRAME_BANDS of the shadow set
+``cfg_take``               in         high for one cycle when ``cfg_bands`` first
+                                      holds a newly taken frame's setting
 ``stat_band[8:0]``         out        band of the SAD array's latest pass, kept
                                       while it waits for rows and between frames;
                                       0 after a core reset
@@ -356,8 +371,11 @@ port                           direction  description
 ``cfg_occ_step[6:0]``,
 ``cfg_conf_offset[7:0]``,
 ``cfg_conf_gain[7:0]``
+``cfg_take``                   in         high for one cycle when ``cfg_*`` first hold
+                                          a newly taken frame's settings
 ``stat_frames[15:0]``          out        frames completed
-``scan_en``, ``scan_in[1:0]``, in/out     scan
+``scan_en``,                   in/out     scan
+``scan_in[1:0]``,
 ``scan_out[1:0]``
 =============================  =========  ============================================
 
