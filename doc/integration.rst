@@ -261,17 +261,11 @@ partition        SS        TT        FF        port registers       run
 ``zfb_blend``    301.4 ps  235.3 ps  201.9 ps  within 12.3 ps       019
 ===============  ========  ========  ========  ===================  ========
 
-The partitions' SDC assumes that an input changes no earlier than 15 ps before
-the mean arrival (input minimum -15 ps). Every input comes from a register of
-the top or of another partition, which clocks at most 35 ps before the mean,
-since the port registers of every level lie within 15 ps of the common target
-and the H-tree's taps within 20 ps of each other at SS and FF. Its
-clock-to-output at FF is at least 20 ps. An output holds until the mean
-arrival (output minimum 0 ps). Run 020's tile and run 019's blend partition
-were signed off with an input minimum of 0 ps, which assumed taps within 5 ps.
-Run 020's taps spread over 18.6 ps at FF, and the flat timing of the assembly
-met hold at FF with +0.33 ps, an estimate (``make check-flat-timing``, run
-020). Each partition's clock is ``clk`` alone, with the same uncertainty,
+The partitions' SDC assumes that an input changes no earlier than 20 ps before
+the mean arrival (input minimum -20 ps), which rests on the H-tree's taps
+lying within 25 ps of each other at FF, as :doc:`plan`, section "Clock
+budget", derives. An output holds until the mean arrival (output minimum
+0 ps). Each partition's clock is ``clk`` alone, with the same uncertainty,
 derates, drivers and loads as the top and a 10% derate on its SRAMs.
 
 ``zfb_tile``, budgets as maximum and minimum in picoseconds:
@@ -289,8 +283,8 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
        and the same ``wide_*`` ports
      - in
      - stream splitter
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``tele_tready``, ``wide_tready``
      - out
      - stream splitter
@@ -304,8 +298,8 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``rflow_tdata``, ``rflow_tvalid``
      - in
      - repeater from ``u_blend``
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``warp_tdata``, ``warp_tvalid``, ``warp_tuser``, ``warp_tlast``
      - out
      - repeater to ``u_blend``
@@ -314,13 +308,13 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``warp_tready``
      - in
      - repeater from ``u_blend``
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``cfg_bands``, ``cfg_take``
      - in
      - configuration shadow set
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``stat_band``
      - out
      - TILE_BAND registers
@@ -329,13 +323,13 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``rst_n``
      - in
      - core reset synchronizer
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``scan_in[1:0]``
      - in
      - ``scan_in[2k+1:2k]`` of tile ``k``
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``scan_out[1:0]``
      - out
      - ``scan_out[2k+1:2k]``
@@ -361,8 +355,8 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``flow<k>_tdata``, ``flow<k>_tvalid``, ``flow<k>_tuser``
      - in
      - repeater from ``u_tile<k>``
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``rflow<k>_tdata``, ``rflow<k>_tvalid``
      - out
      - repeater to ``u_tile<k>``
@@ -372,8 +366,8 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
        ``warp<k>_tlast``
      - in
      - repeater from ``u_tile<k>``
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``warp<k>_tready``
      - out
      - repeater to ``u_tile<k>``
@@ -387,14 +381,14 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``fused_tready``, ``fw_tready``
      - in
      - output stage
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``cfg_bands``, ``cfg_occ_step``, ``cfg_conf_offset``,
        ``cfg_conf_gain``, ``cfg_take``
      - in
      - configuration shadow set
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``stat_frames``
      - out
      - STATUS register
@@ -403,13 +397,13 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``rst_n``
      - in
      - core reset synchronizer
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``scan_in[1:0]``
      - in
      - ``scan_in[9:8]``
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``scan_out[1:0]``
      - out
      - ``scan_out[9:8]``
@@ -625,9 +619,10 @@ What was not checked
   inside the partitions at the top. The kit has no antenna rules.
 - ``make handoff`` compares the func and shift SDC with sign-off's record,
   but sign-off records no hash of the files that they source. The committed
-  partition SDC gives an input minimum of -15 ps, with which both
-  partitions were signed off in run 021. To write the views of an earlier
-  run, give the constraints folder of its commit as ``HANDOFF_CONSTRAINTS``.
+  partition SDC gives an input minimum of -20 ps, and the partitions'
+  sign-off runs so far (runs 021 and 022) used -15 ps. To write the views of
+  an earlier run, give the constraints folder of its commit as
+  ``HANDOFF_CONSTRAINTS``.
 - The top's sign-off fails (run 021): shorts on M6 between the H-tree and
   nets of its routed ECO, ``scan_out[11]`` without a port buffer, and the
   blend partition's LEF, whose implant obstructions differ from its GDS.

@@ -266,7 +266,8 @@ specification apply at SS, and the FF figures are reported beside them.
 ==========================================  ==================================================
 item                                        budget
 ==========================================  ==================================================
-H-tree, ``clk`` port to every tap           at most 200 ps, taps within 20 ps at SS and at FF
+H-tree, ``clk`` port to every tap           at most 200 ps, taps within 20 ps at SS and
+                                            25 ps at FF
 own tree of every level, tap to its sinks   balanced over all its sinks to the common target T
 common target T                             the slowest level's balanced mean latency, at most
                                             360 ps
@@ -290,8 +291,14 @@ The H-tree is routed on M6 and M7 alone, with wires wider than minimum and
 spaced, before the signal route, in fewer and longer stages. A near tap takes
 the same number of buffer stages as the far taps where it can, and only the
 remainder in wire, because buffer delay scales with the corner and ASAP7 wire
-delay does not. The spread is therefore held at FF as well as at SS, and the
-partitions' minimum input and output budgets assume the FF spread.
+delay does not. The spread is therefore held at FF as well, where the
+project's clock-tree check judges it against 25 ps. The partitions' minimum
+input budget rests on that figure. Every partition input comes from a
+register of the top or of another partition. That register clocks within
+15 ps of T after its own tap, which is at most 25 ps earlier than the
+partition's, and its clock-to-output at FF is at least 20 ps. The input
+therefore changes no earlier than 15 + 25 - 20 = 20 ps before the partition's
+mean arrival, and the partitions' SDC sets an input minimum of -20 ps.
 
 The divider's registers are ``clk`` sinks in the same window as every other.
 The ``axil_clk`` registers arrive later by the divider's clock-to-output, the
