@@ -261,17 +261,11 @@ partition        SS        TT        FF        port registers       run
 ``zfb_blend``    301.4 ps  235.3 ps  201.9 ps  within 12.3 ps       019
 ===============  ========  ========  ========  ===================  ========
 
-The partitions' SDC assumes that an input changes no earlier than 15 ps before
-the mean arrival (input minimum -15 ps). Every input comes from a register of
-the top or of another partition, which clocks at most 35 ps before the mean,
-since the port registers of every level lie within 15 ps of the common target
-and the H-tree's taps within 20 ps of each other at SS and FF. Its
-clock-to-output at FF is at least 20 ps. An output holds until the mean
-arrival (output minimum 0 ps). Run 020's tile and run 019's blend partition
-were signed off with an input minimum of 0 ps, which assumed taps within 5 ps.
-Run 020's taps spread over 18.6 ps at FF, and the flat timing of the assembly
-met hold at FF with +0.33 ps, an estimate (``make check-flat-timing``, run
-020). Each partition's clock is ``clk`` alone, with the same uncertainty,
+The partitions' SDC assumes that an input changes no earlier than 20 ps before
+the mean arrival (input minimum -20 ps), which rests on the H-tree's taps
+lying within 25 ps of each other at FF, as :doc:`plan`, section "Clock
+budget", derives. An output holds until the mean arrival (output minimum
+0 ps). Each partition's clock is ``clk`` alone, with the same uncertainty,
 derates, drivers and loads as the top and a 10% derate on its SRAMs.
 
 ``zfb_tile``, budgets as maximum and minimum in picoseconds:
@@ -289,8 +283,8 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
        and the same ``wide_*`` ports
      - in
      - stream splitter
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``tele_tready``, ``wide_tready``
      - out
      - stream splitter
@@ -304,8 +298,8 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``rflow_tdata``, ``rflow_tvalid``
      - in
      - repeater from ``u_blend``
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``warp_tdata``, ``warp_tvalid``, ``warp_tuser``, ``warp_tlast``
      - out
      - repeater to ``u_blend``
@@ -314,13 +308,13 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``warp_tready``
      - in
      - repeater from ``u_blend``
-     - 700, -15
-     - 4000, -15
-   * - ``cfg_bands``
+     - 700, -20
+     - 4000, -20
+   * - ``cfg_bands``, ``cfg_take``
      - in
      - configuration shadow set
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``stat_band``
      - out
      - TILE_BAND registers
@@ -329,13 +323,13 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``rst_n``
      - in
      - core reset synchronizer
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``scan_in[1:0]``
      - in
      - ``scan_in[2k+1:2k]`` of tile ``k``
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``scan_out[1:0]``
      - out
      - ``scan_out[2k+1:2k]``
@@ -361,8 +355,8 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``flow<k>_tdata``, ``flow<k>_tvalid``, ``flow<k>_tuser``
      - in
      - repeater from ``u_tile<k>``
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``rflow<k>_tdata``, ``rflow<k>_tvalid``
      - out
      - repeater to ``u_tile<k>``
@@ -372,8 +366,8 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
        ``warp<k>_tlast``
      - in
      - repeater from ``u_tile<k>``
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``warp<k>_tready``
      - out
      - repeater to ``u_tile<k>``
@@ -387,14 +381,14 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``fused_tready``, ``fw_tready``
      - in
      - output stage
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``cfg_bands``, ``cfg_occ_step``, ``cfg_conf_offset``,
-       ``cfg_conf_gain``
+       ``cfg_conf_gain``, ``cfg_take``
      - in
      - configuration shadow set
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``stat_frames``
      - out
      - STATUS register
@@ -403,13 +397,13 @@ derates, drivers and loads as the top and a 10% derate on its SRAMs.
    * - ``rst_n``
      - in
      - core reset synchronizer
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``scan_in[1:0]``
      - in
      - ``scan_in[9:8]``
-     - 700, -15
-     - 4000, -15
+     - 700, -20
+     - 4000, -20
    * - ``scan_out[1:0]``
      - out
      - ``scan_out[9:8]``
@@ -436,8 +430,10 @@ hold on it, so you may drive the resets from any clock or from none. Every
 other flop resets synchronously, so ``clk`` must run while a reset is low and
 after its release. The core leaves reset at the second rising edge of ``clk``
 after ``rst_n`` rises, or one edge later when the synchronizer resolves late.
-After ``axil_aresetn`` rises, the divider restarts and the AXI4-Lite domain
-stays in reset for two more ``axil_clk`` cycles.
+The first rising edge of ``axil_clk`` comes at the fourth rising edge of
+``clk`` after ``axil_aresetn`` rises, or one edge later when the synchronizer
+resolves late, and the first AXI4-Lite transfer can be taken at the third
+rising edge of ``axil_clk``.
 
 At power-up, start ``clk`` with both resets low. Release ``axil_aresetn``
 first and write the settings before the first start of frame, because the
@@ -449,7 +445,11 @@ A reset of one domain alone leaves the other running, as :doc:`interface`
 specifies. Keep the read clients running across a core reset. The block
 pairs the two streams again by their frame numbers, so each client must send
 the two-bit frame number with its start of frame, and both clients must give
-one scene the same number.
+one scene the same number. When the core leaves reset, the wide stream's next
+start of frame must be at most one frame ahead of the tele stream's, and the
+tele stream's at most two frames ahead of the wide stream's. Farther apart,
+the block pairs frames that are a multiple of four scenes apart and keeps that
+pairing until the next core reset.
 
 AXI4-Lite and ``axil_phase``
 ----------------------------
@@ -466,9 +466,9 @@ The budgets are 800 ps each way against the mean arrival of ``axil_clk``.
 
 ``axil_phase`` is registered on ``clk`` and sampled by your logic on every
 ``clk`` edge, with a 450 ps budget. It is 0 while ``axil_clk`` is stopped
-during ``axil_aresetn``. The divider restarts two or three core cycles after
-the release, depending on how its synchronizer resolves, so find the edges
-from ``axil_phase`` and never by counting cycles from a reset.
+during ``axil_aresetn``. The restart of ``axil_clk`` depends on how its
+synchronizer resolves (Resets, above), so find the edges from ``axil_phase``
+and never by counting cycles from a reset.
 
 ``s_axil_awready`` and ``s_axil_wready`` depend combinationally on
 ``s_axil_awvalid`` and ``s_axil_wvalid``, because a write is taken when both
@@ -619,9 +619,10 @@ What was not checked
   inside the partitions at the top. The kit has no antenna rules.
 - ``make handoff`` compares the func and shift SDC with sign-off's record,
   but sign-off records no hash of the files that they source. The committed
-  partition SDC gives an input minimum of -15 ps, with which both
-  partitions were signed off in run 021. To write the views of an earlier
-  run, give the constraints folder of its commit as ``HANDOFF_CONSTRAINTS``.
+  partition SDC gives an input minimum of -20 ps, and the partitions'
+  sign-off runs so far (runs 021 and 022) used -15 ps. To write the views of
+  an earlier run, give the constraints folder of its commit as
+  ``HANDOFF_CONSTRAINTS``.
 - The top's sign-off fails (run 021): shorts on M6 between the H-tree and
   nets of its routed ECO, ``scan_out[11]`` without a port buffer, and the
   blend partition's LEF, whose implant obstructions differ from its GDS.
