@@ -2,6 +2,16 @@
 
 namespace eval census {
   variable vt_names {SL SLVT L LVT R RVT SRAM SRAM}
+  variable hold_pattern {^(hold|input_hold_|divider_hold_)[0-9]+$}
+}
+
+# Return the hold buffers' name pattern, or HOLD_PATTERN in its place
+proc census::hold_pattern {} {
+  variable hold_pattern
+  if {[info exists ::env(HOLD_PATTERN)] && $::env(HOLD_PATTERN) ne ""} {
+    return $::env(HOLD_PATTERN)
+  }
+  return $hold_pattern
 }
 
 # Read the level databases named in DATABASES, as pairs level=path
@@ -70,10 +80,7 @@ proc census::vt {name} {
 
 # Count the cells, areas and outlines of one block
 proc census::count {block} {
-  set hold_pattern {^(hold|input_hold_)[0-9]+$}
-  if {[info exists ::env(HOLD_PATTERN)] && $::env(HOLD_PATTERN) ne ""} {
-    set hold_pattern $::env(HOLD_PATTERN)
-  }
+  set hold_pattern [census::hold_pattern]
   set dbu [$block getDbUnitsPerMicron]
   set scale [expr {1.0 / ($dbu * $dbu)}]
   set result [dict create cells 0 cell_area 0.0 tap_area 0.0 macro_area 0.0 \

@@ -49,11 +49,7 @@ if {$top ne ""} {
   }
 }
 
-set pattern {^(hold|input_hold_|divider_hold_)[0-9]+$}
-if {[info exists ::env(HOLD_PATTERN)] && $::env(HOLD_PATTERN) ne ""} {
-  set pattern $::env(HOLD_PATTERN)
-}
-lappend lines "Hold buffers are instances named $pattern: repair_timing -hold names its buffers hold<N>, and the\
+lappend lines "Hold buffers are instances named [census::hold_pattern]: repair_timing -hold names its buffers hold<N>, and the\
   partitions' input stage (flow/common/cts_finish.tcl) names its delay cells and buffers input_hold_<N>, and the top's\
   divider pad (flow/zfb_top/cts_finish.tcl) names its delay cells divider_hold_<N>."
 lappend lines "Cell area is that of standard cells with a signal pin, without fill, tap and decap cells. Limit: $limit_pct%."
