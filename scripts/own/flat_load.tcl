@@ -7,6 +7,9 @@ namespace eval flat {
   variable top
   variable corner
   variable partitions {}
+  variable top_only 1
+  variable filtered 0
+  variable reference_lines {}
 }
 
 proc flat::say {text} {
@@ -128,6 +131,7 @@ proc flat::load {} {
   }
   cd $here
   set_propagated_clock [all_clocks]
+  flat::report_reference
 
   # Derate the macros that have only a typical view by 10% each way, as each partition's constraints do
   foreach macro [flat::setting FLAT_MACROS "fakeram_256x128 fakeram7_64x21"] {
@@ -138,6 +142,95 @@ proc flat::load {} {
     }
   }
   sta::worst_slack_cmd max
+}
+
+# Return the clock pins of the top's own registers: outside every partition, and no macro's
+proc flat::own_clock_pins {pins} {
+  variable top
+  variable partitions
+  set macros [flat::setting FLAT_MACROS "fakeram_256x128 fakeram7_64x21"]
+  set own {}
+  foreach pin $pins {
+    if {[flat::owner $pin] eq "top" && [get_property [$pin instance] ref_name] ni $macros} {
+      lappend own $pin
+    }
+  }
+  if {![llength $own]} {
+    error "no register clock pin of $top lies outside the partitions [dict keys $partitions], so the port delays\
+      have no reference"
+  }
+  return $own
+}
+
+# Give the constraints' mean clock arrival (at_mean_arrival, /opt/signoff/sdc.tcl) the top's own registers alone, as
+# in the top's sign-off, where the partitions are blocks. Tcl resolves sta::all_registers, called inside
+# ::clock_arrival, to this procedure ahead of OpenSTA's.
+namespace eval ::clock_arrival::sta {}
+proc ::clock_arrival::sta::all_registers {args} {
+  set found [::sta::all_registers {*}$args]
+  if {!$::flat::top_only} {
+    return $found
+  }
+  if {$args ne "-clock_pins"} {
+    error "the mean clock arrival asked for all_registers $args, which the flat session does not narrow to the top"
+  }
+  incr ::flat::filtered
+  return [flat::own_clock_pins $found]
+}
+
+# Report the reference of the port delays for each clock, and check that the top's registers gave it
+proc flat::report_reference {} {
+  variable top
+  variable corner
+  variable filtered
+  variable top_only
+  variable reference_lines
+  if {![array exists ::clock_arrival::chosen]} {
+    error "the constraints set no port delay from at_mean_arrival, so the flat session has no reference to check"
+  }
+  if {!$filtered} {
+    error "at_mean_arrival did not ask for the registers through the flat session's filter, so its mean would be the\
+      whole assembly's"
+  }
+  lappend reference_lines "Port reference at $corner: the mean clock arrival over the register clock pins of $top outside\
+    the partitions, as in its sign-off"
+  lappend reference_lines [format "  %-10s %-6s %8s %9s %8s %9s %9s  %s" clock corner "top pins" "mean ps" "all pins" \
+    "mean ps" "shift ps" "reference pin and its arrival"]
+  foreach clock [sta::all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
+    set top_only 0
+    lassign [::clock_arrival::measure $clock] name all_pins all_means
+    set top_only 1
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $all_pins]} {
+      continue
+    }
+    if {![dict size $pins]} {
+      error "$name reaches [dict size $all_pins] register clock pins, none of them the top's own, so its port delays\
+        would count from the clock's edge"
+    }
+    set reference {}
+    foreach key [array names ::clock_arrival::chosen "$name,*"] {
+      lappend reference $::clock_arrival::chosen($key)
+    }
+    dict for {key mean} $means {
+      set label [expr {[dict size $means] == 1 ? $corner : $key}]
+      set texts {}
+      foreach pin $reference {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        lappend texts [format "%s %.2f ps" [get_full_name $pin] [flat::ps [dict get $times $name $key]]]
+      }
+      set pin_text [expr {[llength $texts] ? [join $texts ", "] : "none"}]
+      set all_mean [dict get $all_means $key]
+      lappend reference_lines [format "  %-10s %-6s %8d %9.2f %8d %9.2f %+9.2f  %s" $name $label [dict size $pins] \
+        [flat::ps $mean] [dict size $all_pins] [flat::ps $all_mean] [flat::ps [expr {$mean - $all_mean}]] $pin_text]
+      flat::say [format "%s at %s counts from %.2f ps, the mean over %d clock pins of the top (over all %d: %.2f ps), at %s" \
+        $name $label [flat::ps $mean] [dict size $pins] [dict size $all_pins] [flat::ps $all_mean] $pin_text]
+    }
+  }
+  lappend reference_lines "  All pins and their mean count the partitions' registers and SRAMs too, and are given for comparison."
 }
 
 # Return the loaded drivers that no parasitics reach
@@ -219,6 +312,9 @@ proc flat::cannot_run {error} {
 proc flat::finish {lines misses} {
   set report [flat::setting REPORT]
   file mkdir [file dirname $report]
+  if {[llength $::flat::reference_lines]} {
+    set lines [concat $::flat::reference_lines [list ""] $lines]
+  }
   set out [open $report w]
   foreach line $lines {
     puts $out $line
