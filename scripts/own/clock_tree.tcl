@@ -229,7 +229,7 @@ if {[catch {
   }
   set taps [dict merge [dict create top [flat::ps [dict get $found $core_clock]]] $taps]
 
-  # Report the taps and their spread
+  # Report the taps, and judge their spread at SS and FF
   lappend lines "H-tree taps at $corner, arrival of the rising edge of $core_clock:"
   dict for {level time} $taps {
     set name [expr {$level eq "top" ? "$top_tap (top)" : "$level/[lindex $clock_pins 0]"}]
@@ -237,10 +237,19 @@ if {[catch {
   }
   set tap_times [dict values $taps]
   set spread [expr {[tcl::mathfunc::max {*}$tap_times] - [tcl::mathfunc::min {*}$tap_times]}]
-  set spread_limit [flat::setting TAP_SPREAD_PS 20]
-  lappend lines [format "  spread %.2f ps, limit %s ps at %s" $spread $spread_limit [flat::setting FLAT_SPREAD_CORNERS SS]]
-  if {$corner in [flat::setting FLAT_SPREAD_CORNERS SS] && $spread > $spread_limit} {
-    lappend misses [format "the H-tree taps spread over %.2f ps at %s" $spread $corner]
+  set spread_limits [dict create \
+    SS [list [flat::setting TAP_SPREAD_PS 20] "the specification's"] \
+    FF [list [flat::setting TAP_SPREAD_FF_PS 25] "the partitions' input-hold budget"]]
+  if {[dict exists $spread_limits $corner]} {
+    lassign [dict get $spread_limits $corner] spread_limit spread_source
+    lappend lines [format "  spread %.2f ps, limit %s ps at %s, %s" $spread $spread_limit $corner $spread_source]
+    if {$spread > $spread_limit} {
+      lappend misses [format "the H-tree taps spread over %.2f ps at %s, over %s ps, %s" $spread $corner $spread_limit \
+        $spread_source]
+    }
+  } else {
+    lappend lines [format "  spread %.2f ps, limits at %s only, not judged at %s" $spread \
+      [join [dict keys $spread_limits] { and }] $corner]
   }
 
   # Find the generated clock's source, the root of its tree
