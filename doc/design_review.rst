@@ -323,12 +323,13 @@ can give was taken from run 021.
      - serious
      - A near tap takes the same number of buffer stages as the far taps
        where it can, and the remainder in wire. The spread is held within
-       20 ps at FF as well as at SS, and the partitions' minimum budgets are
-       derived from the FF spread.
+       20 ps at SS and 25 ps at FF, and the partitions' minimum budgets are
+       derived from the FF figure.
      - The tap report (``make top-taps``) at SS and FF (run 020: 7.4 ps and
-       18.6 ps; run 021, clock-tree check: 10.86 ps and 16.47 ps). The partitions' minimum input delay, now -15 ps from the
-       mean arrival for a 20 ps spread at FF (the tile of run 020 and the
-       blend of run 019 were signed off with 0 ps), and partition hold at FF
+       18.6 ps; run 021, clock-tree check: 10.86 ps and 16.47 ps). The partitions' minimum input delay, now -20 ps from the
+       mean arrival for a 25 ps spread at FF (-15 ps for 20 ps in runs 021 to
+       024; the tile of run 020 and the blend of run 019 were signed off with
+       0 ps), and partition hold at FF
        with it (run 021: the tile +1.8 ps, the blend +4.0 ps). Flat hold at FF by partition pair
        (``make check-flat-timing``, run 020: worst +0.33 ps, from ``u_tile0``
        into a warp repeater of the top; run 021: -5.13 ps from ``u_tile0`` and
