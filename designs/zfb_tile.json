@@ -53,7 +53,9 @@
       "+test=range_edges",
       "+test=occlusion",
       "+test=axil_regs",
-      "+test=pairing"
+      "+test=pairing",
+      "+test=frame_settings",
+      "+test=frame_heights"
     ]
   },
   "spec": "doc/specification.rst",

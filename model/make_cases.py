@@ -12,7 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import zfb_model as zfb  # noqa: E402
 
 MARGIN = 48
-SCENES = ["workload", "seams", "flat_clip", "range_edges", "two_frames", "occlusion", "pairing"]
+SCENES = ["workload", "seams", "flat_clip", "range_edges", "two_frames", "occlusion", "pairing", "frame_settings",
+          "frame_heights"]
 
 
 # Synthetic images
@@ -271,6 +272,42 @@ def scene_pairing():
     return frames
 
 
+def settings_sequence_frames(rng, settings):
+    # Give each frame its own texture, flow and near objects, so that a block processed with another frame's
+    # settings or rows shows in its weight, occlusion flag or confidence.
+    frames = []
+    for number, (bands, occ_step, conf_offset, conf_gain) in enumerate(settings):
+        height = 8 * bands
+        rows = np.arange(height)[:, None]
+        columns = np.arange(zfb.COLUMNS)[None, :]
+        flow_x = (columns * 24) // 1023 - 30 + (rows * 4) // height
+        flow_y = (rows * 10) // height - 5 + (columns // 96 + number) % 3 - 1
+        first = 90 + 37 * number
+        objects = [(first, first + 60, 56, 2), (first + 300, first + 340, 20, -3), (first + 560, first + 640, 44, 1)]
+        flow_x, flow_y = layered_flow(height, objects, (flow_x, flow_y))
+
+        # Fade the contrast toward a few columns so that the confidence spreads over its range.
+        rows_c, columns_c = canvas_grid(height)
+        distance = np.minimum(np.abs(columns_c - 240 - 50 * number), np.abs(columns_c - 760 + 40 * number))
+        contrast = np.clip(distance // 3, 4, 64) + 0 * rows_c
+        wide, tele = textured_frame(rng, bands, flow_x, flow_y, contrast, 3)
+        frames.append((settings_words(bands, occ_step, conf_offset, conf_gain, number), wide, tele))
+    return frames
+
+
+def scene_frame_settings():
+    # Alternate 4 and 2 bands, with other weight and occlusion settings on every frame. Frame 1's gain is 0, so
+    # every one of its block weights is 0.
+    rng = np.random.default_rng(1008)
+    return settings_sequence_frames(rng, [(4, 120, 0, 255), (2, 6, 200, 0), (4, 76, 16, 40)])
+
+
+def scene_frame_heights():
+    # Alternate 4 and 2 bands with the same weight settings, so that only the height changes.
+    rng = np.random.default_rng(1009)
+    return settings_sequence_frames(rng, [(4, 24, 20, 48), (2, 24, 20, 48), (4, 24, 20, 48)])
+
+
 SCENE_BUILDERS = {
     "workload": scene_workload,
     "seams": scene_seams,
@@ -279,6 +316,8 @@ SCENE_BUILDERS = {
     "two_frames": scene_two_frames,
     "occlusion": scene_occlusion,
     "pairing": scene_pairing,
+    "frame_settings": scene_frame_settings,
+    "frame_heights": scene_frame_heights,
 }
 
 

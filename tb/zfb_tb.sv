@@ -6,7 +6,7 @@ module zfb_tb;
 
   // Case sizes
   localparam int MAX_FRAMES = 4;
-  localparam int MAX_BEATS = 16384;
+  localparam int MAX_BEATS = 24576;
   localparam int MAX_FLOWS = MAX_BEATS / 16;
   localparam int BEATS_PER_BAND = 2048;
   localparam int BLOCKS_PER_BAND = 128;
@@ -404,6 +404,7 @@ module zfb_tb;
   // Output sinks
 
   bit sink_bursts [2];
+  bit sink_held = 1'b0;
   int sink_on_max [2];
   int sink_off_max [2];
 
@@ -414,7 +415,9 @@ module zfb_tb;
     forever begin
       @(posedge clk);
       #(drive_delay);
-      if (sink_bursts[which]) begin
+      if (sink_held) begin
+        sink_ready[which] = 1'b0;
+      end else if (sink_bursts[which]) begin
         if (remaining == 0) begin
           sink_ready[which] = !sink_ready[which];
           remaining = 1 + int'(next_random(2 + which) % (sink_ready[which] ? sink_on_max[which] : sink_off_max[which]));
@@ -1207,6 +1210,117 @@ module zfb_tb;
     check_frame_count(frames);
   endtask
 
+  // Hold tele at row 4 of a 2-band frame until the next frame is taken. No tile can match band 0 before tele row 9
+  // is in, so every stage starts the 2-band frame with the next frame's settings already in the shadow set. With
+  // both streams at full rate the stages would start it before that take.
+  localparam int SEQUENCE_TELE_ROW = 4;
+  int sequence_taken = 0;
+
+  function automatic bit sequence_frame_in(input int frame);
+    return sequence_taken > frame && source_position[WIDE] >= frame_start[frame + 1] &&
+           source_position[TELE] >= frame_start[frame + 1];
+  endfunction
+
+  // Hold both outputs over the last block of the frame before a 2-band frame
+  task automatic hold_outputs_over(input int frame);
+    int waited;
+    while (fused_slot < frame - 1 || (fused_slot == frame - 1 &&
+                                      fused_beat < BEATS_PER_BAND * frame_bands[frame - 1] - 16)) begin
+      @(posedge clk);
+    end
+    sink_held = 1'b1;
+    $display("%s: cycle %0d: outputs held at fused beat %0d of frame %0d", test_name, cycle, fused_beat, fused_slot);
+    if (fused_slot != frame - 1) begin
+      report_error($sformatf("frame %0d had left before the outputs were held", frame - 1));
+    end
+    waited = 0;
+    while (!sequence_frame_in(frame) && waited < 40000) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (!sequence_frame_in(frame)) begin
+      report_error($sformatf("frame %0d was not in whole and frame %0d not taken in 40000 cycles with the outputs held",
+                             frame, frame + 1));
+    end
+    $display("%s: cycle %0d: outputs released with frame %0d in whole and frame %0d taken, %0d beats of frame %0d still to leave",
+             test_name, cycle, frame, frame + 1, BEATS_PER_BAND * frame_bands[frame - 1] - fused_beat, frame - 1);
+    sink_held = 1'b0;
+  endtask
+
+  // Run 4-band and 2-band frames, each committed once the frame before is taken
+  task automatic run_frame_sequence();
+    bit tele_held;
+    int waited;
+    watchdog_limit = 80000;
+    if (frames < 3) begin
+      stop_now($sformatf("case %s has %0d frames, expected 3 or more", case_name, frames));
+    end
+    sink_bursts[FUSED] = 1'b1;
+    sink_on_max[FUSED] = 40;
+    sink_off_max[FUSED] = 12;
+    sink_bursts[FLOW] = 1'b1;
+    sink_on_max[FLOW] = 60;
+    sink_off_max[FLOW] = 40;
+    program_frame(0);
+    for (int frame = 0; frame < frames; frame++) begin
+      expect_frame(frame);
+    end
+    start_sources();
+    wait_commit_taken("frame 0");
+    sequence_taken = 1;
+    tele_held = 1'b0;
+    for (int frame = 1; frame < frames && !stopping; frame++) begin
+
+      // Commit the frame while the one before is in the pipeline
+      program_frame(frame);
+      if (source_position[WIDE] > frame_start[frame]) begin
+        stop_now($sformatf("frame %0d's wide start of frame was transferred before its settings were committed", frame));
+      end
+      axil_expect(ADDRESS_COMMIT, 32'h1, $sformatf("COMMIT pending before frame %0d", frame));
+      wait_commit_taken($sformatf("frame %0d", frame));
+      sequence_taken = frame + 1;
+      $display("%s: cycle %0d: frame %0d taken with tele at beat %0d of frame %0d, fused output in frame %0d, flow output in frame %0d",
+               test_name, cycle, frame, source_position[TELE] - frame_start[frame_of(source_position[TELE])],
+               frame_of(source_position[TELE]), fused_frames[fused_slot], flow_frames[flow_slot]);
+
+      // Let tele go on once the next frame is taken
+      if (tele_held) begin
+        if (source_position[TELE] > frame_start[frame - 1] + 256 * SEQUENCE_TELE_ROW) begin
+          report_error($sformatf("tele passed row %0d of frame %0d before frame %0d was taken", SEQUENCE_TELE_ROW,
+                                 frame - 1, frame));
+        end
+        source_stop[TELE] = total_beats;
+        tele_held = 1'b0;
+        $display("%s: cycle %0d: tele released at row %0d of frame %0d", test_name, cycle, SEQUENCE_TELE_ROW,
+                 frame - 1);
+      end
+
+      // Hold tele inside a 2-band frame, and the outputs at the end of the frame before
+      if (frame_bands[frame] == 2 && frame + 1 < frames) begin
+        if (source_position[TELE] > frame_start[frame] + 256 * SEQUENCE_TELE_ROW) begin
+          stop_now($sformatf("tele passed row %0d of frame %0d before it could be held", SEQUENCE_TELE_ROW, frame));
+        end
+        source_stop[TELE] = frame_start[frame] + 256 * SEQUENCE_TELE_ROW;
+        fork
+          hold_outputs_over(frame);
+        join_none
+        waited = 0;
+        while (source_position[TELE] < source_stop[TELE] && waited < 40000) begin
+          @(posedge clk);
+          waited = waited + 1;
+        end
+        if (source_position[TELE] < source_stop[TELE]) begin
+          stop_now($sformatf("tele did not reach row %0d of frame %0d", SEQUENCE_TELE_ROW, frame));
+        end
+        tele_held = 1'b1;
+        $display("%s: cycle %0d: tele held at row %0d of frame %0d until frame %0d is taken", test_name, cycle,
+                 SEQUENCE_TELE_ROW, frame, frame + 1);
+      end
+    end
+    wait_outputs_done();
+    check_frame_count(frames);
+  endtask
+
   task automatic run_workload();
     longint pixels;
     longint span;
@@ -1781,6 +1895,8 @@ module zfb_tb;
       "occlusion": case_name = "occlusion";
       "axil_regs": case_name = "flat_clip";
       "pairing": case_name = "pairing";
+      "frame_settings": case_name = "frame_settings";
+      "frame_heights": case_name = "frame_heights";
       default: stop_now($sformatf("unknown test '%s'", test_name));
     endcase
     if (!stopping) begin
@@ -1802,6 +1918,8 @@ module zfb_tb;
       "occlusion": run_case(20, 1'b1);
       "axil_regs": run_axil_regs();
       "pairing": run_pairing();
+      "frame_settings": run_frame_sequence();
+      "frame_heights": run_frame_sequence();
       default: stop_now($sformatf("unknown test '%s'", test_name));
     endcase
     end_run();

@@ -77,6 +77,7 @@ module zfb_blend_tb;
   logic [6:0]       cfg_occ_step;
   logic [7:0]       cfg_conf_offset;
   logic [7:0]       cfg_conf_gain;
+  logic             cfg_take = 1'b0;
   logic [15:0]      stat_frames;
   logic [1:0]       scan_out;
 
@@ -136,6 +137,7 @@ module zfb_blend_tb;
     .cfg_occ_step    (cfg_occ_step),
     .cfg_conf_offset (cfg_conf_offset),
     .cfg_conf_gain   (cfg_conf_gain),
+    .cfg_take        (cfg_take),
     .stat_frames     (stat_frames),
     .scan_en         (1'b0),
     .scan_in         (2'b00),
@@ -253,12 +255,28 @@ module zfb_blend_tb;
   endfunction
 
   // Drive the shadow settings of a frame
+  int settings_driven;
+  int settings_taken;
+  int edges_out_of_reset = 0;
+
   task automatic drive_settings(input int f);
     cfg_bands <= 9'(settings[1 + 5 * f]);
     cfg_occ_step <= 7'(settings[2 + 5 * f]);
     cfg_conf_offset <= 8'(settings[3 + 5 * f]);
     cfg_conf_gain <= 8'(settings[4 + 5 * f]);
+    settings_driven = f + 1;
   endtask
+
+  // Pulse cfg_take once for each frame driven, in order. Wait four edges after a reset, so that the partition, which
+  // registers its reset once more, is out of reset at the take; the first flow word comes 20 cycles later.
+  always @(posedge clk) begin
+    edges_out_of_reset <= !rst_n ? 0 : (edges_out_of_reset < 4 ? edges_out_of_reset + 1 : 4);
+    cfg_take <= 1'b0;
+    if (rst_n && edges_out_of_reset == 4 && settings_taken < settings_driven) begin
+      cfg_take <= 1'b1;
+      settings_taken = settings_taken + 1;
+    end
+  end
 
   // Tile models, in lockstep, with a repeater each way
   int          flow_next;
@@ -298,6 +316,7 @@ module zfb_blend_tb;
     flow_next = 0;
     flow_time = cycle + 20;
     settings_frame = 0;
+    settings_taken = 0;
     drive_settings(0);
     for (int k = 0; k < 4; k++) begin
       emit_wait[k] = -1;

@@ -36,6 +36,7 @@ module zfb_tile_tb #(
   logic        warp_tlast;
   logic        warp_tready;
   logic [8:0]  cfg_bands;
+  logic        cfg_take;
   logic [8:0]  stat_band;
   logic [1:0]  scan_out;
 
@@ -63,6 +64,7 @@ module zfb_tile_tb #(
     .warp_tlast   (warp_tlast),
     .warp_tready  (warp_tready),
     .cfg_bands    (cfg_bands),
+    .cfg_take     (cfg_take),
     .stat_band    (stat_band),
     .scan_en      (1'b0),
     .scan_in      (2'b00),
@@ -188,14 +190,34 @@ module zfb_tile_tb #(
     end
   end
 
-  // Load each frame's band count into the shadow set at its first beat
+  // Take each frame's band count into the shadow set at the first beat of either stream, one frame a cycle in order
+  int frames_seen;
+  int frames_seen_now;
+  int frames_taken;
+
+  always_comb begin
+    frames_seen_now = frames_seen;
+    if (tele_source_valid && tele_source[41] && line_frame((tele_sent - 1) / TELE_BEATS) >= frames_seen_now) begin
+      frames_seen_now = line_frame((tele_sent - 1) / TELE_BEATS) + 1;
+    end
+    if (wide_source_valid && wide_source[41] && line_frame((wide_sent - 1) / WIDE_BEATS) >= frames_seen_now) begin
+      frames_seen_now = line_frame((wide_sent - 1) / WIDE_BEATS) + 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_bands <= 9'(frame_bands[0]);
-    end else if (tele_source_valid && tele_source[41]) begin
-      cfg_bands <= 9'(frame_bands[line_frame((tele_sent - 1) / TELE_BEATS)]);
-    end else if (wide_source_valid && wide_source[41]) begin
-      cfg_bands <= 9'(frame_bands[line_frame((wide_sent - 1) / WIDE_BEATS)]);
+      cfg_take <= 1'b0;
+      frames_seen <= 0;
+      frames_taken <= 0;
+    end else begin
+      frames_seen <= frames_seen_now;
+      cfg_take <= frames_taken < frames_seen_now;
+      if (frames_taken < frames_seen_now) begin
+        cfg_bands <= 9'(frame_bands[frames_taken]);
+        frames_taken <= frames_taken + 1;
+      end
     end
   end
 

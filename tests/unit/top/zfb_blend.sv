@@ -56,6 +56,7 @@ module zfb_blend (
   input  logic [6:0]  cfg_occ_step,
   input  logic [7:0]  cfg_conf_offset,
   input  logic [7:0]  cfg_conf_gain,
+  input  logic        cfg_take,
   output logic [15:0] stat_frames,
   input  logic        scan_en,
   input  logic [1:0]  scan_in,

@@ -24,6 +24,7 @@ module zfb_tile (
   output logic        warp_tlast,
   input  logic        warp_tready,
   input  logic [8:0]  cfg_bands,
+  input  logic        cfg_take,
   output logic [8:0]  stat_band,
   input  logic        scan_en,
   input  logic [1:0]  scan_in,
