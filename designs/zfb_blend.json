@@ -55,8 +55,7 @@
       "+test=occlusion",
       "+test=axil_regs",
       "+test=pairing",
-      "+test=frame_settings",
-      "+test=frame_heights"
+      "+test=frame_settings"
     ]
   },
   "spec": "doc/specification.rst",

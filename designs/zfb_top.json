@@ -14,8 +14,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=axil_reset",
                  "+test=two_frames", "+test=seams", "+test=flat_clip", "+test=range_edges",
-                 "+test=occlusion", "+test=axil_regs", "+test=pairing", "+test=frame_settings",
-                 "+test=frame_heights"]
+                 "+test=occlusion", "+test=axil_regs", "+test=pairing", "+test=frame_settings"]
   },
   "spec": "doc/specification.rst",
   "model": "model/zfb_model.py",

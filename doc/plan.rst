@@ -398,8 +398,7 @@ cells with their test enable on ``scan_en``.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 7f6eca0, the last change to ``rtl/``, which
-every layout run since has used. From the freeze on, an RTL change needs a
+The RTL is frozen as of commit 7f6eca0. From the freeze on, an RTL change needs a
 reason from a report (sign-off, a flow run or one of the project's own
 checks), a review finding or a failing test, named in its commit message and
 in the run record that shows it. Coverage of lines and branches over all bench
@@ -412,3 +411,11 @@ Changes after the freeze:
   outside synthesis. Reason: the gate-level runs of sign-off (run 015) start
   the other levels' RTL from random and all-ones states, where the checks
   fired at the first clock edge. No netlist changes.
+
+- Commit 39c2a14: each partition keeps the settings of every frame in flight
+  in a four-entry queue (``zfb_frame_settings``), written at every wide start
+  of frame (``cfg_take``, a new partition port) and read by each stage at its
+  own first block of a frame. Reason: a failing test. With a 2-band frame
+  held whole in the row caches behind the previous frame, stages took the next
+  frame's band count, weights and height (interface, section "Configuration
+  and commits"). Every level's netlist changes.

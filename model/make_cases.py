@@ -12,8 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import zfb_model as zfb  # noqa: E402
 
 MARGIN = 48
-SCENES = ["workload", "seams", "flat_clip", "range_edges", "two_frames", "occlusion", "pairing", "frame_settings",
-          "frame_heights"]
+SCENES = ["workload", "seams", "flat_clip", "range_edges", "two_frames", "occlusion", "pairing", "frame_settings"]
 
 
 # Synthetic images
@@ -296,16 +295,11 @@ def settings_sequence_frames(rng, settings):
 
 
 def scene_frame_settings():
-    # Alternate 4 and 2 bands, with other weight and occlusion settings on every frame. Frame 1's gain is 0, so
-    # every one of its block weights is 0.
+    # Alternate 4 and 2 bands. Frames 0 to 2 keep the weight settings, so that only the height changes, and frames 3
+    # and 4 have other weight and occlusion settings. Frame 3's gain is 0, so every one of its block weights is 0.
     rng = np.random.default_rng(1008)
-    return settings_sequence_frames(rng, [(4, 120, 0, 255), (2, 6, 200, 0), (4, 76, 16, 40)])
-
-
-def scene_frame_heights():
-    # Alternate 4 and 2 bands with the same weight settings, so that only the height changes.
-    rng = np.random.default_rng(1009)
-    return settings_sequence_frames(rng, [(4, 24, 20, 48), (2, 24, 20, 48), (4, 24, 20, 48)])
+    return settings_sequence_frames(rng, [(4, 24, 20, 48), (2, 24, 20, 48), (4, 24, 20, 48), (2, 6, 200, 0),
+                                          (4, 76, 16, 40)])
 
 
 SCENE_BUILDERS = {
@@ -317,7 +311,6 @@ SCENE_BUILDERS = {
     "occlusion": scene_occlusion,
     "pairing": scene_pairing,
     "frame_settings": scene_frame_settings,
-    "frame_heights": scene_frame_heights,
 }
 
 

@@ -5,8 +5,8 @@
 module zfb_tb;
 
   // Case sizes
-  localparam int MAX_FRAMES = 4;
-  localparam int MAX_BEATS = 24576;
+  localparam int MAX_FRAMES = 8;
+  localparam int MAX_BEATS = 32768;
   localparam int MAX_FLOWS = MAX_BEATS / 16;
   localparam int BEATS_PER_BAND = 2048;
   localparam int BLOCKS_PER_BAND = 128;
@@ -1896,7 +1896,6 @@ module zfb_tb;
       "axil_regs": case_name = "flat_clip";
       "pairing": case_name = "pairing";
       "frame_settings": case_name = "frame_settings";
-      "frame_heights": case_name = "frame_heights";
       default: stop_now($sformatf("unknown test '%s'", test_name));
     endcase
     if (!stopping) begin
@@ -1919,7 +1918,6 @@ module zfb_tb;
       "axil_regs": run_axil_regs();
       "pairing": run_pairing();
       "frame_settings": run_frame_sequence();
-      "frame_heights": run_frame_sequence();
       default: stop_now($sformatf("unknown test '%s'", test_name));
     endcase
     end_run();
