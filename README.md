@@ -172,7 +172,7 @@ reason:
 | dd6d846 | the last check of `zfb_blend_order` that did not wait for the reset now does | it fired in the tile's gate-level runs from seed 1; outside synthesis |
 | dd6d846 | the top's flow-and-weight repeater leaves out bits 31:29, and the top ties them to 0 | the blend partition drives them 0 (specification, section Outputs), so the three repeater registers had no timed input and the top's sign-off failed `constrained`; the top's netlist changes, the partitions' do not |
 | 2caf006 | the top's scan stitching drives each `scan_out` bit through an AND2 with `scan_en` (`SCAN_OUT_GATED` in the top's configuration); the RTL does not change | the four-state netlist run of run 020 saw `scan_out[11]` unknown in cycles 12 to 23, four cycles past the release of both resets: the `axil_clk` chain ends on a flop with a synchronous reset on the divided clock, which stands still in reset; the top's netlist changes, the partitions' do not |
-| 39c2a14 | each partition keeps every frame's settings in a four-entry queue (`zfb_frame_settings`), written at each wide start of frame through the new port `cfg_take` and read by each stage at its own first block of a frame | a stage could take the next frame's band count, weights and height when a 2-band frame sat whole in the row caches behind the previous frame (bench tests `frame_settings` and `frame_heights`); every level's netlist changes |
+| 39c2a14 | each partition keeps every frame's settings in a four-entry queue (`zfb_frame_settings`), written at each wide start of frame through the new port `cfg_take` and read by each stage at its own first block of a frame | a stage could take the next frame's band count, weights and height when a 2-band frame sat whole in the row caches behind the previous frame (bench test `frame_settings`); every level's netlist changes |
 
 ## Open items
 
