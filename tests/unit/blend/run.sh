@@ -23,7 +23,7 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     tests/unit/blend/zfb_blend_tb.sv \
     rtl/zfb_blend.sv rtl/zfb_blend_lane.sv rtl/zfb_blend_median.sv rtl/zfb_blend_order.sv \
     rtl/zfb_blend_feather.sv rtl/zfb_blend_fifo.sv \
-    rtl/zfb_skid_buffer.sv rtl/zfb_sram_64x21.sv rtl/zfb_clock_gate.sv \
+    rtl/zfb_skid_buffer.sv rtl/zfb_frame_settings.sv rtl/zfb_sram_64x21.sv rtl/zfb_clock_gate.sv \
     tb/models/fakeram7_64x21.v tb/models/ICGx1_ASAP7_75t_R.v > "$OUT/build.log" 2>&1; then
   grep -E "%Error" "$OUT/build.log" | head -20
   echo "blend: FAIL build"
@@ -105,7 +105,7 @@ if iverilog -g2012 -o "$OUT/zfb_blend_tb.vvp" -s zfb_blend_tb \
     tests/unit/blend/zfb_blend_tb.sv \
     rtl/zfb_blend.sv rtl/zfb_blend_lane.sv rtl/zfb_blend_median.sv rtl/zfb_blend_order.sv \
     rtl/zfb_blend_feather.sv rtl/zfb_blend_fifo.sv \
-    rtl/zfb_skid_buffer.sv rtl/zfb_sram_64x21.sv rtl/zfb_clock_gate.sv \
+    rtl/zfb_skid_buffer.sv rtl/zfb_frame_settings.sv rtl/zfb_sram_64x21.sv rtl/zfb_clock_gate.sv \
     tb/models/fakeram7_64x21.v tb/models/ICGx1_ASAP7_75t_R.v > "$OUT/icarus_build.log" 2>&1; then
   run="occlusion +reset_at=3000 +stall=20"
   log="$OUT/icarus_occlusion.log"

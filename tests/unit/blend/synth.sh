@@ -32,7 +32,7 @@ endmodule
 EOF
 
 sources="$rtl/zfb_blend.sv $rtl/zfb_blend_lane.sv $rtl/zfb_blend_median.sv $rtl/zfb_blend_order.sv
-  $rtl/zfb_blend_feather.sv $rtl/zfb_blend_fifo.sv $rtl/zfb_skid_buffer.sv $rtl/zfb_sram_64x21.sv
+  $rtl/zfb_blend_feather.sv $rtl/zfb_blend_fifo.sv $rtl/zfb_skid_buffer.sv $rtl/zfb_frame_settings.sv $rtl/zfb_sram_64x21.sv
   $rtl/zfb_clock_gate.sv $out/black_boxes.v"
 for file in $sources; do
   [ -f "$file" ] || { echo "FAIL no source $file"; exit 1; }

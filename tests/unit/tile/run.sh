@@ -15,7 +15,7 @@ done
 
 sources="rtl/zfb_tile.sv rtl/zfb_tile_row_cache.sv rtl/zfb_tile_row_address.sv rtl/zfb_tile_sad_control.sv
   rtl/zfb_tile_line_window.sv rtl/zfb_tile_sad_lanes.sv rtl/zfb_tile_warp_control.sv rtl/zfb_tile_warp_buffer.sv
-  rtl/zfb_tile_flow_estimator.sv rtl/zfb_tile_flow_min_tree.sv rtl/zfb_skid_buffer.sv rtl/zfb_sram_256x128.sv
+  rtl/zfb_tile_flow_estimator.sv rtl/zfb_tile_flow_min_tree.sv rtl/zfb_skid_buffer.sv rtl/zfb_frame_settings.sv rtl/zfb_sram_256x128.sv
   rtl/zfb_clock_gate.sv tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tests/unit/tile/zfb_tile_tb.sv"
 
 failures=0
