@@ -35,7 +35,8 @@ module blend_sizing (
   input  logic [8:0]  cfg_bands,
   input  logic [6:0]  cfg_occ_step,
   input  logic [7:0]  cfg_conf_offset,
-  input  logic [7:0]  cfg_conf_gain
+  input  logic [7:0]  cfg_conf_gain,
+  input  logic        cfg_take
 );
 
   logic       started;
@@ -121,6 +122,7 @@ module blend_sizing (
     .cfg_occ_step    (cfg_occ_step),
     .cfg_conf_offset (cfg_conf_offset),
     .cfg_conf_gain   (cfg_conf_gain),
+    .cfg_take        (cfg_take),
     .stat_frames     (),
     .scan_en         (1'b0),
     .scan_in         (2'b00),

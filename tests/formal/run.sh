@@ -14,16 +14,17 @@ SAD_CONTROL="rtl/zfb_tile_sad_control.sv rtl/zfb_tile_row_address.sv $HERE/sad_c
 BLEND_LANE="rtl/zfb_blend_lane.sv rtl/zfb_blend_median.sv rtl/zfb_blend_fifo.sv rtl/zfb_clock_gate.sv
   rtl/zfb_sram_64x21.sv tb/models/fakeram7_64x21.v $HERE/icg_blackbox.v $HERE/blend_lane_miter.sv"
 BLEND_FIFO="rtl/zfb_blend_fifo.sv rtl/zfb_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v $HERE/blend_fifo_miter.sv"
-TILE="rtl/zfb_tile.sv rtl/zfb_tile_sad_control.sv rtl/zfb_tile_row_address.sv rtl/zfb_tile_row_cache.sv
-  rtl/zfb_tile_line_window.sv rtl/zfb_tile_sad_lanes.sv rtl/zfb_tile_flow_estimator.sv rtl/zfb_tile_flow_min_tree.sv
-  rtl/zfb_tile_warp_control.sv rtl/zfb_tile_warp_buffer.sv rtl/zfb_skid_buffer.sv rtl/zfb_clock_gate.sv
-  rtl/zfb_sram_256x128.sv tb/models/fakeram_256x128.v $HERE/icg_blackbox.v $HERE/tile_miter.sv"
-SIZING="rtl/zfb_tile.sv rtl/zfb_tile_sad_control.sv rtl/zfb_tile_row_address.sv rtl/zfb_tile_row_cache.sv
-  rtl/zfb_tile_line_window.sv rtl/zfb_tile_sad_lanes.sv rtl/zfb_tile_flow_estimator.sv rtl/zfb_tile_flow_min_tree.sv
-  rtl/zfb_tile_warp_control.sv rtl/zfb_tile_warp_buffer.sv rtl/zfb_blend.sv rtl/zfb_blend_lane.sv
-  rtl/zfb_blend_median.sv rtl/zfb_blend_fifo.sv rtl/zfb_blend_order.sv rtl/zfb_blend_feather.sv rtl/zfb_skid_buffer.sv
-  rtl/zfb_clock_gate.sv rtl/zfb_sram_256x128.sv rtl/zfb_sram_64x21.sv tb/models/fakeram_256x128.v
-  tb/models/fakeram7_64x21.v $HERE/icg_blackbox.v $HERE/tile_sizing.sv $HERE/blend_sizing.sv"
+TILE="rtl/zfb_tile.sv rtl/zfb_frame_settings.sv rtl/zfb_tile_sad_control.sv rtl/zfb_tile_row_address.sv
+  rtl/zfb_tile_row_cache.sv rtl/zfb_tile_line_window.sv rtl/zfb_tile_sad_lanes.sv rtl/zfb_tile_flow_estimator.sv
+  rtl/zfb_tile_flow_min_tree.sv rtl/zfb_tile_warp_control.sv rtl/zfb_tile_warp_buffer.sv rtl/zfb_skid_buffer.sv
+  rtl/zfb_clock_gate.sv rtl/zfb_sram_256x128.sv tb/models/fakeram_256x128.v $HERE/icg_blackbox.v $HERE/tile_miter.sv"
+SIZING="rtl/zfb_tile.sv rtl/zfb_frame_settings.sv rtl/zfb_tile_sad_control.sv rtl/zfb_tile_row_address.sv
+  rtl/zfb_tile_row_cache.sv rtl/zfb_tile_line_window.sv rtl/zfb_tile_sad_lanes.sv rtl/zfb_tile_flow_estimator.sv
+  rtl/zfb_tile_flow_min_tree.sv rtl/zfb_tile_warp_control.sv rtl/zfb_tile_warp_buffer.sv rtl/zfb_blend.sv
+  rtl/zfb_blend_lane.sv rtl/zfb_blend_median.sv rtl/zfb_blend_fifo.sv rtl/zfb_blend_order.sv rtl/zfb_blend_feather.sv
+  rtl/zfb_skid_buffer.sv rtl/zfb_clock_gate.sv rtl/zfb_sram_256x128.sv rtl/zfb_sram_64x21.sv
+  tb/models/fakeram_256x128.v tb/models/fakeram7_64x21.v $HERE/icg_blackbox.v $HERE/tile_sizing.sv
+  $HERE/blend_sizing.sv"
 
 # Runs: name, sby file, task, expected verdict, patch, mutated file, sources. A run without a mutant gives - for the
 # patch and the mutated file. The prove task of blend103 takes about two hours, so its time limit is 7,200 s where

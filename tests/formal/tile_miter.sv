@@ -13,6 +13,7 @@ module tile_miter (
   input  logic         rflow_offer,
   input  logic         warp_tready,
   input  logic [8:0]   cfg_bands,
+  input  logic         cfg_take,
   input  logic [127:0] gold_tele_read0,
   input  logic [127:0] gold_tele_read1,
   input  logic [127:0] gold_wide_read0,
@@ -43,6 +44,16 @@ module tile_miter (
   logic [6:0]       tele_beat;
   logic [5:0]       wide_beat;
   logic [3:0]       flows_waiting;
+  logic             reset_q;
+  logic             take_q;
+  logic [2:0]       gold_frames_waiting;
+  logic [2:0]       gate_frames_waiting;
+
+  // Frame starts inside each tile, connected by the setup script
+  logic             gold_block_start;
+  logic             gold_block_frame_first;
+  logic             gate_block_start;
+  logic             gate_block_frame_first;
 
   // Send a beat only where the tready that the top's splitter sees allows it, three edges after the tile's own
   assign tele_tvalid = tele_offer && tele_ready_seen[2];
@@ -103,6 +114,7 @@ module tile_miter (
     .warp_tlast  (gold[107]),
     .warp_tready (warp_tready),
     .cfg_bands   (cfg_bands),
+    .cfg_take    (cfg_take),
     .stat_band   (gold[116:108]),
     .scan_en     (1'b0),
     .scan_in     (2'b00),
@@ -133,6 +145,7 @@ module tile_miter (
     .warp_tlast  (gate[107]),
     .warp_tready (warp_tready),
     .cfg_bands   (cfg_bands),
+    .cfg_take    (cfg_take),
     .stat_band   (gate[116:108]),
     .scan_en     (1'b0),
     .scan_in     (2'b00),
@@ -142,7 +155,26 @@ module tile_miter (
   assign gold[WIDTH-1:119] = '0;
   assign gate[WIDTH-1:119] = '0;
 
-  // Start in reset; the reset is free after the first edge. The shadow set never holds fewer than 2 bands.
+  // Count the frames taken and not yet started in each SAD array, as each tile's settings queue holds them
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      take_q <= 1'b0;
+      gold_frames_waiting <= '0;
+      gate_frames_waiting <= '0;
+    end else begin
+      take_q <= cfg_take;
+      gold_frames_waiting <= gold_frames_waiting + 3'(take_q) - 3'(gold_block_start && gold_block_frame_first);
+      gate_frames_waiting <= gate_frames_waiting + 3'(take_q) - 3'(gate_block_start && gate_block_frame_first);
+    end
+  end
+
+  // Start in reset; the reset is free after the first edge. The shadow set never holds fewer than 2 bands. Start a
+  // frame in either SAD array only once its settings are taken, because the top takes them before any row of that
+  // frame reaches a tile, and nothing here ties the takes to the streams.
   initial started = 1'b0;
   always_ff @(posedge clk) started <= 1'b1;
 
@@ -151,6 +183,8 @@ module tile_miter (
       assume (!rst_n);
     end
     assume (cfg_bands >= 9'd2);
+    assume (!(gold_block_start && gold_block_frame_first && gold_frames_waiting == 3'd0));
+    assume (!(gate_block_start && gate_block_frame_first && gate_frames_waiting == 3'd0));
   end
 
   // Compare every port in every cycle

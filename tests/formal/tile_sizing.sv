@@ -7,6 +7,7 @@ module tile_sizing (
   input  logic         rflow_offer,
   input  logic         warp_tready,
   input  logic [8:0]   cfg_bands,
+  input  logic         cfg_take,
   input  logic         tele_row_done,
   input  logic         wide_row_done,
   input  logic         credit_offer
@@ -33,9 +34,12 @@ module tile_sizing (
   logic [3:0]  unreturned;
   logic [1:0]  taken;
   logic [1:0]  unsent;
+  logic        take_q;
+  logic [2:0]  frames_waiting;
 
   // Block events inside the tile, connected by the setup script
   logic        block_start;
+  logic        block_frame_first;
   logic        take_block;
   logic        block_done;
   logic [2:0]  tag_count;
@@ -88,6 +92,7 @@ module tile_sizing (
     .warp_tlast   (warp_tlast),
     .warp_tready  (warp_tready),
     .cfg_bands    (cfg_bands),
+    .cfg_take     (cfg_take),
     .stat_band    (),
     .scan_en      (1'b0),
     .scan_in      (2'b00),
@@ -147,7 +152,20 @@ module tile_sizing (
     reset_qq <= reset_q;
   end
 
-  // Hold a core reset for two edges at least, as its synchronizer does
+  // Count the frames taken and not yet started in the SAD array, as the tile's settings queue holds them
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      take_q <= 1'b0;
+      frames_waiting <= '0;
+    end else begin
+      take_q <= cfg_take;
+      frames_waiting <= frames_waiting + 3'(take_q) - 3'(block_start && block_frame_first);
+    end
+  end
+
+  // Hold a core reset for two edges at least, as its synchronizer does. Start a frame in the SAD array only once its
+  // settings are taken, because the top takes them before any row of that frame reaches a tile, and the rows here are
+  // free. The array then takes a band count written at a take, never an entry that no take has written.
   always_comb begin
     if (!started) begin
       assume (!rst_n);
@@ -155,6 +173,7 @@ module tile_sizing (
       assume (!rst_n);
     end
     assume (cfg_bands >= 9'd2);
+    assume (!(block_start && block_frame_first && frames_waiting == 3'd0));
   end
 
   // Mark a block whose start is counted and whose flow word has not left: in the SAD array from its first pass to the
