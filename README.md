@@ -57,7 +57,13 @@ the same free data, except in the bits of a word that the two lanes wrote differ
 clock gates, with both clock edges modelled (one step each). Every task prints PASS or FAIL, and the script fails on
 a failed, undecided or timed-out task (1,800 s each, 7,200 s for the pdr of mutant 103). Each harness was also seen
 to fail on an observable mutation (`tests/formal/controls`, run by the script, which expects those to fail). The
-results in the table are from one run of the script, and mutant 103's pdr from a separate run of that task.
+results in the table are from one run of the script on the RTL before commit 39c2a14, and mutant 103's pdr from a
+separate run of that task. On the repaired RTL (run 025) the harnesses read the frame-settings queue and drive
+`cfg_take` as a free input; the tile harnesses assume that the SAD array starts a frame only after that frame's
+settings have been taken, as the top guarantees. Run again there, one task at a time: every control fails as
+before, and the bmc tasks of tile 15, 93 and 98 (tile 98 in 732 s), top 107 and blend 102 and 103 pass, with the
+full-push control of top 7 failing as expected. The pdr tasks (the unbounded proofs of the table, the sizing proofs
+of top 7 and mutant 103's) were not run again on the repaired RTL.
 
 ## Targets and results
 
@@ -185,7 +191,7 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
   `-no_pin_access`), and in a scratch session that routed only one net again. The same scratch test passed the
   first pass on run 023b's base, which was routed without the shield, and failed on a scratch signal route that kept
   the access points. The cause is not found, and the top's routed
-  ECO is off (`TOP_ROUTED_ECO = 0` in `flow/top.mk`); this leaves `zfb_top:slack` open.
+  ECO is off (`TOP_ROUTED_ECO = 0` in `flow/top.mk`); this leaves the top's slack rows in `signoff/pending` open.
 - The router's own checker does not see shorts into a kept wide wire (run 021's ECO, run 023b's signal route:
   101 shorts that only sign-off's routing check found). The signal route therefore shields the tree
   (`flow/zfb_top/htree_shield.tcl`): run 024's routing and traced LVS pass. A check with the tree drawn as
