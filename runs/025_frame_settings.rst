@@ -65,4 +65,52 @@ setup at SS. It now sets the list before the repair.
 Layout
 ------
 
-The layout of this run was still running when this part of the record was written.
+Stage times (``build/stamps/times.txt``): blend-place 435 s, blend-cts 321 s, blend-route 14,356 s on 4 threads
+(13 detailed-route passes: 13,840, 2,622, 1,978, 358, 173, 103, 18, 10, 4, 4, 3, 3 and 0 violations; run 022 took
+4,483 s), blend-final 219 s, blend-eco 248 s; tile-place 543 s, tile-cts 642 s (setup +20.6 ps at SS, hold +8.6 ps
+at FF after the repair, 754 input hold cells), tile-route started at 03:37 on 10 threads. The tile's detailed route
+ended pass 0 after about 83 minutes with 18,213 violations, pass 1 after about 95 minutes with 2,593 and pass 2 with 1,788 (run 022:
+30 and 47 minutes on 8 threads), and was still running when this session ended, so the tile and the top were not
+built on the repaired RTL. The CI rehearsal ran beside it on 4 threads for part of that time.
+
+The blend's threshold ECO (``6_vt_eco.log``)::
+
+    eco: routed base: slow setup -22.1/-121.3 hold 29.4/0.0, fast setup 115.9/0.0 hold -1.2/-1.2 (WNS/TNS ps)
+    eco: round 4, 0 swaps: slow setup -8.3/-8.6 hold 24.8/0.0, fast setup 119.2/0.0 hold -1.3/-1.3 (WNS/TNS ps)
+    eco: hold round 0, 3 swaps: slow setup -8.3/-8.6 hold 24.8/0.0, fast setup 119.2/0.0 hold 1.1/0.0 (WNS/TNS ps)
+
+``signoff run signoff/zfb_blend.toml -j 3 --record`` (2,214 s)::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.008033 ns (at least 0), warp0_tdata[8] to
+            g_lane[0].u_warp_buffer.arrive_data[8]$_DFF_P_/D; 1 of 13167 endpoints miss, by 0.008033 ns in all
+    SIGNOFF FAIL zfb_blend (not signed off): 27 passed; failed: slack
+
+Every other check passes, among them the bench (15 items, the new run included), gate-level simulation, coverage,
+mutants, equivalence, LVS, DRC and IR drop. The failing path, read in a scratch session on the ECO'd database
+(SS, extracted)::
+
+    700.0  997.8 v input external delay
+     28.2 1026.0 v warp0_tdata[8] (in)
+     32.2 1058.2 v input_hold_11234898/Y (BUFx2_ASAP7_75t_SL)
+     24.3 1082.4 v input_hold_6754450/Y (BUFx2_ASAP7_75t_SL)
+    104.9 1187.3 v input_hold_2133988/Y (HB4xp67_ASAP7_75t_SL)
+     45.8 1233.1 v input221/Y (BUFx2_ASAP7_75t_SL)
+    271.3 1271.3   clock network delay (propagated), at the register
+                -8.0   slack (VIOLATED)
+
+The register clocks 26.5 ps before the partition's mean arrival at SS, and the input stage's hold repair for the
+new -20 ps input minimum (four rounds, 1,879 input hold cells at the clock-tree stage) gave this input an HB4xp67
+of 104.9 ps at SS. The miss stands in ``signoff/pending``. Its mend (a smaller last cell on such inputs, or a
+register clocked nearer the mean) was not tried in this run.
+
+Figures, blend, run 025: setup -8.0 ps at SS, hold +1.0 ps at FF, cell area 5,530.2 um2 (run 022: 5,356.4),
+power 32.27 mW, 33,439 cells at synthesis. Picture: ``runs/pictures/zfb_blend_routed.png`` (``make
+blend-route-picture``).
+
+Not run in this session: the tile's route to its end, the tile's and the top's sign-off on the repaired RTL, and
+the project's own checks (``make checks``), whose changed parts (the flat session's reference, the divider's pad
+cells in the hold-buffer count, the tap spread at FF) were shown only on small hand-made inputs.
+
+CI rehearsal on a clean clone at ff345b0 (empty HOME, THREADS=4, beside the routes): 7 of 7 steps passed in
+3,870 s.

@@ -62,3 +62,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 023,2026-12-24,zfb_top,sign-off of 023b stopped after its routing check (101 shorts on M6 into the kept tree wires),39.1,,-0.2,0,,,,7a8ca24
 024,2026-12-24,zfb_top,routed base with the H-tree shield (before the ECO; flow's two-corner session),-81.0,-148.9,-1.1,0,0,,,d6a23f9
 024,2026-12-24,zfb_top,sign-off after the threshold ECO alone (SIGNOFF FAIL: routing and lvs on stale pending rows only; slack open),-15.8,-25.2,-1.1,0,0,1451.1,,be68ba8
+025,2026-12-25,zfb_blend,threshold ECO (flow's two-corner session),-8.3,-8.6,1.1,0,0,,,39c2a14
+025,2026-12-25,zfb_blend,sign-off (SIGNOFF FAIL: slack setup/func/SS),-8.0,,1.0,0,0,5530.2,,39c2a14
+025,2026-12-25,zfb_tile,detailed route running at the session's end (pass 0 18213 violations; pass 1 2593; pass 2 1788),,,,0,,,,39c2a14

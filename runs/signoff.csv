@@ -3,18 +3,18 @@ zfb_blend,bench_cycles,27768
 zfb_blend,bench_fused_px_per_kcycle,2000
 zfb_blend,bench_workload_steady_from_ns,6901
 zfb_blend,bench_workload_steady_to_ns,23285
-zfb_blend,cell_area_um2,5356.39
+zfb_blend,cell_area_um2,5530.15
 zfb_blend,core_area_um2,8879.29
 zfb_blend,die_area_um2,9291.03
 zfb_blend,excepted_endpoints,0
 zfb_blend,exceptions,2
-zfb_blend,hold_slack_ns,0.004013
+zfb_blend,hold_slack_ns,0.001021
 zfb_blend,period_ns,1
-zfb_blend,power_mw,31.4556
-zfb_blend,setup_slack_ns,0.009145
-zfb_blend,synth_cells,32619
-zfb_blend,timed_endpoints,26048
-zfb_blend,wire_length_um,189555
+zfb_blend,power_mw,32.2676
+zfb_blend,setup_slack_ns,-0.008033
+zfb_blend,synth_cells,33439
+zfb_blend,timed_endpoints,26638
+zfb_blend,wire_length_um,197808
 zfb_tile,bench_cycles,27768
 zfb_tile,bench_fused_px_per_kcycle,2000
 zfb_tile,bench_workload_steady_from_ns,6901

@@ -13,8 +13,14 @@ The feather nodes sit on each block's last pixel (row 7, column 7), half a block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
 The weight is causal and continuous across block and stripe edges.
 
-**The design is not signed off.** The tile and the blend partition end in SIGNOFF PASS (28 passed each, run
-022, unchanged since). The top is not signed off: in run 024 (runs/024_tree_shield.rst) it passes every routing
+**The design is not signed off, and no level is signed off on the current RTL.** Commit 39c2a14 changed the RTL of
+every level: each partition now keeps the settings of every frame in flight in a four-entry queue, so that a stage
+that reaches a short frame late no longer takes the next frame's band count, weights or height (runs/025_frame_settings.rst).
+Run 025 laid the blend partition out again on it: SIGNOFF FAIL, 27 passed, slack misses setup by 8.0 ps at SS on one
+input (`warp0_tdata[8]`), whose input-hold cells for the new -20 ps input minimum take too long at SS. The tile's
+run 025 layout was still in its detailed route when this session ended, and the top was not built again. The
+tile's SIGNOFF PASS (run 022) and the top's figures of run 024 below are of the RTL before the repair. The top is
+not signed off: in run 024 (runs/024_tree_shield.rst) it passes every routing
 rule, the traced LVS, DRC, electrical, clocks, macros and IR drop, and misses slack by 15.8 ps of setup at SS on the
 AXI4-Lite port-to-port path `s_axil_awvalid` to `s_axil_wready` and 1.1 ps of hold at FF on four scan shift paths.
 The H-tree is routed alone on M6 and M7 at the end of the clock-tree stage (`flow/zfb_top/htree_route.tcl`, run
@@ -68,7 +74,8 @@ of top 7 and mutant 103's) were not run again on the repaired RTL.
 ## Targets and results
 
 Figures from sign-off are from the full runs (`signoff run signoff/LEVEL.toml --record`, every mode and corner) of
-the run that each row names. Run 024's own checks are from `make checks CHECK_THREADS=12` on the partitions' run 022
+the run that each row names. Only run 025's figures are of the current RTL; runs 021 to 024 are of the RTL before
+commit 39c2a14. Run 024's own checks are from `make checks CHECK_THREADS=12` on the partitions' run 022
 sign-off outputs and the top's run 024 sign-off outputs.
 
 | target | specification | measured | run |
@@ -76,11 +83,11 @@ sign-off outputs and the top's run 024 sign-off outputs.
 | sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, run 015 |
 | setup, every corner and mode, `zfb_tile` | closed | +12.6 ps (run 020: +29.5 ps) | runs 021 and 022 |
 | hold, every corner and mode, `zfb_tile` | closed | +1.8 ps at FF (run 020: +5.6 ps) | runs 021 and 022 |
-| setup, `zfb_blend` | closed | +9.1 ps, `warp0_tdata[12]` into lane 0 (run 019: +3.4 ps) | runs 021 and 022 |
-| hold, `zfb_blend` | closed | +4.0 ps at FF, `cfg_bands[7]` (run 019: +5.8 ps) | runs 021 and 022 |
+| setup, `zfb_blend` | closed | -8.0 ps at SS, `warp0_tdata[8]` into lane 0's warp buffer (missed; run 022, before the repair and with a -15 ps input minimum: +9.1 ps) | run 025 |
+| hold, `zfb_blend` | closed | +1.0 ps at FF (run 022: +4.0 ps) | run 025 |
 | setup and hold, `zfb_top` (partition views) | closed | setup -15.8 ps at SS, `s_axil_awvalid` to `s_axil_wready` (missed; the routed ECO that would shrink its hold buffer is off), hold -1.1 ps at FF on four scan shift paths in the fused-output buffer (missed); every other sign-off check of the top passes | run 024 |
 | setup and hold closed at SS and FF, flat, with OCV | closed | setup -15.83 ps at SS (the AXI4-Lite path above), hold -15.56 ps at FF on 7 endpoints inside the top, not traced (missed); every partition-to-top pair meets hold at FF (worst +1.83 ps from `u_tile0`) | run 024, `make checks` |
-| H-tree tap spread at SS | at most 20 ps | 12.17 ps, taps at 220.65 to 232.82 ps (met); 23.02 ps at FF (not judged) | run 024, `make checks` |
+| H-tree tap spread at SS | at most 20 ps | 12.17 ps, taps at 220.65 to 232.82 ps (met); 23.02 ps at FF, where the check now holds the taps within 25 ps, the partitions' input-hold budget (not judged in run 024) | run 024, `make checks` |
 | insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 544.19 ps at SS on `clk` (met); 721.67 ps on `axil_clk` at `u_axil_slave.bvalid` (missed by 6.67 ps) | run 024, `make checks` |
 | skew through the hierarchy | at most 100 ps | 65.08 ps at SS on `clk` (met), 17.73 ps on `axil_clk` | run 024, `make checks` |
 | SLVT share of cells | at most 35% | tile 12.47%, blend 12.33%, top 16.76%, assembly 12.61% | run 024, `make checks` |
