@@ -130,8 +130,14 @@ tile-clean blend-clean: %-clean:
 # the flow's final report and the GDS in the variant's folder
 # A partition that names ROUTE_ECO_zfb_NAME = 1 first takes the routed ECO (flow/common/route_eco.tcl) in a variant of
 # its own, fix, for misses that need a wire changed: dummy clock loads on nets over their slew limit; the threshold
-# ECO then starts from that variant's final database.
-ROUTE_ECO_zfb_tile = 1
+# ECO then starts from that variant's final database. The blend partition's input paths that miss setup at SS by
+# the flow's extraction lose input-hold cells there where the hold at FF allows it (edit 5 of route_eco.tcl): the
+# margin of 5 ps covers the flow's extraction against sign-off's (run 025: -8.3 ps against -8.0 on warp0_tdata[8],
+# with 38.4 ps of hold at FF), and 10 ps of hold is kept at FF, the partitions' hold repair margin. The tile's
+# clock-tree stage read +20.6 ps of setup at SS (run 025), and its ECO takes no such edit.
+ROUTE_ECO_zfb_tile       = 1
+ROUTE_ECO_zfb_blend      = 1
+ROUTE_ECO_ARGS_zfb_blend = ECO_INPUT_SETUP_MARGIN=5 ECO_INPUT_HOLD_KEEP=10
 partition_eco = $(call partition_flow,$(1)) FLOW_VARIANT=eco
 partition_eco_dirs = $(foreach kind,results logs reports objects,build/flow/$(1)/$(kind)/asap7/$(1)/$(2))
 partition_eco_base = $(if $(ROUTE_ECO_$(1)),../fix,../base)
@@ -140,7 +146,7 @@ tile-route-eco blend-route-eco: %-route-eco:
 	rm -rf $(call partition_eco_dirs,zfb_$*,fix)
 	mkdir -p build/flow/zfb_$*/results/asap7/zfb_$*/fix
 	$(call partition_flow,zfb_$*) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl \
-		RUN_LOG_NAME_STEM=6_route_eco ECO_BASE=../base
+		RUN_LOG_NAME_STEM=6_route_eco ECO_BASE=../base $(ROUTE_ECO_ARGS_zfb_$*)
 	grep -q "^route_eco: written" build/flow/zfb_$*/logs/asap7/zfb_$*/fix/6_route_eco.log
 	$(call partition_flow,zfb_$*) FLOW_VARIANT=fix do-6_report
 	test -s build/flow/zfb_$*/results/asap7/zfb_$*/fix/6_final.spef
@@ -186,7 +192,7 @@ $(1)-final_inputs   = $$($(1)-route_outputs) flow/common/parasitics.tcl $$(call 
 $(1)-final_outputs  = $$(call partition_files,zfb_$(1),base,6_final.odb 6_final.sdc 6_final.spef 6_final.gds)
 $(1)-eco_after      = $(1)-final
 $(1)-eco_inputs     = $$($(1)-final_outputs) $$(call partition_eco_tcl,zfb_$(1)) $$(call partition_settings,zfb_$(1))
-$(1)-eco_settings   = routed ECO $$(ROUTE_ECO_zfb_$(1))
+$(1)-eco_settings   = $$(strip routed ECO $$(ROUTE_ECO_zfb_$(1)) $$(ROUTE_ECO_ARGS_zfb_$(1)))
 $(1)-eco_outputs    = $$(call partition_files,zfb_$(1),eco,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds)
 endef
 $(foreach part,tile blend,$(eval $(call partition_stages,$(part))))

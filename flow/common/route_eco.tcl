@@ -1,6 +1,6 @@
 # Routed ECO on a level's final database, for misses that threshold swaps cannot mend
 #
-# Reads the base variant's final database and its extracted parasitics at every corner and makes four kinds of
+# Reads the base variant's final database and its extracted parasitics at every corner and makes five kinds of
 # edit, each only where the base misses, and passes a base that misses nothing on unchanged:
 #   1. A clock tree net whose pins break their slew limit loses the tree builder's dummy loads (the clkload*
 #      inverters, whose outputs drive nothing), which only add capacitance to the net. The net keeps its wire, less
@@ -11,7 +11,9 @@
 #      that buffer halfway along the net.
 #   4. With ECO_HOLD_MARGIN set (ps), hold is repaired to that margin by buffers (repair_timing -hold), never at
 #      the cost of setup.
-# After edits of the second to fourth kind, new cells are legalized with every other cell locked, the wires of every
+#   5. With ECO_INPUT_SETUP_MARGIN set (ps), an input path under that setup margin at the slow corner loses input
+#      hold cells while the hold through them at the fast corner keeps ECO_INPUT_HOLD_KEEP (ps).
+# After edits of the second to fifth kind, new cells are legalized with every other cell locked, the wires of every
 # net whose pins changed are taken off, the global route is updated incrementally and the detailed router runs again.
 # Its passes cover the whole level and take as long as a first route (run 020: the tile's first pass 33 minutes,
 # against 32 in its first route, with the same total wire length within 2 um), so such an ECO costs a detailed route.
@@ -283,6 +285,117 @@ if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER) ne ""} {
     incr inserted
   }
   puts "route_eco: $inserted buffers in front of slew misses on nets that a block drives"
+}
+
+# 5. With ECO_INPUT_SETUP_MARGIN set (ps), an input path whose setup slack at the slow corner is under that margin
+# loses input-hold cells (input_hold_<N>, from the clock-tree stage's input hold repair) from its path, the one with
+# the least delay at the fast corner first, until the slack at the slow corner reaches the margin, while the worst
+# hold slack through those cells at the fast corner, less the fast delays taken out, stays at ECO_INPUT_HOLD_KEEP
+# (ps) or more. The clock-tree stage sizes those cells on estimated wires; run 025's blend then read 38.4 ps of hold
+# at FF and -8.0 ps of setup at SS on one input (warp0_tdata[8]). The delays are read along this session's paths on
+# the base's parasitics, and the nets joined by a removal are routed again.
+# The delay of each cell output on one reported path and the path's slack (ps), from report_checks ARGS
+proc path_delays {args} {
+  sta::redirect_string_begin
+  report_checks {*}$args -format full -digits 4 -group_path_count 1 -endpoint_path_count 1
+  set report [sta::redirect_string_end]
+  set delays {}
+  set slack ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+ [v^] (\S+) \(} $line -> delay pin]} {
+      dict set delays $pin $delay
+    } elseif {[regexp {^\s*([-0-9.]+)\s+slack \(} $line -> slack]} {
+      break
+    }
+  }
+  if {$slack eq ""} {
+    error "route_eco: no path slack in the report of report_checks $args"
+  }
+  return [list $delays $slack]
+}
+proc remove_hold_cell {inst} {
+  set in_net ""
+  set out_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    if {[$iterm isInputSignal]} {
+      set in_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set out_net [$iterm getNet]
+    }
+  }
+  if {$in_net eq "" || $out_net eq "" || [llength [$out_net getBTerms]] > 0} {
+    error "route_eco: [$inst getName] is no buffer between two internal nets"
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  dict set ::touched [$in_net getName] 1
+}
+if {[info exists ::env(ECO_INPUT_SETUP_MARGIN)] && $::env(ECO_INPUT_SETUP_MARGIN) ne ""} {
+  set margin $::env(ECO_INPUT_SETUP_MARGIN)
+  set keep $::env(ECO_INPUT_HOLD_KEEP)
+  set fast [lindex $corners end]
+  # Each failing input path's hold cells, their delays and the worst hold through them, read before any edit
+  # The path ends are taken by name first, since each report below drops the path ends found before it
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -corner $slow -from [all_inputs] -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [get_full_name [$path_end pin]]
+  }
+  puts "route_eco: [llength $ends] input paths under $margin ps of setup at $slow"
+  set plans {}
+  foreach end $ends {
+    lassign [path_delays -path_delay max -corner $slow -from [all_inputs] -to [get_pins $end]] delays setup
+    set hold ""
+    set candidates {}
+    dict for {pin slow_delay} $delays {
+      if {![regexp {^(input_hold_[0-9]+)/} $pin -> name]} continue
+      lassign [path_delays -path_delay min -corner $fast -through [get_pins $pin]] fast_delays through
+      if {![dict exists $fast_delays $pin]} {
+        error "route_eco: no delay of $pin on its hold path at $fast"
+      }
+      if {$hold eq "" || $through < $hold} {
+        set hold $through
+      }
+      lappend candidates [list $name [dict get $fast_delays $pin] $slow_delay]
+    }
+    lappend plans [list $end $setup $hold [lsort -real -index 1 $candidates]]
+  }
+  set removed_cells {}
+  foreach plan $plans {
+    lassign $plan end setup hold candidates
+    if {$hold eq ""} {
+      puts [format "route_eco: input setup %.1f ps at %s, with no input hold cell on its path; left" $setup $end]
+      continue
+    }
+    set gained 0.0
+    set spent 0.0
+    foreach candidate $candidates {
+      lassign $candidate name fast_delay slow_delay
+      if {$setup + $gained >= $margin} break
+      if {[dict exists $removed_cells $name]} {
+        set gained [expr {$gained + $slow_delay}]
+        set spent [expr {$spent + $fast_delay}]
+        continue
+      }
+      if {$hold - $spent - $fast_delay < $keep} continue
+      set inst [$block findInst $name]
+      puts [format "route_eco: %s (%s, %.1f ps at %s, %.1f ps at %s) taken off the input path to %s" $name \
+        [[$inst getMaster] getName] $slow_delay $slow $fast_delay $fast $end]
+      remove_hold_cell $inst
+      dict set removed_cells $name 1
+      set gained [expr {$gained + $slow_delay}]
+      set spent [expr {$spent + $fast_delay}]
+    }
+    puts [format "route_eco: input setup %.1f ps at %s; about %.1f ps with the cells taken off, hold through them %.1f ps\
+      and about %.1f ps after" $setup $end [expr {$setup + $gained}] $hold [expr {$hold - $spent}]]
+  }
+  puts "route_eco: [dict size $removed_cells] input hold cells removed"
 }
 
 # A trim alone needs no routing: the rows are filled again and the result written

@@ -144,7 +144,7 @@ the top's synthesis and early runs takes one thread. Each step writes its output
 a PASS or FAIL line with its seconds, and the last line gives the count of passed and failed steps.
 
 `make` builds every level from a clean checkout to its GDS: each partition through placement, its clock tree,
-routing, the final report, the routed ECO where the level names it (`flow/common/route_eco.tcl`, the tile) and the
+routing, the final report, the routed ECO where the level names it (`flow/common/route_eco.tcl`, both partitions) and the
 threshold-swap ECO (`flow/common/vt_eco.tcl`), then the partitions' views at SS, TT and FF, then the top from
 synthesis through the H-tree, routing and its two ECOs, and the top's bump map. The tile (10 threads) and the blend
 (4 threads) build side by side, and the top (8 threads, its route and ECOs 12) starts when both partitions have
