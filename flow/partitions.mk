@@ -138,6 +138,19 @@ tile-clean blend-clean: %-clean:
 ROUTE_ECO_zfb_tile       = 1
 ROUTE_ECO_zfb_blend      = 1
 ROUTE_ECO_ARGS_zfb_blend = ECO_INPUT_SETUP_MARGIN=5 ECO_INPUT_HOLD_KEEP=10
+# A routed ECO is tried up to three times: a try whose router stops with DRT-1231 names a pin without an access point,
+# and the next try routes that pin's net again too. The pins are kept one a line in the file $(3)
+# (ECO_ACCESS_PINS_FILE, flow/common/route_eco.tcl), since their names hold characters that make and the shell
+# would expand. The command is $(1), its log $(2). ROUTE_ECO_ACCESS_SEED may name a file of pins that an earlier run
+# of the same ECO found, so that its first tries need not be made again.
+route_eco_tries = : > $(3); $(if $(ROUTE_ECO_ACCESS_SEED),cat $(ROUTE_ECO_ACCESS_SEED) >> $(3);) \
+	for try in 1 2 3; do \
+	$(1) ECO_ACCESS_PINS_FILE=$(3) && break; \
+	new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2) | tr -d '\\'); \
+	if [ -z "$$new" ] || [ $$try = 3 ]; then exit 1; fi; \
+	echo "routed ECO: try $$try stopped with DRT-1231 on $$new; the next try routes its net again"; \
+	echo "$$new" >> $(3); \
+	done
 partition_eco = $(call partition_flow,$(1)) FLOW_VARIANT=eco
 partition_eco_dirs = $(foreach kind,results logs reports objects,build/flow/$(1)/$(kind)/asap7/$(1)/$(2))
 partition_eco_base = $(if $(ROUTE_ECO_$(1)),../fix,../base)
@@ -145,8 +158,9 @@ partition_eco_base = $(if $(ROUTE_ECO_$(1)),../fix,../base)
 tile-route-eco blend-route-eco: %-route-eco:
 	rm -rf $(call partition_eco_dirs,zfb_$*,fix)
 	mkdir -p build/flow/zfb_$*/results/asap7/zfb_$*/fix
-	$(call partition_flow,zfb_$*) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl \
-		RUN_LOG_NAME_STEM=6_route_eco ECO_BASE=../base $(ROUTE_ECO_ARGS_zfb_$*)
+	$(call route_eco_tries,$(call partition_flow,zfb_$*) FLOW_VARIANT=fix run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_route_eco ECO_BASE=../base \
+		$(ROUTE_ECO_ARGS_zfb_$*),build/flow/zfb_$*/logs/asap7/zfb_$*/fix/6_route_eco.log,$(CURDIR)/build/flow/zfb_$*/results/asap7/zfb_$*/fix/access_pins.txt)
 	grep -q "^route_eco: written" build/flow/zfb_$*/logs/asap7/zfb_$*/fix/6_route_eco.log
 	$(call partition_flow,zfb_$*) FLOW_VARIANT=fix do-6_report
 	test -s build/flow/zfb_$*/results/asap7/zfb_$*/fix/6_final.spef

@@ -138,15 +138,8 @@ top_variant_dirs = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kin
 top-route-eco: top-abstracts
 	rm -rf $(call top_variant_dirs,fix)
 	mkdir -p $(TOP_WORK)/results/asap7/zfb_top/fix
-	pins=""; for try in 1 2 3; do \
-	  $(top_flow) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/zfb_top/route_eco.tcl RUN_LOG_NAME_STEM=6_route_eco \
-	    $(TOP_ROUTE_ECO_ARGS) ECO_ACCESS_PINS="$$pins" && break; \
-	  new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	    $(TOP_WORK)/logs/asap7/zfb_top/fix/6_route_eco.log | tr -d '\\'); \
-	  if [ -z "$$new" ] || [ $$try = 3 ]; then exit 1; fi; \
-	  echo "top-route-eco: try $$try stopped with DRT-1231 on $$new; routing its net again in the next try"; \
-	  pins="$$pins $$new"; \
-	done
+	$(call route_eco_tries,$(top_flow) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/zfb_top/route_eco.tcl \
+		RUN_LOG_NAME_STEM=6_route_eco $(TOP_ROUTE_ECO_ARGS),$(TOP_WORK)/logs/asap7/zfb_top/fix/6_route_eco.log,$(TOP_WORK)/results/asap7/zfb_top/fix/access_pins.txt)
 	grep -q "^route_eco: written" $(TOP_WORK)/logs/asap7/zfb_top/fix/6_route_eco.log
 	$(top_flow) FLOW_VARIANT=fix do-6_report
 	test -s $(TOP_WORK)/results/asap7/zfb_top/fix/6_final.spef

@@ -487,6 +487,29 @@ if {[dict size $touched] == 0} {
   exit
 }
 
+# With ECO_ACCESS_PINS_FILE set (a file of pins, one a line as INSTANCE/PIN, on which an earlier try of this ECO
+# stopped with DRT-1231, no access point), the nets of those pins are routed again too: in runs 012, 020, 024 and
+# 026 the router stopped so on the SE or SI pin of an unchanged register whose net kept its wire (flow/partitions.mk
+# and flow/top.mk try up to three times, adding the pin that each try names).
+if {[info exists ::env(ECO_ACCESS_PINS_FILE)] && $::env(ECO_ACCESS_PINS_FILE) ne ""} {
+  set channel [open $::env(ECO_ACCESS_PINS_FILE)]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach name $names {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+      error "route_eco: no instance for the pin $name of $::env(ECO_ACCESS_PINS_FILE)"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route_eco: no connected pin $name of $::env(ECO_ACCESS_PINS_FILE)"
+    }
+    dict set touched [[$iterm getNet] getName] 1
+    puts "route_eco: [[$iterm getNet] getName] routed again, since an earlier try found no access point on $name"
+  }
+}
+
 # Take the wires off the touched nets, update the global route and route them among the wires that stayed
 foreach name $ndr_names {
   dict set touched $name 1
