@@ -146,7 +146,7 @@ ROUTE_ECO_ARGS_zfb_blend = ECO_INPUT_SETUP_MARGIN=5 ECO_INPUT_HOLD_KEEP=10
 route_eco_tries = : > $(3); $(if $(ROUTE_ECO_ACCESS_SEED),cat $(ROUTE_ECO_ACCESS_SEED) >> $(3);) \
 	for try in 1 2 3; do \
 	$(1) ECO_ACCESS_PINS_FILE=$(3) && break; \
-	new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2) | tr -d '\\'); \
+	new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)); \
 	if [ -z "$$new" ] || [ $$try = 3 ]; then exit 1; fi; \
 	echo "routed ECO: try $$try stopped with DRT-1231 on $$new; the next try routes its net again"; \
 	echo "$$new" >> $(3); \

@@ -497,7 +497,11 @@ if {[info exists ::env(ECO_ACCESS_PINS_FILE)] && $::env(ECO_ACCESS_PINS_FILE) ne
   close $channel
   foreach name $names {
     set slash [string last / $name]
+    # The router prints the database's name, whose bus brackets stand escaped
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+    }
     if {$slash < 0 || $inst eq "NULL"} {
       error "route_eco: no instance for the pin $name of $::env(ECO_ACCESS_PINS_FILE)"
     }
