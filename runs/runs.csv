@@ -65,3 +65,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 025,2026-12-25,zfb_blend,threshold ECO (flow's two-corner session),-8.3,-8.6,1.1,0,0,,,39c2a14
 025,2026-12-25,zfb_blend,sign-off (SIGNOFF FAIL: slack setup/func/SS),-8.0,,1.0,0,0,5530.2,,39c2a14
 025,2026-12-25,zfb_tile,detailed route running at the session's end (pass 0 18213 violations; pass 1 2593; pass 2 1788),,,,0,,,,39c2a14
+026,2026-12-25,zfb_tile,detailed route (6 passes: 18213; 2593; 1788; 113; 22; 0; 17165 s on 12 threads),,,,0,0,,,e588eda
+026,2026-12-25,zfb_tile,threshold ECO (flow's two-corner session),23.3,0.0,-1.7,0,0,,,e588eda
+026,2026-12-25,zfb_tile,sign-off (SIGNOFF FAIL: slack hold/*/FF),24.0,,-1.7,0,0,7931.8,,e588eda

@@ -19,18 +19,18 @@ zfb_tile,bench_cycles,27768
 zfb_tile,bench_fused_px_per_kcycle,2000
 zfb_tile,bench_workload_steady_from_ns,6901
 zfb_tile,bench_workload_steady_to_ns,23285
-zfb_tile,cell_area_um2,7880.96
+zfb_tile,cell_area_um2,7931.75
 zfb_tile,core_area_um2,24186.5
 zfb_tile,die_area_um2,24863
 zfb_tile,excepted_endpoints,0
 zfb_tile,exceptions,2
-zfb_tile,hold_slack_ns,0.00177
+zfb_tile,hold_slack_ns,-0.001699
 zfb_tile,period_ns,1
-zfb_tile,power_mw,54.6207
-zfb_tile,setup_slack_ns,0.012591
-zfb_tile,synth_cells,42801
-zfb_tile,timed_endpoints,36734
-zfb_tile,wire_length_um,263633
+zfb_tile,power_mw,54.9249
+zfb_tile,setup_slack_ns,0.023987
+zfb_tile,synth_cells,43324
+zfb_tile,timed_endpoints,36940
+zfb_tile,wire_length_um,269467
 zfb_top,bench_cycles,27768
 zfb_top,bench_fused_px_per_kcycle,2000
 zfb_top,bench_workload_steady_from_ns,6901

@@ -16,10 +16,13 @@ The weight is causal and continuous across block and stripe edges.
 **The design is not signed off, and no level is signed off on the current RTL.** Commit 39c2a14 changed the RTL of
 every level: each partition now keeps the settings of every frame in flight in a four-entry queue, so that a stage
 that reaches a short frame late no longer takes the next frame's band count, weights or height (runs/025_frame_settings.rst).
-Run 025 laid the blend partition out again on it: SIGNOFF FAIL, 27 passed, slack misses setup by 8.0 ps at SS on one
-input (`warp0_tdata[8]`), whose input-hold cells for the new -20 ps input minimum take too long at SS. The tile's
-run 025 layout was still in its detailed route when this session ended, and the top was not built again. The
-tile's SIGNOFF PASS (run 022) and the top's figures of run 024 below are of the RTL before the repair. The top is
+On it, the tile (run 026, runs/026_partition_eco.rst) ends in SIGNOFF FAIL, 27 passed: slack misses hold by 1.7 ps
+at FF on two scan shift paths, which the threshold ECO cannot mend. The blend partition (run 025) ends in SIGNOFF
+FAIL, 27 passed: setup misses by 8.0 ps at SS on one input (`warp0_tdata[8]`), whose input-hold cells for the -20 ps
+input minimum take too long at SS. Run 026 takes 36 such cells off in the blend's routed ECO; that ECO's router
+stopped twice on pins without an access point (DRT-1231), and its third try was still running at this landing, so
+the blend's figures below are run 025's. The top was not built again on the repaired RTL: its figures of run 024
+below are of the RTL before the repair, as is the tile's earlier SIGNOFF PASS (run 022). The top is
 not signed off: in run 024 (runs/024_tree_shield.rst) it passes every routing
 rule, the traced LVS, DRC, electrical, clocks, macros and IR drop, and misses slack by 15.8 ps of setup at SS on the
 AXI4-Lite port-to-port path `s_axil_awvalid` to `s_axil_wready` and 1.1 ps of hold at FF on four scan shift paths.
@@ -74,15 +77,15 @@ of top 7 and mutant 103's) were not run again on the repaired RTL.
 ## Targets and results
 
 Figures from sign-off are from the full runs (`signoff run signoff/LEVEL.toml --record`, every mode and corner) of
-the run that each row names. Only run 025's figures are of the current RTL; runs 021 to 024 are of the RTL before
-commit 39c2a14. Run 024's own checks are from `make checks CHECK_THREADS=12` on the partitions' run 022
+the run that each row names. Only the figures of runs 025 and 026 are of the current RTL; runs 021 to 024 are of the
+RTL before commit 39c2a14. Run 024's own checks are from `make checks CHECK_THREADS=12` on the partitions' run 022
 sign-off outputs and the top's run 024 sign-off outputs.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, run 015 |
-| setup, every corner and mode, `zfb_tile` | closed | +12.6 ps (run 020: +29.5 ps) | runs 021 and 022 |
-| hold, every corner and mode, `zfb_tile` | closed | +1.8 ps at FF (run 020: +5.6 ps) | runs 021 and 022 |
+| setup, every corner and mode, `zfb_tile` | closed | +24.0 ps at SS (run 022, before the repair: +12.6 ps) | run 026 |
+| hold, every corner and mode, `zfb_tile` | closed | -1.7 ps at FF on two scan shift paths into `u_tele_cache` (missed; run 022, before the repair: +1.8 ps) | run 026 |
 | setup, `zfb_blend` | closed | -8.0 ps at SS, `warp0_tdata[8]` into lane 0's warp buffer (missed; run 022, before the repair and with a -15 ps input minimum: +9.1 ps) | run 025 |
 | hold, `zfb_blend` | closed | +1.0 ps at FF (run 022: +4.0 ps) | run 025 |
 | setup and hold, `zfb_top` (partition views) | closed | setup -15.8 ps at SS, `s_axil_awvalid` to `s_axil_wready` (missed; the routed ECO that would shrink its hold buffer is off), hold -1.1 ps at FF on four scan shift paths in the fused-output buffer (missed); every other sign-off check of the top passes | run 024 |
@@ -199,6 +202,10 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
   first pass on run 023b's base, which was routed without the shield, and failed on a scratch signal route that kept
   the access points. The cause is not found, and the top's routed
   ECO is off (`TOP_ROUTED_ECO = 0` in `flow/top.mk`); this leaves the top's slack rows in `signoff/pending` open.
+  In run 026 the blend's routed ECO stopped the same way on the SE pin of an unchanged register. Each routed ECO
+  is now tried up to three times, and each try also routes again the nets of the pins that the tries before it
+  named: the blend's second try passed the first pass and stopped in the third on an SI pin, and the third try had
+  not ended at this landing. Each try costs a detailed route of the whole level.
 - The router's own checker does not see shorts into a kept wide wire (run 021's ECO, run 023b's signal route:
   101 shorts that only sign-off's routing check found). The signal route therefore shields the tree
   (`flow/zfb_top/htree_shield.tcl`): run 024's routing and traced LVS pass. A check with the tree drawn as
