@@ -90,8 +90,13 @@ give the remedy seen elsewhere: route the named pin's net again too. The ECO now
 
     [ERROR DRT-1231] Pin g_lane\[1\].u_lane.u_records.g_entry\[1\].entry\[0\]$_DFF_P_/SI does not have access point
 
-The third try routes both pins' nets again. It was in its detailed route when this record was written, so the
-blend's layout and figures are still run 025's, and its row in ``signoff/pending`` stands.
+The third try, with both pins' nets routed again, stopped in its detailed route at about 15:25 on
+``g_lane\[1\].u_lane.u_records.g_entry\[5\].entry\[0\]$_DFF_P_/SI`` (its log was overwritten by the next try, so
+the pass is not known). The fourth try (``build/flow/zfb_blend/results/asap7/zfb_blend/fix/access_pins.txt`` holds
+the three pins) was in its first pass when the session stopped. The blend's layout and figures are therefore still
+run 025's, and its row in ``signoff/pending`` stands. Every pin named so far is a scan pin of an unchanged register,
+two of them in one clock-gated queue; routing every scan net again, or finding why the router's own pin access
+leaves these pins without a point on a routed base, are the next steps, not tried.
 
 Each try costs a detailed route over the whole blend partition (its first pass about 45 minutes on 3 threads).
 
@@ -100,6 +105,10 @@ Checks and CI
 
 CI rehearsal on a clean clone at e588eda (empty HOME, ``THREADS=4``, beside the tile's sign-off and the blend's
 ECO): 7 of 7 steps passed. Later commits touch documents, records and ``signoff/pending`` only.
+
+Formal, on the repaired RTL, each name alone (``FORMAL_OUT=... tests/formal/run.sh NAME``): tile15, tile93,
+top107 and blend102, bmc and pdr, PASS; top7, pdr PASS and its full-push control FAIL as expected; top7_sizing
+``tile_array`` TIMEOUT at 1,800 s (counted as failed, as in the earlier runs); ``tile_warp`` and ``blend`` had not ended when the session stopped.
 
 Not run in this session: the top's build and sign-off on the repaired RTL, ``make checks``, and the routed ECO of
 the top (``TOP_ROUTED_ECO`` stays 0).

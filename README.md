@@ -20,8 +20,8 @@ On it, the tile (run 026, runs/026_partition_eco.rst) ends in SIGNOFF FAIL, 27 p
 at FF on two scan shift paths, which the threshold ECO cannot mend. The blend partition (run 025) ends in SIGNOFF
 FAIL, 27 passed: setup misses by 8.0 ps at SS on one input (`warp0_tdata[8]`), whose input-hold cells for the -20 ps
 input minimum take too long at SS. Run 026 takes 36 such cells off in the blend's routed ECO; that ECO's router
-stopped twice on pins without an access point (DRT-1231), and its third try was still running at this landing, so
-the blend's figures below are run 025's. The top was not built again on the repaired RTL: its figures of run 024
+stopped three times on scan pins without an access point (DRT-1231), and its fourth try had not ended when the
+session stopped, so the blend's figures below are run 025's. The top was not built again on the repaired RTL: its figures of run 024
 below are of the RTL before the repair, as is the tile's earlier SIGNOFF PASS (run 022). The top is
 not signed off: in run 024 (runs/024_tree_shield.rst) it passes every routing
 rule, the traced LVS, DRC, electrical, clocks, macros and IR drop, and misses slack by 15.8 ps of setup at SS on the
@@ -71,8 +71,10 @@ separate run of that task. On the repaired RTL (run 025) the harnesses read the 
 `cfg_take` as a free input; the tile harnesses assume that the SAD array starts a frame only after that frame's
 settings have been taken, as the top guarantees. Run again there, one task at a time: every control fails as
 before, and the bmc tasks of tile 15, 93 and 98 (tile 98 in 732 s), top 107 and blend 102 and 103 pass, with the
-full-push control of top 7 failing as expected. The pdr tasks (the unbounded proofs of the table, the sizing proofs
-of top 7 and mutant 103's) were not run again on the repaired RTL.
+full-push control of top 7 failing as expected. In run 026 the pdr tasks of tile 15, tile 93, top 107, blend 102
+and top 7 (the queue proof) passed again on the repaired RTL, each name run alone with `tests/formal/run.sh NAME`.
+Of top 7's sizing proofs, `tile_array` timed out at 1,800 s (undecided, so failed, as before); `tile_warp` and `blend` had not ended when the session stopped. Mutant 103's
+pdr was not run again.
 
 ## Targets and results
 
@@ -204,8 +206,9 @@ Every miss stands in `signoff/pending`, the project's own checks under keys with
   ECO is off (`TOP_ROUTED_ECO = 0` in `flow/top.mk`); this leaves the top's slack rows in `signoff/pending` open.
   In run 026 the blend's routed ECO stopped the same way on the SE pin of an unchanged register. Each routed ECO
   is now tried up to three times, and each try also routes again the nets of the pins that the tries before it
-  named: the blend's second try passed the first pass and stopped in the third on an SI pin, and the third try had
-  not ended at this landing. Each try costs a detailed route of the whole level.
+  named. Every pin that the blend's tries named was a scan pin of an unchanged register: the SE pin of
+  `fw_word[24]`, then the SI pins of entries 1 and 5 of lane 1's record queue, each found one or two passes into a
+  try, so that each try cost one to two hours on 3 threads. The fourth try had not ended when the session stopped.
 - The router's own checker does not see shorts into a kept wide wire (run 021's ECO, run 023b's signal route:
   101 shorts that only sign-off's routing check found). The signal route therefore shields the tree
   (`flow/zfb_top/htree_shield.tcl`): run 024's routing and traced LVS pass. A check with the tree drawn as
