@@ -108,7 +108,7 @@ ECO): 7 of 7 steps passed. Later commits touch documents, records and ``signoff/
 
 Formal, on the repaired RTL, each name alone (``FORMAL_OUT=... tests/formal/run.sh NAME``): tile15, tile93,
 top107 and blend102, bmc and pdr, PASS; top7, pdr PASS and its full-push control FAIL as expected; top7_sizing
-``tile_array`` TIMEOUT at 1,800 s (counted as failed, as in the earlier runs); ``tile_warp`` and ``blend`` had not ended when the session stopped.
+``tile_array`` TIMEOUT at 1,800 s (counted as failed, as in the earlier runs); ``tile_warp`` TIMEOUT the same way, ``blend`` pdr PASS (unbounded).
 
 Not run in this session: the top's build and sign-off on the repaired RTL, ``make checks``, and the routed ECO of
 the top (``TOP_ROUTED_ECO`` stays 0).

@@ -73,7 +73,7 @@ settings have been taken, as the top guarantees. Run again there, one task at a 
 before, and the bmc tasks of tile 15, 93 and 98 (tile 98 in 732 s), top 107 and blend 102 and 103 pass, with the
 full-push control of top 7 failing as expected. In run 026 the pdr tasks of tile 15, tile 93, top 107, blend 102
 and top 7 (the queue proof) passed again on the repaired RTL, each name run alone with `tests/formal/run.sh NAME`.
-Of top 7's sizing proofs, `tile_array` timed out at 1,800 s (undecided, so failed, as before); `tile_warp` and `blend` had not ended when the session stopped. Mutant 103's
+Of top 7's sizing proofs, `tile_array` timed out at 1,800 s (undecided, so failed, as before); `tile_warp` timed out the same way and `blend` passed (pdr, unbounded). Mutant 103's
 pdr was not run again.
 
 ## Targets and results
