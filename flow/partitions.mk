@@ -130,14 +130,15 @@ tile-clean blend-clean: %-clean:
 # the flow's final report and the GDS in the variant's folder
 # A partition that names ROUTE_ECO_zfb_NAME = 1 first takes the routed ECO (flow/common/route_eco.tcl) in a variant of
 # its own, fix, for misses that need a wire changed: dummy clock loads on nets over their slew limit; the threshold
-# ECO then starts from that variant's final database. The blend partition's input paths that miss setup at SS by
-# the flow's extraction lose input-hold cells there where the hold at FF allows it (edit 5 of route_eco.tcl): the
-# margin of 5 ps covers the flow's extraction against sign-off's (run 025: -8.3 ps against -8.0 on warp0_tdata[8],
-# with 38.4 ps of hold at FF), and 10 ps of hold is kept at FF, the partitions' hold repair margin. The tile's
-# clock-tree stage read +20.6 ps of setup at SS (run 025), and its ECO takes no such edit.
+# ECO then starts from that variant's final database. Edit 5 of route_eco.tcl (ECO_INPUT_SETUP_MARGIN and
+# ECO_INPUT_HOLD_KEEP) takes input-hold cells off input paths that miss setup at SS where hold at FF allows it; it was
+# written for the blend partition's warp0_tdata[8] (run 025: -8.0 ps at SS with 38.4 ps of hold at FF), but the
+# blend's routed ECO stopped with DRT-1231 on untouched scan pins in four tries (run 026), so the blend takes no
+# routed ECO and the edit is run by no level. The tile's clock-tree stage read +20.6 ps of setup at SS (run 025), and
+# its routed ECO takes no such edit.
 ROUTE_ECO_zfb_tile       = 1
-ROUTE_ECO_zfb_blend      = 1
-ROUTE_ECO_ARGS_zfb_blend = ECO_INPUT_SETUP_MARGIN=5 ECO_INPUT_HOLD_KEEP=10
+ROUTE_ECO_zfb_blend      =
+ROUTE_ECO_ARGS_zfb_blend =
 # A routed ECO is tried up to three times: a try whose router stops with DRT-1231 names a pin without an access point,
 # and the next try routes that pin's net again too. The pins are kept one a line in the file $(3)
 # (ECO_ACCESS_PINS_FILE, flow/common/route_eco.tcl), since their names hold characters that make and the shell

@@ -335,6 +335,47 @@ puts "eco: $swapped cells swapped to a faster threshold, $undone swaps undone fo
 # the smaller of the margin and its value before. Run 017's routed partitions missed hold at FF by 0.5 and 1.8 ps on
 # scan hops that the global route's hold repair left. The endpoints are found by their slack, since
 # find_timing_paths on hold paths crashed OpenSTA here.
+#
+# Where the input's driver has no slower twin left (a hold buffer already at RVT, for example), the swap walks back
+# along the path: through cells with a single signal input, up to the launching register, which it may slow too.
+# Run 026's tile missed hold at FF by 1.7 ps on a scan hop whose hold buffer was already RVT while the launching
+# register stayed LVT. A multi-input cell ends the walk, since its slowest input is not known without a hold path.
+proc hold_candidate {pin tried} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[drives_clock $inst]} {
+      return ""
+    }
+    set master [[$inst getMaster] getName]
+    if {[slower_twin $master] ne "" && ![dict exists $tried "[$inst getName] $master"]} {
+      return [get_cells [$inst getName]]
+    }
+    if {[[$inst getMaster] isSequential]} {
+      return ""
+    }
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return ""
+}
 set hold_target $::env(ECO_HOLD_TARGET)
 set setup_floor [expr {min([sta::worst_slack -max], $margin)}]
 set data_pins [all_registers -data_pins]
@@ -345,13 +386,11 @@ for {set round 0} {$round < 10} {incr round} {
   foreach pin $data_pins {
     set before [get_property $pin slack_min]
     if {$before >= $hold_target} continue
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} continue
-    set cell [get_cells -of_objects $driver]
+    set cell [hold_candidate $pin $tried]
+    if {$cell eq ""} continue
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
     set twin [slower_twin $master]
-    if {$twin eq "" || [dict exists $tried "$name $master"]} continue
     dict set tried "$name $master" 1
     if {[catch {replace_cell $cell [lindex [get_lib_cells */$twin] 0]} error]} {
       puts "eco: $name kept: $error"
