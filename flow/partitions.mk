@@ -139,6 +139,10 @@ tile-clean blend-clean: %-clean:
 ROUTE_ECO_zfb_tile       = 1
 ROUTE_ECO_zfb_blend      =
 ROUTE_ECO_ARGS_zfb_blend =
+# A partition that names CAPTURE_SKEW_zfb_NAME = 1 ends its threshold ECO with the useful-skew step
+# (flow/common/capture_skew.tcl): the clock cell of a register that still misses setup goes to a slower threshold
+# where setup improves and hold and slew keep. The blend partition takes it for warp0_tdata[8] (run 025).
+CAPTURE_SKEW_zfb_blend   = 1
 # A routed ECO is tried up to three times: a try whose router stops with DRT-1231 names a pin without an access point,
 # and the next try routes that pin's net again too. The pins are kept one a line in the file $(3)
 # (ECO_ACCESS_PINS_FILE, flow/common/route_eco.tcl), since their names hold characters that make and the shell
@@ -173,6 +177,9 @@ tile-eco blend-eco: %-eco:
 	$(call partition_eco,zfb_$*) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco \
 		ECO_BASE=$(call partition_eco_base,zfb_$*)
 	grep -q "^eco: written" build/flow/zfb_$*/logs/asap7/zfb_$*/eco/6_vt_eco.log
+	$(if $(CAPTURE_SKEW_zfb_$*),$(call partition_eco,zfb_$*) run RUN_SCRIPT=$(CURDIR)/flow/common/capture_skew.tcl \
+		RUN_LOG_NAME_STEM=6_capture_skew ECO_BASE=$(call partition_eco_base,zfb_$*))
+	$(if $(CAPTURE_SKEW_zfb_$*),grep -q "^skew: written" build/flow/zfb_$*/logs/asap7/zfb_$*/eco/6_capture_skew.log)
 	$(call partition_eco,zfb_$*) do-6_report
 	$(call partition_eco,zfb_$*) do-gds
 	test -s build/flow/zfb_$*/results/asap7/zfb_$*/eco/6_final.gds
@@ -190,7 +197,8 @@ partition_place_tcl = flow/$(1)/pins.tcl flow/$(1)/macros.tcl \
 partition_cts_tcl   = $(addprefix flow/common/,cts_prepare.tcl cts_finish.tcl clock_latency.tcl parasitics.tcl) \
 	$(wildcard flow/common/clock_balance.tcl)
 partition_route_tcl = $(addprefix flow/common/,grt_judge.tcl clock_latency.tcl parasitics.tcl)
-partition_eco_tcl   = $(addprefix flow/common/,vt_eco.tcl clock_latency.tcl $(if $(ROUTE_ECO_$(1)),route_eco.tcl trim_wire.tcl))
+partition_eco_tcl   = $(addprefix flow/common/,vt_eco.tcl clock_latency.tcl $(if $(ROUTE_ECO_$(1)),route_eco.tcl trim_wire.tcl) \
+	$(if $(CAPTURE_SKEW_$(1)),capture_skew.tcl))
 define partition_stages
 $(1)-place_inputs   = $$(zfb_$(1)_rtl) $$(call partition_place_tcl,zfb_$(1)) $$(call partition_settings,zfb_$(1))
 $(1)-place_settings = $$(PARTITION_DONT_USE)
