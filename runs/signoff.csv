@@ -8,10 +8,10 @@ zfb_blend,core_area_um2,8879.29
 zfb_blend,die_area_um2,9291.03
 zfb_blend,excepted_endpoints,0
 zfb_blend,exceptions,2
-zfb_blend,hold_slack_ns,0.001021
+zfb_blend,hold_slack_ns,0.002562
 zfb_blend,period_ns,1
-zfb_blend,power_mw,32.2676
-zfb_blend,setup_slack_ns,-0.008033
+zfb_blend,power_mw,32.256
+zfb_blend,setup_slack_ns,-0.004023
 zfb_blend,synth_cells,33439
 zfb_blend,timed_endpoints,26638
 zfb_blend,wire_length_um,197808
@@ -24,9 +24,9 @@ zfb_tile,core_area_um2,24186.5
 zfb_tile,die_area_um2,24863
 zfb_tile,excepted_endpoints,0
 zfb_tile,exceptions,2
-zfb_tile,hold_slack_ns,-0.001699
+zfb_tile,hold_slack_ns,0.002396
 zfb_tile,period_ns,1
-zfb_tile,power_mw,54.9249
+zfb_tile,power_mw,54.9248
 zfb_tile,setup_slack_ns,0.023987
 zfb_tile,synth_cells,43324
 zfb_tile,timed_endpoints,36940
