@@ -68,3 +68,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,
 026,2026-12-25,zfb_tile,detailed route (6 passes: 18213; 2593; 1788; 113; 22; 0; 17165 s on 12 threads),,,,0,0,,,e588eda
 026,2026-12-25,zfb_tile,threshold ECO (flow's two-corner session),23.3,0.0,-1.7,0,0,,,e588eda
 026,2026-12-25,zfb_tile,sign-off (SIGNOFF FAIL: slack hold/*/FF),24.0,,-1.7,0,0,7931.8,,e588eda
+027,2026-12-25,zfb_tile,threshold ECO (hold walk back; flow's two-corner session),23.3,0.0,2.4,0,0,,,6ad1855
+027,2026-12-25,zfb_tile,sign-off (SIGNOFF PASS),24.0,,2.4,0,0,7931.8,55022,6ad1855
+027,2026-12-25,zfb_blend,threshold ECO and useful-skew step (flow's two-corner session),-3.0,-3.0,2.3,0,0,,,110eca1
+027,2026-12-25,zfb_blend,sign-off (SIGNOFF OPEN: slack setup/func/SS),-4.0,,2.6,0,0,5530.2,38119,110eca1
+027,2026-12-25,zfb_top,routed base on the run 027 views (before the threshold ECO; flow's two-corner session),11.5,0.0,3.1,0,0,,,110eca1
+027,2026-12-25,zfb_top,threshold ECO (taps 8.2 ps apart at SS),11.4,0.0,3.1,0,0,,,110eca1
+027,2026-12-25,zfb_top,sign-off (SIGNOFF OPEN: levels),11.4,,3.1,0,0,1440.1,9782,398b6ce

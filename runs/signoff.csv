@@ -35,16 +35,16 @@ zfb_top,bench_cycles,27768
 zfb_top,bench_fused_px_per_kcycle,2000
 zfb_top,bench_workload_steady_from_ns,6901
 zfb_top,bench_workload_steady_to_ns,23285
-zfb_top,cell_area_um2,1451.05
+zfb_top,cell_area_um2,1440.14
 zfb_top,core_area_um2,167211
 zfb_top,die_area_um2,167211
 zfb_top,excepted_endpoints,54
 zfb_top,exceptions,6
-zfb_top,hold_slack_ns,-0.001135
+zfb_top,hold_slack_ns,0.003121
 zfb_top,max_delays_ns,1
 zfb_top,period_ns,1
-zfb_top,power_mw,256.606
-zfb_top,setup_slack_ns,-0.015832
-zfb_top,synth_cells,6789
-zfb_top,timed_endpoints,9552
-zfb_top,wire_length_um,185920
+zfb_top,power_mw,257.743
+zfb_top,setup_slack_ns,0.011445
+zfb_top,synth_cells,6761
+zfb_top,timed_endpoints,9566
+zfb_top,wire_length_um,186266

@@ -7,48 +7,48 @@ grid and blends the two images with a feathered per-pixel weight. It is built in
 hierarchy: four hardened search tiles (`zfb_tile`), one hardened blend partition (`zfb_blend`) and a top
 (`zfb_top`) on an L-shaped outline around the noise-reduction block's notch.
 
-![The routed top of run 024: partition outlines, SRAM macros, the notch, the H-tree and the top's own cells](runs/pictures/zfb_top_overview.png)
+![The routed top of run 027: partition outlines, SRAM macros, the notch, the H-tree and the top's own cells](runs/pictures/zfb_top_overview.png)
 
 The feather nodes sit on each block's last pixel (row 7, column 7), half a block down and right of the block
 centers, because true center-to-center feathering would need a band of warped pixels that the macros cannot hold.
 The weight is causal and continuous across block and stripe edges.
 
-**The design is not signed off, and no level is signed off on the current RTL.** Commit 39c2a14 changed the RTL of
-every level: each partition now keeps the settings of every frame in flight in a four-entry queue, so that a stage
-that reaches a short frame late no longer takes the next frame's band count, weights or height (runs/025_frame_settings.rst).
-On it, the tile (run 026, runs/026_partition_eco.rst) ends in SIGNOFF FAIL, 27 passed: slack misses hold by 1.7 ps
-at FF on two scan shift paths, which the threshold ECO cannot mend. The blend partition (run 025) ends in SIGNOFF
-FAIL, 27 passed: setup misses by 8.0 ps at SS on one input (`warp0_tdata[8]`), whose input-hold cells for the -20 ps
-input minimum take too long at SS. Run 026 takes 36 such cells off in the blend's routed ECO; that ECO's router
-stopped three times on scan pins without an access point (DRT-1231), and its fourth try had not ended when the
-session stopped, so the blend's figures below are run 025's. The top was not built again on the repaired RTL: its figures of run 024
-below are of the RTL before the repair, as is the tile's earlier SIGNOFF PASS (run 022). The top is
-not signed off: in run 024 (runs/024_tree_shield.rst) it passes every routing
-rule, the traced LVS, DRC, electrical, clocks, macros and IR drop, and misses slack by 15.8 ps of setup at SS on the
-AXI4-Lite port-to-port path `s_axil_awvalid` to `s_axil_wready` and 1.1 ps of hold at FF on four scan shift paths.
-The H-tree is routed alone on M6 and M7 at the end of the clock-tree stage (`flow/zfb_top/htree_route.tcl`, run
-023), and the signal route now sees its wires at their true width: while the router runs, the tree's nets are
-taken off and their wires stand as routing blockages (`flow/zfb_top/htree_shield.tcl`), which cleared run 023b's
-101 shorts into the tree. The routed ECO, which would make the clock-tree stage's HB4xp67 on `s_axil_awvalid` a
-BUFx2 (`flow/zfb_top/hold_trim.tcl`) and add the last hold buffers, stops on run 024's routed base with DRT-1231
-(a register's SE pin without an access point) in every configuration tried, so it is off (`TOP_ROUTED_ECO = 0`)
-and the top ends with the threshold ECO alone.
+**The design is not signed off.** Every level is laid out on the current RTL (commit 39c2a14, where each partition
+keeps the settings of every frame in flight in a four-entry queue), in run 027 (runs/027_signoff_repaired_rtl.rst).
+The tile ends in SIGNOFF PASS (28 passed): setup +24.0 ps at SS, hold +2.4 ps at FF. The blend partition ends in
+SIGNOFF OPEN (27 passed; open: slack): setup misses by 4.0 ps at SS on one input, `warp0_tdata[8]`, whose clock-tree
+stage put three input-hold cells (an HB4xp67 of 104.9 ps at SS among them, every cell SLVT) on a path into a
+register that clocks early; the ECO's useful-skew step (`flow/common/capture_skew.tcl`) moved that register's leaf
+buffer from SLVT to LVT (-8.0 to -4.0 ps), and taking the cells off needs a routed ECO, whose router stopped with
+DRT-1231 on untouched scan pins in four tries (run 026), so the blend takes none. The top
+ends in SIGNOFF OPEN (28 passed; open: `levels`, which reads the blend's OPEN): every other check of the top passes,
+among them slack in both modes at every corner on the partitions' views (setup +11.4 ps at SS, hold +3.1 ps at FF),
+routing, DRC, the traced LVS, IR drop and the mutants. The project's own checks (`make checks`, run 027) miss three
+targets: flat setup by 25.22 ps at SS on the top's core reset into tile 3, the top's hold-buffer share (10.06%
+against 10%) and the `axil_clk` insertion delay (716.46 ps against 715).
+The H-tree is routed alone on M6 and M7 at the end of the clock-tree stage (`flow/zfb_top/htree_route.tcl`), and
+the signal route sees its wires at their true width: while the router runs, the tree's nets are taken off and their
+wires stand as routing blockages (`flow/zfb_top/htree_shield.tcl`). The top ends with the threshold ECO alone: its routed ECO
+(`flow/zfb_top/route_eco.tcl` with `flow/zfb_top/hold_trim.tcl`, which makes a clock-tree stage's hold buffer on an
+input stem a BUFx2) was written for run 024's setup miss on `s_axil_awvalid`, which run 027's top does not have,
+and its router stopped with DRT-1231 on run 024's routed base; it is off (`TOP_ROUTED_ECO = 0`) and runs at the
+current commit with `make stage-top-eco TOP_ROUTED_ECO=1`. Edit 5 of `flow/common/route_eco.tcl`
+(input-hold cells taken off input paths that miss setup) is run by no level; the blend ran it at commit 13df354.
 The partitions' trees are balanced over every sink (`flow/common/clock_balance.tcl`) with no root padding
 at the tile, the H-tree runs on 0.16 um wide M6 and M7 nets in four stages, the divider's register sits inside the
 common window, and the flow's two-corner sessions time the divided clock as sign-off does
 (`flow/common/corner_timing.tcl`). LVS traces the layout's metal and vias to the cells' pins, since the kit has no
 LVS deck.
 
-Sign-off's mutant check left eight survivors in run 020: tile 15, 93 and 98, blend 102 and 103 (also runs 019 and
-021), and top 7, 107 and 29, each with its change in build/signoff/LEVEL/mutants/mutants.csv. The bench now kills
-top 29, and run 021's sign-off of the top no longer lists it (survivors 7 and 107). Formal runs show five unable to
-change the ports of the module that holds them, and two stay open. The caught counts in the targets table are run
-021's.
+Sign-off's mutant check leaves seven survivors in run 027: tile 16, 93 and 98, blend 102 and 103, and top 7 and
+107, each with its change in build/signoff/LEVEL/mutants/mutants.csv. Tile 16 is the change that runs before the
+repair numbered 15 (the formal task keeps the name `tile15`). Top 29 survived in run 020; the bench kills it. Formal
+runs show five unable to change the ports of the module that holds them, and two stay open.
 
 | level | mutant | answer | run and result |
 |---|---|---|---|
 | top | 29, the core reset synchronizer's output not reset, so the core reset acts one edge late | killed: with a commit pending and `rst_n` falling in the cycle after the edge that transfers the wide start of frame, the splitter takes that start of frame and COMMIT reads 0 instead of 1 (interface, section "Configuration and commits") | `+test=core_reset` passes on the RTL and fails on the mutant ("COMMIT during a core reset that falls before the splitter takes the start of frame: expected 1, seen 0") |
-| tile | 15, bit 2 of the pass offset stuck at 0 in the incoming line's word count | proven: a pass offset is always 0, 4 or 8, so the count never changes | `zfb_tile_sad_control`, every port in every cycle: bmc 400 cycles PASS, pdr PASS (unbounded) |
+| tile | 16 (15 before the repair), bit 2 of the pass offset stuck at 0 in the incoming line's word count | proven: a pass offset is always 0, 4 or 8, so the count never changes | `zfb_tile_sad_control`, every port in every cycle: bmc 400 cycles PASS, pdr PASS (unbounded) |
 | tile | 93, the pass's frame flag register inverted | proven for the tile: the flag toggles every cycle and is right in the last pixel cycle of every pass | `zfb_tile_sad_control`, every port in every cycle except `pass_frame_first`, which is compared in the last pixel cycle of each pass, the only one whose flag the tile keeps (through two registers of `zfb_tile_sad_lanes` into the flow word's frame flag at `cost_valid` and `cost_last`): bmc 400 cycles PASS, pdr PASS |
 | top | 107, bit 4 of the incoming line's row slot inverted in every cycle | proven: the bit toggles every cycle and the slot is read only at a row step, after an odd number of flips | `zfb_tile_sad_control`, every port in every cycle: bmc 400 cycles PASS, pdr PASS |
 | blend | 102, the frame start lost from lane 2's left-edge flag | proven on the flow that a tile sends: a frame starts only on a band's first block, where the left-edge flag is already set | `zfb_blend_lane` (stripe 2), every port in every cycle, with flow words at least six cycles apart (a tile sends one per 128) and a frame start only on the stripe's first block of a band: bmc 40 cycles PASS, pdr PASS |
@@ -66,55 +66,53 @@ the same free data, except in the bits of a word that the two lanes wrote differ
 clock gates, with both clock edges modelled (one step each). Every task prints PASS or FAIL, and the script fails on
 a failed, undecided or timed-out task (1,800 s each, 7,200 s for the pdr of mutant 103). Each harness was also seen
 to fail on an observable mutation (`tests/formal/controls`, run by the script, which expects those to fail). The
-results in the table are from one run of the script on the RTL before commit 39c2a14, and mutant 103's pdr from a
-separate run of that task. On the repaired RTL (run 025) the harnesses read the frame-settings queue and drive
-`cfg_take` as a free input; the tile harnesses assume that the SAD array starts a frame only after that frame's
-settings have been taken, as the top guarantees. Run again there, one task at a time: every control fails as
-before, and the bmc tasks of tile 15, 93 and 98 (tile 98 in 732 s), top 107 and blend 102 and 103 pass, with the
-full-push control of top 7 failing as expected. In run 026 the pdr tasks of tile 15, tile 93, top 107, blend 102
-and top 7 (the queue proof) passed again on the repaired RTL, each name run alone with `tests/formal/run.sh NAME`.
-Of top 7's sizing proofs, `tile_array` timed out at 1,800 s (undecided, so failed, as before); `tile_warp` timed out the same way and `blend` passed (pdr, unbounded). Mutant 103's
-pdr was not run again.
+harnesses read the frame-settings queue of the current RTL and drive `cfg_take` as a free input; the tile harnesses
+assume that the SAD array starts a frame only after that frame's settings have been taken, as the top guarantees.
+The results in the table are from runs on the current RTL, one name at a time (`tests/formal/run.sh NAME`, runs 025
+to 027): every control fails as expected; tile 15 (mutant 16), tile 93, top 107, blend 102 and blend 103 (run 027,
+bmc and pdr in 6,200 s) pass bmc and pdr, tile 98 passes bmc (732 s); top 7's queue proof passes pdr and its
+full-push control fails as expected; of its sizing proofs `blend` passes pdr, and `tile_warp` and `tile_array` time
+out at 1,800 s (undecided, so failed).
 
 ## Targets and results
 
 Figures from sign-off are from the full runs (`signoff run signoff/LEVEL.toml --record`, every mode and corner) of
-the run that each row names. Only the figures of runs 025 and 026 are of the current RTL; runs 021 to 024 are of the
-RTL before commit 39c2a14. Run 024's own checks are from `make checks CHECK_THREADS=12` on the partitions' run 022
-sign-off outputs and the top's run 024 sign-off outputs.
+run 027, on the current RTL; the own checks are from `make checks CHECK_THREADS=4` on those runs' outputs
+(runs/027_signoff_repaired_rtl.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 | bench `workload`, run 015 |
-| setup, every corner and mode, `zfb_tile` | closed | +24.0 ps at SS (run 022, before the repair: +12.6 ps) | run 026 |
-| hold, every corner and mode, `zfb_tile` | closed | -1.7 ps at FF on two scan shift paths into `u_tele_cache` (missed; run 022, before the repair: +1.8 ps) | run 026 |
-| setup, `zfb_blend` | closed | -8.0 ps at SS, `warp0_tdata[8]` into lane 0's warp buffer (missed; run 022, before the repair and with a -15 ps input minimum: +9.1 ps) | run 025 |
-| hold, `zfb_blend` | closed | +1.0 ps at FF (run 022: +4.0 ps) | run 025 |
-| setup and hold, `zfb_top` (partition views) | closed | setup -15.8 ps at SS, `s_axil_awvalid` to `s_axil_wready` (missed; the routed ECO that would shrink its hold buffer is off), hold -1.1 ps at FF on four scan shift paths in the fused-output buffer (missed); every other sign-off check of the top passes | run 024 |
-| setup and hold closed at SS and FF, flat, with OCV | closed | setup -15.83 ps at SS (the AXI4-Lite path above), hold -15.56 ps at FF on 7 endpoints inside the top, not traced (missed); every partition-to-top pair meets hold at FF (worst +1.83 ps from `u_tile0`) | run 024, `make checks` |
-| H-tree tap spread at SS | at most 20 ps | 12.17 ps, taps at 220.65 to 232.82 ps (met); 23.02 ps at FF, where the check now holds the taps within 25 ps, the partitions' input-hold budget (not judged in run 024) | run 024, `make checks` |
-| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 544.19 ps at SS on `clk` (met); 721.67 ps on `axil_clk` at `u_axil_slave.bvalid` (missed by 6.67 ps) | run 024, `make checks` |
-| skew through the hierarchy | at most 100 ps | 65.08 ps at SS on `clk` (met), 17.73 ps on `axil_clk` | run 024, `make checks` |
-| SLVT share of cells | at most 35% | tile 12.47%, blend 12.33%, top 16.76%, assembly 12.61% | run 024, `make checks` |
-| hold buffers | at most 10% of cell area | tile 9.79%, blend 5.39%, top 10.47% (missed: 2,036 BUFx2 of the clock-tree stage's hold repair), assembly 9.20% | run 024, `make checks` |
-| utilization | tile 52%, blend 55% at least | tile 56.16%, blend 63.61%, top 66.00% of its bounding box, the L 46.05% | run 024, `make checks` |
-| static IR drop per rail | 2.5% top, 0.5% each partition | tile 0.279% VDD, 0.330% VSS; blend 0.355% VDD, 0.331% VSS (run 021); top 1.91% VDD, 13.4 mV (run 024); all met | runs 021 and 024 |
-| DRC and LVS | clean | tile: DRC 0 judged markers on 52 of 256 windows, LVS traced clean; blend: DRC 0, LVS traced clean (run 022); top: every routing rule, DRC 0 judged markers on 340 of 1,700 windows, LVS traced clean (run 024; run 023b: 101 shorts into the H-tree) | runs 022 and 024 |
-| RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 99.76% branches; blend 99.43%, 99.41%; top 99.87%, 99.43% | run 021 |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | run 021 |
-| scan shift through every chain, final netlists | every bit | tile 2 chains of 4,386 and 4,385 flops, blend 2 of 3,175, top 1,808 on `clk` and 62 on `axil_clk`, all twelve chains of the assembly: 0 bits wrong, through the top's new `scan_out` port buffers; run 024: pass again | runs 022 and 024, `make check-scan` |
-| no control output unknown after reset, four-state | none | RTL and netlists: 0 of 25 (run 020: `scan_out[11]` unknown in cycles 12 to 23 on the netlists); runs 022 and 024: 0 of 25 again | run 021, `make check-four-state`; runs 022 and 024 |
-| die | 493.074 x 339.12 um, L-shaped | routed at that size | run 013 |
+| sustained rate, `fused_px_per_kcycle` (40 lanes) | at least 2000 | 2000 (sign-off's bench, `workload`) | run 027 |
+| setup, every corner and mode, `zfb_tile` | closed | +24.0 ps at SS | run 027 |
+| hold, every corner and mode, `zfb_tile` | closed | +2.4 ps at FF | run 027 |
+| setup, `zfb_blend` | closed | -4.0 ps at SS, `warp0_tdata[8]` into lane 0's warp buffer (missed) | run 027 |
+| hold, `zfb_blend` | closed | +2.6 ps at FF | run 027 |
+| setup and hold, `zfb_top` (partition views) | closed | setup +11.4 ps at SS, hold +3.1 ps at FF | run 027 |
+| setup and hold closed at SS and FF, flat, with OCV | closed | setup -25.22 ps at SS on one endpoint, the top's core reset into `u_tile3/rst_n_q` (missed); hold +20.42 ps at SS, +2.40 ps at FF; setup +173.12 ps at FF | run 027, `make checks` |
+| H-tree tap spread at SS | at most 20 ps | 10.02 ps (met); 20.74 ps at FF, where the check holds the taps within 25 ps, the partitions' input-hold budget (met) | run 027, `make checks` |
+| insertion delay, port to any flop | at most 600 ps (715 ps behind the divider) | 534.09 ps at SS on `clk` (met); 716.46 ps on `axil_clk` at `u_axil_slave.bvalid` (missed by 1.46 ps) | run 027, `make checks` |
+| skew through the hierarchy | at most 100 ps | 66.51 ps at SS on `clk` (met), 17.37 ps on `axil_clk` | run 027, `make checks` |
+| SLVT share of cells | at most 35% | tile 13.81%, blend 11.45%, top 11.78%, assembly 13.40% | run 027, `make checks` |
+| hold buffers | at most 10% of cell area | tile 8.69%, blend 6.04%, top 10.06% (missed: 1,983 BUFx2 of the clock-tree stage's hold repair), assembly 8.36% | run 027, `make checks` |
+| utilization | tile 52%, blend 55% at least | tile 56.37%, blend 65.57%, top 66.00% of its bounding box, the L 46.33% | run 027, `make checks` |
+| static IR drop per rail | 2.5% top, 0.5% each partition | worst rail: tile 0.420%, blend 0.355%, top 1.99% (13.9 mV); all met | run 027 |
+| DRC and LVS | clean | every level: DRC 0 judged markers (the top on 340 of 1,700 windows), LVS traced clean, every routing rule met | run 027 |
+| RTL coverage over all bench runs | 90% of lines and branches | tile 100% lines, 100% branches; blend 99.48%, 99.45%; top 99.87%, 99.58% | run 027 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 18 of 20; blend 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | run 027 |
+| scan shift through every chain, final netlists | every bit | all twelve chains of the assembly (tile chains of 4,406 flops, blend 3,249 and 3,248, top 1,809 on `clk` and 62 on `axil_clk`): 0 bits wrong | run 027, `make checks` |
+| no control output unknown after reset, four-state | none | RTL and netlists: 0 of 25 | run 027, `make checks` |
+| die | 493.074 x 339.12 um, L-shaped | routed at that size | run 027 |
 
 ## Levels and size
 
-| level | instances | cells at first synthesis | cells after placement (taps aside) | cells routed, run 015 |
+| level | instances | cells at first synthesis | cells at synthesis, run 027 | cells routed, run 027 (fill and taps aside) |
 |---|---|---|---|---|
-| `zfb_tile` | `u_tile0` to `u_tile3` | 54,797 | 45,604 | 52,513 |
-| `zfb_blend` | `u_blend` | 33,818 | 30,913 | 36,296 |
-| `zfb_top`, own cells | 1 | 4,837 (Yosys, partitions as black boxes) | 7,665 (run 007) | 8,428 (run 016) |
+| `zfb_tile` | `u_tile0` to `u_tile3` | 54,797 | 43,324 | 55,022 |
+| `zfb_blend` | `u_blend` | 33,818 | 33,439 | 38,119 |
+| `zfb_top`, own cells | 1 | 4,837 (Yosys, partitions as black boxes) | 6,761 | 9,782 |
 
-The assembly holds 255,034 standard cells and 20 SRAM macros (four 256x128 in each tile, four 64x21 in the blend).
+The assembly holds 267,989 standard cells (run 027, `make checks`) and 20 SRAM macros (four 256x128 in each tile,
+four 64x21 in the blend).
 
 `SAD_LANES` is 40. The tile counts at 20, 40 and 80 lanes were 29,307, 34,214 and 44,072 ASAP7 cells in a quick
 Yosys mapping. 20 lanes would bring the tile nearest the plan's 23,000 cells, but it sustains only 1.0 pixel per
@@ -149,8 +147,8 @@ the top's synthesis and early runs takes one thread. Each step writes its output
 a PASS or FAIL line with its seconds, and the last line gives the count of passed and failed steps.
 
 `make` builds every level from a clean checkout to its GDS: each partition through placement, its clock tree,
-routing, the final report, the routed ECO where the level names it (`flow/common/route_eco.tcl`, both partitions) and the
-threshold-swap ECO (`flow/common/vt_eco.tcl`), then the partitions' views at SS, TT and FF, then the top from
+routing, the final report, the routed ECO where the level names it (`flow/common/route_eco.tcl`, the tile) and the
+threshold-swap ECO (`flow/common/vt_eco.tcl`; for the blend, with its useful-skew step `flow/common/capture_skew.tcl`), then the partitions' views at SS, TT and FF, then the top from
 synthesis through the H-tree, routing and its two ECOs, and the top's bump map. The tile (10 threads) and the blend
 (4 threads) build side by side, and the top (8 threads, its route and ECOs 12) starts when both partitions have
 their ECO'd final layouts.
@@ -171,9 +169,11 @@ in `build/stamps` with a SHA-256 over its inputs and one over its outputs. The i
 run a stage again only when either hash has changed, and file dates are not read, so a fresh checkout beside a
 kept build folder redoes only what changed. `make stages` lists every stage's state without running anything. A
 stage that you call directly (`make tile-cts`) always runs and renews its stamp. Each stage and each sign-off run
-adds a line with its start, end and seconds to `build/stamps/times.txt`. In run 022 the partitions took 3 h 37 min
-side by side (the tile's route 3 h 14 min of it); the top's build on the final views took about 3 h 40 min in run
-021, so the whole of `make signoff` has not yet been timed in one piece.
+adds a line with its start, end and seconds to `build/stamps/times.txt`. On the current RTL the tile's route took 4 h 46 min on
+12 threads (run 026), the blend's 3 h 59 min (run 025), and the top's build from its views to its ECO 1 h 50 min on
+9 threads (run 027, its route 1 h 3 min); the sign-off runs took 70 min (tile, 3 threads), 41 min (blend, 3 threads)
+and 83 min (top, 14 threads). The whole of `make signoff` has not been timed in one piece: it takes longer
+than a working session here.
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS at every level, with
 the project's own checks passing, signs the design off. It also needs OpenROAD, OpenROAD-flow-scripts
@@ -196,57 +196,36 @@ reason:
 
 Every miss stands in `signoff/pending`, the project's own checks under keys without a colon. Beside them:
 
-- The routed ECO (`flow/common/route_eco.tcl`) costs a detailed route over the whole level whenever an edit needs
-  a new route (33 minutes on 8 threads at the top in run 023b). On run 024's top its router stops in its first pass
-  with DRT-1231 on the SE pin of an unchanged warp-repeater register: with and without the H-tree's shield, with
-  the base's access points kept, dropped or computed again with every wire set aside (`pin_access`, then
-  `-no_pin_access`), and in a scratch session that routed only one net again. The same scratch test passed the
-  first pass on run 023b's base, which was routed without the shield, and failed on a scratch signal route that kept
-  the access points. The cause is not found, and the top's routed
-  ECO is off (`TOP_ROUTED_ECO = 0` in `flow/top.mk`); this leaves the top's slack rows in `signoff/pending` open.
-  In run 026 the blend's routed ECO stopped the same way on the SE pin of an unchanged register. Each routed ECO
-  is now tried up to three times, and each try also routes again the nets of the pins that the tries before it
-  named. Every pin that the blend's tries named was a scan pin of an unchanged register: the SE pin of
-  `fw_word[24]`, then the SI pins of entries 1 and 5 of lane 1's record queue, each found one or two passes into a
-  try, so that each try cost one to two hours on 3 threads. The fourth try had not ended when the session stopped.
-- The router's own checker does not see shorts into a kept wide wire (run 021's ECO, run 023b's signal route:
-  101 shorts that only sign-off's routing check found). The signal route therefore shields the tree
-  (`flow/zfb_top/htree_shield.tcl`): run 024's routing and traced LVS pass. A check with the tree drawn as
-  blockages (the router's checker after the shield's first step, scratch) found 260 markers against the tree on
-  run 023b's base and none on run 024's. An ECO that routes again without the shield could route into the tree.
-- The top's global route puts long broadcast nets on M2 (`g_stripe[0].u_wide_repeater.out_data[30]`: 339.9 um of
-  its route, run 024; 338.6 um in run 023b), where the flow's threshold ECO reads slews up to 1,324 ps at SS
-  (`u_tile3/tele_tdata[38]`) and leaves 193 misses. Sign-off's `electrical` passes on the same top; the two readings were not compared.
-- The top's hold repair times the partitions by their views, which read the tile-to-top paths at FF about 8 ps
-  more optimistic than the flat assembly (run 021: +3.1 ps in the flow, -8.05 ps flat). The routed ECO now
-  repairs hold to 15 ps at the top; on run 022's trial top every partition-to-top pair met hold at FF in the
-  flat assembly (worst +0.23 ps), but 185 endpoints elsewhere missed by up to 46.67 ps (not traced).
+- A routed ECO (`flow/common/route_eco.tcl`) costs a detailed route over the whole level whenever an edit needs a
+  new route, and on a routed base its router can stop with DRT-1231 (a pin without an access point) on a register
+  pin that no edit touched: on run 024's top (the SE pin of a warp-repeater register, in every configuration tried:
+  with and without the H-tree's shield, with the base's access points kept, dropped or computed again) and on run
+  025's blend (run 026: the SE pin of `fw_word[24]`, then the SI pins of entries 1 and 5 of lane 1's record queue,
+  one new pin in each of four tries, each try one to two hours on 3 threads). Each routed ECO is tried up to three
+  times, each try also routing again the nets of the pins that the tries before it named; the cause is not found.
+  The blend and the top therefore take no routed ECO (`ROUTE_ECO_zfb_blend` empty in `flow/partitions.mk`,
+  `TOP_ROUTED_ECO = 0` in `flow/top.mk`). Routing every scan net again in the ECO was not tried.
+- The blend's remaining setup miss (`warp0_tdata[8]`, -4.0 ps) and the top's hold-buffer share (10.06%) both need
+  cells taken off a routed level, which is the routed ECO above.
+- The flat miss is the top's core reset into tile 3 (-25.22 ps at SS with 5% OCV): about 600 ps through the top's
+  reset buffers, then tile 3's seven input-hold cells of the -20 ps input minimum. The top's sign-off on the
+  partition views meets the same path.
+- The `axil_clk` insertion delay misses its 715 ps by 1.46 ps at `u_axil_slave.bvalid`, with the divider on a leaf
+  of the top's tree.
+- The router's own checker does not see shorts into a kept wide wire (run 023b's signal route: 101 shorts that
+  only sign-off's routing check found). The signal route therefore shields the tree
+  (`flow/zfb_top/htree_shield.tcl`). An ECO that routes again without the shield could route into the tree.
+- The top's threshold ECO reads slew misses on long broadcast nets that the global route puts on M2, and leaves
+  199 of them (run 027, its flow extraction); sign-off's `electrical` passes on the same top. The two readings
+  were not compared.
 - The H-tree's taps are balanced on its own global route, with M2 to M5 given no capacity, where the estimator
-  does not reach the pins (EST-0350): the figures (177.0 to 180.7 ps at SS, 111.3 to 113.1 ps at FF, run 023) leave
-  out the pins' stubs. The routed ECO balances the taps again on the extracted wires.
+  does not reach the pins (EST-0350): its figures (177.0 to 180.7 ps at SS, run 027) leave out the pins' stubs. The
+  threshold ECO balances the taps again on the extracted wires.
 - Sign-off's `macros` check holds each partition's LEF in the views to the LEF that the top's database was built
-  with. The top must therefore be built on the final views (run 022's trial on early views failed it on every
-  obstruction layer; the final-view builds of run 023 pass it).
-- The top's hold repair at the clock tree can put its delay on an input's stem, which its combinational path to an
-  output shares: `s_axil_awvalid` to `s_axil_wready` missed setup by 37.3 ps at SS on run 022's early-view trial
-  through a 128 ps HB4xp67, and in run 024 by 81.0 ps on the routed base (15.8 ps after the threshold ECO) through
-  `hold2893`, which run 023c's clock-tree stage put there. `flow/zfb_top/hold_trim.tcl` makes such buffers a
-  BUFx2 in the routed ECO, which is off (above).
-- Input ports count their delay from the register nearest the mean clock arrival, and the top's own tree spreads
-  about 47 ps at FF (run 023b: 353.2 ps at that register, 400.7 ps at `u_fw_output.skid_valid`): the hold repair on
-  the flow's extraction left `m_flow_tready` to `skid_valid` 0.24 ps short at sign-off in run 023b. Run 024's
-  sign-off does not list it among its four hold misses.
-- The top's tap report session reads setup -17.8 ps at SS where sign-off reads +10.0 ps (run 021; run 020: +11.0
-  against +13.6). The cause is not traced.
-- The H-tree reaches the taps at 217.7 to 225.4 ps at SS (tap report, run 021), over the plan's 200 ps, and the
-  `axil_clk` registers lie 202.84 ps behind the divider against the 115 ps budgeted. Both limits of the
-  specification are met regardless (doc/plan.rst, "Clock budget").
+  with, so the top must be built on the partitions' final views.
 - The flow's two-corner sessions time the divided clock as sign-off does through `flow/common/corner_timing.tcl`
-  (runs/reports/flow_vs_signoff.txt). The correction is a little pessimistic: on run 020's top, `axil_clk` paths
-  to output ports read 26.6 ps low at FF, and the crossings 16.1 ps low at SS.
-- The tile's detailed route took 2 h 56 min and 20 CPU hours on 8 threads in run 022 (seven passes: 30, 47,
-  34 and 20 minutes, then 45 together), 5 h 44 min in run 021, and 55 minutes in run 018 on another machine. The
-  last markers lie between the clock balance buffers' nets and signal or supply wires on M2 and M3. With the
-  tile's route at 3 h 14 min and the top built after it, a clean `make signoff` takes about nine hours here,
-  longer than a session, and has not been run; run 022's stage times are in its record.
-- The tile's hold at FF is +1.8 ps at sign-off (run 021), below the flow's 2 ps target for the threshold ECO.
+  (runs/reports/flow_vs_signoff.txt); the correction is a little pessimistic (run 020: `axil_clk` paths to output
+  ports read 26.6 ps low at FF).
+- A clean `make signoff` takes longer than a working session here (the tile's route alone 4 h 46 min on 12
+  threads in run 026) and has not been run in one piece; run 027 rebuilt the partitions' ECOs and the top on the
+  partitions' routed databases of runs 025 and 026.
