@@ -11,14 +11,15 @@ and buses on M6 and M7 and its power mesh on M8 and M9. This guide tells you
 what you receive and what the SoC must provide around the block. Every port
 and register is specified in :doc:`interface`.
 
-The views are built from run 021. In that run the tile and the blend
-partition end in SIGNOFF PASS, and the top ends in SIGNOFF FAIL on shorts
-between its H-tree and nets that its routed ECO routed again, on one
-unbuffered scan output and on the blend partition's implant obstructions in
-its LEF. The project's clock-tree check meets the insertion delay (563.83 ps
-at SS against 600 ps) and the skew through the hierarchy (76.38 ps against
-100 ps), and flat hold at FF misses by 8.05 ps from the tiles into the top
-(run 021). The block is therefore not signed off, and no view is released.
+The figures in this guide are from run 027, on the current RTL, unless a run is
+named. In that run the tile ends in SIGNOFF PASS, the blend partition in
+SIGNOFF OPEN on one input's setup at SS (-4.0 ps on ``warp0_tdata[8]``), and
+the top in SIGNOFF OPEN, with only its levels check open on the blend's
+verdict. The project's own checks miss flat setup at SS by 25.22 ps on the
+top's core reset into ``u_tile3``, the top's hold-buffer share (10.06% against
+10%) and the ``axil_clk`` insertion delay (716.46 ps against 715 ps). The
+block is therefore not signed off, no view is released, and ``make handoff``
+was not run on run 027.
 
 Views
 -----
@@ -139,8 +140,8 @@ beyond that are not covered.
 
 The H-tree carries ``clk`` along the spine to the taps of the five partitions
 and of the top's own tree, in four stages of BUFx24 SLVT on 0.16 um wide M6
-and M7. The taps see it 217.7 to 225.4 ps after the clock edge at SS and
-152.9 to 168.3 ps at FF (``make top-taps``, run 021).
+and M7. The taps see it 219.4 to 229.4 ps after the clock edge at SS and
+149.9 to 170.7 ps at FF (``make check-clock-tree``, run 027).
 ``axil_clk`` is ``clk`` divided by two inside the block, and there is no
 ``axil_clk`` pin.
 
@@ -151,15 +152,14 @@ and sample the block's ports with that latency:
 ==============  =======================================  ========  ========  ========
 clock           ports                                    SS        TT        FF
 ==============  =======================================  ========  ========  ========
-``clk``         streams, ``axil_phase``, scan chains     501.3 ps  406.9 ps  358.4 ps
+``clk``         streams, ``axil_phase``, scan chains     483.0 ps  390.0 ps  342.5 ps
                 0 to 10
-``axil_clk``    ``s_axil_*``, scan chain 11              638.0 ps  508.1 ps  441.3 ps
+``axil_clk``    ``s_axil_*``, scan chain 11              656.6 ps  519.9 ps  449.0 ps
 ==============  =======================================  ========  ========  ========
 
-These are run 021's figures from the top's sign-off (run 020: 595.8 and
-602.9 ps at SS). They count from the clock edge at the input of the driver
+These are run 027's figures from the top's sign-off. They count from the clock edge at the input of the driver
 that the SDC puts at ``clk``, so they include that driver. The top's port
-registers lie within 19.0 ps of the mean for ``clk`` at SS (sign-off's port
+registers lie within 12.8 ps of the mean for ``clk`` at SS (sign-off's port
 skew). Every picosecond by which your flops clock
 earlier than these figures is taken from the hold margin of the block's
 inputs and from the setup margin of its outputs. Every picosecond later is
@@ -257,8 +257,8 @@ measured from its ``clk`` pin with a ``BUFx2_ASAP7_75t_R`` driving it:
 ===============  ========  ========  ========  ===================  ========
 partition        SS        TT        FF        port registers       run
 ===============  ========  ========  ========  ===================  ========
-``zfb_tile``     307.7 ps  244.4 ps  212.5 ps  within 13.8 ps       020
-``zfb_blend``    301.4 ps  235.3 ps  201.9 ps  within 12.3 ps       019
+``zfb_tile``     292.8 ps  229.4 ps  197.0 ps  within 13.1 ps       027
+``zfb_blend``    277.7 ps  216.3 ps  185.0 ps  within 22.1 ps       027
 ===============  ========  ========  ========  ===================  ========
 
 The partitions' SDC assumes that an input changes no earlier than 20 ps before
@@ -555,11 +555,11 @@ Scan
 The block has twelve chains, shifted at 100 MHz with ``scan_en`` at 1:
 
 ==============  ===============  ==============  ==================
-chain bits      level            clock           flops (run 020)
+chain bits      level            clock           flops (run 027)
 ==============  ===============  ==============  ==================
-``2k+1:2k``     ``u_tile<k>``    ``clk``         4,386 and 4,385
-``9:8``         ``u_blend``      ``clk``         3,175 each
-``10``          top              ``clk``         1,808
+``2k+1:2k``     ``u_tile<k>``    ``clk``         4,406 each
+``9:8``         ``u_blend``      ``clk``         3,249 and 3,248
+``10``          top              ``clk``         1,809
 ``11``          top              ``axil_clk``    62
 ==============  ===============  ==============  ==================
 
@@ -569,13 +569,13 @@ every clock gate is open. Hold ``scan_en`` at 0 in functional operation. The
 five reset synchronizers and the divider's three registers are not on a
 chain, because shifting through them would reset a domain or stop
 ``axil_clk``. Every chain was shifted end to end through the final netlists
-with 0 bits wrong (``make check-scan``, run 021). The capture cycle is timed
+with 0 bits wrong (``make check-scan``, run 027). The capture cycle is timed
 by the functional mode. No test patterns or fault coverage figures are
 delivered.
 
 Each ``scan_out`` bit is gated with ``scan_en``, so it is 0 in functional
 operation, and none is unknown after reset in the four-state netlist run (run
-021). Before the gate, ``scan_out[11]`` was unknown for four cycles after both
+027). Before the gate, ``scan_out[11]`` was unknown for four cycles after both
 resets were released (run 020), because its last flop has a synchronous reset
 on ``axil_clk``, which stands still while the core reset is low.
 
@@ -598,7 +598,7 @@ The SRAMs' Liberty has only a typical view. Sign-off times the SRAMs from it
 at SS and FF with a 10% derate each way, so every figure of a path that starts
 or ends at an SRAM is an estimate, and so is a worst slack over paths that
 include them. In this guide that is the flat hold at FF of the assembly,
--8.05 ps (run 021). The tile's worst hold at FF, +1.8 ps (run 021), is an
++2.40 ps (run 027). The tile's worst hold at FF, +2.4 ps (run 027), is an
 estimate too where it ends at an SRAM pin. The power and drop figures are estimates
 for the reason given under Power. The clock latencies, the port budgets, the
 top's sign-off slack and the partitions' timing models do not rest on the SRAM
@@ -612,21 +612,18 @@ What was not checked
   was not placed in a chip floorplan.
 - The SPEF at SS and FF are one extraction, so no spread of the wires' RC
   between corners is modelled.
-- Sign-off's DRC judged 340 of the top's 1,700 windows, with 2 markers of
-  M6.AUX.3 beside the H-tree (run 021; run 020: 0), and took the SRAMs as
-  their LEF pins. LVS traced the GDS's metal and
+- Sign-off's DRC judged 340 of the top's 1,700 windows, with 0 judged
+  markers (run 027), and took the SRAMs as their LEF pins. LVS traced the GDS's metal and
   vias to the cells' pins, because the kit has no LVS deck, and did not look
   inside the partitions at the top. The kit has no antenna rules.
 - ``make handoff`` compares the func and shift SDC with sign-off's record,
   but sign-off records no hash of the files that they source. The committed
-  partition SDC gives an input minimum of -20 ps, and the partitions'
-  sign-off runs so far (runs 021 and 022) used -15 ps. To write the views of
+  partition SDC gives an input minimum of -20 ps, which run 027's sign-off
+  used; the views of runs 019 to 021 were written with -15 ps. To write the views of
   an earlier run, give the constraints folder of its commit as
   ``HANDOFF_CONSTRAINTS``.
-- The top's sign-off fails (run 021): shorts on M6 between the H-tree and
-  nets of its routed ECO, ``scan_out[11]`` without a port buffer, and the
-  blend partition's LEF, whose implant obstructions differ from its GDS.
-  Flat hold at FF misses by 8.05 ps from the tiles into the top.
-- The top of run 021 was placed and its tree built before the tile's route
-  had ended, on the tile's earlier views; its ECOs and sign-off read the
-  tile's final views.
+- The block is not signed off (run 027): the blend partition misses setup
+  at SS by 4.0 ps on ``warp0_tdata[8]``, flat setup at SS misses by 25.22 ps
+  on the top's core reset into ``u_tile3``, the top's hold buffers are 10.06%
+  of its cell area and ``axil_clk`` reaches ``u_axil_slave.bvalid`` 1.46 ps
+  after its 715 ps limit.
