@@ -172,8 +172,8 @@ Checks and CI
 -------------
 
 CI rehearsal on a clean clone at 5d203a8 (``env -i`` with a fresh HOME, ``THREADS=4``, beside the top's route): 7 of
-7 steps passed, the longest ``top-function`` in 1,244 s. Later commits touch documents, records and
-``signoff/pending`` only.
+7 steps passed, the longest ``top-function`` in 1,244 s. Again at eebd780 (``THREADS=8``): 7 of 7 passed in 1,143 s.
+Later commits touch documents and records only.
 
 Formal: ``tests/formal/run.sh blend103`` on the repaired RTL, bmc (40 steps) and pdr (unbounded) PASS, about
 6,200 s in all.
