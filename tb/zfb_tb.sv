@@ -1465,7 +1465,8 @@ module zfb_tb;
   endtask
 
   // Reset the core around a wide start of frame with a commit pending, first so that rst_n is low at the edge that
-  // would take it, then so that rst_n falls just after that edge. The run starts with every frame of the case sent.
+  // would take it, then so that rst_n falls just after that edge, and last so that it falls as the take reaches the
+  // partitions. The run starts with every frame of the case sent.
   task automatic check_commits_across_resets();
     int transfer_edge;
     int reset_edge;
@@ -1524,6 +1525,30 @@ module zfb_tb;
     wait_outputs_done();
     check_frame_count(1);
     axil_expect(ADDRESS_COMMIT, 32'h0, "COMMIT after the frame that follows the resets");
+
+    // Commit again and offer frame 1 to idle tiles, then reset the core two edges after its wide start of frame
+    // transfers. The splitter takes the start of frame and the commit at the next edge, the shadow set marks the take
+    // at the edge after that, and the partitions register the take at the edge at which their own reset begins. No
+    // frame's settings may stay queued from that take: the first frame after the reset must run on the registers.
+    axil_write(ADDRESS_COMMIT, 32'h1);
+    axil_expect(ADDRESS_COMMIT, 32'h1, "COMMIT pending before frame 1");
+    wide_start_edge = 0;
+    source_stop[WIDE] = frame_start[2];
+    source_stop[TELE] = frame_start[2];
+    reset_after_wide_start(2, transfer_edge, reset_edge);
+    expected = commit_after_reset(transfer_edge, reset_edge);
+    restart_expectation();
+    expect_frame(1);
+    source_jump_position[WIDE] = frame_start[1];
+    source_jump_position[TELE] = frame_start[1];
+    source_jump[WIDE] = 1'b1;
+    source_jump[TELE] = 1'b1;
+    wait_edges(8);
+    axil_expect(ADDRESS_COMMIT, expected, "COMMIT during a core reset that falls two edges after the wide start of frame");
+    wait_edges(12);
+    release_core_reset();
+    wait_outputs_done();
+    check_frame_count(1);
   endtask
 
   // Wait until both sources have offered every beat up to a position
