@@ -48,7 +48,7 @@ runs show five unable to change the ports of the module that holds them, and two
 | level | mutant | answer | run and result |
 |---|---|---|---|
 | top | 29, the core reset synchronizer's output not reset, so the core reset acts one edge late | killed: with a commit pending and `rst_n` falling in the cycle after the edge that transfers the wide start of frame, the splitter takes that start of frame and COMMIT reads 0 instead of 1 (interface, section "Configuration and commits") | `+test=core_reset` passes on the RTL and fails on the mutant ("COMMIT during a core reset that falls before the splitter takes the start of frame: expected 1, seen 0") |
-| blend | outside sign-off's draw: the settings queue's take register (`take_q` in `zfb_blend`) not cleared by the core reset, so it keeps its value through the reset | killed: with a commit pending and `rst_n` falling two edges after the edge that transfers the wide start of frame, the blend registers the take at the edge at which its reset begins and, in the mutant, holds it through the reset; at release it queues the cleared shadow set (zero bands, occlusion step, offset and gain) as a frame, and the first frame after the reset is blended on it (interface, section "Configuration and commits") | `+test=core_reset` passes on the RTL and fails on the mutant (first error: "m_flow frame 1 band 0 stripe 0 column 0 (block column 0), word 0 of the frame: expected 0a780078 user 1, seen 0a700078 user 1"), in Verilator builds of the bench made here outside sign-off |
+| blend | outside sign-off's draw: the settings queue's take register (`take_q` in `zfb_blend`) not cleared by the core reset, so it keeps its value through the reset | killed: with a commit pending and `rst_n` falling two edges after the edge that transfers the wide start of frame, the blend registers the take at the edge at which its reset begins and, in the mutant, holds it through the reset; at release it queues the cleared shadow set (zero bands, occlusion step, offset and gain) as a frame, and the first frame after the reset is blended on it (interface, section "Configuration and commits") | `+test=core_reset` passes on the RTL and fails on the mutant (first error: "m_flow frame 1 band 0 stripe 0 column 0 (block column 0), word 0 of the frame: expected 0a780078 user 1, seen 0a700078 user 1"), in a Verilator build of the bench with the change patched into a copy of the RTL, not a sign-off run. With the RTL, the bench's runs, this one included, also pass on the tile's and the blend's synthesized netlists (sign-off's gatesim at commit 60a0e38; the final netlists were not built for it) |
 | tile | 16 (15 before the repair), bit 2 of the pass offset stuck at 0 in the incoming line's word count | proven: a pass offset is always 0, 4 or 8, so the count never changes | `zfb_tile_sad_control`, every port in every cycle: bmc 400 cycles PASS, pdr PASS (unbounded) |
 | tile | 93, the pass's frame flag register inverted | proven for the tile: the flag toggles every cycle and is right in the last pixel cycle of every pass | `zfb_tile_sad_control`, every port in every cycle except `pass_frame_first`, which is compared in the last pixel cycle of each pass, the only one whose flag the tile keeps (through two registers of `zfb_tile_sad_lanes` into the flow word's frame flag at `cost_valid` and `cost_last`): bmc 400 cycles PASS, pdr PASS |
 | top | 107, bit 4 of the incoming line's row slot inverted in every cycle | proven: the bit toggles every cycle and the slot is read only at a row step, after an odd number of flips | `zfb_tile_sad_control`, every port in every cycle: bmc 400 cycles PASS, pdr PASS |
